@@ -1,0 +1,450 @@
+Eigg-PIMC specification
+=======================
+
+Eigg-PIMC cancels passive intermodulation (PIM) in the four receive paths of a
+4T4R FDD radio. For each RX antenna a lane builds odd-order basis terms from one
+aligned TX stream, decorrelates them in a Gram-Schmidt lattice, filters them with
+a short NLMS FIR and subtracts the estimate from the RX sample. The top level
+``pimc_top`` holds the TX alignment memories, the configuration decoder, the
+register ring, the RX ports and a residual-power meter, and four copies of the
+hardened lane ``pimc_lane`` (``u_lane0`` to ``u_lane3``).
+
+This document is the reference for the RTL, the model in ``model/`` and the
+testbench. Every rule that a test checks is stated here once. Ports, registers
+and packets are tabulated in the interface description (doc/interface.rst).
+
+Notation
+--------
+
+All arithmetic is on integers. ``asr(v, s)`` is ``floor(v / 2^s)`` for
+``s >= 0`` and ``v * 2^-s`` for ``s < 0``. ``sat(v, n)`` clamps ``v`` to the
+signed ``n``-bit range ``[-2^(n-1), 2^(n-1) - 1]``. ``usat(v, n)`` clamps to
+``[0, 2^n - 1]``. A complex value ``z`` has parts ``z.i`` and ``z.q``, and
+``conj(z) = (z.i, -z.q)``. A complex product ``a * b`` is
+``(a.i b.i - a.q b.q, a.i b.q + a.q b.i)``, formed at full width before any
+shift. ``msb(v)`` is the position of the leading one of ``v > 0``.
+
+A sample on any 32-bit bus holds I in bits 31:16 and Q in bits 15:0, both
+signed Q1.15. Antenna ``a`` of a 128-bit bus sits in bits ``32a+31:32a``.
+
+Clock, reset and acceptance
+---------------------------
+
+There is one clock, ``clk``, at 983.04 MHz (1,017 ps), 16 times the antenna
+rate of 61.44 MSPS. In scan shift it runs at 200 MHz with ``scan_en`` high.
+Every flop is a scan flop with a synchronous reset.
+
+All inputs are sampled at rising edges of ``clk``. We number the edges and say
+that a strobe "is at edge ``t``" when the input is high at that edge. Outputs
+are described by the value that a register clocked by ``clk`` would sample at
+an edge.
+
+``rst_n`` is asynchronous to ``clk``. ``pimc_reset`` synchronizes it in two
+stages (``pimc_sync``) and sends a registered copy to each lane. Number the
+edges after ``rst_n`` rises 1, 2, 3 and so on.
+
+* ``rst_n`` must stay low for at least 6 cycles. That covers the two
+  synchronizer stages, the registered lane copies and one edge on every
+  synchronously reset flop. Clock gates open while their local reset is
+  asserted, so gated registers see that edge too.
+* Strobes at edges 1 to 5 are ignored and not counted. From edge 6 on, the
+  ports take transfers as described below.
+* ``rx_out_valid``, ``rx_out_data`` and ``rx_out_side`` are 0 from the
+  fifth edge after ``rst_n`` falls until the first output strobe after the
+  reset. In the four edges after ``rst_n`` falls they are not specified,
+  because the reset is still passing the synchronizer.
+
+A reset returns every register, counter, flag, pointer and fill count to its
+reset value. SRAM contents are not cleared; the fill counts make sure that no
+output depends on them.
+
+Outputs are 0 whenever ``rx_out_valid`` is 0.
+
+Frames
+------
+
+The first RX strobe accepted after reset, at edge ``T0``, starts a frame
+counter. Slot ``s`` of an edge ``t`` is ``(t - T0) mod 16`` and a frame starts
+at every slot-0 edge while the counter runs. Frames are numbered from 0 since
+reset, and the count continues across re-acquisitions. A frame starts whether
+or not an RX strobe arrives in it.
+
+An RX strobe at slot 0 is accepted and belongs to the frame that starts at that
+edge. An RX strobe at any other slot is dropped and counted in
+``RX_DROP_COUNT``. Missing strobes are allowed.
+
+Re-acquisition
+~~~~~~~~~~~~~~
+
+If an RX strobe at edge ``t`` is dropped, the previous RX strobe was at edge
+``t - 16`` in the same slot and was dropped too, and no strobe was accepted
+between them, then ``pimc_rx_io`` re-acquires the phase:
+
+1. ``REACQ_COUNT`` counts the event. No RX strobe is accepted from edge ``t``
+   on until the restart, and each one at edges ``t + 1`` or later is counted
+   in ``LOST_COUNT``.
+2. Frames keep starting in the old phase at slot-0 edges before ``t + 48``.
+   No frame starts at edges from ``t + 48`` until the restart.
+3. The first RX strobe at edge ``t + 128`` or later restarts the counter with
+   ``T0`` at its edge, and is accepted.
+
+The halt from ``t + 48`` lets every frame in flight leave the lanes, because
+the lane schedule is conflict-free only for frames exactly 16 cycles apart.
+Adapted state is kept. The lanes do not advance in the halt, so the NCO and
+delay lines miss those frames and the weights adapt again.
+
+TX ingress and alignment
+------------------------
+
+A TX strobe at edge ``t`` is accepted if it is the first since reset or the
+previous accepted one was at edge ``t - 16`` or earlier. A closer strobe is
+dropped with its sideband word and counted in ``TX_DROP_COUNT``.
+
+Each accepted sample is written to the four antennas' SRAMs (one
+``pimc_sram_256x32`` per TX antenna) at address ``w mod 256``, where ``w``
+counts writes since reset. The write is at edge ``t + 3``, unless the counter
+runs and that edge falls in slots 1 to 8, in which case it waits for slot 9 of
+that frame. Lane ``i`` reads SRAM ``sel[i]`` at slot ``2i + 1``. No write lands
+in slots 1 to 8, so all lanes of a frame see the same write count ``w``. In
+short, a TX sample at edge ``t`` is first seen by the frame whose slot-0 edge is
+``t + 3`` or later.
+
+Lane ``i`` pairs frame ``f`` with the TX sample ``x = SRAM[sel[i]][(w - 1 -
+d[i]) mod 256]`` if ``d[i] < fill``, and with 0 otherwise. ``fill`` is the
+number of writes since reset, saturating at 256. ``sel[i]`` comes from
+``SRC_SEL`` and ``d[i]`` from ``TX_DELAY``\ ``i``. Two lanes may select the
+same SRAM; they read it in their own slots.
+
+Latency and pads
+~~~~~~~~~~~~~~~~
+
+The cleaned samples of all four lanes for the frame that starts at edge ``T``
+leave together: if the frame has an accepted RX strobe, ``rx_out_valid`` is 1
+at edge ``T + 96`` (``L_OUT = 96``) with the four cleaned samples on
+``rx_out_data``. A frame without an RX sample produces no output strobe.
+
+The top delivers each lane its frame strobe, frame number, aligned TX sample
+and RX sample in one cycle, at the same offset from ``T`` for every lane. TX
+samples of lanes 0 to 2 are therefore padded by 6, 4 and 2 cycles after their
+reads. The lane's own latency, from ``tx_valid`` to ``out_valid`` at its pins,
+is ``L_LANE = 64`` cycles. The top pads its output path to make up ``L_OUT``
+from the read slot, the register stages of the strip and ``L_LANE``; the pads
+are derived in doc/integration.rst.
+
+Lane arithmetic
+---------------
+
+A lane runs once per frame. Inputs of frame ``f``: the aligned TX sample ``x``
+(I and Q, 16-bit signed), the RX sample ``r`` and a flag ``v`` that says
+whether the frame has one. Registers are those in effect for frame ``f``
+(see *Configuration timing*).
+
+Basis generator (``pimc_basis``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+NCO. The phase ``theta`` is 16 bits, reset 0. Frame ``f`` uses ``theta_f``,
+and ``theta_{f+1} = (theta_f + NCO_STEP) mod 2^16``. With ``k = theta_f >> 8``,
+the quarter-wave table is ``Q[j] = floor(32767 sin(2 pi j / 256) + 0.5)`` for
+``j = 0..64``, and with quadrant ``h = k >> 6`` and ``j = k mod 64``:
+
+====  ===========  ===========
+h     sin          cos
+====  ===========  ===========
+0     ``Q[j]``     ``Q[64-j]``
+1     ``Q[64-j]``  ``-Q[j]``
+2     ``-Q[j]``    ``-Q[64-j]``
+3     ``-Q[64-j]`` ``Q[j]``
+====  ===========  ===========
+
+Rotation, at full width (18-bit result)::
+
+    xr.i = asr(x.i cos - x.q sin, 15)
+    xr.q = asr(x.i sin + x.q cos, 15)
+
+Powers of ``p = |x|^2``, unsigned Q2.15 and wider. The rotation leaves
+``|x|`` unchanged, so ``p`` is taken from ``x``::
+
+    p  = (x.i^2 + x.q^2) >> 15          17 bits, at most 65536 (2.0)
+    p2 = (p * p) >> 15                  18 bits, at most 4.0
+    p3 = (p2 * p) >> 15                 19 bits, at most 8.0
+    p4 = (p2 * p2) >> 15                20 bits, at most 16.0
+
+Terms, in branch format (14-bit signed Q1.13) with the gain ``g_n`` of their
+order (``GAIN``, 0 to 15, a left shift)::
+
+    u0 = sat(asr(xr * p,  17 - g3), 14)    third order
+    u1 = sat(asr(xr * p2, 17 - g5), 14)    fifth order
+    u2 = sat(asr(xr * p3, 17 - g7), 14)    seventh order
+    u3 = sat(asr(xr * p4, 17 - g9), 14)    ninth order
+
+(``xr * pn`` scales each part by the real ``pn``.) A full-scale corner sample
+(-1, -1) gives ``p = 65536``, ``p4 = 524288`` and ``|xr p4|`` near 22.6, which
+needs 36 bits before the shift and saturates every branch.
+
+Gram-Schmidt lattice (``pimc_lattice``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+State: six coefficients ``k10 k20 k30 k21 k31 k32`` (18-bit signed, LSB
+2^-14), four powers ``P0..P3`` (28-bit unsigned, LSB 2^-26), three
+reciprocal mantissas ``R0..R2`` (16-bit unsigned Q2.14) with exponents
+``ER0..ER2``. Registers: ``mu`` and ``a`` and ``q`` from ``LATTICE_CTRL``.
+``Pmin = 2^(26 - q)``.
+
+Apply. Each step forms ``e = u - k b`` at branch width::
+
+    apply(u, k, b) = sat(u - asr(k * b, 14), 14)    per part
+
+    b0 = u0
+    e10 = apply(u1, k10, b0)    e20 = apply(u2, k20, b0)    e30 = apply(u3, k30, b0)
+    b1 = e10
+    e21 = apply(e20, k21, b1)   e31 = apply(e30, k31, b1)
+    b2 = e21
+    e32 = apply(e31, k32, b2)
+    b3 = e32
+
+Prescale. For each reference branch ``j = 0, 1, 2``, with ``R_j`` and ``ER_j``
+from the end of the previous frame::
+
+    c_j = sat(asr(R_j * conj(b_j), ER_j + mu - 11), 20)    per part; LSB 2^-13
+
+Correlate, truncate and accumulate, for each coefficient ``k_ij`` with its own
+error ``e_ij`` and reference ``c_j``::
+
+    upd = e_ij * c_j                      update register, 35 bits per part; LSB 2^-26
+    tr  = asr(upd, 12)                    truncate stage, 23 bits; A0 drops 12 bits
+    k_ij = sat(k_ij + tr, 18)             accumulate
+
+In B1 the truncate stage ORs the dropped bits into the kept LSB, in each
+part: ``tr = asr(upd, 12) | (upd mod 2^12 != 0)``. The coefficient used by
+frame ``f + 1`` is the one that frame ``f`` wrote. If an accumulate
+saturates, the lane's coefficient-saturated flag is set.
+
+Powers, after the applies of frame ``f``, for ``j = 0..3``::
+
+    s_j = b_j.i^2 + b_j.q^2
+    P_j = P_j + asr(s_j - P_j, a)
+    if P_j < Pmin: P_j = Pmin, and the power-floor flag is set
+
+Reciprocals, for ``j = 0..2``, from the new ``P_j``. ``E = msb(P_j)``, and the
+normalized mantissa ``m = asr(P_j, E - 15)`` lies in ``[2^15, 2^16)``, so
+``1/P_j = (2^16/m) 2^(25-E)`` in real terms. ``R`` tracks ``2^16/m`` in Q2.14::
+
+    R = asr(R_j, ER_j - E)                # follow the exponent
+    R = min(max(R, 1), 2^15)              # keep m R below 2 so the step converges
+    t = (m * R) >> 16                     # m R in Q2.14
+    R_j = (R * (2^15 - t)) >> 14          # R (2 - m R)
+    R_j = min(max(R_j, 1), 2^15)
+    ER_j = E
+
+Reset and lane restart set ``P_j = Pmin``, ``R_j = 2^15`` (2.0),
+``ER_j = 26 - q`` and every coefficient to 0. From there the Newton step is
+exact: ``m = 2^15``, ``t = 2^14`` and ``R`` stays 2.0. Zero is a fixed point of
+the step, so ``R`` is never allowed to reach it. ``1/P3`` is not kept because
+nothing reads it.
+
+Branch delay lines (``pimc_delay_line``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each branch ``b0..b3`` is written once per frame into its own
+``pimc_sram_64x28`` (14-bit I in bits 27:14, Q in 13:0) at address ``f mod
+64``, where ``f`` counts the lane's frames since reset. The tap ``x_bm`` of frame
+``f`` is branch ``b`` of frame ``f - t[b][m]`` if ``t[b][m] < fill_b``, and 0
+otherwise. ``fill_b`` counts the writes since reset including frame ``f``'s,
+saturating at 64. The write of frame ``f`` comes before its reads, so a tap
+delay of 0 reads the sample written in the same frame, and delay 63 reads the
+oldest entry, which frame ``f + 1`` overwrites.
+
+NLMS bank (``pimc_nlms``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+State: weights ``w[b][m]`` (24-bit signed, LSB 2^-20) for ``b = 0..3`` and
+``m = 0..M-1``, the energy reciprocal ``RE`` (Q2.14) with exponent ``ERE``.
+Registers: ``mu_w`` and ``clip_sh`` from ``NLMS_CTRL``, tap delays
+``t[b][m]``.
+
+Estimate, over all ``4 M`` taps at full width::
+
+    acc = sum over b, m of w[b][m] * x_bm      LSB 2^-33
+    y   = sat(asr(acc, 18), 18)                per part; LSB 2^-15
+
+Energy, after the powers of frame ``f``, with the same Newton step and limits
+as the lattice's reciprocals (``E = msb(En)``, ``m = asr(En, E - 15)``)::
+
+    En = M (P0 + P1 + P2 + P3)
+    RE, ERE = newton(RE, ERE, En)
+
+Reset and lane restart set ``RE = 2^15`` and ``ERE = msb(4 M Pmin)``.
+
+Update. Only a frame with an RX sample updates the weights. With the output
+``e`` and clip flag ``c`` of the output stage::
+
+    sh   = ERE + mu_w + (clip_sh if c else 0) - 20
+    g    = sat(asr(RE * e, sh), 24)                 per part; LSB 2^-24
+    w[b][m] = sat(w[b][m] + asr(g * conj(x_bm), 17), 24)
+
+The update uses the ``RE`` of frame ``f`` and exactly the taps ``x_bm`` that
+formed ``y(f)``, held in flops since their read, because a re-read after the
+next write would see an overwritten entry at delay 63. The update from frame
+``f`` is applied after ``y(f + 1)`` is formed and before ``y(f + 2)``. A weight
+that saturates sets the weight-saturated flag.
+
+A clipped residual still updates, from the saturated ``e`` and with a step
+``2^clip_sh`` times smaller. Skipping such updates could freeze the canceller
+for good once every sample clips, as after a large gain change.
+
+Output stage (``pimc_lane_out``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a frame with an RX sample::
+
+    d = r - y                     per part, 19 bits
+    e = sat(d, 16)                the cleaned sample on out_data
+    c = (e != d) in either part   registered; selects the clip step
+
+Lane status flags (``pimc_ring_node``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====  ===================  ===============================================
+bit   name                 set when
+====  ===================  ===============================================
+0     power floor          a power ``P0..P3`` is clamped to ``Pmin``
+1     coefficient sat      a lattice accumulate saturates
+2     weight sat           an NLMS weight saturates
+3     output clip          B1: a cleaned sample clips. A0 reads 0; the bit is driven by a tie cell
+====  ===================  ===============================================
+
+Flags are sticky. A status read captures them and clears them in the same
+cycle, and a set in that cycle stays set for the next read. The ring master
+keeps the captured words until the reply has left, so no clear follows the
+reply and no event between capture and reply is lost.
+
+Slot tables
+-----------
+
+Resources are issued modulo 16, so every table repeats each frame. Slot 0 of
+each unit is its own frame start. The tables are the contract for the RTL's
+assertions (no unit issued twice in one slot, and each coefficient written
+before it is read again).
+
+Lattice
+~~~~~~~
+
+The complex multiplier has 3 stages, the real multiplier 2 and the squarer 1.
+``A`` is an apply, ``C`` a correlate, ``N`` a Newton product and ``S`` a
+prescale product.
+
+====  ==================  ================  ==========
+slot  complex multiplier  real multiplier   squarer
+====  ==================  ================  ==========
+0     A k10 b0            S c0.i            ``|b0|^2``
+1     A k20 b0            S c0.q
+2     A k30 b0            N R2 (2nd, f-1)
+3
+4     C k10               S c1.i            ``|b1|^2``
+5     A k21 b1            S c1.q
+6     A k31 b1            N R0 (1st)
+7     C k20
+8     C k30               N R1 (1st)
+9     A k32 b2            S c2.i            ``|b2|^2``
+10    C k21               S c2.q
+11    C k31               N R0 (2nd)
+12                        N R1 (2nd)
+13    C k32               N R2 (1st)        ``|b3|^2``
+14
+15                        N R2 (2nd)
+====  ==================  ================  ==========
+
+A product issued in slot ``s`` of the complex multiplier is in its output
+register (the update register, for a correlate) at the end of slot ``s + 2``.
+The error of an apply is registered in slot ``s + 3``. The truncate stage
+loads in slot ``s + 3`` of a correlate and the accumulate writes the
+coefficient in slot ``s + 4``. A coefficient is read in the slot before its
+apply.
+
+=========  ====  =====  =========  ========  ===========  ====
+coeff.     read  apply  correlate  truncate  accumulate   loop
+=========  ====  =====  =========  ========  ===========  ====
+k10        -1    0      4          7         8            10
+k20        0     1      7          10        11           12
+k30        1     2      8          11        12           12
+k21        4     5      10         13        14           11
+k31        5     6      11         14        15           11
+k32        8     9      13         16        17           10
+=========  ====  =====  =========  ========  ===========  ====
+
+Every loop closes within 12 cycles, so sample ``n + 1`` reads the coefficient
+that sample ``n`` wrote, and the 16-cycle frame leaves at least 4 cycles to
+spare. The prescale ``c0`` is ready in slot 4, ``c1`` in slot 8 and ``c2`` in
+slot 13. The Newton step of ``R2`` ends in slot 0 of the next frame, well before
+its prescale in slot 9. The RTL may move an operation where the table leaves room; its assertions
+state the table that it implements.
+
+NLMS
+~~~~
+
+Each tap engine ``m`` has two real multipliers (24 x 14) and serves the four
+branches: slots 0 to 7 form the estimate products of ``w[b][m] x_bm`` for
+``b = 0..3`` (two real products per slot), and slots 8 to 15 the update
+products ``g * conj(x_bm)`` of the frame before. A step of ``M`` adds one
+engine, so the frame stays at 16 cycles.
+
+SRAM accesses per frame
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ===  ========  ==============  =================
+memory             M    writes    reads           free slots
+=================  ===  ========  ==============  =================
+TX 256x32 (each)   any  1         up to 4         11 or more
+delay line 64x28   3    1         3               12
+delay line 64x28   4    1         4               11
+delay line 64x28   5    1         5               10
+=================  ===  ========  ==============  =================
+
+Configuration timing
+--------------------
+
+Packets are described in doc/interface.rst. Let the end word of a request be at
+edge ``t_end``, and let ``N`` be the number of frames that started at edges up
+to ``t_end + 4``.
+
+* A write, and a lane restart, takes effect from frame ``N + 2``. Every
+  computation of that frame and the later ones uses the new value, and every
+  computation of earlier frames the old one. This holds for lane registers and
+  for ``SRC_SEL`` and ``TX_DELAY``.
+* A read returns the last value written to a configuration register, and the
+  value at edge ``t_end + 8`` of a counter or power register. A counter counts
+  an event at edge ``t`` from edge ``t + 4``. The power meter counts an output
+  strobe at edge ``t`` from edge ``t + 8``.
+* A status read reports the top's flags as of edge ``t_end + 8``, with the same
+  rule for events as the counters. A lane flag set by frame ``N - 6`` or earlier
+  is reported by this read; one set by frame ``N + 2`` or later is not. A flag
+  set by a frame in between is reported by this read or by the next one; which
+  one is free.
+* The reply's first word leaves on the first output strobe at edge ``t_end +
+  64`` or later, and each further word on the following strobes. A reply
+  waits while RX strobes are missing.
+* A reply is pending from ``t_end`` to the edge of its last word, both
+  included. A request whose end word falls in that interval is dropped and
+  counted in ``REQUEST_DROP_COUNT``.
+
+A lane restart returns one lane's coefficients, powers, reciprocals and weights
+to their reset values from frame ``N + 2``. Updates that frames before it would
+write later are discarded. Configuration, NCO phase, delay lines and the frame
+are untouched.
+
+Residual-power meter
+--------------------
+
+One squarer serves the four antennas within each frame. For every output
+strobe and antenna ``a``, with the cleaned sample ``e``::
+
+    s = e.i^2 + e.q^2
+    pm_a = pm_a + asr(s - pm_a, 6)           32 bits, reset 0
+    RESIDUAL_POWER_a = pm_a >> 16
+
+Counters and top flags
+----------------------
+
+Counters are 16 bits and saturate. The top's status word has: bit 0 an RX
+strobe dropped or lost, bit 1 a TX strobe dropped, bit 2 a re-acquisition,
+bit 3 a bad packet, bit 4 a request dropped, bit 5 reads 0.
