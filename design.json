@@ -1,0 +1,43 @@
+{
+  "top": "pimc_top",
+  "files": [
+    "rtl/pimc_pkg.sv",
+    "rtl/pimc_sync.sv",
+    "rtl/pimc_clock_gate.sv",
+    "rtl/pimc_sram_64x28.sv",
+    "rtl/pimc_sram_256x32.sv",
+    "rtl/pimc_sine_table.sv",
+    "rtl/pimc_basis.sv",
+    "rtl/pimc_lattice.sv",
+    "rtl/pimc_delay_line.sv",
+    "rtl/pimc_nlms.sv",
+    "rtl/pimc_lane_out.sv",
+    "rtl/pimc_ring_node.sv",
+    "rtl/pimc_lane.sv",
+    "rtl/pimc_reset.sv",
+    "rtl/pimc_tx_align.sv",
+    "rtl/pimc_cfg.sv",
+    "rtl/pimc_ring_master.sv",
+    "rtl/pimc_rx_io.sv",
+    "rtl/pimc_power_meter.sv",
+    "rtl/pimc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.017, "target_ns": 1.017}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "pimc_tb",
+    "files": ["tb/pimc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/pimc.py",
+  "macros": ["fakeram7_256x32", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/pimc_top/config.mk", "sdc": ["flow/sdc/pimc_top_func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_sample", "claimed": 16},
+  "lineage": {"kind": "own", "documents": []}
+}
