@@ -338,7 +338,7 @@ slot  complex multiplier  real multiplier   squarer
 ====  ==================  ================  ==========
 0     A k10 b0            S c0.i            ``|b0|^2``
 1     A k20 b0            S c0.q
-2     A k30 b0            N R2 (2nd, f-1)
+2     A k30 b0
 3
 4     C k10               S c1.i            ``|b1|^2``
 5     A k21 b1            S c1.q
@@ -358,22 +358,22 @@ A product issued in slot ``s`` of the complex multiplier is in its output
 register (the update register, for a correlate) at the end of slot ``s + 2``.
 The error of an apply is registered in slot ``s + 3``. The truncate stage
 loads in slot ``s + 3`` of a correlate and the accumulate writes the
-coefficient in slot ``s + 4``. A coefficient is read in the slot before its
-apply.
+coefficient in slot ``s + 4``. A coefficient is read in its apply slot, into
+the multiplier's operand register.
 
-=========  ====  =====  =========  ========  ===========  ====
-coeff.     read  apply  correlate  truncate  accumulate   loop
-=========  ====  =====  =========  ========  ===========  ====
-k10        -1    0      4          7         8            10
-k20        0     1      7          10        11           12
-k30        1     2      8          11        12           12
-k21        4     5      10         13        14           11
-k31        5     6      11         14        15           11
-k32        8     9      13         16        17           10
-=========  ====  =====  =========  ========  ===========  ====
+=========  ==========  =========  ========  ===========  ====
+coeff.     read/apply  correlate  truncate  accumulate   loop
+=========  ==========  =========  ========  ===========  ====
+k10        0           4          7         8            9
+k20        1           7          10        11           11
+k30        2           8          11        12           11
+k21        5           10         13        14           10
+k31        6           11         14        15           10
+k32        9           13         16        17           9
+=========  ==========  =========  ========  ===========  ====
 
 Every loop closes within 12 cycles, so sample ``n + 1`` reads the coefficient
-that sample ``n`` wrote, and the 16-cycle frame leaves at least 4 cycles to
+that sample ``n`` wrote, and the 16-cycle frame leaves at least 5 cycles to
 spare. The prescale ``c0`` is ready in slot 4, ``c1`` in slot 8 and ``c2`` in
 slot 13. The Newton step of ``R2`` ends in slot 0 of the next frame, well before
 its prescale in slot 9. The RTL may move an operation where the table leaves room; its assertions

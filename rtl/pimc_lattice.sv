@@ -1,0 +1,718 @@
+// Gram-Schmidt lattice of one lane. Each frame decorrelates the four basis
+// terms through six complex coefficients, updates every coefficient from its
+// own error and the prescaled reference of its branch, and tracks the branch
+// powers and the reciprocals of P0 to P2 by one Newton step. One complex
+// multiplier, one real multiplier and one squarer are issued from a fixed
+// 16-slot schedule, and every piece of state sits in flops.
+module pimc_lattice
+  import pimc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start,
+  input  logic         restart,
+  input  logic [111:0] u,
+  input  logic [3:0]   mu,
+  input  logic [3:0]   avg,
+  input  logic [4:0]   pmin_exp,
+  output logic         b_valid,
+  output logic [111:0] b,
+  output logic         power_valid,
+  output logic [111:0] power,
+  output logic         floor_hit,
+  output logic         coef_sat
+);
+
+  localparam int LAST_SLOT = 17;
+  localparam int NCOEF = 6;
+  localparam int CW = 2 * BRANCH_W;
+
+  // coefficient schedule, in the order k10 k20 k30 k21 k31 k32
+  localparam int APPLY_SLOT [NCOEF] = '{0, 1, 2, 5, 6, 9};
+  localparam int CORRELATE_SLOT [NCOEF] = '{4, 7, 8, 10, 11, 13};
+  localparam int TARGET [NCOEF] = '{1, 2, 3, 2, 3, 3};
+  localparam int REFERENCE [NCOEF] = '{0, 0, 0, 1, 1, 2};
+  localparam int ERROR_DELAY = 3;
+  localparam int ACCUMULATE_DELAY = 4;
+
+  // real multiplier schedule
+  localparam int PRESCALE_SLOT [3] = '{0, 4, 9};
+  localparam int NEWTON_FIRST_SLOT [3] = '{6, 8, 13};
+  localparam int NEWTON_SECOND_SLOT [3] = '{11, 12, 15};
+
+  // squarer and power update schedule
+  localparam int SQUARE_SLOT [4] = '{0, 4, 9, 13};
+
+  localparam int B_SLOT = 14;
+  localparam int POWER_SLOT = 17;
+  localparam int FLOOR_SLOT = 16;
+  localparam int SAT_SLOT = 17;
+
+  // frame slots
+  // slot[k] is high while a frame is in its slot k. Slots 16 and 17 of one
+  // frame overlap slots 0 and 1 of the next, where the schedule keeps every
+  // unit free.
+  logic [LAST_SLOT:1] slot_q;
+  logic [LAST_SLOT:0] slot;
+
+  assign slot = {slot_q, start};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) slot_q <= '0;
+    else slot_q <= slot[LAST_SLOT-1:0];
+  end
+
+  // restart
+  // The first frame after reset takes the restart values from its own
+  // LATTICE_CTRL, like a lane restart.
+  logic fresh;
+  logic restart_now;
+  logic restart_q;
+
+  assign restart_now = start & (restart | fresh);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b1;
+      restart_q <= 1'b0;
+    end else begin
+      if (start) fresh <= 1'b0;
+      restart_q <= restart_now;
+    end
+  end
+
+  // power floor
+  logic [4:0] floor_exp;
+  logic [27:0] power_floor;
+  logic [27:0] floor_mask;
+
+  assign floor_exp = (pmin_exp > 5'd26) ? 5'd0 : 5'd26 - pmin_exp;
+  assign power_floor = 28'd1 << floor_exp;
+  assign floor_mask = ~(power_floor - 28'd1);
+
+  // branch registers
+  // Each holds u of its branch from slot 0 and is overwritten in place by
+  // every apply on that branch, so it ends as b0, b1, b2 or b3.
+  logic [CW-1:0] branch [4];
+  logic [CW-1:0] error_value;
+  logic [3:0] error_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 4; j++) branch[j] <= '0;
+    end else if (start) begin
+      for (int j = 0; j < 4; j++) branch[j] <= u[CW*j +: CW];
+    end else begin
+      for (int j = 1; j < 4; j++) begin
+        if (error_write[j]) branch[j] <= error_value;
+      end
+    end
+  end
+
+  // coefficient and prescale registers
+  // c0 and c2 share a prescale register, because c0 is last read in slot 8
+  // and c2 first written in slot 11.
+  logic signed [17:0] coef_i [NCOEF];
+  logic signed [17:0] coef_q [NCOEF];
+  logic signed [19:0] prescale_i [2];
+  logic signed [19:0] prescale_q [2];
+
+  // complex multiplier issue
+  logic [NCOEF-1:0] apply_issue;
+  logic [NCOEF-1:0] correlate_issue;
+  logic [NCOEF-1:0] coef_read;
+
+  for (genvar c = 0; c < NCOEF; c++) begin : g_issue
+    assign apply_issue[c] = slot[APPLY_SLOT[c]];
+    assign correlate_issue[c] = slot[CORRELATE_SLOT[c]];
+  end
+
+  // A restarted frame reads zero coefficients until the clear at the end of
+  // slot 1 has landed.
+  assign coef_read[0] = apply_issue[0] & ~restart_now;
+  assign coef_read[1] = apply_issue[1] & ~restart_q;
+  assign coef_read[NCOEF-1:2] = apply_issue[NCOEF-1:2];
+
+  logic signed [19:0] cm_a_i;
+  logic signed [19:0] cm_a_q;
+  logic signed [13:0] cm_b_i;
+  logic signed [13:0] cm_b_q;
+
+  always_comb begin
+    cm_a_i = '0;
+    cm_a_q = '0;
+    cm_b_i = '0;
+    cm_b_q = '0;
+    for (int c = 0; c < NCOEF; c++) begin
+      if (coef_read[c]) begin
+        cm_a_i |= 20'(coef_i[c]);
+        cm_a_q |= 20'(coef_q[c]);
+      end
+      if (correlate_issue[c]) begin
+        cm_a_i |= prescale_i[REFERENCE[c] % 2];
+        cm_a_q |= prescale_q[REFERENCE[c] % 2];
+        cm_b_i |= branch[TARGET[c]][CW-1:BRANCH_W];
+        cm_b_q |= branch[TARGET[c]][BRANCH_W-1:0];
+      end
+      if (apply_issue[c]) begin
+        if (c == 0) begin
+          cm_b_i |= u[CW-1:BRANCH_W];
+          cm_b_q |= u[BRANCH_W-1:0];
+        end else begin
+          cm_b_i |= branch[REFERENCE[c]][CW-1:BRANCH_W];
+          cm_b_q |= branch[REFERENCE[c]][BRANCH_W-1:0];
+        end
+      end
+    end
+  end
+
+  // The 12 low bits of the update register have no load in this revision.
+  // They stay as flops so that a metal fix can round the truncate stage.
+  // verilator lint_off UNUSEDSIGNAL
+  (* keep *) logic signed [34:0] update_i;
+  (* keep *) logic signed [34:0] update_q;
+  // verilator lint_on UNUSEDSIGNAL
+
+  pimc_lattice_cmul u_cmul (
+    .clk,
+    .rst_n,
+    .a_i(cm_a_i),
+    .a_q(cm_a_q),
+    .b_i(cm_b_i),
+    .b_q(cm_b_q),
+    .update_i,
+    .update_q
+  );
+
+  // apply error
+  logic [NCOEF-1:0] error_stage;
+  logic [CW-1:0] error_source;
+  logic signed [13:0] source_i;
+  logic signed [13:0] source_q;
+  logic signed [21:0] difference_i;
+  logic signed [21:0] difference_q;
+
+  for (genvar c = 0; c < NCOEF; c++) begin : g_error
+    assign error_stage[c] = slot[APPLY_SLOT[c] + ERROR_DELAY];
+  end
+
+  always_comb begin
+    error_write = '0;
+    error_source = '0;
+    for (int c = 0; c < NCOEF; c++) begin
+      if (error_stage[c]) begin
+        error_write[TARGET[c]] = 1'b1;
+        error_source |= branch[TARGET[c]];
+      end
+    end
+  end
+
+  assign source_i = error_source[CW-1:BRANCH_W];
+  assign source_q = error_source[BRANCH_W-1:0];
+  assign difference_i = 22'(source_i) - 22'($signed(update_i[34:14]));
+  assign difference_q = 22'(source_q) - 22'($signed(update_q[34:14]));
+  assign error_value = {saturate_branch(difference_i), saturate_branch(difference_q)};
+
+  // truncate stage
+  // Nothing but wire sits in front of it, so a later revision can OR the
+  // dropped bits into the LSB without touching the accumulate loop.
+  (* keep *) logic signed [22:0] truncate_i;
+  (* keep *) logic signed [22:0] truncate_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      truncate_i <= '0;
+      truncate_q <= '0;
+    end else begin
+      truncate_i <= update_i[34:12];
+      truncate_q <= update_q[34:12];
+    end
+  end
+
+  // accumulate
+  logic [NCOEF-1:0] accumulate_stage;
+  logic signed [17:0] old_i;
+  logic signed [17:0] old_q;
+  logic signed [23:0] total_i;
+  logic signed [23:0] total_q;
+  logic signed [17:0] new_i;
+  logic signed [17:0] new_q;
+  logic coef_clipped;
+
+  for (genvar c = 0; c < NCOEF; c++) begin : g_accumulate
+    assign accumulate_stage[c] = slot[CORRELATE_SLOT[c] + ACCUMULATE_DELAY];
+  end
+
+  always_comb begin
+    old_i = '0;
+    old_q = '0;
+    for (int c = 0; c < NCOEF; c++) begin
+      if (accumulate_stage[c]) begin
+        old_i |= coef_i[c];
+        old_q |= coef_q[c];
+      end
+    end
+  end
+
+  assign total_i = 24'(old_i) + 24'(truncate_i);
+  assign total_q = 24'(old_q) + 24'(truncate_q);
+  assign new_i = saturate_coef(total_i);
+  assign new_q = saturate_coef(total_q);
+  assign coef_clipped = (|accumulate_stage) & ((24'(new_i) != total_i) | (24'(new_q) != total_q));
+
+  // The clear of a restart lands at the end of slot 1, after the last
+  // accumulate of the previous frame, whose saturation still counts for that
+  // frame but whose write is dropped.
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_q) begin
+      for (int c = 0; c < NCOEF; c++) begin
+        coef_i[c] <= '0;
+        coef_q[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < NCOEF; c++) begin
+        if (accumulate_stage[c]) begin
+          coef_i[c] <= new_i;
+          coef_q[c] <= new_q;
+        end
+      end
+    end
+  end
+
+  // squarer
+  // Each part is squared as three 7-bit products, summed in the power stage.
+  logic [3:0] square_issue;
+  logic [CW-1:0] square_source;
+  logic [12:0] square_high_i;
+  logic [12:0] square_high_q;
+  logic signed [13:0] square_mixed_i;
+  logic signed [13:0] square_mixed_q;
+  logic [13:0] square_low_i;
+  logic [13:0] square_low_q;
+
+  for (genvar j = 0; j < 4; j++) begin : g_square
+    assign square_issue[j] = slot[SQUARE_SLOT[j]];
+  end
+
+  always_comb begin
+    square_source = square_issue[0] ? u[CW-1:0] : '0;
+    for (int j = 1; j < 4; j++) begin
+      if (square_issue[j]) square_source |= branch[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      square_high_i <= '0;
+      square_high_q <= '0;
+      square_mixed_i <= '0;
+      square_mixed_q <= '0;
+      square_low_i <= '0;
+      square_low_q <= '0;
+    end else begin
+      square_high_i <= square_high(square_source[27:21]);
+      square_high_q <= square_high(square_source[13:7]);
+      square_mixed_i <= square_mixed(square_source[27:21], square_source[20:14]);
+      square_mixed_q <= square_mixed(square_source[13:7], square_source[6:0]);
+      square_low_i <= square_low(square_source[20:14]);
+      square_low_q <= square_low(square_source[6:0]);
+    end
+  end
+
+  // power update, first stage: asr(s - P, a)
+  logic [27:0] power_reg [4];
+  logic [3:0] power_step_stage;
+  logic [3:0] power_write_stage;
+  logic [27:0] step_power;
+  logic [27:0] square_sum;
+  logic signed [28:0] power_difference;
+  logic [27:0] power_step;
+
+  for (genvar j = 0; j < 4; j++) begin : g_power_stage
+    assign power_step_stage[j] = slot[SQUARE_SLOT[j] + 1];
+    assign power_write_stage[j] = slot[SQUARE_SLOT[j] + 2];
+  end
+
+  // P0 of a restarted frame is still the old one in slot 1.
+  always_comb begin
+    step_power = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (power_step_stage[j]) step_power |= power_reg[j];
+    end
+    if (restart_q) step_power = power_floor;
+  end
+
+  assign square_sum = (28'(square_high_i) << 14) + 28'(29'(square_mixed_i) <<< 8) + 28'(square_low_i)
+                    + (28'(square_high_q) << 14) + 28'(29'(square_mixed_q) <<< 8) + 28'(square_low_q);
+  assign power_difference = $signed({1'b0, square_sum}) - $signed({1'b0, step_power});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) power_step <= '0;
+    else power_step <= 28'(power_difference >>> avg);
+  end
+
+  // power update, second stage: add and floor
+  logic [27:0] write_power;
+  logic [27:0] power_sum;
+  logic power_low;
+  logic floor_pending;
+
+  always_comb begin
+    write_power = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (power_write_stage[j]) write_power |= power_reg[j];
+    end
+  end
+
+  assign power_sum = write_power + power_step;
+  assign power_low = (power_sum & floor_mask) == '0;
+
+  // The clear of a restart waits for slot 1 so that the previous frame's
+  // powers are still on the port in its slot 17.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 4; j++) power_reg[j] <= 28'd1 << 6;
+    end else if (restart_q) begin
+      for (int j = 0; j < 4; j++) power_reg[j] <= power_floor;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        if (power_write_stage[j]) power_reg[j] <= power_low ? power_floor : power_sum;
+      end
+    end
+  end
+
+  // reciprocal registers
+  logic [15:0] recip [3];
+  logic [4:0] recip_exp [3];
+
+  // reciprocal alignment
+  // Normalizes the new P_j and shifts R_j to its exponent in one stage. The
+  // aligned value replaces R_j until the Newton step writes the result.
+  logic [2:0] align_stage;
+  logic [27:0] align_power;
+  logic [15:0] align_recip;
+  logic [4:0] align_recip_exp;
+  logic [4:0] leading_zeros;
+  logic [15:0] mantissa;
+  logic [4:0] exponent;
+  logic [42:0] recip_scaled;
+  logic [42:0] recip_shifted;
+  logic [15:0] recip_aligned;
+
+  for (genvar j = 0; j < 3; j++) begin : g_align
+    assign align_stage[j] = slot[NEWTON_FIRST_SLOT[j] - 1];
+  end
+
+  always_comb begin
+    align_power = '0;
+    align_recip = '0;
+    align_recip_exp = '0;
+    for (int j = 0; j < 3; j++) begin
+      if (align_stage[j]) begin
+        align_power |= power_reg[j];
+        align_recip |= recip[j];
+        align_recip_exp |= recip_exp[j];
+      end
+    end
+  end
+
+  always_comb begin
+    leading_zeros = 5'd27;
+    for (int n = 0; n < 28; n++) begin
+      if (align_power[n]) leading_zeros = 5'(27 - n);
+    end
+  end
+
+  assign mantissa = 16'((align_power << leading_zeros) >> 12);
+  assign exponent = 5'd27 - leading_zeros;
+  assign recip_scaled = {align_recip, 27'd0} >> align_recip_exp;
+  assign recip_shifted = recip_scaled >> leading_zeros;
+  assign recip_aligned = clamp_recip(recip_shifted);
+
+  // real multiplier operands, loaded the slot before issue
+  logic [15:0] rm_a;
+  logic signed [16:0] rm_b;
+  logic [15:0] rm_a_next;
+  logic signed [16:0] rm_b_next;
+  logic [15:0] rm_a_issue;
+  logic signed [16:0] rm_b_issue;
+  logic [30:0] rm_product;
+  logic [14:0] newton_t;
+
+  // issue slot of each product, loads one slot earlier
+  logic [2:0] prescale_i_load;
+  logic [2:0] prescale_q_load;
+  logic [2:0] newton_first_load;
+  logic [2:0] newton_second_load;
+
+  for (genvar j = 0; j < 3; j++) begin : g_rm_load
+    if (j == 0) begin : g_first
+      assign prescale_i_load[j] = 1'b0;
+    end else begin : g_later
+      assign prescale_i_load[j] = slot[PRESCALE_SLOT[j] - 1];
+    end
+    assign prescale_q_load[j] = slot[PRESCALE_SLOT[j]];
+    assign newton_first_load[j] = slot[NEWTON_FIRST_SLOT[j] - 1];
+    assign newton_second_load[j] = slot[NEWTON_SECOND_SLOT[j] - 1];
+  end
+
+  always_comb begin
+    rm_a_next = recip[0];
+    rm_b_next = rm_b;
+    for (int j = 0; j < 3; j++) begin
+      if (prescale_i_load[j]) begin
+        rm_a_next = recip[j];
+        rm_b_next = 17'($signed(error_value[CW-1:BRANCH_W]));
+      end
+      if (prescale_q_load[j]) begin
+        rm_a_next = recip[j];
+        rm_b_next = (j == 0) ? -17'($signed(u[BRANCH_W-1:0])) : -17'($signed(branch[j][BRANCH_W-1:0]));
+      end
+      if (newton_first_load[j]) begin
+        rm_a_next = recip_aligned;
+        rm_b_next = 17'(mantissa);
+      end
+      if (newton_second_load[j]) begin
+        rm_a_next = recip[j];
+        if (j < 2) rm_b_next = 17'(newton_t);
+      end
+    end
+    if (restart_now) rm_a_next = 16'h8000;
+  end
+
+  // t of the last Newton product comes straight from the product register
+  logic rm_b_product;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rm_a <= 16'h8000;
+      rm_b <= '0;
+      rm_b_product <= 1'b0;
+    end else begin
+      rm_a <= rm_a_next;
+      rm_b <= rm_b_next;
+      rm_b_product <= newton_second_load[2];
+    end
+  end
+
+  // R0 of a restarted frame is still the old one in slot 0, and b0.i comes
+  // straight from the port.
+  assign rm_a_issue = restart_now ? 16'h8000 : rm_a;
+
+  always_comb begin
+    if (start) rm_b_issue = 17'($signed(u[CW-1:BRANCH_W]));
+    else if (rm_b_product) rm_b_issue = 17'(rm_product[30:16]);
+    else rm_b_issue = rm_b;
+  end
+
+  pimc_lattice_rmul u_rmul (
+    .clk,
+    .rst_n,
+    .a(rm_a_issue),
+    .b(rm_b_issue),
+    .product(rm_product)
+  );
+
+  // prescale shift ER_j + mu, formed while the product is in the multiplier
+  logic [5:0] prescale_shift;
+  logic [2:0] prescale_shift_stage;
+
+  for (genvar j = 0; j < 3; j++) begin : g_shift_stage
+    assign prescale_shift_stage[j] = slot[PRESCALE_SLOT[j] + 1] | slot[PRESCALE_SLOT[j] + 2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prescale_shift <= '0;
+    end else begin
+      for (int j = 0; j < 3; j++) begin
+        if (prescale_shift_stage[j]) prescale_shift <= 6'(recip_exp[j]) + 6'(mu);
+      end
+    end
+  end
+
+  // real multiplier results
+  logic [2:0] prescale_i_done;
+  logic [2:0] prescale_q_done;
+  logic [1:0] newton_t_done;
+  logic [2:0] newton_done;
+  logic signed [40:0] prescale_wide;
+  logic signed [40:0] prescale_shifted;
+  logic signed [19:0] prescale_value;
+  logic [15:0] newton_recip;
+  logic [30:0] newton_difference;
+  logic [15:0] newton_value;
+
+  for (genvar j = 0; j < 3; j++) begin : g_rm_done
+    assign prescale_i_done[j] = slot[PRESCALE_SLOT[j] + 2];
+    assign prescale_q_done[j] = slot[PRESCALE_SLOT[j] + 3];
+    assign newton_done[j] = slot[NEWTON_SECOND_SLOT[j] + 2];
+    if (j < 2) begin : g_t
+      assign newton_t_done[j] = slot[NEWTON_FIRST_SLOT[j] + 2];
+    end
+  end
+
+  // sat(asr(p, ER_j + mu - 11), 20), taken as (p << 11) >> (ER_j + mu)
+  assign prescale_wide = {rm_product[29:0], 11'd0};
+  assign prescale_shifted = prescale_wide >>> prescale_shift;
+  assign prescale_value = saturate_prescale(prescale_shifted);
+
+  always_comb begin
+    newton_recip = '0;
+    for (int j = 0; j < 3; j++) begin
+      if (newton_done[j]) newton_recip |= recip[j];
+    end
+  end
+
+  // R (2^15 - t) as (R << 15) - R t
+  assign newton_difference = {newton_recip, 15'd0} - rm_product;
+  assign newton_value = clamp_recip(43'(newton_difference >> 14));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int h = 0; h < 2; h++) begin
+        prescale_i[h] <= '0;
+        prescale_q[h] <= '0;
+      end
+      newton_t <= '0;
+    end else begin
+      for (int j = 0; j < 3; j++) begin
+        if (prescale_i_done[j]) prescale_i[j % 2] <= prescale_value;
+        if (prescale_q_done[j]) prescale_q[j % 2] <= prescale_value;
+      end
+      if (|newton_t_done) newton_t <= rm_product[30:16];
+    end
+  end
+
+  // The restart clear lands at the end of slot 0, so the Newton result of R2
+  // that the previous frame writes in its slot 17 is dropped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 3; j++) begin
+        recip[j] <= 16'h8000;
+        recip_exp[j] <= 5'd6;
+      end
+    end else if (restart_now) begin
+      for (int j = 0; j < 3; j++) begin
+        recip[j] <= 16'h8000;
+        recip_exp[j] <= floor_exp;
+      end
+    end else begin
+      for (int j = 0; j < 3; j++) begin
+        if (align_stage[j]) begin
+          recip[j] <= recip_aligned;
+          recip_exp[j] <= exponent;
+        end
+        if (newton_done[j] && !(j == 2 && restart_q)) recip[j] <= newton_value;
+      end
+    end
+  end
+
+  // flags
+  logic floor_seen;
+  logic clip_seen;
+
+  assign floor_pending = (|power_write_stage) & power_low;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      floor_seen <= 1'b0;
+      clip_seen <= 1'b0;
+      floor_hit <= 1'b0;
+      coef_sat <= 1'b0;
+    end else begin
+      floor_hit <= slot[FLOOR_SLOT] & floor_seen;
+      coef_sat <= slot[SAT_SLOT] & (clip_seen | coef_clipped);
+      if (slot[FLOOR_SLOT]) floor_seen <= 1'b0;
+      else if (floor_pending) floor_seen <= 1'b1;
+      if (slot[SAT_SLOT]) clip_seen <= 1'b0;
+      else if (coef_clipped) clip_seen <= 1'b1;
+    end
+  end
+
+  // outputs
+  assign b_valid = slot[B_SLOT];
+  assign b = {branch[3], branch[2], branch[1], branch[0]};
+  assign power_valid = slot[POWER_SLOT];
+  assign power = {power_reg[3], power_reg[2], power_reg[1], power_reg[0]};
+
+  // arithmetic helpers
+  function automatic logic signed [13:0] saturate_branch(input logic signed [21:0] value);
+    if (value > 22'sd8191) return 14'sd8191;
+    if (value < -22'sd8192) return -14'sd8192;
+    return 14'(value);
+  endfunction
+
+  function automatic logic signed [17:0] saturate_coef(input logic signed [23:0] value);
+    if (value > 24'sd131071) return 18'sd131071;
+    if (value < -24'sd131072) return -18'sd131072;
+    return 18'(value);
+  endfunction
+
+  function automatic logic signed [19:0] saturate_prescale(input logic signed [40:0] value);
+    if (value > 41'sd524287) return 20'sd524287;
+    if (value < -41'sd524288) return -20'sd524288;
+    return 20'(value);
+  endfunction
+
+  function automatic logic [15:0] clamp_recip(input logic [42:0] value);
+    if (value > 43'd32768) return 16'h8000;
+    if (value == '0) return 16'd1;
+    return 16'(value);
+  endfunction
+
+  function automatic logic [12:0] square_high(input logic signed [6:0] high);
+    return 13'(14'(high) * 14'(high));
+  endfunction
+
+  function automatic logic signed [13:0] square_mixed(input logic signed [6:0] high, input logic [6:0] low);
+    return 14'(high) * $signed(14'(low));
+  endfunction
+
+  function automatic logic [13:0] square_low(input logic [6:0] low);
+    return 14'(low) * 14'(low);
+  endfunction
+
+  // schedule checks
+  logic [11:0] rm_issue;
+  logic [5:0] written;
+
+  for (genvar j = 0; j < 3; j++) begin : g_rm_issue
+    assign rm_issue[4*j +: 4] = {slot[PRESCALE_SLOT[j]], slot[PRESCALE_SLOT[j] + 1], slot[NEWTON_FIRST_SLOT[j]], slot[NEWTON_SECOND_SLOT[j]]};
+  end
+
+  logic first_frame;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= '0;
+      first_frame <= 1'b0;
+    end else begin
+      written <= (written & ~apply_issue) | accumulate_stage;
+      if (start) first_frame <= restart_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(start && (|slot_q[FRAME-1:1])));
+      assert (one_or_none(12'({apply_issue, correlate_issue})));
+      assert (one_or_none(rm_issue));
+      assert (one_or_none(12'(square_issue)));
+      assert (one_or_none(12'(error_stage)));
+      assert (one_or_none(12'(accumulate_stage)));
+      assert (one_or_none(12'({prescale_i_done, prescale_q_done, newton_t_done, newton_done})));
+      assert (one_or_none(12'(power_step_stage)));
+      assert (one_or_none(12'(power_write_stage)));
+      assert (one_or_none(12'(align_stage)));
+      for (int c = 0; c < NCOEF; c++) begin
+        if (apply_issue[c] && !(start ? restart_now : first_frame)) assert (written[c]);
+      end
+    end
+  end
+
+  function automatic logic one_or_none(input logic [11:0] value);
+    return (value & (value - 12'd1)) == '0;
+  endfunction
+
+endmodule
