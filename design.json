@@ -8,8 +8,11 @@
     "rtl/pimc_sram_256x32.sv",
     "rtl/pimc_sine_table.sv",
     "rtl/pimc_basis.sv",
+    "rtl/pimc_lattice_cmul.sv",
+    "rtl/pimc_lattice_rmul.sv",
     "rtl/pimc_lattice.sv",
     "rtl/pimc_delay_line.sv",
+    "rtl/pimc_nlms_engine.sv",
     "rtl/pimc_nlms.sv",
     "rtl/pimc_lane_out.sv",
     "rtl/pimc_ring_node.sv",
@@ -23,21 +26,62 @@
     "rtl/pimc_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.017, "target_ns": 1.017}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.017,
+      "target_ns": 1.017
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "pimc_tb",
-    "files": ["tb/pimc_tb.sv"],
+    "files": [
+      "tb/pimc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=align",
+      "+test=taps",
+      "+test=reset",
+      "+test=phase",
+      "+test=fullscale",
+      "+test=status",
+      "+test=config",
+      "+test=clip",
+      "+test=missing"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/pimc.py",
-  "macros": ["fakeram7_256x32", "fakeram7_64x28"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_64x28",
+    "pimc_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pimc_top/config.mk", "sdc": ["flow/sdc/pimc_top_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_sample", "claimed": 16},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pimc_top/config.mk",
+    "sdc": [
+      "flow/sdc/pimc_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_sample",
+    "claimed": 16
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,86 @@
+{
+  "top": "pimc_lane",
+  "files": [
+    "rtl/pimc_pkg.sv",
+    "rtl/pimc_clock_gate.sv",
+    "rtl/pimc_sram_64x28.sv",
+    "rtl/pimc_sine_table.sv",
+    "rtl/pimc_basis.sv",
+    "rtl/pimc_lattice_cmul.sv",
+    "rtl/pimc_lattice_rmul.sv",
+    "rtl/pimc_lattice.sv",
+    "rtl/pimc_delay_line.sv",
+    "rtl/pimc_nlms_engine.sv",
+    "rtl/pimc_nlms.sv",
+    "rtl/pimc_lane_out.sv",
+    "rtl/pimc_ring_node.sv",
+    "rtl/pimc_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.017,
+      "target_ns": 1.017
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pimc_tb",
+    "files": [
+      "rtl/pimc_sync.sv",
+      "rtl/pimc_sram_256x32.sv",
+      "rtl/pimc_reset.sv",
+      "rtl/pimc_tx_align.sv",
+      "rtl/pimc_cfg.sv",
+      "rtl/pimc_ring_master.sv",
+      "rtl/pimc_rx_io.sv",
+      "rtl/pimc_power_meter.sv",
+      "rtl/pimc_top.sv",
+      "tb/pimc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=align",
+      "+test=taps",
+      "+test=reset",
+      "+test=phase",
+      "+test=fullscale",
+      "+test=status",
+      "+test=config",
+      "+test=clip",
+      "+test=missing"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/pimc.py",
+  "macros": [
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pimc_lane/config.mk",
+    "sdc": [
+      "flow/sdc/pimc_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_sample",
+    "claimed": 16
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

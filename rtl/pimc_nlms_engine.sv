@@ -1,0 +1,310 @@
+// Tap engine m of the NLMS bank holds the four complex weights w[b][m], the tap registers of
+// two frames and two real 24 x 14 multipliers. In slots 0 to 7 it accumulates w[b][m] x_bm of
+// the current frame, and in slots 8 to 15 it updates w[b][m] from the previous frame's g and
+// taps. The operands are registered first. Stage 1 then keeps two partial products per
+// multiplier, stage 2 adds them into one real product sum, and stage 3 adds that sum into the
+// accumulator or, shifted down by 17, into the weight.
+module pimc_nlms_engine #(
+  parameter int TAP = 0
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  // taps from the four delay lines
+  input  logic [3:0]         tap_valid,
+  input  logic [11:0]        tap_index,
+  input  logic [3:0]         tap_parity,
+  input  logic [111:0]       tap_sample,
+
+  // issue slot
+  input  logic               issue_valid,
+  input  logic               issue_estimate,
+  input  logic [1:0]         issue_branch,
+  input  logic               issue_half,
+  input  logic               issue_parity,
+  input  logic signed [23:0] g_i,
+  input  logic signed [23:0] g_q,
+
+  // pipeline stages
+  input  logic               multiply_valid,
+  input  logic               combine_valid,
+  input  logic               combine_subtract,
+  input  logic [1:0]         combine_branch,
+  input  logic               combine_half,
+  input  logic               write_valid,
+  input  logic               write_estimate,
+  input  logic [1:0]         write_branch,
+  input  logic               write_half,
+  input  logic               write_clear,
+
+  output logic signed [41:0] acc_i,
+  output logic signed [41:0] acc_q,
+  output logic               saturated
+);
+
+  localparam int ACC_W = 42;
+  localparam int PRODUCT_W = 38;
+
+  // Tap registers, one per frame parity and branch
+  logic [27:0] hold [2][4];
+
+  for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+    for (genvar b = 0; b < 4; b++) begin : g_branch
+      logic hold_clk;
+      logic [27:0] hold_q;
+
+      pimc_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (tap_valid[b] && tap_index[3*b +: 3] == 3'(TAP) && tap_parity[b] == 1'(parity)),
+        .test_enable(scan_en),
+        .reset_n    (rst_n),
+        .gated_clk  (hold_clk)
+      );
+
+      always_ff @(posedge hold_clk) begin
+        if (!rst_n) begin
+          hold_q <= '0;
+        end else begin
+          hold_q <= tap_sample[28*b +: 28];
+        end
+      end
+
+      assign hold[parity][b] = hold_q;
+    end
+  end
+
+  // Weights, one register per branch and part
+  logic signed [23:0] weight_i [4];
+  logic signed [23:0] weight_q [4];
+  logic signed [23:0] weight_next;
+
+  for (genvar b = 0; b < 4; b++) begin : g_weight
+    logic weight_i_clk;
+    logic weight_q_clk;
+    logic signed [23:0] weight_i_q;
+    logic signed [23:0] weight_q_q;
+
+    pimc_clock_gate u_gate_i (
+      .clk        (clk),
+      .enable     (write_valid && !write_estimate && write_branch == 2'(b) && !write_half),
+      .test_enable(scan_en),
+      .reset_n    (rst_n),
+      .gated_clk  (weight_i_clk)
+    );
+
+    pimc_clock_gate u_gate_q (
+      .clk        (clk),
+      .enable     (write_valid && !write_estimate && write_branch == 2'(b) && write_half),
+      .test_enable(scan_en),
+      .reset_n    (rst_n),
+      .gated_clk  (weight_q_clk)
+    );
+
+    always_ff @(posedge weight_i_clk) begin
+      if (!rst_n) begin
+        weight_i_q <= '0;
+      end else begin
+        weight_i_q <= weight_next;
+      end
+    end
+
+    always_ff @(posedge weight_q_clk) begin
+      if (!rst_n) begin
+        weight_q_q <= '0;
+      end else begin
+        weight_q_q <= weight_next;
+      end
+    end
+
+    assign weight_i[b] = weight_i_q;
+    assign weight_q[b] = weight_q_q;
+  end
+
+  // Operand select
+  logic [27:0] tap_word;
+  logic signed [13:0] x_i;
+  logic signed [13:0] x_q;
+  logic signed [23:0] a_coefficient;
+  logic signed [23:0] b_coefficient;
+  logic signed [13:0] a_tap;
+  logic signed [13:0] b_tap;
+
+  assign tap_word = hold[issue_parity][issue_branch];
+  assign x_i = tap_word[27:14];
+  assign x_q = tap_word[13:0];
+
+  assign a_coefficient = issue_estimate ? weight_i[issue_branch] : (issue_half ? g_q : g_i);
+  assign b_coefficient = issue_estimate ? weight_q[issue_branch] : (issue_half ? g_i : g_q);
+  assign a_tap = (issue_estimate && issue_half) ? x_q : x_i;
+  assign b_tap = (issue_estimate && issue_half) ? x_i : x_q;
+
+  // Operand registers
+  logic operand_clk;
+  logic signed [23:0] a_operand;
+  logic signed [23:0] b_operand;
+  logic signed [13:0] a_tap_q;
+  logic signed [13:0] b_tap_q;
+
+  pimc_clock_gate u_operand_gate (
+    .clk        (clk),
+    .enable     (issue_valid),
+    .test_enable(scan_en),
+    .reset_n    (rst_n),
+    .gated_clk  (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (!rst_n) begin
+      a_operand <= '0;
+      b_operand <= '0;
+      a_tap_q <= '0;
+      b_tap_q <= '0;
+    end else begin
+      a_operand <= a_coefficient;
+      b_operand <= b_coefficient;
+      a_tap_q <= a_tap;
+      b_tap_q <= b_tap;
+    end
+  end
+
+  // Multiplier stage 1
+  logic stage1_clk;
+  logic signed [31:0] a_low;
+  logic signed [30:0] a_high;
+  logic signed [31:0] b_low;
+  logic signed [30:0] b_high;
+
+  pimc_clock_gate u_stage1_gate (
+    .clk        (clk),
+    .enable     (multiply_valid),
+    .test_enable(scan_en),
+    .reset_n    (rst_n),
+    .gated_clk  (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    if (!rst_n) begin
+      a_low <= '0;
+      a_high <= '0;
+      b_low <= '0;
+      b_high <= '0;
+    end else begin
+      a_low <= a_operand * $signed({1'b0, a_tap_q[6:0]});
+      a_high <= a_operand * $signed(a_tap_q[13:7]);
+      b_low <= b_operand * $signed({1'b0, b_tap_q[6:0]});
+      b_high <= b_operand * $signed(b_tap_q[13:7]);
+    end
+  end
+
+  // Multiplier stage 2
+  logic combine_clk;
+  logic signed [PRODUCT_W-1:0] a_product;
+  logic signed [PRODUCT_W-1:0] b_product;
+  logic signed [PRODUCT_W:0] product_sum;
+
+  assign a_product = (PRODUCT_W'(a_high) <<< 7) + PRODUCT_W'(a_low);
+  assign b_product = (PRODUCT_W'(b_high) <<< 7) + PRODUCT_W'(b_low);
+
+  pimc_clock_gate u_combine_gate (
+    .clk        (clk),
+    .enable     (combine_valid),
+    .test_enable(scan_en),
+    .reset_n    (rst_n),
+    .gated_clk  (combine_clk)
+  );
+
+  // One adder with carry-in serves both a + b and a - b.
+  logic signed [PRODUCT_W:0] b_term;
+
+  assign b_term = combine_subtract ? ~(PRODUCT_W+1)'(b_product) : (PRODUCT_W+1)'(b_product);
+
+  // The weight that stage 3 updates is picked here, off the adder's path.
+  logic signed [23:0] weight_now;
+
+  always_ff @(posedge combine_clk) begin
+    if (!rst_n) begin
+      product_sum <= '0;
+      weight_now <= '0;
+    end else begin
+      product_sum <= (PRODUCT_W+1)'(a_product) + b_term + (PRODUCT_W+1)'(combine_subtract);
+      weight_now <= combine_half ? weight_q[combine_branch] : weight_i[combine_branch];
+    end
+  end
+
+  // Stage 3, accumulate
+  logic signed [ACC_W-1:0] acc_base;
+  logic signed [ACC_W-1:0] acc_next;
+
+  always_comb begin
+    if (write_branch == 2'd0) begin
+      acc_base = '0;
+    end else begin
+      acc_base = write_half ? acc_q : acc_i;
+    end
+  end
+
+  assign acc_next = acc_base + ACC_W'(product_sum);
+
+  // Stage 3, weight update: w + asr(sum, 17) is w plus the sum's upper bits
+  logic signed [24:0] weight_sum;
+  logic weight_fits;
+
+  assign weight_sum = 25'(weight_now) + 25'($signed(product_sum[PRODUCT_W:17]));
+  assign weight_fits = weight_sum[24] == weight_sum[23];
+
+  always_comb begin
+    if (write_clear) begin
+      weight_next = '0;
+    end else if (weight_fits) begin
+      weight_next = weight_sum[23:0];
+    end else begin
+      weight_next = {weight_sum[24], {23{~weight_sum[24]}}};
+    end
+  end
+
+  // Accumulators
+  logic acc_i_clk;
+  logic acc_q_clk;
+
+  pimc_clock_gate u_acc_i_gate (
+    .clk        (clk),
+    .enable     (write_valid && write_estimate && !write_half),
+    .test_enable(scan_en),
+    .reset_n    (rst_n),
+    .gated_clk  (acc_i_clk)
+  );
+
+  pimc_clock_gate u_acc_q_gate (
+    .clk        (clk),
+    .enable     (write_valid && write_estimate && write_half),
+    .test_enable(scan_en),
+    .reset_n    (rst_n),
+    .gated_clk  (acc_q_clk)
+  );
+
+  always_ff @(posedge acc_i_clk) begin
+    if (!rst_n) begin
+      acc_i <= '0;
+    end else begin
+      acc_i <= acc_next;
+    end
+  end
+
+  always_ff @(posedge acc_q_clk) begin
+    if (!rst_n) begin
+      acc_q <= '0;
+    end else begin
+      acc_q <= acc_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else begin
+      saturated <= write_valid && !write_estimate && !write_clear && !weight_fits;
+    end
+  end
+
+endmodule

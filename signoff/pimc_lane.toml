@@ -1,0 +1,38 @@
+include = "signoff/pimc_lane.limits.toml"
+design = "designs/pimc_lane.json"
+patience = 3
+
+[files]
+synth = "build/pimc_lane/results/asap7/pimc_lane/base/1_synth.v"
+odb = "build/pimc_lane/results/asap7/pimc_lane/base/6_final.odb"
+gds = "build/pimc_lane/results/asap7/pimc_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/pimc_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/pimc_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0

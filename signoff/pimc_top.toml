@@ -1,0 +1,48 @@
+include = "signoff/pimc_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/pimc_top/results/asap7/pimc_top/base/1_synth.v"
+odb = "build/pimc_top/results/asap7/pimc_top/base/6_final.odb"
+gds = "build/pimc_top/results/asap7/pimc_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/pimc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/pimc_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "pimc_lane"
+lef = "build/views/pimc_lane.lef"
+gds = "build/pimc_lane/results/asap7/pimc_lane/base/6_final.gds"
+lib = { slow = "build/views/pimc_lane_slow.lib", typical = "build/views/pimc_lane_typical.lib", fast = "build/views/pimc_lane_fast.lib" }
+report = "build/signoff/pimc_lane/report.json"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous to clk and enters through the two-stage synchronizer in pimc_reset"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
