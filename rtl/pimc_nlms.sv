@@ -44,7 +44,8 @@ module pimc_nlms #(
 
   localparam logic [3:0] ENERGY_STEP = 4'd4;
   localparam logic [3:0] EXPONENT_STEP = 4'd5;
-  localparam logic [3:0] NORMALIZE_STEP = 4'd7;
+  localparam logic [3:0] SHIFT_STEP = 4'd6;
+  localparam logic [3:0] CLAMP_STEP = 4'd7;
   localparam logic [3:0] NEWTON1_STEP = 4'd8;
   localparam logic [3:0] NEWTON2_STEP = 4'd12;
   localparam logic [3:0] PERIOD_STEP = 4'd10;
@@ -408,6 +409,7 @@ module pimc_nlms #(
   logic signed [6:0] exponent_change;
   logic [6:0]  recip_shift;
   logic [31:0] recip_shifted;
+  logic [31:0] recip_shifted_q;
   logic [15:0] recip_followed;
 
   assign floor_limit = (floor_shift_q > 5'd26) ? 5'd26 : floor_shift_q;
@@ -423,14 +425,23 @@ module pimc_nlms #(
   assign recip_shift = 7'(exponent_change + 7'sd16);
   assign recip_shifted = (exponent_change < -7'sd16) ? 32'hffff_ffff : {previous_recip, 16'd0} >> recip_shift;
 
-  assign recip_followed = (recip_shifted > 32'd32768) ? 16'd32768 : (recip_shifted == 32'd0) ? 16'd1 : recip_shifted[15:0];
+  assign recip_followed = (recip_shifted_q > 32'd32768) ? 16'd32768 : (recip_shifted_q == 32'd0) ? 16'd1 : recip_shifted_q[15:0];
 
+  // Shift in step 6 and clamp in step 7
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mantissa <= '0;
-      recip_start <= '0;
-    end else if (at_step(busy, step, NORMALIZE_STEP)) begin
+      recip_shifted_q <= '0;
+    end else if (at_step(busy, step, SHIFT_STEP)) begin
       mantissa <= normalized;
+      recip_shifted_q <= recip_shifted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recip_start <= '0;
+    end else if (at_step(busy, step, CLAMP_STEP)) begin
       recip_start <= recip_followed;
     end
   end
