@@ -1,0 +1,60 @@
+# pimc_lane, ASAP7
+
+export DESIGN_NAME = pimc_lane
+export DESIGN_NICKNAME = pimc_lane
+export PLATFORM = asap7
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+# Sources as the sign-off design file lists them
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/, $(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(PROJECT_ROOT)/designs/pimc_lane.json))
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/pimc_lane.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# Synthesis
+# The platform's default corner is the fast one, so synthesis is pointed at the slow one.
+export CORNER = WC
+export ASAP7_USE_VT ?= LVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The stock FAx1/HAxp5 adder map and ABC inside Yosys's synth give slow multipliers here.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA ?= 0
+
+# Floorplan
+# Core sized for 53% after placement, 1.4:1; the derivation is in flow/README.rst.
+export CORE_WIDTH = 168.318
+export CORE_HEIGHT = 119.88
+export CORE_MARGIN = 1.08
+export CORE_UTILIZATION_TARGET = 53
+export CORE_UTILIZATION_TOLERANCE = 2
+export LANE_SRAM = fakeram7_64x28
+export MACRO_HALO = 2.0
+export MACRO_ORIENTATION = R0
+export PINS_SOUTH = clk rst_n tx_* rx_* out_* scan_*
+export PINS_WEST = ring_in_*
+export PINS_EAST = ring_out_*
+
+# Power and layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export SUPPLY_PIN_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export TIMING_DRIVEN ?= 1
+export PLACE_REPAIR_TIMING ?= 1
+
+# Test and spares
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT = 0
+export SPARE_SHARE = 3.6
+export SPARE_TILE = 30
+export SPARE_GATES = INVx1 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 AOI21x1 OAI21x1 OR4x1
+export SPARE_UPDATE_FLOPS = *update_i* *update_q*
+export SPARE_OUTPUT_FLOPS = *clip_q* *u_lane_out*

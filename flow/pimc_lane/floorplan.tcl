@@ -1,0 +1,80 @@
+# pimc_lane floorplan: outline, SRAM column and pins
+
+source $::env(PROJECT_ROOT)/flow/scripts/common.tcl
+load_stage 1_synth.odb
+set block [ord::get_db_block]
+
+# Outline
+set margin $::env(CORE_MARGIN)
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# SRAM column
+# The four delay-line SRAMs stand in one column against the north core edge, a little west of
+# the middle, in R0 so that their pins (all on the west edge) face the lattice.
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [instances_of $::env(LANE_SRAM)]]
+set master [[lindex $srams 0] getMaster]
+set sram_width [um [$master getWidth]]
+set sram_height [um [$master getHeight]]
+set column_x [expr {$margin + round(($core_width / 2 - $sram_width / 2) / 0.054) * 0.054}]
+# place_macro moves a macro up onto the M4 track grid (0.048 um), so the column is laid
+# from the top down on that grid.
+set ceiling [um [[$block getCoreArea] yMax]]
+foreach sram $srams {
+  set y [expr {floor(($ceiling - $sram_height) / 0.048 + 1e-6) * 0.048}]
+  place_macro -macro_name [$sram getName] -location [list $column_x $y] -orientation R0
+  $sram setPlacementStatus FIRM
+  if {[um [[$sram getBBox] yMax]] > $ceiling + 1e-6} {
+    error "[$sram getName] does not fit under [format %.3f $ceiling]"
+  }
+  set ceiling [um [[$sram getBBox] yMin]]
+}
+
+# Pins
+# Data pins on the south edge, TX in the west half and RX and the output in the east half,
+# with clk in the middle between the test pins.
+set pin_layer_h M4
+set pin_layer_v M5
+set middle [expr {$die_width / 2}]
+
+proc ports {args} {
+  set names {}
+  foreach pattern $args {
+    set group {}
+    foreach port [get_ports $pattern] {
+      lappend group [get_full_name $port]
+    }
+    lappend names {*}[lsort -dictionary $group]
+  }
+  return $names
+}
+
+set_io_pin_constraint -region bottom:[expr {$margin + 3}]-[expr {$middle - 8}] -group -order \
+  -pin_names [ports tx_valid tx_frame* tx_data*]
+set_io_pin_constraint -region bottom:[expr {$middle - 7}]-[expr {$middle - 1}] -group -order \
+  -pin_names [ports rst_n scan_en scan_in*]
+set_io_pin_constraint -region bottom:[expr {$middle + 1}]-[expr {$middle + 5}] -group -order \
+  -pin_names [ports scan_out*]
+set_io_pin_constraint -region bottom:[expr {$middle + 6}]-[expr {$die_width - $margin - 3}] -group -order \
+  -pin_names [ports rx_valid rx_data* out_valid out_data*]
+
+# Ring pins at one height on both sides, so that each hop at the top is a straight wire.
+set ring_low [expr {$margin + 4}]
+set ring_high [expr {$margin + 24}]
+set_io_pin_constraint -region left:$ring_low-$ring_high -group -order \
+  -pin_names [ports ring_in_valid ring_in_data*]
+set_io_pin_constraint -region right:$ring_low-$ring_high -group -order \
+  -pin_names [ports ring_out_valid ring_out_data*]
+
+place_pin -pin_name clk -layer $pin_layer_v -location [list $middle 0] -pin_size {0.048 0.4} -force_to_die_boundary
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
+
+report_design_area
+save_stage 2_1_floorplan

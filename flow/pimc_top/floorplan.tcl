@@ -1,0 +1,88 @@
+# pimc_top floorplan: outline, lane row, TX SRAM row and pins
+
+source $::env(PROJECT_ROOT)/flow/scripts/common.tcl
+load_netlist 1_synth.v
+set block [ord::get_db_block]
+
+# Outline
+set margin $::env(CORE_MARGIN)
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+
+proc place_flush {inst x top orientation} {
+  set height [um [[$inst getMaster] getHeight]]
+  set y [expr {floor(($top - $height) / 0.048 + 1e-6) * 0.048}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# Lane row
+# u_lane3 is flush with the east core edge and the others follow westwards with equal channels,
+# all against the north edge so that their data pins face the strip below.
+set channel $::env(LANE_CHANNEL)
+set x $core_right
+foreach index {3 2 1 0} {
+  set lane [$block findInst u_lane$index]
+  set width [um [[$lane getMaster] getWidth]]
+  set x [expr {floor(($x - $width) / 0.054) * 0.054}]
+  place_flush $lane $x $core_top R0
+  set x [expr {$x - $channel}]
+}
+set lane_row_west [expr {$x + $channel}]
+
+# TX SRAM row
+# Four TX SRAMs in the north-west corner, in pairs that face each other across a shared pin
+# channel (MY then R0), backs together in the middle. The channel is twice MACRO_HALO wide, so
+# it keeps no rows and stays free for the pin wiring.
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [instances_of fakeram7_256x32]]
+set sram_width [um [[[lindex $srams 0] getMaster] getWidth]]
+set pin_channel [expr {2 * $::env(MACRO_HALO)}]
+set x $core_left
+foreach {first second} $srams {
+  place_flush $first $x $core_top MY
+  set x [expr {$x + $sram_width + $pin_channel}]
+  place_flush $second $x $core_top R0
+  set x [expr {$x + $sram_width}]
+}
+if {$x + $channel > $lane_row_west + 1e-6} {
+  error "TX SRAM row ends at [format %.2f $x] um, within $channel um of u_lane0 at [format %.2f $lane_row_west] um"
+}
+puts "floorplan: TX SRAM row to [format %.2f $x] um, u_lane0 from [format %.2f $lane_row_west] um"
+
+# Pins
+proc ports {args} {
+  set names {}
+  foreach pattern $args {
+    set group {}
+    foreach port [get_ports $pattern] {
+      lappend group [get_full_name $port]
+    }
+    lappend names {*}[lsort -dictionary $group]
+  }
+  return $names
+}
+set middle [expr {$die_width / 2}]
+set_io_pin_constraint -region left:[expr {$margin + 2}]-[expr {$die_height - $margin - 2}] -group -order \
+  -pin_names [ports tx_in_valid tx_in_side* tx_in_data*]
+set_io_pin_constraint -region right:[expr {$margin + 2}]-[expr {$die_height / 2 - 1}] -group -order \
+  -pin_names [ports rx_in_valid rx_in_data*]
+set_io_pin_constraint -region right:[expr {$die_height / 2 + 1}]-[expr {$die_height - $margin - 2}] -group -order \
+  -pin_names [ports rx_out_valid rx_out_side* rx_out_data*]
+set_io_pin_constraint -region bottom:[expr {$middle - 30}]-[expr {$middle - 2}] -group -order \
+  -pin_names [ports rst_n scan_en scan_in*]
+set_io_pin_constraint -region bottom:[expr {$middle + 2}]-[expr {$middle + 30}] -group -order \
+  -pin_names [ports scan_out*]
+place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.048 0.4} -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+report_design_area
+save_stage 2_1_floorplan

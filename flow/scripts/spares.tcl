@@ -1,0 +1,285 @@
+# Spare cells for metal-only changes, placed after global placement
+
+source $::env(PROJECT_ROOT)/flow/scripts/common.tcl
+load_stage 3_1_gplace.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set core [$block getCoreArea]
+set core_x [um [$core xMin]]
+set core_y [um [$core yMin]]
+set core_width [expr {[um [$core xMax]] - $core_x}]
+set core_height [expr {[um [$core yMax]] - $core_y}]
+set row_height 0.27
+set site_width 0.054
+set halo $::env(MACRO_HALO)
+
+set gate_types $::env(SPARE_GATES)
+set flop_type SDFHx1
+set set_types [concat $gate_types $flop_type]
+
+# Blocked areas: macros with their halo
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocked [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box yMin]] - $halo}] \
+      [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
+  }
+}
+
+proc is_free {x y width height} {
+  global blocked core_x core_y core_width core_height
+  if {$x < $core_x + 0.2 || $y < $core_y + 0.5
+      || $x + $width > $core_x + $core_width - 0.2 || $y + $height > $core_y + $core_height - 0.5} {
+    return 0
+  }
+  foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc has_rows {x0 y0 x1 y1} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[um [$box xMin]] < $x1 && [um [$box xMax]] > $x0 && [um [$box yMin]] < $y1 && [um [$box yMax]] > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc snap {x y} {
+  global core_x core_y row_height site_width
+  set column [expr {round(($x - $core_x) / $site_width)}]
+  set row [expr {round(($y - $core_y) / $row_height)}]
+  return [list [expr {$core_x + $column * $site_width}] [expr {$core_y + $row * $row_height}]]
+}
+
+# global_connect skips dont_touch cells, so spares get their supplies here.
+proc connect_supplies {inst} {
+  global block
+  foreach iterm [$inst getITerms] {
+    switch [[$iterm getMTerm] getSigType] {
+      POWER { $iterm connect [$block findNet VDD] }
+      GROUND { $iterm connect [$block findNet VSS] }
+    }
+  }
+}
+
+# Creates spares of the given types stacked in columns from (x, y), all inputs on one tie cell.
+# Gates are dont_touch so that repair leaves them alone. Flops are not, because the clock tree
+# builder stops on a dont_touch register.
+set spare_count 0
+proc add_spares {prefix types x y per_column} {
+  global block db row_height spare_count
+  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
+  [$tie findITerm L] connect $tie_net
+  $tie setLocation [dbu $x] [dbu $y]
+  $tie setPlacementStatus PLACED
+  connect_supplies $tie
+  set_dont_touch [get_cells [$tie getName]]
+
+  set index 0
+  set column_x [expr {$x + 0.4}]
+  set column_width 0
+  foreach type $types {
+    set master [$db findMaster ${type}_ASAP7_75t_L]
+    set inst [odb::dbInst_create $block $master ${prefix}_${index}_[string tolower $type]]
+    set row [expr {$index % $per_column}]
+    if {$row == 0 && $index > 0} {
+      set column_x [expr {$column_x + $column_width + 0.2}]
+      set column_width 0
+    }
+    set column_width [expr {max($column_width, [um [$master getWidth]])}]
+    $inst setLocation [dbu $column_x] [dbu [expr {$y + $row * $row_height}]]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+    connect_supplies $inst
+    if {$type ne "SDFHx1"} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+    incr index
+    incr spare_count
+  }
+  set_dont_touch [get_nets ${prefix}_tie_lo]
+}
+
+proc centroid {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + [um $x]}]
+    set sum_y [expr {$sum_y + [um $y]}]
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+proc flops_matching {patterns} {
+  set found {}
+  foreach inst [instances_of SDFH*] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Finds the free spot nearest to (x, y) for a block of the given size, searching outwards.
+proc nearest_free {x y width height} {
+  for {set radius 0} {$radius < 40} {incr radius} {
+    for {set dx -$radius} {$dx <= $radius} {incr dx} {
+      foreach dy [list [expr {$radius - abs($dx)}] [expr {abs($dx) - $radius}]] {
+        lassign [snap [expr {$x + $dx - $width / 2}] [expr {$y + $dy - $height / 2}]] spot_x spot_y
+        if {[is_free $spot_x $spot_y $width $height]} {
+          return [list $spot_x $spot_y]
+        }
+      }
+    }
+  }
+  error "no free spot near $x $y"
+}
+
+set placed_before 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    incr placed_before
+  }
+}
+
+# B1 rounding cluster
+# About 30 gates of the kinds that the truncate-stage patch needs, beside the lattice's
+# update register.
+if {[info exists ::env(SPARE_UPDATE_FLOPS)]} {
+  set update [flops_matching $::env(SPARE_UPDATE_FLOPS)]
+  if {![llength $update]} {
+    error "no update register flops ($::env(SPARE_UPDATE_FLOPS)) found"
+  }
+  set cluster_types {}
+  foreach {type count} {NAND2x1 8 NOR2x1 8 OR4x1 4 OR2x2 6 INVx1 6} {
+    lappend cluster_types {*}[lrepeat $count $type]
+  }
+  lassign [centroid $update] x y
+  lassign [nearest_free $x $y 2.4 2.2] x y
+  add_spares spare_update $cluster_types $x $y 8
+  puts "spares: update cluster of [llength $cluster_types] at ([format %.1f $x], [format %.1f $y])"
+}
+
+# Output-stage flops
+# Spare flops beside the first output-stage flops whose clock leaf is ungated.
+if {[info exists ::env(SPARE_OUTPUT_FLOPS)]} {
+  set clock_net [[$block findBTerm clk] getNet]
+  set output_flops {}
+  foreach pattern $::env(SPARE_OUTPUT_FLOPS) {
+    foreach inst [flops_matching $pattern] {
+      if {[[$inst findITerm CLK] getNet] eq $clock_net} {
+        lappend output_flops $inst
+      }
+    }
+    if {[llength $output_flops]} break
+  }
+  if {![llength $output_flops]} {
+    error "no flop of $::env(SPARE_OUTPUT_FLOPS) on the ungated clock"
+  }
+  lassign [centroid $output_flops] x y
+  lassign [nearest_free $x $y 1.8 1.2] x y
+  add_spares spare_output [lrepeat 4 $flop_type] $x $y 4
+  puts "spares: 4 output-stage flops at ([format %.1f $x], [format %.1f $y])"
+}
+
+# Uniform lattice
+# Enough sets of one flop and one of each gate type to bring spares to SPARE_SHARE percent
+# of every placed instance, on a lattice that leaves no 30 um tile of rows without a set.
+set share [expr {$::env(SPARE_SHARE) / 100.0}]
+set needed [expr {int(ceil($share * ($placed_before + 2) / (1 - $share)))}]
+set per_set [llength $set_types]
+set set_count [expr {int(ceil(double($needed - $spare_count) / $per_set))}]
+set set_width 2.4
+set set_height [expr {6 * $row_height}]
+
+set pitch [expr {sqrt($core_width * $core_height / $set_count)}]
+while 1 {
+  set spots {}
+  for {set y [expr {$core_y + $pitch / 2}]} {$y < $core_y + $core_height} {set y [expr {$y + $pitch}]} {
+    for {set x [expr {$core_x + $pitch / 2}]} {$x < $core_x + $core_width} {set x [expr {$x + $pitch}]} {
+      lassign [snap [expr {$x - $set_width / 2}] [expr {$y - $set_height / 2}]] spot_x spot_y
+      if {[is_free $spot_x $spot_y $set_width $set_height]} {
+        lappend spots [list $spot_x $spot_y 6]
+      }
+    }
+  }
+  if {[llength $spots] >= $set_count} {
+    break
+  }
+  set pitch [expr {$pitch * 0.95}]
+}
+
+set tile $::env(SPARE_TILE)
+set tile_columns [expr {int(ceil($core_width / $tile))}]
+set tile_rows [expr {int(ceil($core_height / $tile))}]
+set covered {}
+foreach spot $spots {
+  lassign $spot x y
+  set column [expr {int(($x + $set_width / 2 - $core_x) / $tile)}]
+  set row [expr {int(($y + $set_height / 2 - $core_y) / $tile)}]
+  dict set covered $column,$row 1
+}
+for {set row 0} {$row < $tile_rows} {incr row} {
+  for {set column 0} {$column < $tile_columns} {incr column} {
+    if {[dict exists $covered $column,$row]} continue
+    set x0 [expr {$core_x + $column * $tile}]
+    set y0 [expr {$core_y + $row * $tile}]
+    set x1 [expr {min($x0 + $tile, $core_x + $core_width)}]
+    set y1 [expr {min($y0 + $tile, $core_y + $core_height)}]
+    if {![has_rows $x0 $y0 $x1 $y1]} continue
+    # A narrow tile gets its set in one column.
+    set found 0
+    foreach {width height per_column} [list $set_width $set_height 6 1.6 [expr {11 * $row_height}] 11] {
+      for {set y [expr {$y0 + 0.5}]} {$y + $height < $y1 - 0.5 && !$found} {set y [expr {$y + 1}]} {
+        for {set x [expr {$x0 + 0.1}]} {$x + $width < $x1 - 0.1} {set x [expr {$x + 0.108}]} {
+          lassign [snap $x $y] spot_x spot_y
+          if {[is_free $spot_x $spot_y $width $height]} {
+            lappend spots [list $spot_x $spot_y $per_column]
+            set found 1
+            break
+          }
+        }
+      }
+      if {$found} break
+    }
+    if {!$found} {
+      puts "spares: tile $column,$row has no room for a set"
+    }
+  }
+}
+
+set index 0
+foreach spot $spots {
+  lassign $spot x y per_column
+  add_spares spare_set$index $set_types $x $y $per_column
+  incr index
+}
+
+set placed_after 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    incr placed_after
+  }
+}
+puts [format "spares: %d sets on a %.1f um lattice, %d spares of %d placed instances (%.2f%%)" \
+  $index $pitch $spare_count $placed_after [expr {100.0 * $spare_count / $placed_after}]]
+
+save_stage 3_2_spares

@@ -1,0 +1,53 @@
+# pimc_top, functional mode
+set_units -time ps -capacitance fF
+
+# clk
+create_clock -name clk -period 1017 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drivers and loads
+# The radio's front-end logic drives every port through about a BUFx4.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Each output sees about 10 fF of wire and input pins beyond the edge.
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# TX interface, west edge
+set_input_delay {*}$outside -max 460 [get_ports tx_in_*]
+set_input_delay {*}$outside -min 0 [get_ports tx_in_*]
+
+# RX interface, east edge
+# The RX DFE sits across the die, so both directions get 660 ps outside.
+set_input_delay {*}$outside -max 660 [get_ports rx_in_*]
+set_input_delay {*}$outside -min 0 [get_ports rx_in_*]
+set_output_delay {*}$outside -max 660 [get_ports rx_out_*]
+set_output_delay {*}$outside -min 0 [get_ports rx_out_*]
+
+# Scan chains, south edge
+# The chains are idle in functional mode. Their ports get half a cycle so that no endpoint is
+# left unconstrained.
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Reset
+# rst_n is asynchronous to clk and enters through the two-flop synchronizer in pimc_reset. It is
+# bounded to one period from the port instead of a budget, with no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1017
+set_false_path -hold -from [get_ports rst_n]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The TX SRAMs have a typical view only, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
