@@ -8,6 +8,7 @@
     "rtl/pimc_sram_256x32.sv",
     "rtl/pimc_sine_table.sv",
     "rtl/pimc_basis.sv",
+    "rtl/pimc_lattice_product.sv",
     "rtl/pimc_lattice_cmul.sv",
     "rtl/pimc_lattice_rmul.sv",
     "rtl/pimc_lattice.sv",
