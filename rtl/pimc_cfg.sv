@@ -307,7 +307,11 @@ module pimc_cfg
     if (!rst_n) begin
       written <= REGISTER_RESET;
     end else if (register_write) begin
-      written[8*register_index +: 8] <= request_data[7:0];
+      for (int i = 0; i < 5; i++) begin
+        if (register_index == 3'(i)) begin
+          written[8*i +: 8] <= request_data[7:0];
+        end
+      end
     end
   end
 
