@@ -16,6 +16,13 @@ module pimc_basis (
   output logic [111:0] u
 );
 
+  // local reset
+  (* keep *) logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   localparam int A_W = 19;
   localparam int B_W = 21;
   localparam int PART_W = 7;
@@ -31,7 +38,7 @@ module pimc_basis (
   logic [3:0] slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       active <= 1'b0;
       slot <= '0;
     end else if (start) begin
@@ -58,12 +65,12 @@ module pimc_basis (
     .clk        (clk),
     .enable     (start),
     .test_enable(scan_en),
-    .reset_n    (rst_n),
+    .reset_n    (local_rst_n),
     .gated_clk  (input_clk)
   );
 
   always_ff @(posedge input_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       x_i <= '0;
       x_q <= '0;
       quadrant <= '0;
@@ -88,7 +95,7 @@ module pimc_basis (
 
   // NCO phase
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       theta <= '0;
     end else if (active && slot == 4'd0) begin
       theta <= theta + nco_step;
@@ -103,12 +110,12 @@ module pimc_basis (
     .clk        (clk),
     .enable     (active && slot == 4'd0),
     .test_enable(scan_en),
-    .reset_n    (rst_n),
+    .reset_n    (local_rst_n),
     .gated_clk  (mirror_clk)
   );
 
   always_ff @(posedge mirror_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       value_mirror <= '0;
     end else begin
       value_mirror <= table_value;
@@ -130,12 +137,12 @@ module pimc_basis (
     .clk        (clk),
     .enable     (active && slot == 4'd1),
     .test_enable(scan_en),
-    .reset_n    (rst_n),
+    .reset_n    (local_rst_n),
     .gated_clk  (sine_clk)
   );
 
   always_ff @(posedge sine_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       sine_q <= '0;
       cosine_q <= '0;
       x_sum <= '0;
@@ -157,12 +164,12 @@ module pimc_basis (
     .clk        (clk),
     .enable     (active && slot == 4'd2),
     .test_enable(scan_en),
-    .reset_n    (rst_n),
+    .reset_n    (local_rst_n),
     .gated_clk  (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       sine_minus_cosine <= '0;
       cosine_plus_sine <= '0;
     end else begin
@@ -171,18 +178,18 @@ module pimc_basis (
     end
   end
 
-  // The last term leaves the multiplier two cycles after the next frame starts, so the gain is
-  // copied in slot 1 rather than read from the register node when it is used.
+  // The shift of the last term is looked up in slot 0 of the next frame, so the gain is copied
+  // in slot 1 rather than read from the register node when it is used.
   pimc_clock_gate u_gain_gate (
     .clk        (clk),
     .enable     (active && slot == 4'd1),
     .test_enable(scan_en),
-    .reset_n    (rst_n),
+    .reset_n    (local_rst_n),
     .gated_clk  (gain_clk)
   );
 
   always_ff @(posedge gain_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       gain_q <= '0;
     end else begin
       gain_q <= gain;
@@ -230,83 +237,138 @@ module pimc_basis (
     endcase
   endfunction
 
-  logic                 issue_next;
-  logic [3:0]           slot_next;
-  logic [A_SOURCES-1:0] select_a;
-  logic [B_SOURCES-1:0] select_b;
+  logic       issue_next;
+  logic [3:0] slot_next;
 
   assign issue_next = start || (active && slot != 4'd15);
   assign slot_next = start ? 4'd0 : slot + 4'd1;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      select_a <= '0;
-      select_b <= '0;
-    end else begin
-      select_a <= issue_next ? select_a_for(slot_next) : '0;
-      select_b <= issue_next ? select_b_for(slot_next) : '0;
-    end
-  end
+  logic [A_W-1:0] a_source [A_SOURCES];
+  logic [B_W-1:0] b_source [B_SOURCES];
 
-  logic signed [A_W-1:0] operand_a;
-  logic signed [B_W-1:0] operand_b;
+  assign a_source[0] = A_W'(x_i);
+  assign a_source[1] = A_W'(x_q);
+  assign a_source[2] = A_W'(cosine_q);
+  assign a_source[3] = A_W'(power1);
+  assign a_source[4] = A_W'(power2);
+  assign a_source[5] = A_W'(xr_q);
+  assign a_source[6] = A_W'(xr_i);
 
-  assign operand_a = ({A_W{select_a[0]}} & A_W'(x_i))
-                   | ({A_W{select_a[1]}} & A_W'(x_q))
-                   | ({A_W{select_a[2]}} & A_W'(cosine_q))
-                   | ({A_W{select_a[3]}} & A_W'(power1))
-                   | ({A_W{select_a[4]}} & A_W'(power2))
-                   | ({A_W{select_a[5]}} & A_W'(xr_q))
-                   | ({A_W{select_a[6]}} & A_W'(xr_i));
+  assign b_source[0] = B_W'(x_i);
+  assign b_source[1] = B_W'(x_q);
+  assign b_source[2] = B_W'(x_sum);
+  assign b_source[3] = B_W'(sine_minus_cosine);
+  assign b_source[4] = B_W'(cosine_plus_sine);
+  assign b_source[5] = B_W'(power1);
+  assign b_source[6] = B_W'(power2);
+  assign b_source[7] = B_W'(power3);
+  assign b_source[8] = B_W'(power4);
 
-  assign operand_b = ({B_W{select_b[0]}} & B_W'(x_i))
-                   | ({B_W{select_b[1]}} & B_W'(x_q))
-                   | ({B_W{select_b[2]}} & B_W'(x_sum))
-                   | ({B_W{select_b[3]}} & B_W'(sine_minus_cosine))
-                   | ({B_W{select_b[4]}} & B_W'(cosine_plus_sine))
-                   | ({B_W{select_b[5]}} & B_W'(power1))
-                   | ({B_W{select_b[6]}} & B_W'(power2))
-                   | ({B_W{select_b[7]}} & B_W'(power3))
-                   | ({B_W{select_b[8]}} & B_W'(power4));
+  // Multiplier stage 1: one partial product per seven bits of operand B. Each slice has its own
+  // select flops and its own copy of operand A, which keeps the fanout in front of the arrays low.
+  localparam int SLICE_W = A_W + PART_W + 1;
 
-  // Multiplier stage 1: one partial product per seven bits of operand B, which keeps the operand
-  // select and the product in one cycle.
-  logic signed [A_W+PART_W:0] low_product;
-  logic signed [A_W+PART_W:0] middle_product;
-  logic signed [A_W+PART_W-1:0] high_product;
+  logic signed [SLICE_W-1:0] partial [3];
   logic stage1_valid;
   logic [3:0] stage1_tag;
 
+  for (genvar slice = 0; slice < 3; slice++) begin : g_slice
+    // The copies differ in reset value or polarity, which keeps synthesis from merging them
+    // into one. Slice 1 selects every source after reset, which is harmless because no product
+    // is valid then.
+    localparam logic INVERT = slice == 2;
+    localparam logic RESET_VALUE = slice != 0;
+
+    logic [A_SOURCES-1:0] stored_a;
+    logic [B_SOURCES-1:0] stored_b;
+    logic [A_SOURCES-1:0] select_a;
+    logic [B_SOURCES-1:0] select_b;
+    logic [A_SOURCES-1:0] select_a_next;
+    logic [B_SOURCES-1:0] select_b_next;
+    logic signed [A_W-1:0] operand_a;
+    logic [PART_W-1:0] operand_b;
+    logic signed [PART_W:0] operand_part;
+
+    assign select_a_next = issue_next ? select_a_for(slot_next) : '0;
+    assign select_b_next = issue_next ? select_b_for(slot_next) : '0;
+
+    always_ff @(posedge clk) begin
+      if (!local_rst_n) begin
+        stored_a <= {A_SOURCES{RESET_VALUE}};
+        stored_b <= {B_SOURCES{RESET_VALUE}};
+      end else begin
+        stored_a <= select_a_next ^ {A_SOURCES{INVERT}};
+        stored_b <= select_b_next ^ {B_SOURCES{INVERT}};
+      end
+    end
+
+    assign select_a = stored_a ^ {A_SOURCES{INVERT}};
+    assign select_b = stored_b ^ {B_SOURCES{INVERT}};
+
+    always_comb begin
+      operand_a = '0;
+      operand_b = '0;
+      for (int k = 0; k < A_SOURCES; k++) begin
+        operand_a |= {A_W{select_a[k]}} & a_source[k];
+      end
+      for (int k = 0; k < B_SOURCES; k++) begin
+        operand_b |= {PART_W{select_b[k]}} & b_source[k][PART_W*slice +: PART_W];
+      end
+    end
+
+    // The top slice is signed, the others are unsigned.
+    if (slice == 2) begin : g_signed
+      assign operand_part = (PART_W+1)'($signed(operand_b));
+    end else begin : g_unsigned
+      assign operand_part = {1'b0, operand_b};
+    end
+
+    always_ff @(posedge clk) begin
+      if (!local_rst_n) begin
+        partial[slice] <= '0;
+      end else begin
+        partial[slice] <= SLICE_W'(operand_a * operand_part);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      low_product <= '0;
-      middle_product <= '0;
-      high_product <= '0;
+    if (!local_rst_n) begin
       stage1_valid <= 1'b0;
       stage1_tag <= '0;
     end else begin
-      low_product <= operand_a * $signed({1'b0, operand_b[PART_W-1:0]});
-      middle_product <= operand_a * $signed({1'b0, operand_b[2*PART_W-1:PART_W]});
-      high_product <= operand_a * $signed(operand_b[B_W-1:2*PART_W]);
       stage1_valid <= active;
       stage1_tag <= slot;
     end
   end
 
-  // Multiplier stage 2
+  // Multiplier stage 2. The term shift of the product's order is looked up alongside.
   logic signed [PRODUCT_W-1:0] product;
   logic product_valid;
   logic [3:0] product_tag;
+  logic [3:0] term_gain;
+  logic [4:0] term_shift;
+
+  always_comb begin
+    case (stage1_tag)
+      4'd6, 4'd8: term_gain = gain_q[3:0];
+      4'd10, 4'd11: term_gain = gain_q[7:4];
+      4'd12, 4'd13: term_gain = gain_q[11:8];
+      default: term_gain = gain_q[15:12];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       product <= '0;
       product_valid <= 1'b0;
       product_tag <= '0;
+      term_shift <= '0;
     end else begin
-      product <= (PRODUCT_W'(high_product) <<< (2 * PART_W)) + (PRODUCT_W'(middle_product) <<< PART_W) + PRODUCT_W'(low_product);
+      product <= (PRODUCT_W'(partial[2]) <<< (2 * PART_W)) + (PRODUCT_W'(partial[1]) <<< PART_W) + PRODUCT_W'(partial[0]);
       product_valid <= stage1_valid;
       product_tag <= stage1_tag;
+      term_shift <= 5'd17 - {1'b0, term_gain};
     end
   end
 
@@ -318,7 +380,7 @@ module pimc_basis (
       .clk        (clk),
       .enable     (product_valid && product_tag == 4'(tag)),
       .test_enable(scan_en),
-      .reset_n    (rst_n),
+      .reset_n    (local_rst_n),
       .gated_clk  (result_clk[tag])
     );
   end
@@ -329,7 +391,7 @@ module pimc_basis (
   assign power1_next = 17'(({1'b0, square_i} + {1'b0, product[30:0]}) >> 15);
 
   always_ff @(posedge result_clk[0]) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       square_i <= '0;
     end else begin
       square_i <= product[30:0];
@@ -337,7 +399,7 @@ module pimc_basis (
   end
 
   always_ff @(posedge result_clk[1]) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       power1 <= '0;
     end else begin
       power1 <= power1_next;
@@ -352,7 +414,7 @@ module pimc_basis (
   assign xr_i_next = 18'((35'(rotation_k1) - 35'($signed(product[33:0]))) >>> 15);
 
   always_ff @(posedge result_clk[2]) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       rotation_k1 <= '0;
     end else begin
       rotation_k1 <= product[33:0];
@@ -360,7 +422,7 @@ module pimc_basis (
   end
 
   always_ff @(posedge result_clk[3]) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       xr_q <= '0;
     end else begin
       xr_q <= xr_q_next;
@@ -368,7 +430,7 @@ module pimc_basis (
   end
 
   always_ff @(posedge result_clk[5]) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       xr_i <= '0;
     end else begin
       xr_i <= xr_i_next;
@@ -377,7 +439,7 @@ module pimc_basis (
 
   // Powers of p
   always_ff @(posedge result_clk[4]) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       power2 <= '0;
     end else begin
       power2 <= product[32:15];
@@ -385,7 +447,7 @@ module pimc_basis (
   end
 
   always_ff @(posedge result_clk[7]) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       power3 <= '0;
     end else begin
       power3 <= product[33:15];
@@ -393,7 +455,7 @@ module pimc_basis (
   end
 
   always_ff @(posedge result_clk[9]) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       power4 <= '0;
     end else begin
       power4 <= product[34:15];
@@ -401,22 +463,10 @@ module pimc_basis (
   end
 
   // Term gain and saturation
-  logic [3:0] term_gain;
-  logic [4:0] term_shift;
   logic signed [PRODUCT_W-1:0] term_shifted;
   logic term_fits;
   logic signed [13:0] term_value;
 
-  always_comb begin
-    case (product_tag)
-      4'd6, 4'd8: term_gain = gain_q[3:0];
-      4'd10, 4'd11: term_gain = gain_q[7:4];
-      4'd12, 4'd13: term_gain = gain_q[11:8];
-      default: term_gain = gain_q[15:12];
-    endcase
-  end
-
-  assign term_shift = 5'd17 - {1'b0, term_gain};
   assign term_shifted = product >>> term_shift;
   assign term_fits = &term_shifted[PRODUCT_W-1:13] | ~|term_shifted[PRODUCT_W-1:13];
   assign term_value = term_fits ? term_shifted[13:0] : {term_shifted[PRODUCT_W-1], {13{~term_shifted[PRODUCT_W-1]}}};
@@ -427,7 +477,7 @@ module pimc_basis (
     logic [13:0] term_q;
 
     always_ff @(posedge result_clk[TAG]) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         term_q <= '0;
       end else begin
         term_q <= term_value;
@@ -438,7 +488,7 @@ module pimc_basis (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       u_valid <= 1'b0;
     end else begin
       u_valid <= product_valid && product_tag == 4'd15;
@@ -447,7 +497,7 @@ module pimc_basis (
 
   // Frame spacing
   always @(posedge clk) begin
-    if (rst_n && start) begin
+    if (local_rst_n && start) begin
       assert (!active || slot == 4'd15);
     end
   end

@@ -4,7 +4,7 @@
 // 2b cycles after branch 0, so that each NLMS tap register stays free until the update of the
 // frame before has used it.
 module pimc_delay_line #(
-  parameter int M = 4,
+  parameter int M = 3,
   parameter int BRANCH = 0
 ) (
   input  logic           clk,
@@ -19,6 +19,13 @@ module pimc_delay_line #(
   output logic [27:0]    tap_sample
 );
 
+  // local reset
+  (* keep *) logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   localparam logic [3:0] WRITE_STEP = 4'd1;
   localparam logic [3:0] READ_STEP = 4'(2 + 2 * BRANCH);
 
@@ -27,7 +34,7 @@ module pimc_delay_line #(
   logic [3:0] step;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       busy <= 1'b0;
       step <= '0;
     end else if (b_valid) begin
@@ -48,12 +55,12 @@ module pimc_delay_line #(
     .clk        (clk),
     .enable     (b_valid),
     .test_enable(scan_en),
-    .reset_n    (rst_n),
+    .reset_n    (local_rst_n),
     .gated_clk  (frame_clk)
   );
 
   always_ff @(posedge frame_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       write_sample <= '0;
       delays <= '0;
     end else begin
@@ -89,7 +96,7 @@ module pimc_delay_line #(
   logic [6:0] fill;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       write_pointer <= '0;
       fill <= '0;
     end else if (write_now) begin
@@ -105,7 +112,7 @@ module pimc_delay_line #(
   logic [27:0] ram_read_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
       ram_address <= '0;
@@ -136,7 +143,7 @@ module pimc_delay_line #(
   logic       access_parity;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       issued_valid <= 1'b0;
       issued_tap <= '0;
       issued_written <= 1'b0;
@@ -163,7 +170,7 @@ module pimc_delay_line #(
   logic        captured_written;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       captured_sample <= '0;
       captured_written <= 1'b0;
       tap_valid <= 1'b0;
@@ -182,7 +189,7 @@ module pimc_delay_line #(
 
   // Frame spacing
   always @(posedge clk) begin
-    if (rst_n && b_valid) begin
+    if (local_rst_n && b_valid) begin
       assert (!busy || step > READ_STEP + 4'(M) - 4'd1);
     end
   end

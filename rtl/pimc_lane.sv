@@ -6,7 +6,7 @@
 module pimc_lane
   import pimc_pkg::*;
 #(
-  parameter int M = 4
+  parameter int M = 3
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -31,6 +31,17 @@ module pimc_lane
 
   localparam int TAPS_W = 24 * M;
 
+  // Reset tree. The pin is registered next to it, and every unit below takes
+  // its own registered copies from that flop, so the lane's flops leave reset
+  // two edges after the pin rises. The copies carry the reset and have none.
+  logic pin_rst_n;
+  (* keep *) logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    pin_rst_n <= rst_n;
+    local_rst_n <= pin_rst_n;
+  end
+
   // Input pin registers
   logic                tx_valid_q;
   logic [1:0]          tx_frame_q;
@@ -41,7 +52,7 @@ module pimc_lane
   logic [RING_W-1:0]   ring_in_data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       tx_valid_q <= 1'b0;
       tx_frame_q <= '0;
       tx_data_q <= '0;
@@ -75,7 +86,7 @@ module pimc_lane
     .M(M)
   ) u_ring_node (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (pin_rst_n),
     .scan_en       (scan_en),
     .word_valid    (ring_in_valid_q),
     .word          (ring_in_data_q),
@@ -100,7 +111,7 @@ module pimc_lane
 
   pimc_basis u_basis (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (pin_rst_n),
     .scan_en (scan_en),
     .start   (tx_valid_q),
     .x_sample(tx_data_q),
@@ -111,13 +122,14 @@ module pimc_lane
   );
 
   // The lattice starts five cycles after the last term, so that its b_valid falls where the
-  // delay lines and the NLMS period need it for L_LANE.
+  // delay lines and the NLMS period need it for L_LANE. It is told a cycle ahead, and takes the
+  // frame's restart flag from the register node in that cycle.
   logic [4:0] start_delay;
   logic       context_load;
   logic       lattice_start;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       start_delay <= '0;
     end else begin
       start_delay <= {start_delay[3:0], u_valid};
@@ -139,12 +151,12 @@ module pimc_lane
     .clk        (clk),
     .enable     (context_load),
     .test_enable(scan_en),
-    .reset_n    (rst_n),
+    .reset_n    (local_rst_n),
     .gated_clk  (context_clk)
   );
 
   always_ff @(posedge context_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       lattice_ctrl <= 13'h1466;
       nlms_ctrl <= 8'h44;
       frame_restart <= 1'b0;
@@ -168,9 +180,9 @@ module pimc_lane
 
   pimc_lattice u_lattice (
     .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (lattice_start),
-    .restart    (lattice_start && frame_restart),
+    .rst_n      (pin_rst_n),
+    .prepare    (context_load),
+    .restart    (late_restart),
     .u          (u),
     .mu         (lattice_ctrl[3:0]),
     .avg        (lattice_ctrl[7:4]),
@@ -195,7 +207,7 @@ module pimc_lane
       .BRANCH(branch)
     ) u_delay_line (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (pin_rst_n),
       .scan_en   (scan_en),
       .b_valid   (b_valid),
       .b_sample  (b[2*BRANCH_W*branch +: 2*BRANCH_W]),
@@ -216,7 +228,7 @@ module pimc_lane
     .M(M)
   ) u_nlms (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (pin_rst_n),
     .scan_en         (scan_en),
     .frame_valid     (b_valid),
     .floor_shift     (floor_shift),
@@ -240,7 +252,7 @@ module pimc_lane
   // Output stage
   pimc_lane_out u_lane_out (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (pin_rst_n),
     .frame_valid(tx_valid_q),
     .rx_valid   (rx_valid_q),
     .rx_sample  (rx_data_q),
@@ -260,7 +272,7 @@ module pimc_lane
   logic [L_LANE-2:0] output_history;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       frame_gap <= '1;
       start_history <= '0;
       output_history <= '0;

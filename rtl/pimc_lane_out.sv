@@ -15,13 +15,20 @@ module pimc_lane_out (
   output logic        clip
 );
 
+  // local reset
+  (* keep *) logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // RX FIFO, one entry per frame
   logic [32:0] entry [4];
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       for (int index = 0; index < 4; index++) begin
         entry[index] <= '0;
       end
@@ -33,7 +40,7 @@ module pimc_lane_out (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       read_pointer <= '0;
     end else if (y_valid) begin
       read_pointer <= read_pointer + 2'd1;
@@ -65,7 +72,7 @@ module pimc_lane_out (
   (* keep *) logic clip_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       out_valid <= 1'b0;
       out_sample <= '0;
       clip_q <= 1'b0;

@@ -3,13 +3,15 @@
 // own error and the prescaled reference of its branch, and tracks the branch
 // powers and the reciprocals of P0 to P2 by one Newton step. One complex
 // multiplier, one real multiplier and one squarer are issued from a fixed
-// 16-slot schedule, and every piece of state sits in flops.
+// 16-slot schedule, and every piece of state sits in flops. The lane raises
+// prepare in the cycle before slot 0, so that the slot decode and the first
+// operands of a frame come straight from flops.
 module pimc_lattice
   import pimc_pkg::*;
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         start,
+  input  logic         prepare,
   input  logic         restart,
   input  logic [111:0] u,
   input  logic [3:0]   mu,
@@ -48,35 +50,42 @@ module pimc_lattice
   localparam int FLOOR_SLOT = 16;
   localparam int SAT_SLOT = 17;
 
+  // local reset
+  (* keep *) logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // frame slots
   // slot[k] is high while a frame is in its slot k. Slots 16 and 17 of one
   // frame overlap slots 0 and 1 of the next, where the schedule keeps every
   // unit free.
-  logic [LAST_SLOT:1] slot_q;
   logic [LAST_SLOT:0] slot;
 
-  assign slot = {slot_q, start};
-
   always_ff @(posedge clk) begin
-    if (!rst_n) slot_q <= '0;
-    else slot_q <= slot[LAST_SLOT-1:0];
+    if (!local_rst_n) slot <= '0;
+    else slot <= {slot[LAST_SLOT-1:0], prepare};
   end
 
   // restart
   // The first frame after reset takes the restart values from its own
-  // LATTICE_CTRL, like a lane restart.
+  // LATTICE_CTRL, like a lane restart. restart_now is high in slot 0.
   logic fresh;
+  logic restart_next;
   logic restart_now;
   logic restart_q;
 
-  assign restart_now = start & (restart | fresh);
+  assign restart_next = restart | fresh;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       fresh <= 1'b1;
+      restart_now <= 1'b0;
       restart_q <= 1'b0;
     end else begin
-      if (start) fresh <= 1'b0;
+      if (prepare) fresh <= 1'b0;
+      restart_now <= prepare & restart_next;
       restart_q <= restart_now;
     end
   end
@@ -98,9 +107,9 @@ module pimc_lattice
   logic [3:0] error_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       for (int j = 0; j < 4; j++) branch[j] <= '0;
-    end else if (start) begin
+    end else if (slot[0]) begin
       for (int j = 0; j < 4; j++) branch[j] <= u[CW*j +: CW];
     end else begin
       for (int j = 1; j < 4; j++) begin
@@ -185,32 +194,46 @@ module pimc_lattice
   );
 
   // apply error
+  // The branch that an error overwrites is picked a slot early, because no
+  // apply writes its target in the slot before its own error.
+  logic [NCOEF-1:0] source_stage;
   logic [NCOEF-1:0] error_stage;
+  logic [CW-1:0] source_next;
   logic [CW-1:0] error_source;
   logic signed [13:0] source_i;
   logic signed [13:0] source_q;
-  logic signed [21:0] difference_i;
-  logic signed [21:0] difference_q;
+  logic signed [15:0] product_i;
+  logic signed [15:0] product_q;
+  logic signed [16:0] difference_i;
+  logic signed [16:0] difference_q;
 
   for (genvar c = 0; c < NCOEF; c++) begin : g_error
+    assign source_stage[c] = slot[APPLY_SLOT[c] + ERROR_DELAY - 1];
     assign error_stage[c] = slot[APPLY_SLOT[c] + ERROR_DELAY];
   end
 
   always_comb begin
     error_write = '0;
-    error_source = '0;
+    source_next = '0;
     for (int c = 0; c < NCOEF; c++) begin
-      if (error_stage[c]) begin
-        error_write[TARGET[c]] = 1'b1;
-        error_source |= branch[TARGET[c]];
-      end
+      if (error_stage[c]) error_write[TARGET[c]] = 1'b1;
+      if (source_stage[c]) source_next |= branch[TARGET[c]];
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) error_source <= '0;
+    else error_source <= source_next;
+  end
+
+  // asr(k b, 14) is clamped to 16 bits before the subtraction. Any value
+  // beyond that saturates the error either way, and the adder is shorter.
   assign source_i = error_source[CW-1:BRANCH_W];
   assign source_q = error_source[BRANCH_W-1:0];
-  assign difference_i = 22'(source_i) - 22'($signed(update_i[34:14]));
-  assign difference_q = 22'(source_q) - 22'($signed(update_q[34:14]));
+  assign product_i = saturate_product(update_i[34:14]);
+  assign product_q = saturate_product(update_q[34:14]);
+  assign difference_i = 17'(source_i) - 17'(product_i);
+  assign difference_q = 17'(source_q) - 17'(product_q);
   assign error_value = {saturate_branch(difference_i), saturate_branch(difference_q)};
 
   // truncate stage
@@ -220,7 +243,7 @@ module pimc_lattice
   (* keep *) logic signed [22:0] truncate_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       truncate_i <= '0;
       truncate_q <= '0;
     end else begin
@@ -230,41 +253,59 @@ module pimc_lattice
   end
 
   // accumulate
+  // The old coefficient is read alongside the truncate stage. Nothing but
+  // its own accumulate writes it in between.
+  logic [NCOEF-1:0] truncate_stage;
   logic [NCOEF-1:0] accumulate_stage;
+  logic signed [17:0] old_next_i;
+  logic signed [17:0] old_next_q;
   logic signed [17:0] old_i;
   logic signed [17:0] old_q;
-  logic signed [23:0] total_i;
-  logic signed [23:0] total_q;
+  logic signed [20:0] total_i;
+  logic signed [20:0] total_q;
   logic signed [17:0] new_i;
   logic signed [17:0] new_q;
   logic coef_clipped;
 
   for (genvar c = 0; c < NCOEF; c++) begin : g_accumulate
+    assign truncate_stage[c] = slot[CORRELATE_SLOT[c] + ACCUMULATE_DELAY - 1];
     assign accumulate_stage[c] = slot[CORRELATE_SLOT[c] + ACCUMULATE_DELAY];
   end
 
   always_comb begin
-    old_i = '0;
-    old_q = '0;
+    old_next_i = '0;
+    old_next_q = '0;
     for (int c = 0; c < NCOEF; c++) begin
-      if (accumulate_stage[c]) begin
-        old_i |= coef_i[c];
-        old_q |= coef_q[c];
+      if (truncate_stage[c]) begin
+        old_next_i |= coef_i[c];
+        old_next_q |= coef_q[c];
       end
     end
   end
 
-  assign total_i = 24'(old_i) + 24'(truncate_i);
-  assign total_q = 24'(old_q) + 24'(truncate_q);
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      old_i <= '0;
+      old_q <= '0;
+    end else begin
+      old_i <= old_next_i;
+      old_q <= old_next_q;
+    end
+  end
+
+  // The truncated update is clamped to 20 bits first, for a shorter adder.
+  // Beyond that the coefficient saturates either way.
+  assign total_i = 21'(old_i) + 21'(saturate_update(truncate_i));
+  assign total_q = 21'(old_q) + 21'(saturate_update(truncate_q));
   assign new_i = saturate_coef(total_i);
   assign new_q = saturate_coef(total_q);
-  assign coef_clipped = (|accumulate_stage) & ((24'(new_i) != total_i) | (24'(new_q) != total_q));
+  assign coef_clipped = (|accumulate_stage) & ~(fits(41'(total_i), 18) & fits(41'(total_q), 18));
 
   // The clear of a restart lands at the end of slot 1, after the last
   // accumulate of the previous frame, whose saturation still counts for that
   // frame but whose write is dropped.
   always_ff @(posedge clk) begin
-    if (!rst_n || restart_q) begin
+    if (!local_rst_n || restart_q) begin
       for (int c = 0; c < NCOEF; c++) begin
         coef_i[c] <= '0;
         coef_q[c] <= '0;
@@ -280,13 +321,16 @@ module pimc_lattice
   end
 
   // squarer
-  // Each part is squared as three 7-bit products, summed in the power stage.
+  // Each part is squared as three 7-bit products. The two mixed products are
+  // summed here and the rest in the power stage. b1 to b3 are each squared
+  // in the slot after their last error, so the squarer reads a copy of the
+  // error last written rather than the branch registers.
   logic [3:0] square_issue;
+  logic [CW-1:0] last_error;
   logic [CW-1:0] square_source;
   logic [12:0] square_high_i;
   logic [12:0] square_high_q;
-  logic signed [13:0] square_mixed_i;
-  logic signed [13:0] square_mixed_q;
+  logic signed [14:0] square_mixed;
   logic [13:0] square_low_i;
   logic [13:0] square_low_q;
 
@@ -294,26 +338,25 @@ module pimc_lattice
     assign square_issue[j] = slot[SQUARE_SLOT[j]];
   end
 
-  always_comb begin
-    square_source = square_issue[0] ? u[CW-1:0] : '0;
-    for (int j = 1; j < 4; j++) begin
-      if (square_issue[j]) square_source |= branch[j];
-    end
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) last_error <= '0;
+    else if (|error_write) last_error <= error_value;
   end
 
+  assign square_source = square_issue[0] ? u[CW-1:0] : last_error;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       square_high_i <= '0;
       square_high_q <= '0;
-      square_mixed_i <= '0;
-      square_mixed_q <= '0;
+      square_mixed <= '0;
       square_low_i <= '0;
       square_low_q <= '0;
     end else begin
       square_high_i <= square_high(square_source[27:21]);
       square_high_q <= square_high(square_source[13:7]);
-      square_mixed_i <= square_mixed(square_source[27:21], square_source[20:14]);
-      square_mixed_q <= square_mixed(square_source[13:7], square_source[6:0]);
+      square_mixed <= 15'(square_mixed_part(square_source[27:21], square_source[20:14]))
+                    + 15'(square_mixed_part(square_source[13:7], square_source[6:0]));
       square_low_i <= square_low(square_source[20:14]);
       square_low_q <= square_low(square_source[6:0]);
     end
@@ -327,6 +370,7 @@ module pimc_lattice
   logic [27:0] square_sum;
   logic signed [28:0] power_difference;
   logic [27:0] power_step;
+  logic [27:0] power_old;
 
   for (genvar j = 0; j < 4; j++) begin : g_power_stage
     assign power_step_stage[j] = slot[SQUARE_SLOT[j] + 1];
@@ -342,43 +386,56 @@ module pimc_lattice
     if (restart_q) step_power = power_floor;
   end
 
-  assign square_sum = (28'(square_high_i) << 14) + 28'(29'(square_mixed_i) <<< 8) + 28'(square_low_i)
-                    + (28'(square_high_q) << 14) + 28'(29'(square_mixed_q) <<< 8) + 28'(square_low_q);
+  // The high and low squares of a part do not overlap, so they are joined
+  // rather than added.
+  assign square_sum = 28'({1'b0, square_high_i, square_low_i}) + 28'({1'b0, square_high_q, square_low_q})
+                    + 28'(29'(square_mixed) <<< 8);
   assign power_difference = $signed({1'b0, square_sum}) - $signed({1'b0, step_power});
 
+  // The old power rides along with the step, since nothing else writes it
+  // before the second stage.
   always_ff @(posedge clk) begin
-    if (!rst_n) power_step <= '0;
-    else power_step <= 28'(power_difference >>> avg);
-  end
-
-  // power update, second stage: add and floor
-  logic [27:0] write_power;
-  logic [27:0] power_sum;
-  logic power_low;
-  logic floor_pending;
-
-  always_comb begin
-    write_power = '0;
-    for (int j = 0; j < 4; j++) begin
-      if (power_write_stage[j]) write_power |= power_reg[j];
+    if (!local_rst_n) begin
+      power_step <= '0;
+      power_old <= '0;
+    end else begin
+      power_step <= 28'(power_difference >>> avg);
+      power_old <= step_power;
     end
   end
 
-  assign power_sum = write_power + power_step;
+  // power update, second stage: add and floor
+  logic [27:0] power_sum;
+  logic [27:0] power_next;
+  logic power_low;
+  logic floor_pending;
+
+  assign power_sum = power_old + power_step;
   assign power_low = (power_sum & floor_mask) == '0;
+  assign power_next = power_low ? power_floor : power_sum;
 
   // The clear of a restart waits for slot 1 so that the previous frame's
   // powers are still on the port in its slot 17.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       for (int j = 0; j < 4; j++) power_reg[j] <= 28'd1 << 6;
     end else if (restart_q) begin
       for (int j = 0; j < 4; j++) power_reg[j] <= power_floor;
     end else begin
       for (int j = 0; j < 4; j++) begin
-        if (power_write_stage[j]) power_reg[j] <= power_low ? power_floor : power_sum;
+        if (power_write_stage[j]) power_reg[j] <= power_next;
       end
     end
+  end
+
+  // Copy of the power written last. Each reciprocal is aligned before the
+  // next power is written, so the alignment reads this copy and needs no
+  // select.
+  logic [27:0] last_power;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) last_power <= 28'd1 << 6;
+    else if (|power_write_stage) last_power <= power_next;
   end
 
   // reciprocal registers
@@ -388,53 +445,82 @@ module pimc_lattice
   // reciprocal alignment
   // Normalizes the new P_j and shifts R_j to its exponent in one stage. The
   // aligned value replaces R_j until the Newton step writes the result.
+  // R_j is scaled by its old exponent a slot earlier, where it is stable.
+  logic [2:0] scale_stage;
   logic [2:0] align_stage;
-  logic [27:0] align_power;
-  logic [15:0] align_recip;
-  logic [4:0] align_recip_exp;
-  logic [4:0] leading_zeros;
+  logic [42:0] scaled_next;
+  logic [42:0] recip_scaled;
+  logic [27:0] power_above;
+  logic [27:0] leading_one;
+  logic [42:0] power_wide;
+  logic [43:0] scaled_above;
   logic [15:0] mantissa;
   logic [4:0] exponent;
-  logic [42:0] recip_scaled;
-  logic [42:0] recip_shifted;
+  logic [15:0] recip_low;
+  logic recip_high;
   logic [15:0] recip_aligned;
 
   for (genvar j = 0; j < 3; j++) begin : g_align
+    assign scale_stage[j] = slot[NEWTON_FIRST_SLOT[j] - 2];
     assign align_stage[j] = slot[NEWTON_FIRST_SLOT[j] - 1];
   end
 
   always_comb begin
-    align_power = '0;
-    align_recip = '0;
-    align_recip_exp = '0;
+    scaled_next = '0;
     for (int j = 0; j < 3; j++) begin
-      if (align_stage[j]) begin
-        align_power |= power_reg[j];
-        align_recip |= recip[j];
-        align_recip_exp |= recip_exp[j];
+      if (scale_stage[j]) scaled_next |= {recip[j], 27'd0} >> recip_exp[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) recip_scaled <= '0;
+    else recip_scaled <= scaled_next;
+  end
+
+  // The leading one of P is found as a one-hot vector, which selects the
+  // mantissa and R without a binary shift count in between. With the leading
+  // one at n, m is P[n:n-15] and R is shifted right by 27 - n.
+  assign power_above[27] = 1'b0;
+  assign scaled_above[43] = 1'b0;
+
+  for (genvar n = 0; n < 27; n++) begin : g_power_above
+    assign power_above[n] = |last_power[27:n+1];
+  end
+
+  for (genvar n = 0; n < 43; n++) begin : g_scaled_above
+    assign scaled_above[n] = |recip_scaled[42:n];
+  end
+
+  assign leading_one = last_power & ~power_above;
+  assign power_wide = {last_power, 15'd0};
+
+  always_comb begin
+    mantissa = '0;
+    exponent = '0;
+    recip_low = '0;
+    recip_high = 1'b0;
+    for (int n = 0; n < 28; n++) begin
+      if (leading_one[n]) begin
+        mantissa |= power_wide[n +: 16];
+        exponent |= 5'(n);
+        recip_low |= recip_scaled[27 - n +: 16];
+        recip_high |= scaled_above[43 - n];
       end
     end
   end
 
+  // R is clamped to [1, 2^15] as in clamp_recip.
   always_comb begin
-    leading_zeros = 5'd27;
-    for (int n = 0; n < 28; n++) begin
-      if (align_power[n]) leading_zeros = 5'(27 - n);
-    end
+    if (recip_high || (recip_low[15] && recip_low[14:0] != '0)) recip_aligned = 16'h8000;
+    else if (recip_low == '0) recip_aligned = 16'd1;
+    else recip_aligned = recip_low;
   end
-
-  assign mantissa = 16'((align_power << leading_zeros) >> 12);
-  assign exponent = 5'd27 - leading_zeros;
-  assign recip_scaled = {align_recip, 27'd0} >> align_recip_exp;
-  assign recip_shifted = recip_scaled >> leading_zeros;
-  assign recip_aligned = clamp_recip(recip_shifted);
 
   // real multiplier operands, loaded the slot before issue
   logic [15:0] rm_a;
   logic signed [16:0] rm_b;
   logic [15:0] rm_a_next;
   logic signed [16:0] rm_b_next;
-  logic [15:0] rm_a_issue;
   logic signed [16:0] rm_b_issue;
   logic [30:0] rm_product;
   logic [14:0] newton_t;
@@ -477,38 +563,41 @@ module pimc_lattice
         if (j < 2) rm_b_next = 17'(newton_t);
       end
     end
+    // The prescale of c0.i in slot 0 takes b0.i straight from the port,
+    // which is stable from the slot before.
+    if (prepare) begin
+      rm_a_next = restart_next ? 16'h8000 : recip[0];
+      rm_b_next = 17'($signed(u[CW-1:BRANCH_W]));
+    end
     if (restart_now) rm_a_next = 16'h8000;
   end
 
-  // t of the last Newton product comes straight from the product register
-  logic rm_b_product;
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       rm_a <= 16'h8000;
       rm_b <= '0;
-      rm_b_product <= 1'b0;
     end else begin
       rm_a <= rm_a_next;
       rm_b <= rm_b_next;
-      rm_b_product <= newton_second_load[2];
     end
   end
 
-  // R0 of a restarted frame is still the old one in slot 0, and b0.i comes
-  // straight from the port.
-  assign rm_a_issue = restart_now ? 16'h8000 : rm_a;
+  // t of the last Newton product comes straight from the product register.
+  // The select is a flop of its own so that synthesis does not share it with
+  // the slot register, whose fanout is large.
+  logic rm_b_product;
 
-  always_comb begin
-    if (start) rm_b_issue = 17'($signed(u[CW-1:BRANCH_W]));
-    else if (rm_b_product) rm_b_issue = 17'(rm_product[30:16]);
-    else rm_b_issue = rm_b;
+  (* keep *) always_ff @(posedge clk) begin
+    if (!local_rst_n) rm_b_product <= 1'b0;
+    else rm_b_product <= newton_second_load[2];
   end
+
+  assign rm_b_issue = rm_b_product ? 17'(rm_product[30:16]) : rm_b;
 
   pimc_lattice_rmul u_rmul (
     .clk,
     .rst_n,
-    .a(rm_a_issue),
+    .a(rm_a),
     .b(rm_b_issue),
     .product(rm_product)
   );
@@ -522,7 +611,7 @@ module pimc_lattice
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       prescale_shift <= '0;
     end else begin
       for (int j = 0; j < 3; j++) begin
@@ -569,7 +658,7 @@ module pimc_lattice
   assign newton_value = clamp_recip(43'(newton_difference >> 14));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       for (int h = 0; h < 2; h++) begin
         prescale_i[h] <= '0;
         prescale_q[h] <= '0;
@@ -587,7 +676,7 @@ module pimc_lattice
   // The restart clear lands at the end of slot 0, so the Newton result of R2
   // that the previous frame writes in its slot 17 is dropped.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       for (int j = 0; j < 3; j++) begin
         recip[j] <= 16'h8000;
         recip_exp[j] <= 5'd6;
@@ -615,7 +704,7 @@ module pimc_lattice
   assign floor_pending = (|power_write_stage) & power_low;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       floor_seen <= 1'b0;
       clip_seen <= 1'b0;
       floor_hit <= 1'b0;
@@ -637,22 +726,37 @@ module pimc_lattice
   assign power = {power_reg[3], power_reg[2], power_reg[1], power_reg[0]};
 
   // arithmetic helpers
-  function automatic logic signed [13:0] saturate_branch(input logic signed [21:0] value);
-    if (value > 22'sd8191) return 14'sd8191;
-    if (value < -22'sd8192) return -14'sd8192;
-    return 14'(value);
+  // Saturation tests the bits above the kept width, which is shallower than
+  // two comparisons.
+  function automatic logic fits(input logic signed [40:0] value, input int width);
+    logic signed [40:0] top;
+    top = value >>> (width - 1);
+    return (top == '0) || (top == '1);
   endfunction
 
-  function automatic logic signed [17:0] saturate_coef(input logic signed [23:0] value);
-    if (value > 24'sd131071) return 18'sd131071;
-    if (value < -24'sd131072) return -18'sd131072;
-    return 18'(value);
+  function automatic logic signed [13:0] saturate_branch(input logic signed [16:0] value);
+    if (fits(41'(value), 14)) return 14'(value);
+    return {value[16], {13{~value[16]}}};
+  endfunction
+
+  function automatic logic signed [15:0] saturate_product(input logic signed [20:0] value);
+    if (fits(41'(value), 16)) return 16'(value);
+    return {value[20], {15{~value[20]}}};
+  endfunction
+
+  function automatic logic signed [17:0] saturate_coef(input logic signed [20:0] value);
+    if (fits(41'(value), 18)) return 18'(value);
+    return {value[20], {17{~value[20]}}};
+  endfunction
+
+  function automatic logic signed [19:0] saturate_update(input logic signed [22:0] value);
+    if (fits(41'(value), 20)) return 20'(value);
+    return {value[22], {19{~value[22]}}};
   endfunction
 
   function automatic logic signed [19:0] saturate_prescale(input logic signed [40:0] value);
-    if (value > 41'sd524287) return 20'sd524287;
-    if (value < -41'sd524288) return -20'sd524288;
-    return 20'(value);
+    if (fits(value, 20)) return 20'(value);
+    return {value[40], {19{~value[40]}}};
   endfunction
 
   function automatic logic [15:0] clamp_recip(input logic [42:0] value);
@@ -665,7 +769,7 @@ module pimc_lattice
     return 13'(14'(high) * 14'(high));
   endfunction
 
-  function automatic logic signed [13:0] square_mixed(input logic signed [6:0] high, input logic [6:0] low);
+  function automatic logic signed [13:0] square_mixed_part(input logic signed [6:0] high, input logic [6:0] low);
     return 14'(high) * $signed(14'(low));
   endfunction
 
@@ -684,18 +788,18 @@ module pimc_lattice
   logic first_frame;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       written <= '0;
       first_frame <= 1'b0;
     end else begin
       written <= (written & ~apply_issue) | accumulate_stage;
-      if (start) first_frame <= restart_now;
+      if (slot[0]) first_frame <= restart_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(start && (|slot_q[FRAME-1:1])));
+    if (local_rst_n) begin
+      assert (!(slot[0] && (|slot[FRAME-1:1])));
       assert (one_or_none(12'({apply_issue, correlate_issue})));
       assert (one_or_none(rm_issue));
       assert (one_or_none(12'(square_issue)));
@@ -705,8 +809,17 @@ module pimc_lattice
       assert (one_or_none(12'(power_step_stage)));
       assert (one_or_none(12'(power_write_stage)));
       assert (one_or_none(12'(align_stage)));
+      assert (!(prepare && (|{prescale_i_load, prescale_q_load, newton_first_load, newton_second_load})));
       for (int c = 0; c < NCOEF; c++) begin
-        if (apply_issue[c] && !(start ? restart_now : first_frame)) assert (written[c]);
+        if (apply_issue[c] && !(slot[0] ? restart_now : first_frame)) assert (written[c]);
+        if (error_stage[c]) assert (error_source == branch[TARGET[c]]);
+        if (accumulate_stage[c]) assert (old_i == coef_i[c] && old_q == coef_q[c]);
+      end
+      for (int j = 1; j < 4; j++) begin
+        if (square_issue[j]) assert (last_error == branch[j]);
+      end
+      for (int j = 0; j < 3; j++) begin
+        if (align_stage[j]) assert (last_power == power_reg[j] && last_power != '0 && recip_scaled == {recip[j], 27'd0} >> recip_exp[j]);
       end
     end
   end

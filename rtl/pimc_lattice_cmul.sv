@@ -10,6 +10,13 @@ module pimc_lattice_cmul (
   output logic signed [34:0] update_q
 );
 
+  // local reset
+  (* keep *) logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // operand registers
   logic signed [19:0] a_i_s1;
   logic signed [19:0] a_q_s1;
@@ -17,7 +24,7 @@ module pimc_lattice_cmul (
   logic signed [13:0] b_q_s1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       a_i_s1 <= '0;
       a_q_s1 <= '0;
       b_i_s1 <= '0;
@@ -52,14 +59,14 @@ module pimc_lattice_cmul (
   logic signed [26:0] qi_low;
   logic signed [26:0] qi_high;
 
-  pimc_lattice_product u_ii_low (.clk, .rst_n, .a(a_i_s1), .b(b_i_low), .product(ii_low));
-  pimc_lattice_product u_ii_high (.clk, .rst_n, .a(a_i_s1), .b(b_i_high), .product(ii_high));
-  pimc_lattice_product u_qq_low (.clk, .rst_n, .a(a_q_s1), .b(b_q_low), .product(qq_low));
-  pimc_lattice_product u_qq_high (.clk, .rst_n, .a(a_q_s1), .b(b_q_high), .product(qq_high));
-  pimc_lattice_product u_iq_low (.clk, .rst_n, .a(a_i_s1), .b(b_q_low), .product(iq_low));
-  pimc_lattice_product u_iq_high (.clk, .rst_n, .a(a_i_s1), .b(b_q_high), .product(iq_high));
-  pimc_lattice_product u_qi_low (.clk, .rst_n, .a(a_q_s1), .b(b_i_low), .product(qi_low));
-  pimc_lattice_product u_qi_high (.clk, .rst_n, .a(a_q_s1), .b(b_i_high), .product(qi_high));
+  pimc_lattice_product u_ii_low (.clk, .rst_n(local_rst_n), .a(a_i_s1), .b(b_i_low), .product(ii_low));
+  pimc_lattice_product u_ii_high (.clk, .rst_n(local_rst_n), .a(a_i_s1), .b(b_i_high), .product(ii_high));
+  pimc_lattice_product u_qq_low (.clk, .rst_n(local_rst_n), .a(a_q_s1), .b(b_q_low), .product(qq_low));
+  pimc_lattice_product u_qq_high (.clk, .rst_n(local_rst_n), .a(a_q_s1), .b(b_q_high), .product(qq_high));
+  pimc_lattice_product u_iq_low (.clk, .rst_n(local_rst_n), .a(a_i_s1), .b(b_q_low), .product(iq_low));
+  pimc_lattice_product u_iq_high (.clk, .rst_n(local_rst_n), .a(a_i_s1), .b(b_q_high), .product(iq_high));
+  pimc_lattice_product u_qi_low (.clk, .rst_n(local_rst_n), .a(a_q_s1), .b(b_i_low), .product(qi_low));
+  pimc_lattice_product u_qi_high (.clk, .rst_n(local_rst_n), .a(a_q_s1), .b(b_i_high), .product(qi_high));
 
   // full-width sums: the update register
   logic signed [34:0] sum_i;
@@ -69,7 +76,7 @@ module pimc_lattice_cmul (
   assign sum_q = ((35'(iq_high) + 35'(qi_high)) <<< 7) + 35'(iq_low) + 35'(qi_low);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       update_i <= '0;
       update_q <= '0;
     end else begin

@@ -7,6 +7,13 @@ module pimc_lattice_rmul (
   output logic        [30:0] product
 );
 
+  // local reset
+  (* keep *) logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // quarter products, both operands split at bit 8
   logic signed [8:0] a_low;
   logic signed [8:0] a_high;
@@ -24,7 +31,7 @@ module pimc_lattice_rmul (
   logic signed [16:0] high_high;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       low_low <= '0;
       low_high <= '0;
       high_low <= '0;
@@ -45,7 +52,7 @@ module pimc_lattice_rmul (
   assign sum = 31'(low_low) + (31'(low_high) << 8) + (31'(high_low) << 8) + (31'(high_high) << 16);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) product <= '0;
+    if (!local_rst_n) product <= '0;
     else product <= sum;
   end
 

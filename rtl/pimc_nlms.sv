@@ -1,10 +1,10 @@
 // The NLMS bank estimates y from the 4M taps and updates the weights from the cleaned sample.
-// M tap engines share one 16-slot period per frame, which starts 11 cycles after the lattice's
+// M tap engines share one 16-slot period per frame, which starts 10 cycles after the lattice's
 // b_valid. Slots 0 to 7 form y(f), and slots 8 to 15 apply the update of frame f - 1, so that
 // update lands after y(f) and before y(f + 1). A small real multiplier of its own runs the
 // Newton step of the energy reciprocal RE and then forms g = RE e once the output stage has e.
 module pimc_nlms #(
-  parameter int M = 4
+  parameter int M = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -35,6 +35,13 @@ module pimc_nlms #(
   output logic         weight_saturated
 );
 
+  // local reset
+  (* keep *) logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   localparam int ACC_W = 42;
   localparam int SUM_W = ACC_W + 3;
   localparam int ENERGY_W = 33;
@@ -43,13 +50,14 @@ module pimc_nlms #(
   localparam int WIDE_W = 52;
 
   localparam logic [3:0] ENERGY_STEP = 4'd4;
-  localparam logic [3:0] EXPONENT_STEP = 4'd5;
-  localparam logic [3:0] SHIFT_STEP = 4'd6;
-  localparam logic [3:0] CLAMP_STEP = 4'd7;
-  localparam logic [3:0] NEWTON1_STEP = 4'd8;
+  localparam logic [3:0] SCALE_STEP = 4'd5;
+  localparam logic [3:0] EXPONENT_STEP = 4'd6;
+  localparam logic [3:0] SHIFT_STEP = 4'd7;
+  localparam logic [3:0] CLAMP_STEP = 4'd8;
+  localparam logic [3:0] NEWTON1_STEP = 4'd9;
   localparam logic [3:0] NEWTON2_STEP = 4'd12;
-  localparam logic [3:0] PERIOD_STEP = 4'd10;
-  localparam logic [3:0] SUM_SLOT = 4'd11;
+  localparam logic [3:0] PERIOD_STEP = 4'd9;
+  localparam logic [3:0] SUM_SLOT = 4'd12;
 
   localparam logic [1:0] OP_NEWTON1 = 2'd0;
   localparam logic [1:0] OP_NEWTON2 = 2'd1;
@@ -74,7 +82,7 @@ module pimc_nlms #(
   logic [3:0] step;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       busy <= 1'b0;
       step <= '0;
     end else if (frame_valid) begin
@@ -101,12 +109,12 @@ module pimc_nlms #(
     .clk        (clk),
     .enable     (frame_valid),
     .test_enable(scan_en),
-    .reset_n    (rst_n),
+    .reset_n    (local_rst_n),
     .gated_clk  (context_clk)
   );
 
   always_ff @(posedge context_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       floor_shift_q <= '0;
       restart_q <= 1'b0;
       step_shift_q <= '0;
@@ -136,13 +144,13 @@ module pimc_nlms #(
     .clk        (clk),
     .enable     (period_setup),
     .test_enable(scan_en),
-    .reset_n    (rst_n),
+    .reset_n    (local_rst_n),
     .gated_clk  (period_clk)
   );
 
   // The parity resets to 1 so that frame 0 uses tap registers of parity 0.
   always_ff @(posedge period_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       period_restart <= 1'b0;
       period_step_shift <= '0;
       period_clip_shift <= '0;
@@ -153,20 +161,22 @@ module pimc_nlms #(
       period_restart <= restart_q;
       period_step_shift <= step_shift_q;
       period_clip_shift <= clip_shift_q;
-      period_update <= update_pending;
+      period_update <= update_pending || e_valid;
       period_clear <= restart_q;
       period_parity <= ~period_parity;
     end
   end
 
   // A frame with an RX sample leaves an update for the next period. A restart discards it.
+  // With frames 16 cycles apart, e_valid comes in the cycle of the next period's setup, which
+  // then takes it directly.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
+      update_pending <= 1'b0;
+    end else if (period_setup) begin
       update_pending <= 1'b0;
     end else if (e_valid) begin
       update_pending <= 1'b1;
-    end else if (period_setup) begin
-      update_pending <= 1'b0;
     end
   end
 
@@ -175,7 +185,7 @@ module pimc_nlms #(
   logic [3:0] slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       period_active <= 1'b0;
       slot <= '0;
     end else if (period_setup) begin
@@ -187,69 +197,18 @@ module pimc_nlms #(
     end
   end
 
-  // Engine control
+  // Engine issue
   logic       issue_valid;
   logic       issue_estimate;
   logic [1:0] issue_branch;
   logic       issue_half;
   logic       issue_parity;
-  logic       multiply_valid;
-  logic       multiply_estimate;
-  logic [1:0] multiply_branch;
-  logic       multiply_half;
-  logic       multiply_clear;
-  logic       combine_valid;
-  logic       combine_estimate;
-  logic [1:0] combine_branch;
-  logic       combine_half;
-  logic       combine_clear;
-  logic       write_valid;
-  logic       write_estimate;
-  logic [1:0] write_branch;
-  logic       write_half;
-  logic       write_clear;
 
   assign issue_estimate = !slot[3];
   assign issue_valid = period_active && (issue_estimate || period_update || period_clear);
   assign issue_branch = slot[2:1];
   assign issue_half = slot[0];
   assign issue_parity = issue_estimate ? period_parity : ~period_parity;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      multiply_valid <= 1'b0;
-      multiply_estimate <= 1'b0;
-      multiply_branch <= '0;
-      multiply_half <= 1'b0;
-      multiply_clear <= 1'b0;
-      combine_valid <= 1'b0;
-      combine_estimate <= 1'b0;
-      combine_branch <= '0;
-      combine_half <= 1'b0;
-      combine_clear <= 1'b0;
-      write_valid <= 1'b0;
-      write_estimate <= 1'b0;
-      write_branch <= '0;
-      write_half <= 1'b0;
-      write_clear <= 1'b0;
-    end else begin
-      multiply_valid <= issue_valid;
-      multiply_estimate <= issue_estimate;
-      multiply_branch <= issue_branch;
-      multiply_half <= issue_half;
-      multiply_clear <= period_clear && !issue_estimate;
-      combine_valid <= multiply_valid;
-      combine_estimate <= multiply_estimate;
-      combine_branch <= multiply_branch;
-      combine_half <= multiply_half;
-      combine_clear <= multiply_clear;
-      write_valid <= combine_valid;
-      write_estimate <= combine_estimate;
-      write_branch <= combine_branch;
-      write_half <= combine_half;
-      write_clear <= combine_clear;
-    end
-  end
 
   // Tap engines
   logic signed [23:0] g_i;
@@ -274,18 +233,9 @@ module pimc_nlms #(
       .issue_branch    (issue_branch),
       .issue_half      (issue_half),
       .issue_parity    (issue_parity),
+      .issue_clear     (period_clear && !issue_estimate),
       .g_i             (g_i),
       .g_q             (g_q),
-      .multiply_valid  (multiply_valid),
-      .combine_valid   (combine_valid),
-      .combine_subtract(combine_estimate ^ combine_half),
-      .combine_branch  (combine_branch),
-      .combine_half    (combine_half),
-      .write_valid     (write_valid),
-      .write_estimate  (write_estimate),
-      .write_branch    (write_branch),
-      .write_half      (write_half),
-      .write_clear     (write_clear),
       .acc_i           (acc_i[m]),
       .acc_q           (acc_q[m]),
       .saturated       (engine_saturated[m])
@@ -293,75 +243,94 @@ module pimc_nlms #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       weight_saturated <= 1'b0;
     end else begin
       weight_saturated <= |engine_saturated;
     end
   end
 
-  // A restart frame sees zero weights, so its estimate is forced to zero.
+  // Estimate. The engine sums are added in two parts, below and above the 18 bits that y drops.
+  // Only the carry out of the lower part is kept, and it joins the upper part in the y stage. A restart frame sees
+  // zero weights, so its estimate is forced to zero.
+  localparam int LOW_W = 18;
+  localparam int CARRY_W = 3;
+  localparam int HIGH_W = SUM_W - LOW_W;
+
   logic sum_load;
   logic y_load;
-  logic signed [SUM_W-1:0] engine_sum_i;
-  logic signed [SUM_W-1:0] engine_sum_q;
-  logic signed [SUM_W-1:0] estimate_i;
-  logic signed [SUM_W-1:0] estimate_q;
+  logic [LOW_W+CARRY_W-1:0] low_next_i;
+  logic [LOW_W+CARRY_W-1:0] low_next_q;
+  logic signed [HIGH_W-1:0] high_next_i;
+  logic signed [HIGH_W-1:0] high_next_q;
+  logic [CARRY_W-1:0] carry_i;
+  logic [CARRY_W-1:0] carry_q;
+  logic signed [HIGH_W-1:0] high_sum_i;
+  logic signed [HIGH_W-1:0] high_sum_q;
 
   assign sum_load = period_active && slot == SUM_SLOT;
 
   always_comb begin
-    engine_sum_i = '0;
-    engine_sum_q = '0;
+    low_next_i = '0;
+    low_next_q = '0;
+    high_next_i = '0;
+    high_next_q = '0;
     for (int m = 0; m < M; m++) begin
-      engine_sum_i = engine_sum_i + SUM_W'(acc_i[m]);
-      engine_sum_q = engine_sum_q + SUM_W'(acc_q[m]);
+      low_next_i = low_next_i + (LOW_W+CARRY_W)'(acc_i[m][LOW_W-1:0]);
+      low_next_q = low_next_q + (LOW_W+CARRY_W)'(acc_q[m][LOW_W-1:0]);
+      high_next_i = high_next_i + HIGH_W'($signed(acc_i[m][ACC_W-1:LOW_W]));
+      high_next_q = high_next_q + HIGH_W'($signed(acc_q[m][ACC_W-1:LOW_W]));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      estimate_i <= '0;
-      estimate_q <= '0;
+    if (!local_rst_n) begin
+      carry_i <= '0;
+      carry_q <= '0;
+      high_sum_i <= '0;
+      high_sum_q <= '0;
       y_load <= 1'b0;
     end else begin
       y_load <= sum_load;
       if (sum_load) begin
-        estimate_i <= period_restart ? '0 : engine_sum_i;
-        estimate_q <= period_restart ? '0 : engine_sum_q;
+        carry_i <= period_restart ? '0 : low_next_i[LOW_W +: CARRY_W];
+        carry_q <= period_restart ? '0 : low_next_q[LOW_W +: CARRY_W];
+        high_sum_i <= period_restart ? '0 : high_next_i;
+        high_sum_q <= period_restart ? '0 : high_next_q;
       end
     end
   end
 
-  function automatic logic [17:0] estimate_sample(input logic signed [SUM_W-1:0] value);
-    logic signed [SUM_W-19:0] scaled;
-    scaled = (SUM_W-18)'(value >>> 18);
-    if (&scaled[SUM_W-19:17] || ~|scaled[SUM_W-19:17]) begin
+  function automatic logic [17:0] estimate_sample(input logic signed [HIGH_W-1:0] high, input logic [CARRY_W-1:0] carry);
+    logic signed [HIGH_W-1:0] scaled;
+    scaled = high + HIGH_W'(carry);
+    if (&scaled[HIGH_W-1:17] || ~|scaled[HIGH_W-1:17]) begin
       return scaled[17:0];
     end
-    return {scaled[SUM_W-19], {17{~scaled[SUM_W-19]}}};
+    return {scaled[HIGH_W-1], {17{~scaled[HIGH_W-1]}}};
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       y_valid <= 1'b0;
       y <= '0;
     end else begin
       y_valid <= y_load;
       if (y_load) begin
-        y <= {estimate_sample(estimate_i), estimate_sample(estimate_q)};
+        y <= {estimate_sample(high_sum_i, carry_i), estimate_sample(high_sum_q, carry_q)};
       end
     end
   end
 
-  // Energy, from two pair sums taken with power_valid
+  // Energy, from two pair sums taken with power_valid, their sum and then M times that
   logic [28:0] power_low;
   logic [28:0] power_high;
+  logic [29:0] power_sum;
   logic [ENERGY_W-1:0] energy;
   logic [5:0] exponent;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       power_low <= '0;
       power_high <= '0;
     end else if (power_valid) begin
@@ -371,10 +340,18 @@ module pimc_nlms #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      energy <= '0;
+    if (!local_rst_n) begin
+      power_sum <= '0;
     end else if (at_step(busy, step, ENERGY_STEP)) begin
-      energy <= (ENERGY_W'(power_low) + ENERGY_W'(power_high)) * ENERGY_W'(M);
+      power_sum <= 30'(power_low) + 30'(power_high);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      energy <= '0;
+    end else if (at_step(busy, step, SCALE_STEP)) begin
+      energy <= ENERGY_W'(power_sum) * ENERGY_W'(M);
     end
   end
 
@@ -390,7 +367,7 @@ module pimc_nlms #(
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       exponent <= '0;
     end else if (at_step(busy, step, EXPONENT_STEP)) begin
       exponent <= leading_one(energy);
@@ -429,7 +406,7 @@ module pimc_nlms #(
 
   // Shift in step 6 and clamp in step 7
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       mantissa <= '0;
       recip_shifted_q <= '0;
     end else if (at_step(busy, step, SHIFT_STEP)) begin
@@ -439,7 +416,7 @@ module pimc_nlms #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       recip_start <= '0;
     end else if (at_step(busy, step, CLAMP_STEP)) begin
       recip_start <= recip_followed;
@@ -454,7 +431,7 @@ module pimc_nlms #(
   logic [6:0] gain_shift;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       e_issue_i <= 1'b0;
       e_issue_q <= 1'b0;
     end else begin
@@ -464,7 +441,7 @@ module pimc_nlms #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       e_i <= '0;
       e_q <= '0;
       gain_shift <= '0;
@@ -475,46 +452,47 @@ module pimc_nlms #(
     end
   end
 
-  // Small multiplier
-  logic newton1_issue;
-  logic newton2_issue;
+  // Small multiplier. Each cycle's operation is decoded a cycle early into one-hot selects, so
+  // only an AND-OR sits in front of the array.
+  logic newton1_select;
+  logic newton2_select;
+  logic newton_select;
+  logic gain_select;
   logic small_valid;
   logic [1:0] small_op;
   logic signed [SMALL_W-1:0] small_a;
   logic signed [SMALL_W-1:0] small_b;
   logic [15:0] newton_factor;
 
-  assign newton1_issue = at_step(busy, step, NEWTON1_STEP);
-  assign newton2_issue = at_step(busy, step, NEWTON2_STEP);
-  assign small_valid = newton1_issue || newton2_issue || e_issue_i || e_issue_q;
-
-  always_comb begin
-    if (newton1_issue) begin
-      small_op = OP_NEWTON1;
-    end else if (newton2_issue) begin
-      small_op = OP_NEWTON2;
-    end else if (e_issue_i) begin
-      small_op = OP_GAIN_I;
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      newton1_select <= 1'b0;
+      newton2_select <= 1'b0;
+      newton_select <= 1'b0;
+      gain_select <= 1'b0;
     end else begin
-      small_op = OP_GAIN_Q;
+      newton1_select <= at_step(busy, step, NEWTON1_STEP - 4'd1);
+      newton2_select <= at_step(busy, step, NEWTON2_STEP - 4'd1);
+      newton_select <= at_step(busy, step, NEWTON1_STEP - 4'd1) || at_step(busy, step, NEWTON2_STEP - 4'd1);
+      gain_select <= e_valid || e_issue_i;
     end
   end
 
+  assign small_valid = newton_select || gain_select;
   always_comb begin
-    case (small_op)
-      OP_NEWTON1: small_a = SMALL_W'(mantissa);
-      OP_NEWTON2: small_a = SMALL_W'(newton_factor);
-      default: small_a = SMALL_W'(recip);
-    endcase
+    small_op = OP_NEWTON1;
+    if (newton2_select) small_op = OP_NEWTON2;
+    if (e_issue_i) small_op = OP_GAIN_I;
+    if (e_issue_q) small_op = OP_GAIN_Q;
   end
 
-  always_comb begin
-    case (small_op)
-      OP_GAIN_I: small_b = SMALL_W'(e_i);
-      OP_GAIN_Q: small_b = SMALL_W'(e_q);
-      default: small_b = SMALL_W'(recip_start);
-    endcase
-  end
+  assign small_a = ({SMALL_W{newton1_select}} & SMALL_W'(mantissa))
+                 | ({SMALL_W{newton2_select}} & SMALL_W'(newton_factor))
+                 | ({SMALL_W{gain_select}} & SMALL_W'(recip));
+
+  assign small_b = ({SMALL_W{newton_select}} & SMALL_W'(recip_start))
+                 | ({SMALL_W{e_issue_i}} & SMALL_W'(e_i))
+                 | ({SMALL_W{e_issue_q}} & SMALL_W'(e_q));
 
   logic signed [SMALL_W+8:0] small_low;
   logic signed [SMALL_W+8:0] small_high;
@@ -525,7 +503,7 @@ module pimc_nlms #(
   logic [1:0] small_product_op;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       small_low <= '0;
       small_high <= '0;
       small_stage1_valid <= 1'b0;
@@ -552,7 +530,7 @@ module pimc_nlms #(
   assign recip_next = (recip_raw > 17'd32768) ? 16'd32768 : (recip_raw == 17'd0) ? 16'd1 : recip_raw[15:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       newton_factor <= '0;
     end else if (small_product_valid && small_product_op == OP_NEWTON1) begin
       newton_factor <= 16'd32768 - {1'b0, small_product[30:16]};
@@ -560,7 +538,7 @@ module pimc_nlms #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       recip <= 16'd32768;
       recip_exponent <= RESET_EXPONENT;
     end else if (small_product_valid && small_product_op == OP_NEWTON2) begin
@@ -584,12 +562,12 @@ module pimc_nlms #(
     .clk        (clk),
     .enable     (small_product_valid && small_product_op[1]),
     .test_enable(scan_en),
-    .reset_n    (rst_n),
+    .reset_n    (local_rst_n),
     .gated_clk  (g_clk)
   );
 
   always_ff @(posedge g_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       g_i <= '0;
       g_q <= '0;
     end else if (small_product_op == OP_GAIN_I) begin
@@ -601,9 +579,11 @@ module pimc_nlms #(
 
   // Schedule checks
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (local_rst_n) begin
       assert (!(power_valid && !at_step(busy, step, 4'd3)));
-      assert (32'(newton1_issue) + 32'(newton2_issue) + 32'(e_issue_i) + 32'(e_issue_q) <= 1);
+      assert (32'(newton1_select) + 32'(newton2_select) + 32'(e_issue_i) + 32'(e_issue_q) <= 1);
+      assert (newton1_select == at_step(busy, step, NEWTON1_STEP));
+      assert (newton2_select == at_step(busy, step, NEWTON2_STEP));
       assert (!(period_setup && period_active && slot != 4'd15));
       assert (!(at_step(busy, step, EXPONENT_STEP) && energy == '0));
       assert (!(e_valid && recip_exponent < 6'd3));

@@ -1,9 +1,10 @@
 // Tap engine m of the NLMS bank holds the four complex weights w[b][m], the tap registers of
 // two frames and two real 24 x 14 multipliers. In slots 0 to 7 it accumulates w[b][m] x_bm of
 // the current frame, and in slots 8 to 15 it updates w[b][m] from the previous frame's g and
-// taps. The operands are registered first. Stage 1 then keeps two partial products per
-// multiplier, stage 2 adds them into one real product sum, and stage 3 adds that sum into the
-// accumulator or, shifted down by 17, into the weight.
+// taps. The operands are registered first. Stage 1 keeps three partial products per
+// multiplier, stage 2 adds them into the two real products, stage 3 adds or subtracts those,
+// and stage 4 adds the sum into the accumulator or, shifted down by 17, into the weight. The
+// engine keeps its own copy of the stage controls.
 module pimc_nlms_engine #(
   parameter int TAP = 0
 ) (
@@ -23,20 +24,9 @@ module pimc_nlms_engine #(
   input  logic [1:0]         issue_branch,
   input  logic               issue_half,
   input  logic               issue_parity,
+  input  logic               issue_clear,
   input  logic signed [23:0] g_i,
   input  logic signed [23:0] g_q,
-
-  // pipeline stages
-  input  logic               multiply_valid,
-  input  logic               combine_valid,
-  input  logic               combine_subtract,
-  input  logic [1:0]         combine_branch,
-  input  logic               combine_half,
-  input  logic               write_valid,
-  input  logic               write_estimate,
-  input  logic [1:0]         write_branch,
-  input  logic               write_half,
-  input  logic               write_clear,
 
   output logic signed [41:0] acc_i,
   output logic signed [41:0] acc_q,
@@ -45,6 +35,88 @@ module pimc_nlms_engine #(
 
   localparam int ACC_W = 42;
   localparam int PRODUCT_W = 38;
+  localparam int PART_W = 30;
+
+  // local reset
+  (* keep *) logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  // Stage controls
+  logic       multiply_valid;
+  logic       multiply_estimate;
+  logic [1:0] multiply_branch;
+  logic       multiply_half;
+  logic       multiply_clear;
+  logic       combine_valid;
+  logic       combine_estimate;
+  logic [1:0] combine_branch;
+  logic       combine_half;
+  logic       combine_clear;
+  logic       sum_valid;
+  logic       sum_estimate;
+  logic [1:0] sum_branch;
+  logic       sum_half;
+  logic       sum_clear;
+  logic       write_valid;
+  logic       write_estimate;
+  logic [1:0] write_branch;
+  logic       write_half;
+  logic       write_clear;
+  logic       write_from_i;
+  logic       write_from_q;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      multiply_valid <= 1'b0;
+      multiply_estimate <= 1'b0;
+      multiply_branch <= '0;
+      multiply_half <= 1'b0;
+      multiply_clear <= 1'b0;
+      combine_valid <= 1'b0;
+      combine_estimate <= 1'b0;
+      combine_branch <= '0;
+      combine_half <= 1'b0;
+      combine_clear <= 1'b0;
+      sum_valid <= 1'b0;
+      sum_estimate <= 1'b0;
+      sum_branch <= '0;
+      sum_half <= 1'b0;
+      sum_clear <= 1'b0;
+      write_valid <= 1'b0;
+      write_estimate <= 1'b0;
+      write_branch <= '0;
+      write_half <= 1'b0;
+      write_clear <= 1'b0;
+      write_from_i <= 1'b0;
+      write_from_q <= 1'b0;
+    end else begin
+      multiply_valid <= issue_valid;
+      multiply_estimate <= issue_estimate;
+      multiply_branch <= issue_branch;
+      multiply_half <= issue_half;
+      multiply_clear <= issue_clear;
+      combine_valid <= multiply_valid;
+      combine_estimate <= multiply_estimate;
+      combine_branch <= multiply_branch;
+      combine_half <= multiply_half;
+      combine_clear <= multiply_clear;
+      sum_valid <= combine_valid;
+      sum_estimate <= combine_estimate;
+      sum_branch <= combine_branch;
+      sum_half <= combine_half;
+      sum_clear <= combine_clear;
+      write_valid <= sum_valid;
+      write_estimate <= sum_estimate;
+      write_branch <= sum_branch;
+      write_half <= sum_half;
+      write_clear <= sum_clear;
+      write_from_i <= sum_branch != 2'd0 && !sum_half;
+      write_from_q <= sum_branch != 2'd0 && sum_half;
+    end
+  end
 
   // Tap registers, one per frame parity and branch
   logic [27:0] hold [2][4];
@@ -58,12 +130,12 @@ module pimc_nlms_engine #(
         .clk        (clk),
         .enable     (tap_valid[b] && tap_index[3*b +: 3] == 3'(TAP) && tap_parity[b] == 1'(parity)),
         .test_enable(scan_en),
-        .reset_n    (rst_n),
+        .reset_n    (local_rst_n),
         .gated_clk  (hold_clk)
       );
 
       always_ff @(posedge hold_clk) begin
-        if (!rst_n) begin
+        if (!local_rst_n) begin
           hold_q <= '0;
         end else begin
           hold_q <= tap_sample[28*b +: 28];
@@ -89,7 +161,7 @@ module pimc_nlms_engine #(
       .clk        (clk),
       .enable     (write_valid && !write_estimate && write_branch == 2'(b) && !write_half),
       .test_enable(scan_en),
-      .reset_n    (rst_n),
+      .reset_n    (local_rst_n),
       .gated_clk  (weight_i_clk)
     );
 
@@ -97,12 +169,12 @@ module pimc_nlms_engine #(
       .clk        (clk),
       .enable     (write_valid && !write_estimate && write_branch == 2'(b) && write_half),
       .test_enable(scan_en),
-      .reset_n    (rst_n),
+      .reset_n    (local_rst_n),
       .gated_clk  (weight_q_clk)
     );
 
     always_ff @(posedge weight_i_clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         weight_i_q <= '0;
       end else begin
         weight_i_q <= weight_next;
@@ -110,7 +182,7 @@ module pimc_nlms_engine #(
     end
 
     always_ff @(posedge weight_q_clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         weight_q_q <= '0;
       end else begin
         weight_q_q <= weight_next;
@@ -150,12 +222,12 @@ module pimc_nlms_engine #(
     .clk        (clk),
     .enable     (issue_valid),
     .test_enable(scan_en),
-    .reset_n    (rst_n),
+    .reset_n    (local_rst_n),
     .gated_clk  (operand_clk)
   );
 
   always_ff @(posedge operand_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       a_operand <= '0;
       b_operand <= '0;
       a_tap_q <= '0;
@@ -168,32 +240,38 @@ module pimc_nlms_engine #(
     end
   end
 
-  // Multiplier stage 1
+  // Multiplier stage 1, the tap split into 5, 5 and 4 bits
   logic stage1_clk;
-  logic signed [31:0] a_low;
-  logic signed [30:0] a_high;
-  logic signed [31:0] b_low;
-  logic signed [30:0] b_high;
+  logic signed [PART_W-1:0] a_low;
+  logic signed [PART_W-1:0] a_middle;
+  logic signed [PART_W-1:0] a_high;
+  logic signed [PART_W-1:0] b_low;
+  logic signed [PART_W-1:0] b_middle;
+  logic signed [PART_W-1:0] b_high;
 
   pimc_clock_gate u_stage1_gate (
     .clk        (clk),
     .enable     (multiply_valid),
     .test_enable(scan_en),
-    .reset_n    (rst_n),
+    .reset_n    (local_rst_n),
     .gated_clk  (stage1_clk)
   );
 
   always_ff @(posedge stage1_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       a_low <= '0;
+      a_middle <= '0;
       a_high <= '0;
       b_low <= '0;
+      b_middle <= '0;
       b_high <= '0;
     end else begin
-      a_low <= a_operand * $signed({1'b0, a_tap_q[6:0]});
-      a_high <= a_operand * $signed(a_tap_q[13:7]);
-      b_low <= b_operand * $signed({1'b0, b_tap_q[6:0]});
-      b_high <= b_operand * $signed(b_tap_q[13:7]);
+      a_low <= PART_W'(a_operand * $signed({1'b0, a_tap_q[4:0]}));
+      a_middle <= PART_W'(a_operand * $signed({1'b0, a_tap_q[9:5]}));
+      a_high <= PART_W'(a_operand * $signed(a_tap_q[13:10]));
+      b_low <= PART_W'(b_operand * $signed({1'b0, b_tap_q[4:0]}));
+      b_middle <= PART_W'(b_operand * $signed({1'b0, b_tap_q[9:5]}));
+      b_high <= PART_W'(b_operand * $signed(b_tap_q[13:10]));
     end
   end
 
@@ -201,52 +279,62 @@ module pimc_nlms_engine #(
   logic combine_clk;
   logic signed [PRODUCT_W-1:0] a_product;
   logic signed [PRODUCT_W-1:0] b_product;
-  logic signed [PRODUCT_W:0] product_sum;
-
-  assign a_product = (PRODUCT_W'(a_high) <<< 7) + PRODUCT_W'(a_low);
-  assign b_product = (PRODUCT_W'(b_high) <<< 7) + PRODUCT_W'(b_low);
 
   pimc_clock_gate u_combine_gate (
     .clk        (clk),
     .enable     (combine_valid),
     .test_enable(scan_en),
-    .reset_n    (rst_n),
+    .reset_n    (local_rst_n),
     .gated_clk  (combine_clk)
   );
 
-  // One adder with carry-in serves both a + b and a - b.
+  always_ff @(posedge combine_clk) begin
+    if (!local_rst_n) begin
+      a_product <= '0;
+      b_product <= '0;
+    end else begin
+      a_product <= (PRODUCT_W'(a_high) <<< 10) + (PRODUCT_W'(a_middle) <<< 5) + PRODUCT_W'(a_low);
+      b_product <= (PRODUCT_W'(b_high) <<< 10) + (PRODUCT_W'(b_middle) <<< 5) + PRODUCT_W'(b_low);
+    end
+  end
+
+  // Stage 3. One adder with carry-in serves both a + b and a - b. The weight that stage 4
+  // updates is picked here, off the adder's path.
+  logic sum_clk;
+  logic sum_subtract;
   logic signed [PRODUCT_W:0] b_term;
-
-  assign b_term = combine_subtract ? ~(PRODUCT_W+1)'(b_product) : (PRODUCT_W+1)'(b_product);
-
-  // The weight that stage 3 updates is picked here, off the adder's path.
+  logic signed [PRODUCT_W:0] product_sum;
   logic signed [23:0] weight_now;
 
-  always_ff @(posedge combine_clk) begin
-    if (!rst_n) begin
+  assign sum_subtract = sum_estimate ^ sum_half;
+  assign b_term = sum_subtract ? ~(PRODUCT_W+1)'(b_product) : (PRODUCT_W+1)'(b_product);
+
+  pimc_clock_gate u_sum_gate (
+    .clk        (clk),
+    .enable     (sum_valid),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (!local_rst_n) begin
       product_sum <= '0;
       weight_now <= '0;
     end else begin
-      product_sum <= (PRODUCT_W+1)'(a_product) + b_term + (PRODUCT_W+1)'(combine_subtract);
-      weight_now <= combine_half ? weight_q[combine_branch] : weight_i[combine_branch];
+      product_sum <= (PRODUCT_W+1)'(a_product) + b_term + (PRODUCT_W+1)'(sum_subtract);
+      weight_now <= sum_half ? weight_q[sum_branch] : weight_i[sum_branch];
     end
   end
 
-  // Stage 3, accumulate
+  // Stage 4, accumulate. Branch 0 starts the sum from zero.
   logic signed [ACC_W-1:0] acc_base;
   logic signed [ACC_W-1:0] acc_next;
 
-  always_comb begin
-    if (write_branch == 2'd0) begin
-      acc_base = '0;
-    end else begin
-      acc_base = write_half ? acc_q : acc_i;
-    end
-  end
-
+  assign acc_base = ({ACC_W{write_from_i}} & acc_i) | ({ACC_W{write_from_q}} & acc_q);
   assign acc_next = acc_base + ACC_W'(product_sum);
 
-  // Stage 3, weight update: w + asr(sum, 17) is w plus the sum's upper bits
+  // Stage 4, weight update: w + asr(sum, 17) is w plus the sum's upper bits
   logic signed [24:0] weight_sum;
   logic weight_fits;
 
@@ -271,7 +359,7 @@ module pimc_nlms_engine #(
     .clk        (clk),
     .enable     (write_valid && write_estimate && !write_half),
     .test_enable(scan_en),
-    .reset_n    (rst_n),
+    .reset_n    (local_rst_n),
     .gated_clk  (acc_i_clk)
   );
 
@@ -279,12 +367,12 @@ module pimc_nlms_engine #(
     .clk        (clk),
     .enable     (write_valid && write_estimate && write_half),
     .test_enable(scan_en),
-    .reset_n    (rst_n),
+    .reset_n    (local_rst_n),
     .gated_clk  (acc_q_clk)
   );
 
   always_ff @(posedge acc_i_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       acc_i <= '0;
     end else begin
       acc_i <= acc_next;
@@ -292,7 +380,7 @@ module pimc_nlms_engine #(
   end
 
   always_ff @(posedge acc_q_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       acc_q <= '0;
     end else begin
       acc_q <= acc_next;
@@ -300,7 +388,7 @@ module pimc_nlms_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       saturated <= 1'b0;
     end else begin
       saturated <= write_valid && !write_estimate && !write_clear && !weight_fits;

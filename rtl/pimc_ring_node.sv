@@ -6,7 +6,7 @@
 module pimc_ring_node
   import pimc_pkg::*;
 #(
-  parameter int M = 4
+  parameter int M = 3
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -34,6 +34,13 @@ module pimc_ring_node
   output logic              restart,
   output logic [24*M-1:0]   tap_delay
 );
+
+  // local reset
+  (* keep *) logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   localparam int REGISTERS = 4 + 4 * M;
   localparam int NCO_STEP = 0;
@@ -120,7 +127,7 @@ module pimc_ring_node
     assign apply_here = frame_valid && pending[index] && pending_frame[index] == frame_number;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         written[index] <= register_reset(index);
         pending[index] <= 1'b0;
         pending_frame[index] <= '0;
@@ -134,7 +141,7 @@ module pimc_ring_node
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         applied[index] <= register_reset(index);
       end else if (apply_here) begin
         applied[index] <= written[index];
@@ -151,7 +158,7 @@ module pimc_ring_node
   assign restart_here = frame_valid && restart_pending && restart_frame == frame_number;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       restart_pending <= 1'b0;
       restart_frame <= '0;
     end else if (addressed && command == CMD_RESTART) begin
@@ -163,7 +170,7 @@ module pimc_ring_node
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       frame_restart <= 1'b0;
     end else if (frame_valid) begin
       frame_restart <= restart_here;
@@ -179,7 +186,7 @@ module pimc_ring_node
   logic       late_clk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       aging <= 1'b0;
       age <= '0;
     end else if (frame_valid) begin
@@ -195,12 +202,12 @@ module pimc_ring_node
     .clk        (clk),
     .enable     (aging && age == 4'd15),
     .test_enable(scan_en),
-    .reset_n    (rst_n),
+    .reset_n    (local_rst_n),
     .gated_clk  (late_clk)
   );
 
   always_ff @(posedge late_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       lattice_ctrl <= 13'h1466;
       nlms_ctrl <= 8'h44;
       restart <= 1'b0;
@@ -213,7 +220,7 @@ module pimc_ring_node
 
   for (genvar index = 0; index < 4 * M; index++) begin : g_late_tap
     always_ff @(posedge late_clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         tap_delay[6*index +: 6] <= 6'(index % M);
       end else begin
         tap_delay[6*index +: 6] <= applied[TAP_DELAY + index][5:0];
@@ -236,7 +243,7 @@ module pimc_ring_node
   assign status = {clip_flag, sticky | flag_events};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       sticky <= '0;
     end else begin
       sticky <= (status_word ? 3'b000 : sticky) | flag_events;
@@ -267,7 +274,7 @@ module pimc_ring_node
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;
     end else begin

@@ -31,7 +31,6 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.600]
 driver = "BUFx2_ASAP7_75t_L"
