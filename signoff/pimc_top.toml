@@ -46,3 +46,30 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.000]
+output_ns = [0.0, 2.000]
+
+[[timing.port]]
+name = "tx_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = "rx_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name = "rx_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.660]
