@@ -70,7 +70,7 @@ $(RESULTS_lane)/1_synth.odb: $(HASHES)/lane/1_synth.sha
 	cp $(RESULTS_lane)/1_2_yosys.v $(RESULTS_lane)/1_synth.v
 	$(call STAGE,lane) SCRIPT=flow/scripts/unit_cells.tcl STAGE=1_unit_cells
 
-$(HASHES)/lane/1_synth.sha: $(SOURCES_lane) $(COMMON_lane) flow/scripts/unit_cells.tcl FORCE
+$(HASHES)/lane/1_synth.sha: $(SOURCES_lane) $(CONFIG_lane) flow/sdc/pimc_lane.sdc FORCE
 	$(hash_inputs)
 
 # Lane layout
@@ -117,7 +117,7 @@ $(RESULTS_top)/1_synth.v: $(HASHES)/top/1_synth.sha
 	$(call ORFS,top) $(ROOT)/$(RESULTS_top)/1_2_yosys.v
 	python3 flow/scripts/strip_parameters.py pimc_lane $(RESULTS_top)/1_2_yosys.v $@
 
-$(HASHES)/top/1_synth.sha: $(SOURCES_top) $(COMMON_top) flow/scripts/strip_parameters.py FORCE
+$(HASHES)/top/1_synth.sha: $(SOURCES_top) $(CONFIG_top) flow/sdc/pimc_top.sdc flow/scripts/strip_parameters.py FORCE
 	$(hash_inputs)
 
 # Top layout
@@ -166,10 +166,10 @@ SIGNOFF := signoff run -j $(NUM_CORES)
 
 .PHONY: ci top-design lane-design lane-early top-early
 top-design:
-	$(SIGNOFF) signoff/pimc_top.toml --only lock,design,bench
+	$(SIGNOFF) signoff/pimc_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/pimc_top.design
 
 lane-design:
-	$(SIGNOFF) signoff/pimc_lane.toml --only lock,design,bench
+	$(SIGNOFF) signoff/pimc_lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/pimc_lane.design
 
 lane-early: $(RESULTS_lane)/3_place.odb
 	$(SIGNOFF) signoff/pimc_lane.toml --early $(RESULTS_lane)/3_place.odb --out $(BUILD)/signoff/pimc_lane.early
