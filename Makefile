@@ -179,7 +179,7 @@ top-early: $(RESULTS_top)/1_synth.v
 
 CI_STEPS := top-design lane-design lane-place lane-check check-floorplan lane-early top-early
 ci:
-	@passed=0; failed=0; placed=1; \
+	@passed=0; failed=0; placed=1; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 	  if [[ $$placed == 0 && $$step =~ ^(lane-check|check-floorplan|lane-early)$$ ]]; then \
 	    echo "ci: $$step not run, the lane did not place"; failed=$$((failed + 1)); continue; \
@@ -191,6 +191,7 @@ ci:
 	    [[ $$step == lane-place ]] && placed=0; \
 	  fi; \
 	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[[ $$failed == 0 ]]
 

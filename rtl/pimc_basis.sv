@@ -16,22 +16,21 @@ module pimc_basis (
   output logic [111:0] u
 );
 
-  // local reset
-  (* keep *) logic local_rst_n;
-
-  always_ff @(posedge clk) begin
-    local_rst_n <= rst_n;
-  end
-
   localparam int A_W = 19;
   localparam int B_W = 21;
-  localparam int PART_W = 7;
   localparam int PRODUCT_W = A_W + B_W;
 
   // Issue slot of term n, where u[14n +: 14] holds Q of u(n/2) for even n and I for odd n
   function automatic logic [3:0] term_tag(input int n);
     return (n < 2) ? 4'(6 + 2 * n) : 4'(n + 8);
   endfunction
+
+  // local reset
+  logic local_rst_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   // Slot counter
   logic       active;
@@ -264,20 +263,25 @@ module pimc_basis (
   assign b_source[7] = B_W'(power3);
   assign b_source[8] = B_W'(power4);
 
-  // Multiplier stage 1: one partial product per seven bits of operand B. Each slice has its own
-  // select flops and its own copy of operand A, which keeps the fanout in front of the arrays low.
-  localparam int SLICE_W = A_W + PART_W + 1;
+  // Multiplier stage 1: one partial product for each slice of operand B, bits 5:0, 10:6, 15:11
+  // and 20:16. Each slice has its own select flops and its own copy of operand A, which keeps the
+  // fanout in front of the arrays low.
+  localparam int SLICES = 4;
+  localparam int SLICE_W = A_W + 7;
 
-  logic signed [SLICE_W-1:0] partial [3];
+  logic signed [SLICE_W-1:0] partial [SLICES];
   logic stage1_valid;
   logic [3:0] stage1_tag;
 
-  for (genvar slice = 0; slice < 3; slice++) begin : g_slice
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    localparam int OFFSET = (slice == 0) ? 0 : 5 * slice + 1;
+    localparam int WIDTH = (slice == 0) ? 6 : 5;
+
     // The copies differ in reset value or polarity, which keeps synthesis from merging them
-    // into one. Slice 1 selects every source after reset, which is harmless because no product
-    // is valid then.
-    localparam logic INVERT = slice == 2;
-    localparam logic RESET_VALUE = slice != 0;
+    // into one. Slices 1 and 3 select every source after reset, which is harmless because no
+    // product is valid then.
+    localparam logic INVERT = slice >= 2;
+    localparam logic RESET_VALUE = slice == 1 || slice == 2;
 
     logic [A_SOURCES-1:0] stored_a;
     logic [B_SOURCES-1:0] stored_b;
@@ -286,8 +290,8 @@ module pimc_basis (
     logic [A_SOURCES-1:0] select_a_next;
     logic [B_SOURCES-1:0] select_b_next;
     logic signed [A_W-1:0] operand_a;
-    logic [PART_W-1:0] operand_b;
-    logic signed [PART_W:0] operand_part;
+    logic [WIDTH-1:0] operand_b;
+    logic signed [WIDTH:0] operand_part;
 
     assign select_a_next = issue_next ? select_a_for(slot_next) : '0;
     assign select_b_next = issue_next ? select_b_for(slot_next) : '0;
@@ -312,13 +316,13 @@ module pimc_basis (
         operand_a |= {A_W{select_a[k]}} & a_source[k];
       end
       for (int k = 0; k < B_SOURCES; k++) begin
-        operand_b |= {PART_W{select_b[k]}} & b_source[k][PART_W*slice +: PART_W];
+        operand_b |= {WIDTH{select_b[k]}} & b_source[k][OFFSET +: WIDTH];
       end
     end
 
     // The top slice is signed, the others are unsigned.
-    if (slice == 2) begin : g_signed
-      assign operand_part = (PART_W+1)'($signed(operand_b));
+    if (slice == SLICES - 1) begin : g_signed
+      assign operand_part = (WIDTH+1)'($signed(operand_b));
     end else begin : g_unsigned
       assign operand_part = {1'b0, operand_b};
     end
@@ -365,7 +369,8 @@ module pimc_basis (
       product_tag <= '0;
       term_shift <= '0;
     end else begin
-      product <= (PRODUCT_W'(partial[2]) <<< (2 * PART_W)) + (PRODUCT_W'(partial[1]) <<< PART_W) + PRODUCT_W'(partial[0]);
+      product <= (PRODUCT_W'(partial[3]) <<< 16) + (PRODUCT_W'(partial[2]) <<< 11) + (PRODUCT_W'(partial[1]) <<< 6)
+               + PRODUCT_W'(partial[0]);
       product_valid <= stage1_valid;
       product_tag <= stage1_tag;
       term_shift <= 5'd17 - {1'b0, term_gain};

@@ -35,10 +35,13 @@ module pimc_lane
   // its own registered copies from that flop, so the lane's flops leave reset
   // two edges after the pin rises. The copies carry the reset and have none.
   logic pin_rst_n;
-  (* keep *) logic local_rst_n;
+  logic local_rst_n;
 
   always_ff @(posedge clk) begin
     pin_rst_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     local_rst_n <= pin_rst_n;
   end
 

@@ -16,9 +16,9 @@ module pimc_lane_out (
 );
 
   // local reset
-  (* keep *) logic local_rst_n;
+  logic local_rst_n;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     local_rst_n <= rst_n;
   end
 

@@ -51,9 +51,9 @@ module pimc_lattice
   localparam int SAT_SLOT = 17;
 
   // local reset
-  (* keep *) logic local_rst_n;
+  logic local_rst_n;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     local_rst_n <= rst_n;
   end
 
@@ -93,11 +93,9 @@ module pimc_lattice
   // power floor
   logic [4:0] floor_exp;
   logic [27:0] power_floor;
-  logic [27:0] floor_mask;
 
   assign floor_exp = (pmin_exp > 5'd26) ? 5'd0 : 5'd26 - pmin_exp;
   assign power_floor = 28'd1 << floor_exp;
-  assign floor_mask = ~(power_floor - 28'd1);
 
   // branch registers
   // Each holds u of its branch from slot 0 and is overwritten in place by
@@ -202,10 +200,6 @@ module pimc_lattice
   logic [CW-1:0] error_source;
   logic signed [13:0] source_i;
   logic signed [13:0] source_q;
-  logic signed [15:0] product_i;
-  logic signed [15:0] product_q;
-  logic signed [16:0] difference_i;
-  logic signed [16:0] difference_q;
 
   for (genvar c = 0; c < NCOEF; c++) begin : g_error
     assign source_stage[c] = slot[APPLY_SLOT[c] + ERROR_DELAY - 1];
@@ -226,15 +220,9 @@ module pimc_lattice
     else error_source <= source_next;
   end
 
-  // asr(k b, 14) is clamped to 16 bits before the subtraction. Any value
-  // beyond that saturates the error either way, and the adder is shorter.
   assign source_i = error_source[CW-1:BRANCH_W];
   assign source_q = error_source[BRANCH_W-1:0];
-  assign product_i = saturate_product(update_i[34:14]);
-  assign product_q = saturate_product(update_q[34:14]);
-  assign difference_i = 17'(source_i) - 17'(product_i);
-  assign difference_q = 17'(source_q) - 17'(product_q);
-  assign error_value = {saturate_branch(difference_i), saturate_branch(difference_q)};
+  assign error_value = {apply_error(source_i, update_i[34:14]), apply_error(source_q, update_q[34:14])};
 
   // truncate stage
   // Nothing but wire sits in front of it, so a later revision can OR the
@@ -293,13 +281,20 @@ module pimc_lattice
     end
   end
 
-  // The truncated update is clamped to 20 bits first, for a shorter adder.
-  // Beyond that the coefficient saturates either way.
-  assign total_i = 21'(old_i) + 21'(saturate_update(truncate_i));
-  assign total_q = 21'(old_q) + 21'(saturate_update(truncate_q));
-  assign new_i = saturate_coef(total_i);
-  assign new_q = saturate_coef(total_q);
-  assign coef_clipped = (|accumulate_stage) & ~(fits(41'(total_i), 18) & fits(41'(total_q), 18));
+  // Only the low 20 bits of the truncated update enter the adder. An update
+  // beyond 20 bits saturates the coefficient in its own direction, which is
+  // tested alongside the add.
+  logic update_fits_i;
+  logic update_fits_q;
+
+  assign update_fits_i = fits(41'(truncate_i), 20);
+  assign update_fits_q = fits(41'(truncate_q), 20);
+  assign total_i = 21'(old_i) + 21'($signed(truncate_i[19:0]));
+  assign total_q = 21'(old_q) + 21'($signed(truncate_q[19:0]));
+  assign new_i = update_fits_i ? saturate_coef(total_i) : {truncate_i[22], {17{~truncate_i[22]}}};
+  assign new_q = update_fits_q ? saturate_coef(total_q) : {truncate_q[22], {17{~truncate_q[22]}}};
+  assign coef_clipped = (|accumulate_stage)
+                      & ~(update_fits_i & update_fits_q & fits(41'(total_i), 18) & fits(41'(total_q), 18));
 
   // The clear of a restart lands at the end of slot 1, after the last
   // accumulate of the previous frame, whose saturation still counts for that
@@ -324,7 +319,8 @@ module pimc_lattice
   // Each part is squared as three 7-bit products. The two mixed products are
   // summed here and the rest in the power stage. b1 to b3 are each squared
   // in the slot after their last error, so the squarer reads a copy of the
-  // error last written rather than the branch registers.
+  // error last written rather than the branch registers. The copy takes b0
+  // from the port in the slot before the frame, where no error is written.
   logic [3:0] square_issue;
   logic [CW-1:0] last_error;
   logic [CW-1:0] square_source;
@@ -340,10 +336,11 @@ module pimc_lattice
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) last_error <= '0;
+    else if (prepare) last_error <= u[CW-1:0];
     else if (|error_write) last_error <= error_value;
   end
 
-  assign square_source = square_issue[0] ? u[CW-1:0] : last_error;
+  assign square_source = last_error;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
@@ -362,15 +359,17 @@ module pimc_lattice
     end
   end
 
-  // power update, first stage: asr(s - P, a)
+  // power update, first stage: s - P
   logic [27:0] power_reg [4];
   logic [3:0] power_step_stage;
   logic [3:0] power_write_stage;
   logic [27:0] step_power;
   logic [27:0] square_sum;
   logic signed [28:0] power_difference;
-  logic [27:0] power_step;
+  logic signed [28:0] power_coarse;
+  logic signed [28:0] power_step;
   logic [27:0] power_old;
+  logic signed [29:0] power_room;
 
   for (genvar j = 0; j < 4; j++) begin : g_power_stage
     assign power_step_stage[j] = slot[SQUARE_SLOT[j] + 1];
@@ -392,15 +391,20 @@ module pimc_lattice
                     + 28'(29'(square_mixed) <<< 8);
   assign power_difference = $signed({1'b0, square_sum}) - $signed({1'b0, step_power});
 
-  // The old power rides along with the step, since nothing else writes it
-  // before the second stage.
+  // The shift by a is split between the two stages, by a multiple of 4
+  // here and by the rest in the second stage. The old power rides along with
+  // the step, since nothing else writes it before the second stage. So does
+  // Pmin - P, which lets the floor test compare the step with it alongside
+  // the add instead of after it.
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      power_step <= '0;
+      power_coarse <= '0;
       power_old <= '0;
+      power_room <= '0;
     end else begin
-      power_step <= 28'(power_difference >>> avg);
+      power_coarse <= power_difference >>> {avg[3:2], 2'b00};
       power_old <= step_power;
+      power_room <= $signed({2'b00, power_floor}) - $signed({2'b00, step_power});
     end
   end
 
@@ -410,8 +414,9 @@ module pimc_lattice
   logic power_low;
   logic floor_pending;
 
-  assign power_sum = power_old + power_step;
-  assign power_low = (power_sum & floor_mask) == '0;
+  assign power_step = power_coarse >>> avg[1:0];
+  assign power_sum = power_old + 28'(power_step);
+  assign power_low = 30'(power_step) < power_room;
   assign power_next = power_low ? power_floor : power_sum;
 
   // The clear of a restart waits for slot 1 so that the previous frame's
@@ -625,6 +630,8 @@ module pimc_lattice
   logic [2:0] prescale_q_done;
   logic [1:0] newton_t_done;
   logic [2:0] newton_done;
+  logic [2:0] recip_stage;
+  logic [15:0] recip_next;
   logic signed [40:0] prescale_wide;
   logic signed [40:0] prescale_shifted;
   logic signed [19:0] prescale_value;
@@ -635,6 +642,7 @@ module pimc_lattice
   for (genvar j = 0; j < 3; j++) begin : g_rm_done
     assign prescale_i_done[j] = slot[PRESCALE_SLOT[j] + 2];
     assign prescale_q_done[j] = slot[PRESCALE_SLOT[j] + 3];
+    assign recip_stage[j] = slot[NEWTON_SECOND_SLOT[j] + 1];
     assign newton_done[j] = slot[NEWTON_SECOND_SLOT[j] + 2];
     if (j < 2) begin : g_t
       assign newton_t_done[j] = slot[NEWTON_FIRST_SLOT[j] + 2];
@@ -646,11 +654,18 @@ module pimc_lattice
   assign prescale_shifted = prescale_wide >>> prescale_shift;
   assign prescale_value = saturate_prescale(prescale_shifted);
 
+  // R_j is read a slot before the Newton result, while the product is in
+  // the multiplier's second stage.
   always_comb begin
-    newton_recip = '0;
+    recip_next = '0;
     for (int j = 0; j < 3; j++) begin
-      if (newton_done[j]) newton_recip |= recip[j];
+      if (recip_stage[j]) recip_next |= recip[j];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) newton_recip <= '0;
+    else newton_recip <= recip_next;
   end
 
   // R (2^15 - t) as (R << 15) - R t
@@ -739,19 +754,19 @@ module pimc_lattice
     return {value[16], {13{~value[16]}}};
   endfunction
 
-  function automatic logic signed [15:0] saturate_product(input logic signed [20:0] value);
-    if (fits(41'(value), 16)) return 16'(value);
-    return {value[20], {15{~value[20]}}};
+  // e = sat(u - asr(k b, 14), 14). Only the low 16 bits of the product enter
+  // the subtraction. A product beyond 16 bits saturates the error against
+  // its own sign, which is tested alongside.
+  function automatic logic signed [13:0] apply_error(input logic signed [13:0] source, input logic signed [20:0] product);
+    logic signed [16:0] difference;
+    difference = 17'(source) - 17'($signed(product[15:0]));
+    if (!fits(41'(product), 16)) return {~product[20], {13{product[20]}}};
+    return saturate_branch(difference);
   endfunction
 
   function automatic logic signed [17:0] saturate_coef(input logic signed [20:0] value);
     if (fits(41'(value), 18)) return 18'(value);
     return {value[20], {17{~value[20]}}};
-  endfunction
-
-  function automatic logic signed [19:0] saturate_update(input logic signed [22:0] value);
-    if (fits(41'(value), 20)) return 20'(value);
-    return {value[22], {19{~value[22]}}};
   endfunction
 
   function automatic logic signed [19:0] saturate_prescale(input logic signed [40:0] value);
@@ -815,10 +830,13 @@ module pimc_lattice
         if (error_stage[c]) assert (error_source == branch[TARGET[c]]);
         if (accumulate_stage[c]) assert (old_i == coef_i[c] && old_q == coef_q[c]);
       end
+      assert (!(prepare && (|error_write)));
+      if (square_issue[0]) assert (last_error == u[CW-1:0]);
       for (int j = 1; j < 4; j++) begin
         if (square_issue[j]) assert (last_error == branch[j]);
       end
       for (int j = 0; j < 3; j++) begin
+        if (newton_done[j] && !(j == 2 && restart_q)) assert (newton_recip == recip[j]);
         if (align_stage[j]) assert (last_power == power_reg[j] && last_power != '0 && recip_scaled == {recip[j], 27'd0} >> recip_exp[j]);
       end
     end

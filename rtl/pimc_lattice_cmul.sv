@@ -11,9 +11,9 @@ module pimc_lattice_cmul (
 );
 
   // local reset
-  (* keep *) logic local_rst_n;
+  logic local_rst_n;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     local_rst_n <= rst_n;
   end
 

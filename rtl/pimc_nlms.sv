@@ -35,13 +35,6 @@ module pimc_nlms #(
   output logic         weight_saturated
 );
 
-  // local reset
-  (* keep *) logic local_rst_n;
-
-  always_ff @(posedge clk) begin
-    local_rst_n <= rst_n;
-  end
-
   localparam int ACC_W = 42;
   localparam int SUM_W = ACC_W + 3;
   localparam int ENERGY_W = 33;
@@ -55,7 +48,7 @@ module pimc_nlms #(
   localparam logic [3:0] SHIFT_STEP = 4'd7;
   localparam logic [3:0] CLAMP_STEP = 4'd8;
   localparam logic [3:0] NEWTON1_STEP = 4'd9;
-  localparam logic [3:0] NEWTON2_STEP = 4'd12;
+  localparam logic [3:0] NEWTON2_STEP = 4'd13;
   localparam logic [3:0] PERIOD_STEP = 4'd9;
   localparam logic [3:0] SUM_SLOT = 4'd12;
 
@@ -76,6 +69,13 @@ module pimc_nlms #(
   // Reset exponent of RE, msb(4 M Pmin) with q at its reset value of 20
   localparam int ENERGY_FLOOR_MSB = floor_log2(4 * M);
   localparam logic [5:0] RESET_EXPONENT = 6'(ENERGY_FLOOR_MSB + 6);
+
+  // local reset
+  logic local_rst_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   // Frame step counter, step 0 with frame_valid
   logic       busy;
@@ -322,20 +322,18 @@ module pimc_nlms #(
     end
   end
 
-  // Energy, from two pair sums taken with power_valid, their sum and then M times that
-  logic [28:0] power_low;
-  logic [28:0] power_high;
+  // Energy. The powers are taken as they are with power_valid, because they come from the
+  // lattice. Their sum follows, and then M times that.
+  logic [111:0] power_q;
   logic [29:0] power_sum;
   logic [ENERGY_W-1:0] energy;
   logic [5:0] exponent;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      power_low <= '0;
-      power_high <= '0;
+      power_q <= '0;
     end else if (power_valid) begin
-      power_low <= 29'(power[27:0]) + 29'(power[55:28]);
-      power_high <= 29'(power[83:56]) + 29'(power[111:84]);
+      power_q <= power;
     end
   end
 
@@ -343,7 +341,7 @@ module pimc_nlms #(
     if (!local_rst_n) begin
       power_sum <= '0;
     end else if (at_step(busy, step, ENERGY_STEP)) begin
-      power_sum <= 30'(power_low) + 30'(power_high);
+      power_sum <= 30'(power_q[27:0]) + 30'(power_q[55:28]) + 30'(power_q[83:56]) + 30'(power_q[111:84]);
     end
   end
 
@@ -426,7 +424,6 @@ module pimc_nlms #(
   // Cleaned sample for g
   logic e_issue_i;
   logic e_issue_q;
-  logic signed [15:0] e_i;
   logic signed [15:0] e_q;
   logic [6:0] gain_shift;
 
@@ -442,18 +439,18 @@ module pimc_nlms #(
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
-      e_i <= '0;
       e_q <= '0;
       gain_shift <= '0;
     end else if (e_valid) begin
-      e_i <= e_sample[31:16];
       e_q <= e_sample[15:0];
       gain_shift <= 7'(recip_exponent) + 7'(period_step_shift) + (clip ? 7'(period_clip_shift) : 7'd0) - 7'd3;
     end
   end
 
-  // Small multiplier. Each cycle's operation is decoded a cycle early into one-hot selects, so
-  // only an AND-OR sits in front of the array.
+  // Small multiplier. Both operands are ready a cycle ahead of every operation and are
+  // registered then, so nothing sits in front of the array. Operand B of the first Newton
+  // product is the clamped R, taken alongside recip_start, and that of g.i is e.i straight from
+  // the output stage.
   logic newton1_select;
   logic newton2_select;
   logic newton_select;
@@ -478,6 +475,25 @@ module pimc_nlms #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      small_a <= '0;
+      small_b <= '0;
+    end else if (at_step(busy, step, NEWTON1_STEP - 4'd1)) begin
+      small_a <= SMALL_W'(mantissa);
+      small_b <= SMALL_W'(recip_followed);
+    end else if (at_step(busy, step, NEWTON2_STEP - 4'd1)) begin
+      small_a <= SMALL_W'(newton_factor);
+      small_b <= SMALL_W'(recip_start);
+    end else if (e_valid) begin
+      small_a <= SMALL_W'(recip);
+      small_b <= SMALL_W'($signed(e_sample[31:16]));
+    end else begin
+      small_a <= SMALL_W'(recip);
+      small_b <= SMALL_W'(e_q);
+    end
+  end
+
   assign small_valid = newton_select || gain_select;
   always_comb begin
     small_op = OP_NEWTON1;
@@ -486,16 +502,10 @@ module pimc_nlms #(
     if (e_issue_q) small_op = OP_GAIN_Q;
   end
 
-  assign small_a = ({SMALL_W{newton1_select}} & SMALL_W'(mantissa))
-                 | ({SMALL_W{newton2_select}} & SMALL_W'(newton_factor))
-                 | ({SMALL_W{gain_select}} & SMALL_W'(recip));
-
-  assign small_b = ({SMALL_W{newton_select}} & SMALL_W'(recip_start))
-                 | ({SMALL_W{e_issue_i}} & SMALL_W'(e_i))
-                 | ({SMALL_W{e_issue_q}} & SMALL_W'(e_q));
-
-  logic signed [SMALL_W+8:0] small_low;
-  logic signed [SMALL_W+8:0] small_high;
+  // Operand B is split into bits 5:0, 11:6 and 16:12.
+  logic signed [SMALL_W+6:0] small_low;
+  logic signed [SMALL_W+6:0] small_middle;
+  logic signed [SMALL_W+6:0] small_high;
   logic small_stage1_valid;
   logic [1:0] small_stage1_op;
   logic signed [SMALL_PRODUCT_W-1:0] small_product;
@@ -505,6 +515,7 @@ module pimc_nlms #(
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       small_low <= '0;
+      small_middle <= '0;
       small_high <= '0;
       small_stage1_valid <= 1'b0;
       small_stage1_op <= '0;
@@ -512,11 +523,13 @@ module pimc_nlms #(
       small_product_valid <= 1'b0;
       small_product_op <= '0;
     end else begin
-      small_low <= small_a * $signed({1'b0, small_b[7:0]});
-      small_high <= small_a * $signed(small_b[SMALL_W-1:8]);
+      small_low <= small_a * $signed({1'b0, small_b[5:0]});
+      small_middle <= small_a * $signed({1'b0, small_b[11:6]});
+      small_high <= small_a * $signed(small_b[SMALL_W-1:12]);
       small_stage1_valid <= small_valid;
       small_stage1_op <= small_op;
-      small_product <= (SMALL_PRODUCT_W'(small_high) <<< 8) + SMALL_PRODUCT_W'(small_low);
+      small_product <= (SMALL_PRODUCT_W'(small_high) <<< 12) + (SMALL_PRODUCT_W'(small_middle) <<< 6)
+                     + SMALL_PRODUCT_W'(small_low);
       small_product_valid <= small_stage1_valid;
       small_product_op <= small_stage1_op;
     end

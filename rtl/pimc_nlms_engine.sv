@@ -38,9 +38,9 @@ module pimc_nlms_engine #(
   localparam int PART_W = 30;
 
   // local reset
-  (* keep *) logic local_rst_n;
+  logic local_rst_n;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     local_rst_n <= rst_n;
   end
 

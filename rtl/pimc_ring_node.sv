@@ -35,13 +35,6 @@ module pimc_ring_node
   output logic [24*M-1:0]   tap_delay
 );
 
-  // local reset
-  (* keep *) logic local_rst_n;
-
-  always_ff @(posedge clk) begin
-    local_rst_n <= rst_n;
-  end
-
   localparam int REGISTERS = 4 + 4 * M;
   localparam int NCO_STEP = 0;
   localparam int GAIN = 1;
@@ -74,6 +67,13 @@ module pimc_ring_node
     end
     return 16'h0000;
   endfunction
+
+  // local reset
+  logic local_rst_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   // Word fields
   logic [1:0]  command;

@@ -166,11 +166,21 @@ def check(design, settings, limits, failures, notes):
     used = sum(area(i["box"]) for i in cells.values() if i["type"] not in fill)
     used += sum(area(i["box"]) for i in macros.values())
     utilization = 100 * used / area(core)
-    target = float(settings["CORE_UTILIZATION_TARGET"])
-    tolerance = float(settings.get("CORE_UTILIZATION_TOLERANCE", 2))
-    notes.append(f"utilization {utilization:.1f}% (target {target:g} +/- {tolerance:g})")
-    if abs(utilization - target) > tolerance:
-        failures.append(f"utilization {utilization:.1f}% is outside {target:g} +/- {tolerance:g}")
+    if "CORE_UTILIZATION_TARGET" in settings:
+        target = float(settings["CORE_UTILIZATION_TARGET"])
+        tolerance = float(settings.get("CORE_UTILIZATION_TOLERANCE", 2))
+        notes.append(f"utilization {utilization:.1f}% (target {target:g} +/- {tolerance:g})")
+        if abs(utilization - target) > tolerance:
+            failures.append(f"utilization {utilization:.1f}% is outside {target:g} +/- {tolerance:g}")
+    else:
+        notes.append(f"utilization {utilization:.1f}% (no target at this level)")
+
+    # Vt mix: SLVT at most 25% of the cells
+    logic = [i for i in cells.values() if i["type"] not in fill]
+    slvt = sum(1 for i in logic if i["master"].endswith("_ASAP7_75t_SL"))
+    notes.append(f"SLVT {slvt} of {len(logic)} cells ({100 * slvt / len(logic):.1f}%)")
+    if slvt > 0.25 * len(logic):
+        failures.append(f"SLVT is {100 * slvt / len(logic):.1f}% of cells, over 25%")
 
     # Macros: orientation, inside the core, flush with an edge or a flush neighbour, keep-outs
     orientation = settings.get("MACRO_ORIENTATION", "R0").split()

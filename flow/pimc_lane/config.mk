@@ -27,9 +27,11 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA ?= 0
 
 # Floorplan
-# Core sized for 53% after placement, 1.4:1; the derivation is in flow/README.rst.
-export CORE_WIDTH = 168.318
-export CORE_HEIGHT = 119.88
+# The core is sized from the synthesized area until the RTL is frozen, then fixed here with
+# CORE_WIDTH and CORE_HEIGHT. PLACED_GROWTH is placed over synthesized area, measured on the
+# first three RTL versions (1.12 to 1.13).
+export CORE_ASPECT = 1.4
+export PLACED_GROWTH = 1.12
 export CORE_MARGIN = 1.08
 export CORE_UTILIZATION_TARGET = 53
 export CORE_UTILIZATION_TOLERANCE = 2

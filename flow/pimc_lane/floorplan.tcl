@@ -5,9 +5,40 @@ load_stage 1_synth.odb
 set block [ord::get_db_block]
 
 # Outline
+# The core is sized so that the placed design fills CORE_UTILIZATION_TARGET percent of it. The
+# placed area is the synthesized area (LEF) times PLACED_GROWTH for the scan swap, spares, taps
+# and placement repair. CORE_WIDTH and CORE_HEIGHT, once set, fix the outline instead.
 set margin $::env(CORE_MARGIN)
-set core_width $::env(CORE_WIDTH)
-set core_height $::env(CORE_HEIGHT)
+set row_height 0.27
+set site_width 0.054
+set tile $::env(SPARE_TILE)
+if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+} else {
+  set synthesized 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set synthesized [expr {$synthesized + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set core_area [expr {$synthesized * $::env(PLACED_GROWTH) / ($::env(CORE_UTILIZATION_TARGET) / 100.0)}]
+  set core_height [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height) * $row_height}]
+
+  # A strip of rows less than 3 um high above the last whole tile could not hold its spares,
+  # so the height then stops just under that tile's edge.
+  set top_strip [expr {fmod($core_height, $tile)}]
+  if {$top_strip > 0.1 && $top_strip < 3} {
+    set core_height [expr {floor(($core_height - $top_strip) / $row_height) * $row_height}]
+  }
+  set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+  set east_strip [expr {fmod($core_width, $tile)}]
+  if {$east_strip > 0.1 && $east_strip < 3} {
+    set core_width [expr {$core_width + ceil((3 - $east_strip) / $site_width) * $site_width}]
+  }
+  puts [format "floorplan: %.0f um2 synthesized, core %.3f x %.3f um" $synthesized $core_width $core_height]
+}
+set core_width [format %.3f $core_width]
+set core_height [format %.3f $core_height]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \

@@ -33,10 +33,8 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA ?= 0
 
 # Floorplan
-export DIE_WIDTH = 788.94
-export DIE_HEIGHT = 197.1
+export TOP_ASPECT = 4
 export CORE_MARGIN = 1.08
-export CORE_UTILIZATION_TARGET = 0
 export MACRO_HALO = 2.16
 export MACRO_ORIENTATION = R0 MY
 export LANE_CHANNEL = 10

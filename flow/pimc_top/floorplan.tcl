@@ -5,9 +5,25 @@ load_netlist 1_synth.v
 set block [ord::get_db_block]
 
 # Outline
+# The width is what the north row needs: the TX SRAM row, a channel, four lanes and the
+# channels between them. The height follows from TOP_ASPECT, unless DIE_WIDTH and DIE_HEIGHT fix
+# the outline.
 set margin $::env(CORE_MARGIN)
-set die_width $::env(DIE_WIDTH)
-set die_height $::env(DIE_HEIGHT)
+set channel $::env(LANE_CHANNEL)
+set pin_channel [expr {2 * $::env(MACRO_HALO)}]
+if {[info exists ::env(DIE_WIDTH)] && [info exists ::env(DIE_HEIGHT)]} {
+  set die_width $::env(DIE_WIDTH)
+  set die_height $::env(DIE_HEIGHT)
+} else {
+  set lane_width [um [[[ord::get_db] findMaster pimc_lane] getWidth]]
+  set sram_row [expr {4 * [um [[[ord::get_db] findMaster fakeram7_256x32] getWidth]] + 2 * $pin_channel}]
+  set row [expr {$sram_row + $channel + 4 * $lane_width + 3 * $channel + 0.5}]
+  set die_width [expr {ceil(($row + 2 * $margin) / 0.054) * 0.054}]
+  set die_height [expr {round($die_width / $::env(TOP_ASPECT) / 0.27) * 0.27}]
+  set die_width [format %.3f $die_width]
+  set die_height [format %.3f $die_height]
+  puts "floorplan: die $die_width x $die_height um"
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -27,7 +43,6 @@ proc place_flush {inst x top orientation} {
 # Lane row
 # u_lane3 is flush with the east core edge and the others follow westwards with equal channels,
 # all against the north edge so that their data pins face the strip below.
-set channel $::env(LANE_CHANNEL)
 set x $core_right
 foreach index {3 2 1 0} {
   set lane [$block findInst u_lane$index]
@@ -45,7 +60,6 @@ set lane_row_west [expr {$x + $channel}]
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [instances_of fakeram7_256x32]]
 set sram_width [um [[[lindex $srams 0] getMaster] getWidth]]
-set pin_channel [expr {2 * $::env(MACRO_HALO)}]
 set x $core_left
 foreach {first second} $srams {
   place_flush $first $x $core_top MY

@@ -97,7 +97,8 @@ proc unit_location {unit} {
 }
 
 # Order: upright slices from west to east, one chain each, with equal flop counts. Inside a
-# slice the chain snakes through 5 um bands from south to north.
+# slice the chain runs north through the west half and back south through the east half, in
+# 5 um bands, so that both its ends are near the scan pins on the south edge.
 set sorted [lsort -real -index 1 [lmap unit $units {list $unit {*}[unit_location $unit]}]]
 set per_chain [expr {double([llength $flops]) / $chain_count}]
 set chains {}
@@ -115,18 +116,36 @@ foreach entry $sorted {
 }
 lappend chains $chain
 
-set band 5.0
-set index $first_port
-set report [open $reports/scan_chains.txt w]
-foreach chain $chains {
+proc snake {entries band northwards} {
   set ordered {}
-  foreach entry $chain {
+  foreach entry $entries {
     lassign $entry unit x y
     set row [expr {int($y / $band)}]
     set key [expr {$row % 2 ? -$x : $x}]
     lappend ordered [list $unit $row $key]
   }
-  set ordered [lsort -integer -index 1 [lsort -real -index 2 $ordered]]
+  set ordered [lsort -real -index 2 $ordered]
+  if {$northwards} {
+    return [lsort -integer -index 1 $ordered]
+  }
+  return [lsort -integer -decreasing -index 1 $ordered]
+}
+
+set band 5.0
+set index $first_port
+set report [open $reports/scan_chains.txt w]
+foreach chain $chains {
+  set middle [lindex $chain [expr {[llength $chain] / 2}] 1]
+  set west {}
+  set east {}
+  foreach entry $chain {
+    if {[lindex $entry 1] < $middle} {
+      lappend west $entry
+    } else {
+      lappend east $entry
+    }
+  }
+  set ordered [concat [snake $west $band 1] [snake $east $band 0]]
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set net [$scan_in getNet]

@@ -28,8 +28,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Fixed cells (taps, end caps) and spares already placed, in 5 um bins
+set bin 5.0
+set occupied {}
+proc occupy {x0 y0 x1 y1} {
+  global bin occupied
+  for {set i [expr {int($x0 / $bin)}]} {$i <= int($x1 / $bin)} {incr i} {
+    for {set j [expr {int($y0 / $bin)}]} {$j <= int($y1 / $bin)} {incr j} {
+      dict lappend occupied $i,$j [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    set box [$inst getBBox]
+    occupy [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+  }
+}
+
 proc is_free {x y width height} {
-  global blocked core_x core_y core_width core_height
+  global blocked core_x core_y core_width core_height bin occupied
   if {$x < $core_x + 0.2 || $y < $core_y + 0.5
       || $x + $width > $core_x + $core_width - 0.2 || $y + $height > $core_y + $core_height - 0.5} {
     return 0
@@ -40,7 +58,23 @@ proc is_free {x y width height} {
       return 0
     }
   }
+  for {set i [expr {int($x / $bin)}]} {$i <= int(($x + $width) / $bin)} {incr i} {
+    for {set j [expr {int($y / $bin)}]} {$j <= int(($y + $height) / $bin)} {incr j} {
+      if {![dict exists $occupied $i,$j]} continue
+      foreach box [dict get $occupied $i,$j] {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x1 - 1e-4 && $x + $width > $x0 + 1e-4 && $y < $y1 - 1e-4 && $y + $height > $y0 + 1e-4} {
+          return 0
+        }
+      }
+    }
+  }
   return 1
+}
+
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
 }
 
 proc has_rows {x0 y0 x1 y1} {
@@ -72,33 +106,43 @@ proc connect_supplies {inst} {
 }
 
 # Creates spares of the given types stacked in columns from (x, y), all inputs on one tie cell.
-# Gates are dont_touch so that repair leaves them alone. Flops are not, because the clock tree
-# builder stops on a dont_touch register.
+# They are placed legally and FIRM, so that legalization moves the logic around them and each
+# stays in its tile. Gates are dont_touch so that repair leaves them alone. Flops are not,
+# because the clock tree builder stops on a dont_touch register.
 set spare_count 0
+proc place_fixed {inst x y} {
+  global row_orient
+  set y_dbu [dbu $y]
+  $inst setOrient [dict get $row_orient $y_dbu]
+  $inst setLocation [dbu $x] $y_dbu
+  $inst setPlacementStatus FIRM
+}
+
 proc add_spares {prefix types x y per_column} {
   global block db row_height spare_count
   set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] ${prefix}_tie]
   set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
   [$tie findITerm L] connect $tie_net
-  $tie setLocation [dbu $x] [dbu $y]
-  $tie setPlacementStatus PLACED
+  place_fixed $tie $x $y
   connect_supplies $tie
   set_dont_touch [get_cells [$tie getName]]
 
   set index 0
-  set column_x [expr {$x + 0.4}]
+  set column_x [expr {$x + 0.432}]
   set column_width 0
+  set top $y
   foreach type $types {
     set master [$db findMaster ${type}_ASAP7_75t_L]
     set inst [odb::dbInst_create $block $master ${prefix}_${index}_[string tolower $type]]
     set row [expr {$index % $per_column}]
     if {$row == 0 && $index > 0} {
-      set column_x [expr {$column_x + $column_width + 0.2}]
+      set column_x [expr {$column_x + $column_width + 0.216}]
       set column_width 0
     }
     set column_width [expr {max($column_width, [um [$master getWidth]])}]
-    $inst setLocation [dbu $column_x] [dbu [expr {$y + $row * $row_height}]]
-    $inst setPlacementStatus PLACED
+    set cell_y [expr {$y + $row * $row_height}]
+    place_fixed $inst $column_x $cell_y
+    set top [expr {max($top, $cell_y + $row_height)}]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm connect $tie_net
@@ -112,6 +156,7 @@ proc add_spares {prefix types x y per_column} {
     incr spare_count
   }
   set_dont_touch [get_nets ${prefix}_tie_lo]
+  occupy $x $y [expr {$column_x + $column_width}] $top
 }
 
 proc centroid {insts} {
@@ -138,9 +183,10 @@ proc flops_matching {patterns} {
   return $found
 }
 
-# Finds the free spot nearest to (x, y) for a block of the given size, searching outwards.
-proc nearest_free {x y width height} {
-  for {set radius 0} {$radius < 40} {incr radius} {
+# Finds the free spot nearest to (x, y) for a block of the given size, searching outwards in
+# 1 um steps up to reach, and returns an empty list if there is none.
+proc nearest_free {x y width height {reach 40}} {
+  for {set radius 0} {$radius < $reach} {incr radius} {
     for {set dx -$radius} {$dx <= $radius} {incr dx} {
       foreach dy [list [expr {$radius - abs($dx)}] [expr {abs($dx) - $radius}]] {
         lassign [snap [expr {$x + $dx - $width / 2}] [expr {$y + $dy - $height / 2}]] spot_x spot_y
@@ -150,7 +196,7 @@ proc nearest_free {x y width height} {
       }
     }
   }
-  error "no free spot near $x $y"
+  return {}
 }
 
 set placed_before 0
@@ -173,7 +219,11 @@ if {[info exists ::env(SPARE_UPDATE_FLOPS)]} {
     lappend cluster_types {*}[lrepeat $count $type]
   }
   lassign [centroid $update] x y
-  lassign [nearest_free $x $y 2.4 2.2] x y
+  set spot [nearest_free $x $y 2.5 2.2]
+  if {![llength $spot]} {
+    error "no room for the update cluster near the update register"
+  }
+  lassign $spot x y
   add_spares spare_update $cluster_types $x $y 8
   puts "spares: update cluster of [llength $cluster_types] at ([format %.1f $x], [format %.1f $y])"
 }
@@ -195,7 +245,11 @@ if {[info exists ::env(SPARE_OUTPUT_FLOPS)]} {
     error "no flop of $::env(SPARE_OUTPUT_FLOPS) on the ungated clock"
   }
   lassign [centroid $output_flops] x y
-  lassign [nearest_free $x $y 1.8 1.2] x y
+  set spot [nearest_free $x $y 1.8 1.2]
+  if {![llength $spot]} {
+    error "no room for the output-stage spare flops"
+  }
+  lassign $spot x y
   add_spares spare_output [lrepeat 4 $flop_type] $x $y 4
   puts "spares: 4 output-stage flops at ([format %.1f $x], [format %.1f $y])"
 }
@@ -212,31 +266,40 @@ set set_height [expr {6 * $row_height}]
 
 set pitch [expr {sqrt($core_width * $core_height / $set_count)}]
 while 1 {
-  set spots {}
+  set points {}
   for {set y [expr {$core_y + $pitch / 2}]} {$y < $core_y + $core_height} {set y [expr {$y + $pitch}]} {
     for {set x [expr {$core_x + $pitch / 2}]} {$x < $core_x + $core_width} {set x [expr {$x + $pitch}]} {
-      lassign [snap [expr {$x - $set_width / 2}] [expr {$y - $set_height / 2}]] spot_x spot_y
-      if {[is_free $spot_x $spot_y $set_width $set_height]} {
-        lappend spots [list $spot_x $spot_y 6]
+      if {[llength [nearest_free $x $y $set_width $set_height 3]]} {
+        lappend points [list $x $y]
       }
     }
   }
-  if {[llength $spots] >= $set_count} {
+  if {[llength $points] >= $set_count} {
     break
   }
   set pitch [expr {$pitch * 0.95}]
 }
 
 set tile $::env(SPARE_TILE)
+set covered {}
+proc add_set {x y width height per_column} {
+  global index set_types covered tile core_x core_y
+  add_spares spare_set$index $set_types $x $y $per_column
+  dict set covered [expr {int(($x + $width / 2 - $core_x) / $tile)}],[expr {int(($y + $height / 2 - $core_y) / $tile)}] 1
+  incr index
+}
+
+set index 0
+foreach point $points {
+  lassign $point x y
+  set spot [nearest_free $x $y $set_width $set_height 3]
+  if {[llength $spot]} {
+    add_set {*}$spot $set_width $set_height 6
+  }
+}
+
 set tile_columns [expr {int(ceil($core_width / $tile))}]
 set tile_rows [expr {int(ceil($core_height / $tile))}]
-set covered {}
-foreach spot $spots {
-  lassign $spot x y
-  set column [expr {int(($x + $set_width / 2 - $core_x) / $tile)}]
-  set row [expr {int(($y + $set_height / 2 - $core_y) / $tile)}]
-  dict set covered $column,$row 1
-}
 for {set row 0} {$row < $tile_rows} {incr row} {
   for {set column 0} {$column < $tile_columns} {incr column} {
     if {[dict exists $covered $column,$row]} continue
@@ -247,12 +310,12 @@ for {set row 0} {$row < $tile_rows} {incr row} {
     if {![has_rows $x0 $y0 $x1 $y1]} continue
     # A narrow tile gets its set in one column.
     set found 0
-    foreach {width height per_column} [list $set_width $set_height 6 1.6 [expr {11 * $row_height}] 11] {
-      for {set y [expr {$y0 + 0.5}]} {$y + $height < $y1 - 0.5 && !$found} {set y [expr {$y + 1}]} {
-        for {set x [expr {$x0 + 0.1}]} {$x + $width < $x1 - 0.1} {set x [expr {$x + 0.108}]} {
+    foreach {width height per_column} [list $set_width $set_height 6 1.8 [expr {11 * $row_height}] 11] {
+      for {set y $y0} {$y + $height < $y1 && !$found} {set y [expr {$y + $row_height}]} {
+        for {set x $x0} {$x + $width < $x1} {set x [expr {$x + 0.108}]} {
           lassign [snap $x $y] spot_x spot_y
-          if {[is_free $spot_x $spot_y $width $height]} {
-            lappend spots [list $spot_x $spot_y $per_column]
+          if {$spot_x >= $x0 && $spot_y >= $y0 && [is_free $spot_x $spot_y $width $height]} {
+            add_set $spot_x $spot_y $width $height $per_column
             set found 1
             break
           }
@@ -264,13 +327,6 @@ for {set row 0} {$row < $tile_rows} {incr row} {
       puts "spares: tile $column,$row has no room for a set"
     }
   }
-}
-
-set index 0
-foreach spot $spots {
-  lassign $spot x y per_column
-  add_spares spare_set$index $set_types $x $y $per_column
-  incr index
 }
 
 set placed_after 0

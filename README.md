@@ -8,7 +8,7 @@ NLMS filter from the RX sample. It is built in ASAP7 at 983.04 MHz as a top
 level, `pimc_top`, that holds the TX alignment SRAMs, the configuration decoder,
 the register ring and four copies of one hardened lane, `pimc_lane`.
 
-![Placed lane](runs/pimc_lane_placed.png)
+![Placed lane](runs/pimc_lane_place.png)
 
 The design is **not signed off**. This revision carries the trial netlist:
 specification, model, full RTL, testbench, constraints and the lane placed at
