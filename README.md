@@ -11,26 +11,51 @@ the register ring and four copies of one hardened lane, `pimc_lane`.
 ![Placed lane](runs/pimc_lane_place.png)
 
 The design is **not signed off**. This revision carries the trial netlist:
-specification, model, full RTL, testbench, constraints and the lane placed at
-the real clock. Routing, GDS and the full sign-off run are the next work.
+specification, model, full RTL, testbench, constraints, and both levels placed
+at the real clock. Clock trees, routing, GDS, the full sign-off runs and the B1
+respin are the next work; every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 16 cycles per sample | 16 | `signoff --only bench`, workload run |
-| bench, bit-exact with the model | 10 runs pass | 10 of 10 | `signoff --only lock,design,bench` |
+| throughput | 16 cycles per sample | 16 | `signoff --only bench`, workload run (commit f3b23ed) |
+| bench, bit-exact with the model | every run passes | 10 of 10 | `signoff --only lock,design,bench,mutants`, both levels (f3b23ed) |
+| mutants | 26 of 30 and 14 of 20 | bars met on both levels, survivors listed below | same |
 | PIM reduction, synthetic case | at least 25 dB in 20,000 samples | 32.0 dB | `python3 -m model.cancel` (runs/model_cancellation.rst) |
-| lane size | about 27,000 cells (M = 4 planned) | see table below | runs/lane_first_synthesis.rst |
-| top's own size | about 14,000 cells | see table below | |
-| lane placed setup slack at SS, func | no worse than -51 ps at this stage | see table below | runs/ |
-| top placed setup slack at SS, func | no worse than -51 ps at this stage | not placed yet | |
+| lane size | about 27,000 cells | 69,078 at M = 3 (74,245 at M = 4) | runs/lane_pipelined_placement.rst |
+| top's own size | about 14,000 cells | 12,957 | runs/top_first_placement.rst |
+| lane placed setup slack, SS, func | -51 ps or better at this stage | -10.6 ps, 7 endpoints | runs/lane_pipelined_placement.rst |
+| top placed setup slack, SS, func | -51 ps or better at this stage | -4.9 ps, 1 endpoint | runs/top_first_placement.rst |
 | clock | 1,017 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV | in every SDC | flow/sdc/ |
 | SLVT share | at most 25% | 0% (LVT only) | flow settings |
-| lane utilization | 53% | see table below | scripts/check_floorplan.py |
-| spares | at least 3% of instances, every 30 um tile | see table below | flow/scripts/spares.tcl |
+| lane utilization | 53% | 51.7% | runs/lane_pipelined_placement.rst |
+| spares | at least 3% of instances, every 30 um tile | lane 3.67%, top 6.9% | runs/ |
+| hold, placed | after the clock tree | -14.2 ps lane, -10.5 ps top (no tree yet) | runs/ |
 | static IR drop | 1% lane, 2% top | not run yet | |
 | DRC, LVS, antennas | clean | not run yet | |
+
+The lane is 2.6 times the planned cell count. Each NLMS tap engine holds two
+tap sets, four complex 24-bit weights and two 24 x 14 multipliers, about 7,000
+cells per step of M, and synthesis maps adders without the kit's full-adder
+cells for speed. M = 3 is the legal value nearest the plan.
+
+### Known weaknesses
+
+- Mutant survivors, with the bars met: pending and reset logic of some ring-node
+  registers, the NLMS restart on lane 3, the lattice prescale-shift stage, the
+  NLMS exponent position and a delay-line local reset. The tests that would
+  catch them (a restart and tap writes on every lane, a read-back after reset)
+  are not written yet.
+- If ``q`` in ``LATTICE_CTRL`` is written so that it applies to frame 0, the
+  lattice resets its powers with the new ``q`` while the model and the NLMS use
+  the reset value. No run reaches this case.
+- A second write to one lane register before the first takes effect replaces
+  it. Only a re-acquisition halt leaves that much time between writes.
+- Icarus cannot compile ``pimc_lattice`` (unpacked array parameters), so the
+  four-state simulation has not run.
+- The reset value of ``LATTICE_CTRL`` (``mu`` 6) does not converge on a
+  multi-carrier TX. Software must program it; the model run uses 0x149C.
 
 ## Using it
 
