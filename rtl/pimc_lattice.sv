@@ -323,7 +323,6 @@ module pimc_lattice
   // from the port in the slot before the frame, where no error is written.
   logic [3:0] square_issue;
   logic [CW-1:0] last_error;
-  logic [CW-1:0] square_source;
   logic [12:0] square_high_i;
   logic [12:0] square_high_q;
   logic signed [14:0] square_mixed;
@@ -340,8 +339,6 @@ module pimc_lattice
     else if (|error_write) last_error <= error_value;
   end
 
-  assign square_source = last_error;
-
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       square_high_i <= '0;
@@ -350,12 +347,12 @@ module pimc_lattice
       square_low_i <= '0;
       square_low_q <= '0;
     end else begin
-      square_high_i <= square_high(square_source[27:21]);
-      square_high_q <= square_high(square_source[13:7]);
-      square_mixed <= 15'(square_mixed_part(square_source[27:21], square_source[20:14]))
-                    + 15'(square_mixed_part(square_source[13:7], square_source[6:0]));
-      square_low_i <= square_low(square_source[20:14]);
-      square_low_q <= square_low(square_source[6:0]);
+      square_high_i <= square_high(last_error[27:21]);
+      square_high_q <= square_high(last_error[13:7]);
+      square_mixed <= 15'(square_mixed_part(last_error[27:21], last_error[20:14]))
+                    + 15'(square_mixed_part(last_error[13:7], last_error[6:0]));
+      square_low_i <= square_low(last_error[20:14]);
+      square_low_q <= square_low(last_error[6:0]);
     end
   end
 

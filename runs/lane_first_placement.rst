@@ -58,16 +58,16 @@ Timing-driven placement
 The same netlist was placed once without timing-driven global placement, to
 see whether CI could use the faster mode.
 
-==============================  ============  ===========
-item                            timing-driven  plain
-==============================  ============  ===========
-global placement                14 min        1.2 min
-worst setup slack (ps)          -282.7        -361.1
-total negative slack (ns)       -471.5        -759.8
-worst hold slack (ps)           -13.5         -14.1
-placed area (um2)               11,443        10,559
-utilization                     57.3%         52.9%
-==============================  ============  ===========
+==============================  ==============  ===========
+item                            timing-driven    plain
+==============================  ==============  ===========
+global placement                14 min          1.2 min
+worst setup slack (ps)          -282.7          -361.1
+total negative slack (ns)       -471.5          -759.8
+worst hold slack (ps)           -13.5           -14.1
+placed area (um2)               11,443          10,559
+utilization                     57.3%           52.9%
+==============================  ==============  ===========
 
 Timing-driven placement stays the default. Its extra 884 um2 is buffering that
 it keeps, so the outline is sized from the timing-driven area, and CI runs it

@@ -15,19 +15,19 @@ From ``synth_stat.txt``::
 Cells per unit, from ``unit_cells.txt`` (the four delay lines and the four NLMS
 engines are counted with their unit):
 
-=================  ======  =========
-unit               cells   area um2
-=================  ======  =========
-``u_nlms``         41,182  4,992.9
-``u_lattice``      20,392  2,429.7
-``u_basis``         6,168    764.4
-``u_ring_node``     2,481    316.8
-``u_delay_line``    1,995    629.8
-``u_lane_out``      1,314    158.8
-top level             710     99.9
-``u_context_gate``      3      0.5
-total              74,245
-=================  ======  =========
+===================  ======  =========
+unit                 cells   area um2
+===================  ======  =========
+``u_nlms``           41,182  4,992.9
+``u_lattice``        20,392  2,429.7
+``u_basis``           6,168    764.4
+``u_ring_node``       2,481    316.8
+``u_delay_line``      1,995    629.8
+``u_lane_out``        1,314    158.8
+top level               710     99.9
+``u_context_gate``        3      0.5
+total                74,245
+===================  ======  =========
 
 The NLMS bank alone is 1.5 times the whole planned lane. Each of its four tap
 engines is about 8,500 cells, and the lattice's complex multiplier about 9,000.

@@ -1,7 +1,7 @@
-Top, first placement
-====================
+Top, first placements
+=====================
 
-The top was placed once on the views of the fourth lane placement
+The top was placed first on the views of the fifth lane placement
 (``lane_pipelined_placement.rst``), which were written from the placed lane
 with an ideal clock. Synthesis kept the lanes as black boxes and gave 12,957
 cells of the top's own (the specification's limit is 28,000). The floorplan
@@ -40,7 +40,35 @@ The spare share is twice the floor because the tile rule needs a set in every
 30 um tile that holds rows, and the top's rows are a thin strip. The floorplan
 check found one tile at the foot of ``u_lane3`` whose BUFx2 legalization had
 pushed out. Spares are now placed fixed (see the flow's README, *Spares*). The
-top has not been placed again with either change.
+top was then placed again with both changes, on the views of the sixth lane
+placement.
 
 Not checked: the top's early sign-off on this database (CI runs it on the top
 netlist), flat timing across the lanes, and anything after placement.
+
+Second placement
+----------------
+
+From the logs::
+
+    floorplan: die 745.524 x 186.300 um
+    spares: 110 sets on a 25.2 um lattice, 1210 spares of 21871 placed instances (5.53%)
+    worst slack max 83.2
+    worst slack min -10.5
+    Design area 82279 um^2 60% utilization.
+    total: 0 endpoints with negative setup slack
+
+==========================  =================  =================
+item                        first              second
+==========================  =================  =================
+die (um)                    740.988 x 185.22   745.524 x 186.3
+worst setup slack (ps)      -4.9               +83.2
+worst hold slack (ps)       -10.5              -10.5
+spares                      1,540, 6.9%        1,210, 5.5%
+``check_stage.tcl``         not run            pass
+``check_floorplan.py``      1 tile short       pass
+==========================  =================  =================
+
+The setup miss to ``scan_out[16]`` is gone with the out-and-back chains. The
+worst hold path is still ``scan_in[17]`` to ``u_reset/u_sync/first`` (-9.9 ps
+at FF), which waits for hold repair.

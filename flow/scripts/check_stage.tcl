@@ -19,7 +19,15 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # Unconstrained endpoints and unclocked registers
-# Spare flops are tied off, clock pin included, so they are the only registers allowed here.
+# Spare flops are tied off, clock pin included. An asynchronous input (ASYNC_INPUTS) has a
+# bound instead of an input delay, and its synchronizer's first stage no setup check.
+set allowed {spare_*}
+if {[info exists ::env(ASYNC_INPUTS)]} {
+  lappend allowed {*}$::env(ASYNC_INPUTS)
+  foreach pattern $::env(SYNC_FLOPS) {
+    lappend allowed $pattern/D
+  }
+}
 utl::teeStringBegin
 check_setup -verbose
 set setup_log [utl::teeStringEnd]
@@ -27,7 +35,14 @@ set heading ""
 foreach line [split $setup_log \n] {
   if {[regexp {^Warning: (.*)} $line -> heading]} continue
   set item [string trim $line]
-  if {$item eq "" || [string match spare_* $item]} continue
+  if {$item eq ""} continue
+  set match 0
+  foreach pattern $allowed {
+    if {[string match $pattern $item]} {
+      set match 1
+    }
+  }
+  if {$match} continue
   lappend failures "check_setup: $heading $item"
 }
 
@@ -36,7 +51,7 @@ if {[catch {check_placement -verbose} message]} {
   lappend failures "check_placement: $message"
 }
 
-# Macros: placed and fixed, inside the core, on the site grid and apart from each other
+# Macros fixed, inside the core and apart from each other
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {
@@ -60,7 +75,7 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
-# Supplies: every supply pin on its net, and both nets connected through the grid
+# Supply pins and grid connectivity
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]

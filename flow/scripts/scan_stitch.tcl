@@ -96,7 +96,7 @@ proc unit_location {unit} {
   return [list [um $x] [um $y]]
 }
 
-# Order: upright slices from west to east, one chain each, with equal flop counts. Inside a
+# The chains take upright slices from west to east with equal flop counts. Inside a
 # slice the chain runs north through the west half and back south through the east half, in
 # 5 um bands, so that both its ends are near the scan pins on the south edge.
 set sorted [lsort -real -index 1 [lmap unit $units {list $unit {*}[unit_location $unit]}]]

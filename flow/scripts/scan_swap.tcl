@@ -1,4 +1,4 @@
-# Scan flop swap: DFFHQNxN to SDFHxN of the same Vt, keeping names and connections.
+# Every DFFHQNxN becomes the SDFHxN of the same Vt, with its name and connections.
 # SI is left open until the chains are stitched by location after global placement.
 
 source $::env(PROJECT_ROOT)/flow/scripts/common.tcl

@@ -18,7 +18,7 @@ set gate_types $::env(SPARE_GATES)
 set flop_type SDFHx1
 set set_types [concat $gate_types $flop_type]
 
-# Blocked areas: macros with their halo
+# Macros and their halos
 set blocked {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -170,6 +170,23 @@ proc centroid {insts} {
   return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
 
+proc medoid {insts} {
+  set points [lmap inst $insts {lmap value [$inst getLocation] {um $value}}]
+  set best ""
+  foreach point $points {
+    lassign $point x y
+    set sum 0.0
+    foreach other $points {
+      lassign $other other_x other_y
+      set sum [expr {$sum + abs($x - $other_x) + abs($y - $other_y)}]
+    }
+    if {$best eq "" || $sum < [lindex $best 0]} {
+      set best [list $sum $x $y]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
 proc flops_matching {patterns} {
   set found {}
   foreach inst [instances_of SDFH*] {
@@ -218,7 +235,9 @@ if {[info exists ::env(SPARE_UPDATE_FLOPS)]} {
   foreach {type count} {NAND2x1 8 NOR2x1 8 OR4x1 4 OR2x2 6 INVx1 6} {
     lappend cluster_types {*}[lrepeat $count $type]
   }
-  lassign [centroid $update] x y
+  # The register's bits can spread over tens of um, so the cluster goes beside its medoid
+  # flop rather than at a centroid that may lie far from every bit.
+  lassign [medoid $update] x y
   set spot [nearest_free $x $y 2.5 2.2]
   if {![llength $spot]} {
     error "no room for the update cluster near the update register"
