@@ -30,6 +30,8 @@ SOURCES_top := $(call settings,top,VERILOG_FILES)
 COMMON := flow/scripts/common.tcl flow/scripts/stage.mk
 COMMON_lane := $(COMMON) $(CONFIG_lane) flow/sdc/pimc_lane.sdc
 COMMON_top := $(COMMON) $(CONFIG_top) flow/sdc/pimc_top.sdc
+FINISH_lane := flow/pimc_lane/finish.mk flow/scripts/late_stage.tcl
+FINISH_top := flow/pimc_top/finish.mk flow/scripts/late_stage.tcl
 
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/$(CONFIG_$(1)) WORK_HOME=$(ROOT)/$(BUILD)/$(NAME_$(1)) \
   FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
@@ -53,12 +55,13 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F:.sha=): inputs changed"; fi
 endef
 
-# $(1) level, $(2) database written, $(3) script, $(4) database read, $(5) knobs it depends on
+# $(1) level, $(2) database written, $(3) script, $(4) database read, $(5) knobs it depends on,
+# $(6) further files that it reads
 define layout_stage
 $(RESULTS_$(1))/$(2).odb: $(HASHES)/$(1)/$(2).sha
 	$$(call STAGE,$(1)) SCRIPT=$(3) STAGE=$(2)
 
-$(HASHES)/$(1)/$(2).sha: $(RESULTS_$(1))/$(4) $(3) $$(COMMON_$(1)) FORCE
+$(HASHES)/$(1)/$(2).sha: $(RESULTS_$(1))/$(4) $(3) $$(COMMON_$(1)) $(6) FORCE
 	$$(call hash_inputs,$(5))
 endef
 
@@ -83,28 +86,44 @@ $(eval $(call layout_stage,lane,3_2_spares,flow/scripts/spares.tcl,3_1_gplace.od
 $(eval $(call layout_stage,lane,3_3_chains,flow/scripts/scan_stitch.tcl,3_2_spares.odb,$(KNOBS)))
 $(eval $(call layout_stage,lane,3_4_resize,flow/scripts/resize.tcl,3_3_chains.odb,$(KNOBS)))
 $(eval $(call layout_stage,lane,3_place,flow/scripts/detail_place.tcl,3_4_resize.odb,$(KNOBS)))
+$(eval $(call layout_stage,lane,4_cts,flow/scripts/cts.tcl,3_place.odb,$(KNOBS),$(FINISH_lane)))
+$(eval $(call layout_stage,lane,5_1_grt,flow/scripts/global_route.tcl,4_cts.odb,,$(FINISH_lane)))
+$(eval $(call layout_stage,lane,5_2_route,flow/scripts/detail_route.tcl,5_1_grt.odb,,$(FINISH_lane)))
+$(eval $(call layout_stage,lane,6_final,flow/scripts/final.tcl,5_2_route.odb,,$(FINISH_lane)))
 
-.PHONY: lane-synth lane-floorplan lane-place lane-gplace
+$(RESULTS_lane)/6_final.gds: $(RESULTS_lane)/6_final.odb
+	$(call ORFS,lane) do-gds
+
+.PHONY: lane-synth lane-floorplan lane-place lane-gplace lane-chains lane-cts lane-grt lane-route lane-final
 lane-synth: $(RESULTS_lane)/1_synth.odb
+lane-cts: $(RESULTS_lane)/4_cts.odb
+lane-grt: $(RESULTS_lane)/5_1_grt.odb
+lane-route: $(RESULTS_lane)/5_2_route.odb
+lane-final: $(RESULTS_lane)/6_final.gds
 lane-floorplan: $(RESULTS_lane)/2_3_scan.odb
 lane-gplace: $(RESULTS_lane)/3_1_gplace.odb
+lane-chains: $(RESULTS_lane)/3_3_chains.odb
 lane-place: $(RESULTS_lane)/3_place.odb
 
 # Lane views for the top
-# One openroad session per corner, from the flow SDC without its driving cell.
+# One openroad session per corner, from the flow SDC without its driving cell. The routed lane
+# also gives its GDS, which the top's GDS merges.
 
-LANE_VIEW_SOURCE ?= 3_place
+LANE_VIEW_SOURCE ?= 6_final
+VIEW_CORNERS := slow typical fast
 
 $(VIEWS)/pimc_lane.lef $(VIEWS)/pimc_lane_slow.lib $(VIEWS)/pimc_lane_typical.lib $(VIEWS)/pimc_lane_fast.lib &: \
     $(HASHES)/lane/views.sha
 	@mkdir -p $(VIEWS)
-	for corner in slow typical fast; do \
-	  $(call STAGE,lane) SCRIPT=flow/scripts/lane_views.tcl STAGE=views_$$corner \
+	for corner in $(VIEW_CORNERS); do \
+	  $(call STAGE,lane) SCRIPT=flow/scripts/views.tcl STAGE=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_DIR=$(ROOT)/$(VIEWS) LANE_VIEW=1; \
 	done
+	if [[ $(LANE_VIEW_SOURCE) == 6_final ]]; then cp $(RESULTS_lane)/6_final.gds $(VIEWS)/pimc_lane.gds; fi
 
-$(HASHES)/lane/views.sha: $(RESULTS_lane)/$(LANE_VIEW_SOURCE).odb flow/scripts/lane_views.tcl $(COMMON_lane) FORCE
-	$(hash_inputs)
+$(HASHES)/lane/views.sha: $(RESULTS_lane)/$(LANE_VIEW_SOURCE).odb flow/scripts/views.tcl $(COMMON_lane) \
+    $(if $(filter 6_final,$(LANE_VIEW_SOURCE)),$(RESULTS_lane)/6_final.gds) FORCE
+	$(call hash_inputs,$(LANE_VIEW_SOURCE))
 
 .PHONY: lane-views
 lane-views: $(VIEWS)/pimc_lane.lef
@@ -130,70 +149,92 @@ $(eval $(call layout_stage,top,3_2_spares,flow/scripts/spares.tcl,3_1_gplace.odb
 $(eval $(call layout_stage,top,3_3_chains,flow/scripts/scan_stitch.tcl,3_2_spares.odb,$(KNOBS)))
 $(eval $(call layout_stage,top,3_4_resize,flow/scripts/resize.tcl,3_3_chains.odb,$(KNOBS)))
 $(eval $(call layout_stage,top,3_place,flow/scripts/detail_place.tcl,3_4_resize.odb,$(KNOBS)))
+$(eval $(call layout_stage,top,4_cts,flow/scripts/cts.tcl,3_place.odb,$(KNOBS),$(FINISH_top)))
+$(eval $(call layout_stage,top,5_1_grt,flow/scripts/global_route.tcl,4_cts.odb,,$(FINISH_top)))
+$(eval $(call layout_stage,top,5_2_route,flow/scripts/detail_route.tcl,5_1_grt.odb,,$(FINISH_top)))
+$(eval $(call layout_stage,top,6_final,flow/scripts/final.tcl,5_2_route.odb,,$(FINISH_top)))
+
+$(RESULTS_top)/6_final.gds: $(RESULTS_top)/6_final.odb $(VIEWS)/pimc_lane.lef
+	$(call ORFS,top) do-gds
 
 $(HASHES)/top/2_1_floorplan.sha: $(VIEWS)/pimc_lane.lef
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth: $(RESULTS_top)/1_synth.v
+top-cts: $(RESULTS_top)/4_cts.odb
+top-grt: $(RESULTS_top)/5_1_grt.odb
+top-route: $(RESULTS_top)/5_2_route.odb
+top-final: $(RESULTS_top)/6_final.gds
 top-floorplan: $(RESULTS_top)/2_3_scan.odb
 top-place: $(RESULTS_top)/3_place.odb
 
-# Later stages
-# Clock tree, routing and the final database are not written yet, so these fail.
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 
-.PHONY: lane-cts lane-route lane-final top-cts top-route top-final
-lane-cts lane-route lane-final top-cts top-route top-final:
-	@echo "$@: this stage has no script yet" >&2
-	@exit 1
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff lane-handoff top-handoff
+handoff: lane-handoff top-handoff
+
+lane-handoff: $(RESULTS_lane)/6_final.gds lane-views
+	@mkdir -p $(HANDOFF)/pimc_lane
+	cp $(RESULTS_lane)/6_final.gds $(HANDOFF)/pimc_lane/pimc_lane.gds
+	cp $(VIEWS)/pimc_lane.lef $(VIEWS)/pimc_lane_*.lib $(HANDOFF)/pimc_lane/
+	cp $(RESULTS_lane)/6_final.v $(HANDOFF)/pimc_lane/pimc_lane.v
+	cp $(RESULTS_lane)/6_final.spef $(HANDOFF)/pimc_lane/pimc_lane.spef
+	cp $(RESULTS_lane)/6_final.sdc $(HANDOFF)/pimc_lane/pimc_lane.sdc
+
+top-handoff: $(RESULTS_top)/6_final.gds
+	@mkdir -p $(HANDOFF)/pimc_top
+	for corner in $(VIEW_CORNERS); do \
+	  $(call STAGE,top) SCRIPT=flow/scripts/views.tcl STAGE=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(ROOT)/$(HANDOFF)/pimc_top TIMING_VIEW=1; \
+	done
+	cp $(RESULTS_top)/6_final.gds $(HANDOFF)/pimc_top/pimc_top.gds
+	cp $(RESULTS_top)/6_final.v $(HANDOFF)/pimc_top/pimc_top.v
+	cp $(RESULTS_top)/6_final.spef $(HANDOFF)/pimc_top/pimc_top.spef
+	cp $(RESULTS_top)/6_final.sdc $(HANDOFF)/pimc_top/pimc_top.sdc
 
 # Checks
+# CHECKED names the lane database that the checks read: the placed one, or in CI the one with
+# its chains stitched after global placement.
 
-.PHONY: lane-check top-check check-floorplan
-lane-check: $(RESULTS_lane)/3_place.odb
-	$(call STAGE,lane) SCRIPT=flow/scripts/check_stage.tcl STAGE=check_3_place CHECK_DATABASE=3_place.odb
+CHECKED ?= 3_place
+
+.PHONY: lane-check top-check check-floorplan top-check-floorplan
+lane-check: $(RESULTS_lane)/$(CHECKED).odb
+	$(call STAGE,lane) SCRIPT=flow/scripts/check_stage.tcl STAGE=check_$(CHECKED) CHECK_DATABASE=$(CHECKED).odb
 
 top-check: $(RESULTS_top)/3_place.odb
 	$(call STAGE,top) SCRIPT=flow/scripts/check_stage.tcl STAGE=check_3_place CHECK_DATABASE=3_place.odb
 
-check-floorplan: $(RESULTS_lane)/3_place.odb
-	python3 scripts/check_floorplan.py --config $(CONFIG_lane) --database $(RESULTS_lane)/3_place.odb
+check-floorplan: $(RESULTS_lane)/$(CHECKED).odb
+	python3 scripts/check_floorplan.py --config $(CONFIG_lane) --database $(RESULTS_lane)/$(CHECKED).odb
 
-# CI subset: sources and bench, the lane through placement with its gates, and the early
-# sign-off run of both levels. Every step runs, and the last line counts them. Setup repair
-# is left out of CI's placement, which it would slow by ten minutes.
+top-check-floorplan: $(RESULTS_top)/3_place.odb
+	python3 scripts/check_floorplan.py --config $(CONFIG_top) --database $(RESULTS_top)/3_place.odb
+
+# CI subset: lock, design, bench, mutants and coverage of both levels; the lane through global
+# placement, scan stitching and its gates; the early sign-off run of both levels. The three
+# groups run side by side (scripts/ci.sh), and CI's global placement is not timing-driven.
 
 SIGNOFF := signoff run -j $(NUM_CORES)
+DESIGN_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci top-design lane-design lane-early top-early
 top-design:
-	$(SIGNOFF) signoff/pimc_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/pimc_top.design
+	$(SIGNOFF) signoff/pimc_top.toml --only $(DESIGN_CHECKS) --out $(BUILD)/signoff/pimc_top.design
 
 lane-design:
-	$(SIGNOFF) signoff/pimc_lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/pimc_lane.design
+	$(SIGNOFF) signoff/pimc_lane.toml --only $(DESIGN_CHECKS) --out $(BUILD)/signoff/pimc_lane.design
 
-lane-early: $(RESULTS_lane)/3_place.odb
-	$(SIGNOFF) signoff/pimc_lane.toml --early $(RESULTS_lane)/3_place.odb --out $(BUILD)/signoff/pimc_lane.early
+lane-early: $(RESULTS_lane)/$(CHECKED).odb
+	$(SIGNOFF) signoff/pimc_lane.toml --early $(RESULTS_lane)/$(CHECKED).odb --out $(BUILD)/signoff/pimc_lane.early
 
 top-early: $(RESULTS_top)/1_synth.v
 	$(SIGNOFF) signoff/pimc_top.toml --early $(RESULTS_top)/1_synth.v --out $(BUILD)/signoff/pimc_top.early
 
-CI_STEPS := top-design lane-design lane-place lane-check check-floorplan lane-early top-early
 ci:
-	@passed=0; failed=0; placed=1; start=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  if [[ $$placed == 0 && $$step =~ ^(lane-check|check-floorplan|lane-early)$$ ]]; then \
-	    echo "ci: $$step not run, the lane did not place"; failed=$$((failed + 1)); continue; \
-	  fi; \
-	  if $(MAKE) --no-print-directory $$step PLACE_REPAIR_TIMING=0; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
-	    [[ $$step == lane-place ]] && placed=0; \
-	  fi; \
-	done; \
-	echo "ci: $$(( $$(date +%s) - start )) s"; \
-	echo "$$passed passed, $$failed failed"; \
-	[[ $$failed == 0 ]]
+	bash scripts/ci.sh
 
 # Sign-off of every level from a clean checkout. It needs the routed databases, which the
 # flow does not build yet, so it fails at the first missing stage.

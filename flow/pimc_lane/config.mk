@@ -60,3 +60,7 @@ export SPARE_TILE = 30
 export SPARE_GATES = INVx1 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 AOI21x1 OAI21x1 OR4x1
 export SPARE_UPDATE_FLOPS = *update_i* *update_q*
 export SPARE_OUTPUT_FLOPS = *clip_q* *u_lane_out*
+
+# Clock tree, routing and finishing, in a file of their own so that a change there reruns
+# only the stages after placement.
+include $(dir $(DESIGN_CONFIG))finish.mk

@@ -11,7 +11,7 @@ export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/, $(shell python3 -c \
   $(PROJECT_ROOT)/design.json))
 export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/pimc_top.sdc
 
-LANE_VIEWS = $(PROJECT_ROOT)/build/views
+LANE_VIEWS ?= $(PROJECT_ROOT)/build/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(LANE_VIEWS)/pimc_lane.lef
 # The lane's SRAM view is read too, because the front end elaborates the black-boxed lane's
 # body and needs every module that it instantiates.
@@ -54,6 +54,11 @@ export PLACE_REPAIR_TIMING = 1
 export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT = 16
 export SYNC_FLOPS = u_reset/u_sync/*
+export ASYNC_INPUTS = rst_n
 export SPARE_SHARE = 3.6
 export SPARE_TILE = 30
 export SPARE_GATES = INVx1 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 AOI21x1 OAI21x1 OR4x1
+
+# Clock tree, routing and finishing, in a file of their own so that a change there reruns
+# only the stages after placement.
+include $(dir $(DESIGN_CONFIG))finish.mk

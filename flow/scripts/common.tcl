@@ -61,10 +61,18 @@ proc read_corner_libraries {corner} {
 }
 
 # Reads a stage database and the flow SDC, with wire parasitics for estimates
+# Every Vt flavour's cells join the database, so that later stages can swap to any flavour
+# that their Liberty list names.
 proc load_stage {odb} {
   global platform results
   read_libraries
   read_db $results/$odb
+  foreach tag {L R SL} {
+    set name asap7sc7p5t_28_${tag}_1x_220121a
+    if {[[ord::get_db] findLib $name] eq "NULL"} {
+      read_lef -library $platform/lef/$name.lef
+    }
+  }
   read_sdc $::env(SDC_FILE)
   source $platform/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
@@ -76,8 +84,8 @@ proc load_netlist {netlist} {
   global platform results
   read_libraries
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt $::env(ASAP7_USE_VT) {
-    read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+  foreach tag {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
   }
   foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef

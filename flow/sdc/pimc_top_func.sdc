@@ -10,8 +10,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 
 # Port drivers and loads
-# The radio's front-end logic drives every port through about a BUFx4.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The radio's front-end logic drives every port through about a BUFx4. The driver is left
+# out when the top's timing views are written, because write_timing_model would fold it into
+# every arc of the view.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 # Each output sees about 10 fF of wire and input pins beyond the edge.
 set_load 10 [all_outputs]
 

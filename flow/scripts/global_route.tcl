@@ -1,0 +1,47 @@
+# Global routing, then repair on global-route parasitics
+
+source $::env(PROJECT_ROOT)/flow/scripts/common.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/late_stage.tcl
+load_stage 4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Layers
+# Clock nets stay on M4 and above, where the wires are wider and the trunk was estimated.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+
+# Repair
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap" \
+  -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+
+global_route -start_incremental
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+set_cmd_units -time ps -capacitance fF
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $reports/5_1_grt.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 -digits 1 >> $reports/5_1_grt.rpt
+
+save_stage 5_1_grt
