@@ -10,6 +10,7 @@ NUM_CORES ?= 8
 BUILD := build
 HASHES := $(BUILD)/hash
 VIEWS := $(BUILD)/views
+export LANE_VIEWS := $(ROOT)/$(VIEWS)
 
 # DFFHQx4 has no scan twin, so synthesis must not use it. The platform sets DONT_USE_CELLS
 # itself, which only a command-line value overrides.
@@ -42,6 +43,7 @@ PLACE_REPAIR_TIMING ?= 1
 KNOBS := TIMING_DRIVEN=$(TIMING_DRIVEN) PLACE_REPAIR_TIMING=$(PLACE_REPAIR_TIMING)
 
 STAGE = $(MAKE) -f flow/scripts/stage.mk DESIGN_CONFIG=$(ROOT)/$(CONFIG_$(1)) NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(ROOT)/$(BUILD)/$(NAME_$(1)) \
   "DONT_USE_CELLS=$(DONT_USE)" $(KNOBS) run
 
 .PHONY: FORCE
@@ -112,6 +114,8 @@ lane-place: $(RESULTS_lane)/3_place.odb
 LANE_VIEW_SOURCE ?= 6_final
 VIEW_CORNERS := slow typical fast
 
+# GIVEN_LANE_VIEWS = 1 takes the views in $(VIEWS) as they are, without the lane's rules.
+ifndef GIVEN_LANE_VIEWS
 $(VIEWS)/pimc_lane.lef $(VIEWS)/pimc_lane_slow.lib $(VIEWS)/pimc_lane_typical.lib $(VIEWS)/pimc_lane_fast.lib &: \
     $(HASHES)/lane/views.sha
 	@mkdir -p $(VIEWS)
@@ -124,6 +128,7 @@ $(VIEWS)/pimc_lane.lef $(VIEWS)/pimc_lane_slow.lib $(VIEWS)/pimc_lane_typical.li
 $(HASHES)/lane/views.sha: $(RESULTS_lane)/$(LANE_VIEW_SOURCE).odb flow/scripts/views.tcl $(COMMON_lane) \
     $(if $(filter 6_final,$(LANE_VIEW_SOURCE)),$(RESULTS_lane)/6_final.gds) FORCE
 	$(call hash_inputs,$(LANE_VIEW_SOURCE))
+endif
 
 .PHONY: lane-views
 lane-views: $(VIEWS)/pimc_lane.lef
@@ -157,7 +162,8 @@ $(eval $(call layout_stage,top,6_final,flow/scripts/final.tcl,5_2_route.odb,,$(F
 $(RESULTS_top)/6_final.gds: $(RESULTS_top)/6_final.odb $(VIEWS)/pimc_lane.lef
 	$(call ORFS,top) do-gds
 
-$(HASHES)/top/2_1_floorplan.sha: $(VIEWS)/pimc_lane.lef
+LANE_VIEW_FILES := $(addprefix $(VIEWS)/pimc_lane,.lef _slow.lib _typical.lib _fast.lib)
+$(HASHES)/top/2_1_floorplan.sha: $(LANE_VIEW_FILES)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth: $(RESULTS_top)/1_synth.v
@@ -236,17 +242,58 @@ top-early: $(RESULTS_top)/1_synth.v
 ci:
 	bash scripts/ci.sh
 
-# Sign-off of every level from a clean checkout. It needs the routed databases, which the
-# flow does not build yet, so it fails at the first missing stage.
+# Own checks on the final databases, for what the sign-off command does not judge
 
-.PHONY: signoff
+FINAL_lane := $(RESULTS_lane)/6_final.odb
+FINAL_top := $(RESULTS_top)/6_final.odb
+TARGETS := python3 scripts/check_targets.py
+
+.PHONY: own-checks slvt-share utilization channel-width spare-report ir-share flat-timing
+own-checks: slvt-share utilization channel-width spare-report ir-share flat-timing
+
+slvt-share: $(FINAL_lane) $(FINAL_top)
+	$(TARGETS) slvt_share --database $(FINAL_lane) --database $(FINAL_top)
+
+utilization: $(FINAL_lane)
+	$(TARGETS) utilization --database $(FINAL_lane)
+
+channel-width: $(FINAL_top)
+	$(TARGETS) channel_width --database $(FINAL_top)
+
+spare-report: $(FINAL_lane) $(FINAL_top)
+	@mkdir -p $(HANDOFF)
+	$(TARGETS) spare_report --database $(FINAL_lane) --database $(FINAL_top) --report $(HANDOFF)/spare_report.rst
+
+ir-share:
+	$(TARGETS) ir_share --report $(BUILD)/signoff/pimc_lane/report.json --report $(BUILD)/signoff/pimc_top/report.json
+
+flat-timing: $(FINAL_lane) $(FINAL_top)
+	python3 scripts/flat_timing.py --top $(RESULTS_top) --lane $(RESULTS_lane) \
+	  --signoff $(BUILD)/signoff/pimc_top/report.json --out $(BUILD)/flat
+
+# Sign-off of every level from a clean checkout: both levels to GDS, the whole sign-off run of
+# each, the hand-off views and the own checks. Every step runs, and the last lines count them.
+
+OWN_STEPS := slvt-share utilization channel-width spare-report ir-share flat-timing
+
+.PHONY: signoff lane-signoff top-signoff
+lane-signoff:
+	$(SIGNOFF) signoff/pimc_lane.toml --out $(BUILD)/signoff/pimc_lane
+
+top-signoff:
+	$(SIGNOFF) signoff/pimc_top.toml --out $(BUILD)/signoff/pimc_top
+
 signoff:
-	$(MAKE) lane-place top-place
-	$(MAKE) lane-final
-	$(SIGNOFF) signoff/pimc_lane.toml
-	$(MAKE) lane-views LANE_VIEW_SOURCE=6_final
-	$(MAKE) top-final
-	$(SIGNOFF) signoff/pimc_top.toml
+	@passed=0; failed=0; \
+	for step in lane-final lane-signoff lane-views top-final top-signoff handoff $(OWN_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[[ $$failed == 0 ]]
 
 .PHONY: clean
 clean:

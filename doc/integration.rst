@@ -1,11 +1,12 @@
 Integration notes
 =================
 
-``pimc_top`` is a hard block of about 460 x 115 um for the front-end ASIC. It
-holds four copies of the hardened lane ``pimc_lane`` in a row along its north
-edge and the four TX alignment SRAMs in its north-west corner. This page lists
+``pimc_top`` is a hard block of 745.524 x 186.300 um for the front-end ASIC.
+It holds four copies of the hardened lane ``pimc_lane`` (165.186 x 118.800 um)
+in a row along its north edge and the four TX alignment SRAMs in its
+north-west corner. This page lists
 what chip integration must provide and what it can rely on. The port list,
-packets and registers are in the interface description (doc/interface.rst).
+packets and registers are in the Eigg-PIMC interface description.
 
 Clock and reset
 ---------------
@@ -32,6 +33,38 @@ TX strobes must be at least 16 cycles apart. RX strobes must fall on the
 frame's slot 0, which the first RX strobe after reset sets; a change of phase
 at the RX DFE is followed by a re-acquisition that loses at least eight
 frames. Cleaned samples leave 96 cycles after their RX strobe.
+
+Latency inside the top
+----------------------
+
+A frame starts at edge ``T``, its slot-0 edge. Every lane takes its frame
+strobe, frame number, aligned TX sample and RX sample at edge
+``T + LANE_EDGE`` with ``LANE_EDGE = 18``, so that the four lanes run in step
+and their outputs arrive together. The figures below are those of the RTL
+(``pimc_top``, ``pimc_tx_align`` and ``pimc_rx_io``).
+
+=========================  ======  ======  ======  ======
+step                       lane 0  lane 1  lane 2  lane 3
+=========================  ======  ======  ======  ======
+TX SRAM read slot          1       3       5       7
+TX word leaves the mux     T + 8   T + 10  T + 12  T + 14
+TX pad (cycles held)       6       4       2       0
+TX bus stages to the lane  1       2       2       3
+RX bus stages to the lane  3       3       2       1
+Output bus stages          4       4       3       3
+=========================  ======  ======  ======  ======
+
+Lane 0 sits at the west end, next to the TX SRAMs, and lane 3 at the east
+end, next to the RX ports, so the stage counts follow the distance that each
+bus crosses in one cycle. The TX word of lane ``i`` is read in slot
+``2i + 1``, leaves the SRAM and the shared source mux after edge
+``T + 2i + 7`` and is held until every lane's register loads at edge
+``T + LANE_EDGE - 1``. The lane's output strobe then reaches its pins at
+``T + LANE_EDGE + L_LANE = T + 82``. That is ``ANNOUNCE_LEAD = L_OUT - L_LANE -
+LANE_EDGE = 14`` edges before the port strobe, and the output path spends
+them in a lane-side capture register, a hold for the frame, the bus stages
+and an east-end hold that all four lanes load together ahead of the port
+register at ``T + 96``.
 
 Hand-off views
 --------------

@@ -3,8 +3,8 @@ Eigg-PIMC interface
 
 This page gives what is seen at the ports and in the registers of
 ``pimc_top``, and the pins of the hardened lane ``pimc_lane``. Timing rules
-(frames, latencies, when a write takes effect) are in the specification
-(doc/spec.rst).
+(frames, latencies, when a write takes effect) are in the Eigg-PIMC
+specification.
 
 Top-level ports
 ---------------

@@ -11,7 +11,7 @@ hardened lane ``pimc_lane`` (``u_lane0`` to ``u_lane3``).
 
 This document is the reference for the RTL, the model in ``model/`` and the
 testbench. Every rule that a test checks is stated here once. Ports, registers
-and packets are tabulated in the interface description (doc/interface.rst).
+and packets are tabulated in the Eigg-PIMC interface description.
 
 Notation
 --------
@@ -129,7 +129,7 @@ samples of lanes 0 to 2 are therefore padded by 6, 4 and 2 cycles after their
 reads. The lane's own latency, from ``tx_valid`` to ``out_valid`` at its pins,
 is ``L_LANE = 64`` cycles. The top pads its output path to make up ``L_OUT``
 from the read slot, the register stages of the strip and ``L_LANE``; the pads
-are derived in doc/integration.rst.
+are derived in the integration notes, section Latency inside the top.
 
 Lane arithmetic
 ---------------
@@ -403,7 +403,7 @@ delay line 64x28   5    1         5               10
 Configuration timing
 --------------------
 
-Packets are described in doc/interface.rst. Let the end word of a request be at
+Packets are described in the Eigg-PIMC interface description, section Configuration packets. Let the end word of a request be at
 edge ``t_end``, and let ``N`` be the number of frames that started at edges up
 to ``t_end + 4``.
 
@@ -448,3 +448,36 @@ Counters and top flags
 Counters are 16 bits and saturate. The top's status word has: bit 0 an RX
 strobe dropped or lost, bit 1 a TX strobe dropped, bit 2 a re-acquisition,
 bit 3 a bad packet, bit 4 a request dropped, bit 5 reads 0.
+
+Floorplan and outlines
+----------------------
+
+The outlines were fixed at RTL freeze. Both levels have a 1.08 um margin
+between the die and the core on every side.
+
+The lane's core is sized from its synthesized cell area, 8,995 um2 at
+``M = 3``. We expect placement to grow it by a factor of 1.12 (scan flops,
+spares, taps and repair buffers, as measured on the first three placed
+versions), and the specification asks for 53% utilization, so the core needs
+8,995 x 1.12 / 0.53 = 19,008 um2. At an aspect of 1.4 that is 432 rows of
+0.27 um (116.640 um) by 163.026 um. The die is 165.186 x 118.800 um
+(19,624 um2). The four delay-line SRAMs stand in one column against the north
+edge, a little west of the middle, with their pins facing the lattice.
+
+The top's width is what its north row needs. From west to east the row holds
+the four TX SRAMs in facing pairs with a 4.32 um pin channel inside each pair,
+a 10 um channel, and the four lanes with 10 um channels between them. Each
+lane's x is a multiple of 0.432 um so that its M5 pins stay on the top's
+tracks, and up to 0.432 um is allowed for that per lane. This gives a die of
+747.252 um, and the specification's 4:1 gives a height of 186.840 um (692
+rows). The die is 747.252 x 186.840 um (0.1396 mm2). The strip south of the
+lane row holds the top's own logic: the TX alignment and source select next
+to the TX SRAMs, the register ring, and the RX ports and power meter in the
+east.
+
+====================  ====================  ==================  ===========
+level                 die (um)              core (um)           die area
+====================  ====================  ==================  ===========
+``pimc_lane``         165.186 x 118.800     163.026 x 116.640   19,624 um2
+``pimc_top``          747.252 x 186.840     745.092 x 184.680   0.1396 mm2
+====================  ====================  ==================  ===========

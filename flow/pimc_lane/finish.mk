@@ -7,8 +7,12 @@ export CTS_BUFFER_SIZES = 4 8 12
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_SRAM_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_BALANCE_LEVELS = 0
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_DELAY_PER_BUFFER = 22
 export SETUP_MARGIN = 5
 export HOLD_MARGIN = 10
+export HOLD_BUFFER_PERCENT = 100
 
 # Routing
 # Adjustments are the share of each layer's tracks kept from global routing.

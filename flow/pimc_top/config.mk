@@ -34,6 +34,9 @@ export ABC_AREA ?= 0
 
 # Floorplan
 export TOP_ASPECT = 4
+# The outline, fixed at RTL freeze from the formula in floorplan.tcl with the frozen lane
+export DIE_WIDTH = 747.252
+export DIE_HEIGHT = 186.840
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2.16
 export MACRO_ORIENTATION = R0 MY

@@ -5,9 +5,9 @@ load_netlist 1_synth.v
 set block [ord::get_db_block]
 
 # Outline
-# The width is what the north row needs: the TX SRAM row, a channel, four lanes and the
-# channels between them. The height follows from TOP_ASPECT, unless DIE_WIDTH and DIE_HEIGHT fix
-# the outline.
+# The width is what the north row needs: the TX SRAM row, a channel, four lanes, the channels
+# between them and up to 0.432 um for each lane's track alignment. The height follows from
+# TOP_ASPECT. DIE_WIDTH and DIE_HEIGHT, once set, fix the outline instead.
 set margin $::env(CORE_MARGIN)
 set channel $::env(LANE_CHANNEL)
 set pin_channel [expr {2 * $::env(MACRO_HALO)}]
@@ -17,7 +17,7 @@ if {[info exists ::env(DIE_WIDTH)] && [info exists ::env(DIE_HEIGHT)]} {
 } else {
   set lane_width [um [[[ord::get_db] findMaster pimc_lane] getWidth]]
   set sram_row [expr {4 * [um [[[ord::get_db] findMaster fakeram7_256x32] getWidth]] + 2 * $pin_channel}]
-  set row [expr {$sram_row + $channel + 4 * $lane_width + 3 * $channel + 0.5}]
+  set row [expr {$sram_row + $channel + 4 * ($lane_width + 0.432) + 3 * $channel + 0.5}]
   set die_width [expr {ceil(($row + 2 * $margin) / 0.054) * 0.054}]
   set die_height [expr {round($die_width / $::env(TOP_ASPECT) / 0.27) * 0.27}]
   set die_width [format %.3f $die_width]
@@ -42,12 +42,14 @@ proc place_flush {inst x top orientation} {
 
 # Lane row
 # u_lane3 is flush with the east core edge and the others follow westwards with equal channels,
-# all against the north edge so that their data pins face the strip below.
+# all against the north edge so that their data pins face the strip below. Each lane's x is a
+# multiple of 0.432 um, the least common multiple of the site width and the M5 track pitch, so
+# that the lane's M5 pins stay on the top's tracks.
 set x $core_right
 foreach index {3 2 1 0} {
   set lane [$block findInst u_lane$index]
   set width [um [[$lane getMaster] getWidth]]
-  set x [expr {floor(($x - $width) / 0.054) * 0.054}]
+  set x [expr {floor(($x - $width) / 0.432) * 0.432}]
   place_flush $lane $x $core_top R0
   set x [expr {$x - $channel}]
 }

@@ -24,44 +24,89 @@ puts "cts: [llength $detached] SRAM clock pins detached"
 # large buffers so that it stays shallow.
 set_wire_rc -clock -layer M5
 set buffers [lmap size $::env(CTS_BUFFER_SIZES) {string cat BUFx $size _ASAP7_75t_L}]
-clock_tree_synthesis -root_buf [lindex $buffers end] -buf_list $buffers \
-  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+set options [list -root_buf [lindex $buffers end] -buf_list $buffers -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets]
+if {$::env(CTS_BALANCE_LEVELS)} {
+  lappend options -balance_levels
+}
+clock_tree_synthesis {*}$options
 
-# SRAM clock pins onto the register tree
-# An SRAM clock pin loads its leaf like twenty flops, so each SRAM gets a buffer of its own,
-# placed at its pin and driven from the net that feeds the nearest leaf buffer. It then sits
-# one buffer below that net like the leaf's registers do.
-proc leaf_buffers {} {
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"
-          && [[[$iterm getInst] getMaster] getType] eq "CORE"} {
-        lappend leaves $inst
-        break
-      }
+# SRAM clock pins back onto the tree
+# Each SRAM gets a buffer of its own at its pin, because its clock pin loads a leaf like twenty
+# flops. The buffer hangs from the tree where the registers that write the SRAM branch off: the
+# net ahead of their clock gate, or ahead of their leaf buffer when they are ungated. The SRAM
+# then captures no later than those registers launch, which its 50 ps hold time needs.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  return $leaves
+  return ""
 }
-set leaves [leaf_buffers]
+
+proc launch_clock_nets {sram} {
+  set found {}
+  foreach pin [$sram getITerms] {
+    if {![$pin isInputSignal] || [[$pin getMTerm] getSigType] ne "SIGNAL"} continue
+    set net [$pin getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend found [[$inst findITerm CLK] getNet]
+        break
+      }
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+          lappend inputs $iterm
+        }
+      }
+      if {[llength $inputs] != 1} break
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return $found
+}
+
+proc branch_net {leaf_net} {
+  set driver [driver_of $leaf_net]
+  if {$driver eq ""} {
+    return $leaf_net
+  }
+  set leaf_buffer [$driver getInst]
+  set net $leaf_net
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm CLK] getNet]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  return [[$leaf_buffer findITerm A] getNet]
+}
+
 set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
 foreach entry $detached {
   lassign $entry sram net_name
+  set leaf_nets [launch_clock_nets $sram]
+  if {![llength $leaf_nets]} {
+    error "cts: no register drives [$sram getName]"
+  }
+  set counts {}
+  foreach net $leaf_nets {
+    dict incr counts $net
+  }
+  set leaf_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set feed [branch_net $leaf_net]
+
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $leaf]
-    }
-  }
-  set leaf [lindex $best 1]
-  set feed [[$leaf findITerm A] getNet]
   set name [string map {/ _ \\ "" [ "" ] ""} [$sram getName]]
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
   set net [odb::dbNet_create $block clknet_sram_$name]
@@ -77,8 +122,7 @@ foreach entry $detached {
   }
   $buffer setLocation $buffer_x [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clk from %s, whose leaf %s lies %.1f um away" [$sram getName] \
-    [$feed getName] [$leaf getName] [um [lindex $best 0]]]
+  puts "cts: [$sram getName] clk from [$feed getName], where its writers' leaf [$leaf_net getName] branches off"
 }
 
 # Constraints against the tree
@@ -88,8 +132,78 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Gated branches
+# The tree builder balances a clock gate's branch against the free registers only roughly, and
+# left the top's gated registers up to 160 ps early. Each gate whose registers arrive early on
+# average gets a chain of buffers ahead of its clock pin, sized from the measured shortfall.
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc balance_gates {} {
+  global block
+  estimate_parasitics -placement
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set free {}
+  set gated {}
+  dict for {pin corners} $arrivals {
+    set time [expr {[dict get $corners slow] * 1e12}]
+    set gate [gate_above [sta::sta_to_db_pin $pin]]
+    if {$gate eq ""} {
+      lappend free $time
+    } else {
+      dict lappend gated $gate $time
+    }
+  }
+  set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+  set inserted 0
+  dict for {gate times} $gated {
+    set shortfall [expr {$free_mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    set count [expr {int(round($shortfall / $::env(CTS_DELAY_PER_BUFFER)))}]
+    puts [format "cts: gate %s, %d registers, %.1f ps early, %d buffers" [$gate getName] \
+      [llength $times] $shortfall [expr {max($count, 0)}]]
+    set pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $master clkbuf_gate_[incr ::gate_buffers]]
+      set net [odb::dbNet_create $block clknet_gate_$::gate_buffers]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$pin getNet]
+      $pin disconnect
+      [$buffer findITerm Y] connect $net
+      $pin connect $net
+      $buffer setLocation [expr {$x - [dbu 1.0]}] $y
+      $buffer setPlacementStatus PLACED
+      incr inserted
+    }
+  }
+  puts [format "cts: free registers at %.1f ps on average, %d delay buffers added" $free_mean $inserted]
+}
+set ::gate_buffers 0
+set_propagated_clock [all_clocks]
+balance_gates
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+balance_gates
+detailed_placement
+
 estimate_parasitics -placement
 set_cmd_units -time ps -capacitance fF
 report_clock_skew -digits 1
@@ -101,7 +215,10 @@ report_checks -path_delay min -group_path_count 2 -format full_clock_expanded -d
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap" \
   -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+# Hold repair may stop at its buffer budget, which leaves the rest to later stages.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+  puts "cts: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 

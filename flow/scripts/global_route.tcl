@@ -25,7 +25,10 @@ report_worst_slack -min -digits 1
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap" \
   -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+# Hold repair may stop at its buffer budget, which leaves the rest to later stages.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+  puts "global_route: hold repair stopped: $message"
+}
 
 global_route -start_incremental
 set_placement_padding -global -left 0 -right 0
