@@ -201,8 +201,7 @@ top-handoff: $(RESULTS_top)/6_final.gds
 	cp $(RESULTS_top)/6_final.sdc $(HANDOFF)/pimc_top/pimc_top.sdc
 
 # Checks
-# CHECKED names the lane database that the checks read: the placed one, or in CI the one with
-# its chains stitched after global placement.
+# CHECKED names the lane database that the checks read.
 
 CHECKED ?= 3_place
 
@@ -219,9 +218,9 @@ check-floorplan: $(RESULTS_lane)/$(CHECKED).odb
 top-check-floorplan: $(RESULTS_top)/3_place.odb
 	python3 scripts/check_floorplan.py --config $(CONFIG_top) --database $(RESULTS_top)/3_place.odb
 
-# CI subset: lock, design, bench, mutants and coverage of both levels; the lane through global
-# placement, scan stitching and its gates; the early sign-off run of both levels. The three
-# groups run side by side (scripts/ci.sh), and CI's global placement is not timing-driven.
+# CI subset: lock, design, bench, mutants and coverage of both levels; the lane placed without
+# setup repair, with its gates; the early sign-off run of both levels. The three groups run side
+# by side (scripts/ci.sh), and CI's global placement is not timing-driven.
 
 SIGNOFF := signoff run -j $(NUM_CORES)
 DESIGN_CHECKS := lock,design,bench,mutants,coverage

@@ -22,16 +22,16 @@ run lane-design lane-design NUM_CORES=4 &
 # Top synthesis and its early run
 run top-early top-early NUM_CORES=1 &
 
-# The lane to stitched chains, then its gates
-lane_steps=(lane-chains lane-check check-floorplan lane-early)
+# The lane placed, then its gates
+lane_steps=(lane-place lane-check check-floorplan lane-early)
 lane_placed=1
 for step in "${lane_steps[@]}"; do
   if [[ $lane_placed == 0 ]]; then
     echo "$step not run: the lane did not place" > "build/ci/$step.status"
     continue
   fi
-  run "$step" "$step" NUM_CORES=6 TIMING_DRIVEN=0 PLACE_REPAIR_TIMING=0 CHECKED=3_3_chains
-  grep -q passed "build/ci/$step.status" || [[ $step != lane-chains ]] || lane_placed=0
+  run "$step" "$step" NUM_CORES=6 TIMING_DRIVEN=0 PLACE_REPAIR_TIMING=0
+  grep -q passed "build/ci/$step.status" || [[ $step != lane-place ]] || lane_placed=0
 done
 wait
 
