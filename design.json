@@ -59,7 +59,9 @@
       "+test=status",
       "+test=config",
       "+test=clip",
-      "+test=missing"
+      "+test=missing",
+      "+test=registers",
+      "+test=startup"
     ],
     "timescale": "1ns/1ps"
   },

@@ -13,10 +13,11 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model import synthetic  # noqa: E402
-from model.pimc import Top  # noqa: E402
+from model.pimc import Top, lane_register_mask, lane_register_reset  # noqa: E402
 
-# Case lengths in frames. The RTL simulates at about 38,000 cycles/s here, so the ten runs take
-# about 3 s, which leaves room for gate-level runs and mutants in the bench's 40 s budget.
+# Case lengths in frames. The RTL simulates at about 38,000 cycles/s here, so the twelve runs,
+# about 140,000 cycles, take about 4 s, which leaves room for gate-level runs and mutants in the
+# bench's 40 s budget.
 WORKLOAD_FRAMES = 1500
 ALIGN_FRAMES = 320
 TAPS_FRAMES = 260
@@ -27,6 +28,8 @@ STATUS_FRAMES = 40
 CONFIG_FRAMES = 30
 CLIP_FRAMES = 400
 MISSING_FRAMES = 300
+REGISTERS_FRAMES = 80
+STARTUP_FRAMES = 24
 
 # Limits of the bench tables
 STIM_DEPTH = 1 << 16
@@ -75,6 +78,16 @@ def tap_register(lane, branch, tap):
     return 32 * lane + 8 + 5 * branch + tap
 
 
+def lane_offsets():
+    """Offsets of the implemented lane registers."""
+    return [offset for offset in range(32) if lane_register_mask(offset, M)]
+
+
+def flipped(offset):
+    """The lane register value with every implemented bit away from its reset value."""
+    return lane_register_reset(offset, M) ^ lane_register_mask(offset, M)
+
+
 # Sideband words and packets
 WRITE = 0
 READ = 1
@@ -115,6 +128,13 @@ def restart_packet(lane):
 def request_gap(command, length):
     """Idle words after a request, so that the next one ends after this reply has left."""
     return max(1, REPLY_WORDS[command] + 7 - length)
+
+
+def close_spacing(command):
+    """Least distance in words from a request's end word to the next one, so that the next ends
+    in the frame after this reply has left. The reply's first word leaves at most five frames
+    after the end word, so this needs an RX strobe in every frame."""
+    return REPLY_WORDS[command] + 4
 
 
 # Samples and buses
@@ -208,6 +228,10 @@ class Case:
         self.cycles = 0
         self.replies = []
         self.min_strobes = MIN_STROBES
+        self.expected = {}
+        self.close = False
+        self.queued = 0
+        self.next_end = 0
 
         # traffic state
         self.now = 0
@@ -283,18 +307,26 @@ class Case:
     def queue(self, words, reply=None, gap=0):
         self.side.extend(words)
         self.side.extend([IDLE] * gap)
+        self.queued += len(words) + gap
         if reply is not None:
             self.replies.append(reply)
 
     def request(self, words, label=None):
         command = (words[0] >> 4) & 3
-        self.queue(words, (command, label), request_gap(command, len(words)))
+        if not self.close:
+            self.queue(words, (command, label), request_gap(command, len(words)))
+            return
+        self.queue([], gap=max(0, self.next_end - (self.queued + len(words) - 1)))
+        self.queue(words, (command, label))
+        self.next_end = self.queued - 1 + close_spacing(command)
 
     def write(self, address, value):
         self.request(write_packet(address, value), f"write {address:#04x}")
 
-    def read(self, address, label=None):
+    def read(self, address, label=None, expect=None):
         self.request(read_packet(address), label or f"read {address:#04x}")
+        if expect is not None:
+            self.expected[len(self.replies) - 1] = expect
 
     def status(self, label="status"):
         self.request(status_packet(), label)
@@ -406,12 +438,12 @@ def case_taps():
     common_setup(case)
     for lane in range(4):
         for branch in range(4):
-            case.write(tap_register(lane, branch, 3), 63)
+            case.write(tap_register(lane, branch, M - 1), 63)
     for branch in range(4):
         case.write(tap_register(1, branch, 1), 0)
         case.write(tap_register(2, branch, 0), 63)
     case.read(tap_register(1, 3, 1), "TAP_DELAY lane 1 b3 m1")
-    case.read(tap_register(3, 2, 3), "TAP_DELAY lane 3 b2 m3")
+    case.read(tap_register(3, 2, M - 1), f"TAP_DELAY lane 3 b2 m{M - 1}")
     case.frames(TAPS_FRAMES)
     case.finish()
     return case
@@ -457,8 +489,62 @@ def case_reset():
     return case
 
 
+def halt(case, last, restart_index):
+    """Moves the RX strobes one cycle late after the accepted one at edge `last`. The second late
+    strobe triggers a re-acquisition at last + 17, frames halt from last + 65, and late strobe
+    `restart_index` restarts the counter. Returns the edge of the frame after the restart."""
+    for index in range(restart_index + 1):
+        case.put_rx(last + 1 + FRAME * index)
+    return last + 1 + FRAME * (restart_index + 1)
+
+
+def halt_writes(case):
+    """Two writes to one lane register around a re-acquisition halt."""
+    register = lane_register(1, NCO_STEP)
+    case.drain()
+    case.frames(4)
+    case.frames(1, tx=False)
+
+    # The first write ends at slot 0 of the frame after the last accepted RX strobe, the latest edge
+    # whose reply still leaves on the outputs in flight. N counts that frame, so the write takes
+    # effect in the last frame before the halt. The second ends in the halt, after that reply, and
+    # takes effect from the third frame of the new phase.
+    case.tx_slot = 0
+    first = write_packet(register, 0x2000)
+    case.queue(first[:-1], (WRITE, "NCO_STEP lane 1 before the halt"))
+    case.frames(len(first) - 1)
+    last = case.now - FRAME
+    case.put_tx(last + FRAME, END)
+    case.replies.append((WRITE, "NCO_STEP lane 1 in the halt"))
+    for index, word in enumerate(write_packet(register, 0x0400)):
+        case.put_tx(last + 2 * FRAME + FRAME * index, word)
+    case.now = halt(case, last, 9)
+    case.tx_slot = 8
+    case.frames(PHASE_STEP_FRAMES)
+    case.read(register, "NCO_STEP lane 1 after the first halt", 0x0400)
+    case.drain()
+    case.frames(4)
+    case.frames(1, tx=False)
+
+    # Both writes end in the halt, so both count the same N. The reply of the first waits for the
+    # restart, and the second is dropped.
+    case.tx_slot = 0
+    case.frames(1)
+    last = case.now - FRAME
+    case.replies.append((WRITE, "NCO_STEP lane 1 in the second halt"))
+    words = write_packet(register, 0x3000) + write_packet(register, 0x0800)
+    for index, word in enumerate(words):
+        case.put_tx(last + FRAME + FRAME * index, word)
+    case.now = halt(case, last, 13)
+    case.tx_slot = 8
+    case.frames(PHASE_STEP_FRAMES)
+    case.read(register, "NCO_STEP lane 1 after the second halt", 0x3000)
+    case.read(REQUEST_DROP_COUNT, "REQUEST_DROP_COUNT after the second halt", 1)
+
+
 def case_phase():
-    """RX phase stepped by each of 1 to 15 cycles in mid-traffic, each time re-acquired."""
+    """RX phase stepped by each of 1 to 15 cycles in mid-traffic, each time re-acquired, and writes
+    to one lane register around two halts."""
     case = Case("phase", 5)
     case.reset()
     case.frames(2)
@@ -468,6 +554,7 @@ def case_phase():
     for step in range(1, FRAME):
         case.now += step
         case.frames(PHASE_STEP_FRAMES)
+    halt_writes(case)
     case.read(REACQ_COUNT, "REACQ_COUNT")
     case.read(LOST_COUNT, "LOST_COUNT")
     case.read(RX_DROP_COUNT, "RX_DROP_COUNT")
@@ -675,6 +762,105 @@ def case_missing():
     return case
 
 
+def case_registers():
+    """Every lane register of every lane written, read back and restored by a reset in mid-traffic,
+    a write lost to that reset, and a restart of every lane."""
+    case = Case("registers", 11)
+    case.close = True
+    levels = [-18.0, -12.0, -15.0, -8.0]
+    gains = [0xCA86, 0x9753, 0x9753, 0xA864]
+    case.tx_streams = [tx_signal(case.rng, TX_RECORD, level) for level in levels]
+    case.channels = [Channel(0, pim_signal(case.rng, stream, -30.0, 0)) for stream in case.tx_streams]
+
+    def set_gains():
+        for lane in range(4):
+            case.write(lane_register(lane, GAIN), gains[lane])
+        case.drain()
+        case.frames(REGISTERS_FRAMES)
+
+    case.reset()
+    case.frames(2)
+    set_gains()
+
+    # every implemented bit away from its reset value
+    for lane in range(4):
+        for offset in lane_offsets():
+            case.write(lane_register(lane, offset), flipped(offset))
+    for lane in range(4):
+        for offset in lane_offsets():
+            case.read(lane_register(lane, offset), f"lane {lane} register {offset} written", flipped(offset))
+    case.drain()
+    case.frames(REGISTERS_FRAMES)
+    for lane in range(4):
+        case.restart(lane)
+        case.drain()
+        case.frames(REGISTERS_FRAMES // 4)
+
+    # An end word in slot 15 counts one more frame in N, so the write reaches lane 0 eight cycles
+    # before its frame starts. The reset falls in between and must drop it.
+    case.tx_slot = 15
+    case.queue(write_packet(lane_register(0, NCO_STEP), 0x1357))
+    case.drain()
+    end = case.now - FRAME + case.tx_slot
+    case.frames(2)
+    case.put_rx(case.now)
+    case.now = end + 44
+    case.reset()
+    case.tx_slot = 8
+    case.frames(2)
+    for lane in range(4):
+        for offset in lane_offsets():
+            case.read(lane_register(lane, offset), f"lane {lane} register {offset} after reset", lane_register_reset(offset, M))
+
+    # At gain 0 the higher branches of the quieter lanes stay near zero, so the gains come back
+    # for the tap delays at their reset values to show at the outputs.
+    set_gains()
+    case.finish()
+    return case
+
+
+def case_startup():
+    """LATTICE_CTRL written before the first RX strobe, near-zero branch energy after reset, a
+    restart under a new power floor, and floors that put the NLMS energy in each octave."""
+    case = Case("startup", 12)
+    case.close = True
+    count = len(case.tx_streams[0])
+    zero = np.zeros(count, dtype=complex)
+    tiny = [tx_signal(case.rng, TX_RECORD, level) for level in (-42.0, -36.0, -39.0, -33.0)]
+    case.tx_streams = [zero, tiny[1], case.tx_streams[2], tiny[3]]
+    for lane in range(4):
+        case.channels[lane] = Channel(0, pim_signal(case.rng, case.tx_streams[lane], -40.0, 0), noise_db=-60.0)
+
+    # The request ends before any frame has started, so N is 0 and the new q applies from frame 2.
+    # Frames 0 and 1, and the reset state, use q = 20.
+    case.reset()
+    case.queue(write_packet(lane_register(2, LATTICE_CTRL), 0x1A26), (WRITE, "LATTICE_CTRL lane 2 before frame 0"))
+    case.frames(len(case.side), rx=False)
+    case.frames(STARTUP_FRAMES)
+    case.read(lane_register(2, LATTICE_CTRL), "LATTICE_CTRL lane 2", 0x1A26)
+    case.restart(2)
+    case.drain()
+    case.frames(STARTUP_FRAMES)
+
+    # With tiny TX the powers sit at or near their floor Pmin = 2^(26 - q), where the energy
+    # 4 M Pmin = 12 Pmin has its leading one at 29 - q. Each lane steps q down from its own start,
+    # so between them the lanes put that leading one at every position from 3 to 19.
+    case.tx_streams = [tiny[0], tiny[1], tiny[2], tiny[3]]
+    for lane in range(4):
+        case.channels[lane] = Channel(0, pim_signal(case.rng, case.tx_streams[lane], -40.0, 0), noise_db=-60.0)
+        case.write(lane_register(lane, GAIN), 0x0008)
+        case.write(lane_register(lane, NLMS_CTRL), 0x004C)
+    case.drain()
+    for step in range(11):
+        for lane in range(4):
+            q = 26 - (step + 3 * lane) % 11
+            case.write(lane_register(lane, LATTICE_CTRL), (q << 8) | 0x16)
+        case.drain()
+        case.frames(STARTUP_FRAMES // 2)
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "align": case_align,
@@ -686,6 +872,8 @@ CASES = {
     "config": case_config,
     "clip": case_clip,
     "missing": case_missing,
+    "registers": case_registers,
+    "startup": case_startup,
 }
 
 
@@ -755,10 +943,17 @@ def parse_replies(records):
     return replies
 
 
+def reply_value(reply):
+    command, words, _ = reply
+    if command != READ or len(words) != 3:
+        return None
+    return (words[0] << 10) | (words[1] << 4) | (words[2] >> 2)
+
+
 def reply_text(reply):
     command, words, _ = reply
     if command == READ and len(words) == 3:
-        return f"{(words[0] << 10) | (words[1] << 4) | (words[2] >> 2):#06x}"
+        return f"{reply_value(reply):#06x}"
     if command == STATUS and len(words) == 5:
         return "lanes " + " ".join(f"{word:x}" for word in words[:4]) + f", top {words[4]:02x}"
     return " ".join(f"{word:02x}" for word in words)
@@ -803,6 +998,10 @@ def check_case(case, stimulus, records, replies):
     got = [command for command, _, _ in replies]
     if got != commands:
         problems.append(f"replies {[COMMAND_NAMES[c] for c in got]}, planned {[COMMAND_NAMES[c] for c in commands]}")
+    else:
+        for index, value in case.expected.items():
+            if reply_value(replies[index]) != value:
+                problems.append(f"{case.replies[index][1]} reads {reply_text(replies[index])}, planned {value:#06x}")
     if problems:
         raise SystemExit(f"{case.name}: " + "; ".join(problems))
     return strobes
@@ -839,9 +1038,11 @@ def main():
         strobes = check_case(case, stimulus, records, replies)
         write_case(case, stimulus, records)
         print(f"{name}: {case.cycles} cycles, {len(stimulus)} stimulus lines, {strobes} output strobes, {time.time() - began:.1f} s")
-        for (_, label), reply in zip(case.replies, replies):
-            if reply[0] in (READ, STATUS):
+        for index, ((_, label), reply) in enumerate(zip(case.replies, replies)):
+            if reply[0] in (READ, STATUS) and index not in case.expected:
                 print(f"  {label}: {reply_text(reply)}")
+        if case.expected:
+            print(f"  {len(case.expected)} of {len(case.expected)} read values as planned")
         window = 64
         if name in ("workload", "clip"):
             print(f"  antenna 0 residual {residual_db(records, 0, 0, window):.1f} dBFS over the first {window} strobes, "
