@@ -15,12 +15,14 @@ run() {
   fi
 }
 
-# Design checks of each level, 4 jobs each
-run top-design top-design NUM_CORES=4 &
-run lane-design lane-design NUM_CORES=4 &
-
-# Top synthesis and its early run
-run top-early top-early NUM_CORES=1 &
+# Design checks and the top's early run, one sign-off run at a time: two started together lost
+# each other's work folders.
+{
+  run top-design top-design NUM_CORES=6
+  run lane-design lane-design NUM_CORES=6
+  run top-early top-early NUM_CORES=6
+} &
+design_runs=$!
 
 # The lane placed, then its gates
 lane_steps=(lane-place lane-check check-floorplan lane-early)
@@ -30,6 +32,7 @@ for step in "${lane_steps[@]}"; do
     echo "$step not run: the lane did not place" > "build/ci/$step.status"
     continue
   fi
+  [[ $step == lane-early ]] && wait $design_runs
   run "$step" "$step" NUM_CORES=6 TIMING_DRIVEN=0 PLACE_REPAIR_TIMING=0
   grep -q passed "build/ci/$step.status" || [[ $step != lane-place ]] || lane_placed=0
 done

@@ -9,6 +9,9 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
 export CTS_SRAM_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_LEVELS = 0
+# No wide-spacing rule on the tree's nets: with it the router finds no access to the lanes' M5
+# clock pins inside their abstracts (DRT-0073).
+export CTS_NDR = none
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_DELAY_PER_BUFFER = 22
 export SETUP_MARGIN = 5

@@ -30,6 +30,9 @@ set options [list -root_buf [lindex $buffers end] -buf_list $buffers -sink_clust
 if {$::env(CTS_BALANCE_LEVELS)} {
   lappend options -balance_levels
 }
+if {[info exists ::env(CTS_NDR)]} {
+  lappend options -apply_ndr $::env(CTS_NDR)
+}
 clock_tree_synthesis {*}$options
 
 # SRAM clock pins back onto the tree
