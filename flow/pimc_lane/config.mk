@@ -31,6 +31,9 @@ export ABC_AREA ?= 0
 # CORE_WIDTH and CORE_HEIGHT. PLACED_GROWTH is placed over synthesized area, measured on the
 # first three RTL versions (1.12 to 1.13).
 export CORE_ASPECT = 1.4
+# The outline, fixed at RTL freeze from the sizing below (8,995 um2 synthesized at M = 3)
+export CORE_WIDTH = 163.026
+export CORE_HEIGHT = 116.640
 export PLACED_GROWTH = 1.12
 export CORE_MARGIN = 1.08
 export CORE_UTILIZATION_TARGET = 53
@@ -44,6 +47,11 @@ export PINS_EAST = ring_out_*
 
 # Power and layers
 export MIN_ROUTING_LAYER = M2
+# M5 straps of the core grid, which the clk pin's place avoids
+export STRAP_WIDTH = 0.12
+export STRAP_SPACING = 0.072
+export STRAP_PITCH = 5.4
+export STRAP_OFFSET = 0.3
 export MAX_ROUTING_LAYER = M6
 export SUPPLY_PIN_LAYER = M6
 

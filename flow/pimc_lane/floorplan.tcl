@@ -104,7 +104,14 @@ set_io_pin_constraint -region left:$ring_low-$ring_high -group -order \
 set_io_pin_constraint -region right:$ring_low-$ring_high -group -order \
   -pin_names [ports ring_out_valid ring_out_data*]
 
-place_pin -pin_name clk -layer $pin_layer_v -location [list $middle 0] -pin_size {0.048 0.4} -force_to_die_boundary
+# clk takes a plain M5 pin on the track midway between the core grid's two M5 strap pairs west
+# of the middle. At the top, the router found no access point to a wider clk pin, nor to one
+# right at the middle (DRT-0073).
+set strap_pitch $::env(STRAP_PITCH)
+set strap_pair [expr {$margin + $::env(STRAP_OFFSET) + floor(($middle - $margin - $::env(STRAP_OFFSET)) / $strap_pitch - 1) * $strap_pitch}]
+set clock_x [expr {$strap_pair + (2 * $::env(STRAP_WIDTH) + $::env(STRAP_SPACING) + $strap_pitch) / 2}]
+set clock_x [expr {0.012 + round(($clock_x - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name clk -layer $pin_layer_v -location [list $clock_x 0] -pin_size {0.024 0.084} -force_to_die_boundary
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
 
 report_design_area
