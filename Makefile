@@ -244,11 +244,23 @@ ci:
 # Own checks on the final databases, for what the sign-off command does not judge
 
 FINAL_lane := $(RESULTS_lane)/6_final.odb
+OWN_STEPS := slvt-share utilization channel-width spare-report ir-share flat-timing scan-lane scan-top \
+  four-state
 FINAL_top := $(RESULTS_top)/6_final.odb
 TARGETS := python3 scripts/check_targets.py
 
-.PHONY: own-checks slvt-share utilization channel-width spare-report ir-share flat-timing
-own-checks: slvt-share utilization channel-width spare-report ir-share flat-timing
+.PHONY: own-checks slvt-share utilization channel-width spare-report ir-share flat-timing \
+  scan-lane scan-top four-state
+own-checks: $(OWN_STEPS)
+
+scan-lane: $(FINAL_lane)
+	python3 scripts/scan_shift.py $(FINAL_lane) pimc_lane --work $(BUILD)/scan/pimc_lane
+
+scan-top: $(FINAL_top)
+	python3 scripts/scan_shift.py $(FINAL_top) pimc_top --work $(BUILD)/scan/pimc_top
+
+four-state:
+	python3 scripts/four_state.py --work $(BUILD)/scan/four_state
 
 slvt-share: $(FINAL_lane) $(FINAL_top)
 	$(TARGETS) slvt_share --database $(FINAL_lane) --database $(FINAL_top)
@@ -273,7 +285,6 @@ flat-timing: $(FINAL_lane) $(FINAL_top)
 # Sign-off of every level from a clean checkout: both levels to GDS, the whole sign-off run of
 # each, the hand-off views and the own checks. Every step runs, and the last lines count them.
 
-OWN_STEPS := slvt-share utilization channel-width spare-report ir-share flat-timing
 
 .PHONY: signoff lane-signoff top-signoff
 lane-signoff:
