@@ -86,12 +86,22 @@ proc ports {args} {
   }
   return $names
 }
+# Side pins stay below the macros at each end: beside u_lane3 or a TX SRAM, whose blockages
+# reach M6, a pin would have only the 1 um margin to leave by, and the first global route of
+# the top overflowed there.
+set halo $::env(MACRO_HALO)
 set middle [expr {$die_width / 2}]
-set_io_pin_constraint -region left:[expr {$margin + 2}]-[expr {$die_height - $margin - 2}] -group -order \
+set west_top $die_height
+foreach sram $srams {
+  set west_top [expr {min($west_top, [um [[$sram getBBox] yMin]] - $halo - 2)}]
+}
+set east_top [expr {[um [[[$block findInst u_lane3] getBBox] yMin]] - $halo - 2}]
+set east_split [expr {($margin + 2 + $east_top) / 2}]
+set_io_pin_constraint -region left:[expr {$margin + 2}]-$west_top -group -order \
   -pin_names [ports tx_in_valid tx_in_side* tx_in_data*]
-set_io_pin_constraint -region right:[expr {$margin + 2}]-[expr {$die_height / 2 - 1}] -group -order \
+set_io_pin_constraint -region right:[expr {$margin + 2}]-[expr {$east_split - 0.5}] -group -order \
   -pin_names [ports rx_in_valid rx_in_data*]
-set_io_pin_constraint -region right:[expr {$die_height / 2 + 1}]-[expr {$die_height - $margin - 2}] -group -order \
+set_io_pin_constraint -region right:[expr {$east_split + 0.5}]-$east_top -group -order \
   -pin_names [ports rx_out_valid rx_out_side* rx_out_data*]
 set_io_pin_constraint -region bottom:[expr {$middle - 30}]-[expr {$middle - 2}] -group -order \
   -pin_names [ports rst_n scan_en scan_in*]

@@ -21,6 +21,11 @@ if {![info exists ::env(TIMING_VIEW)]} {
 # Each output sees about 10 fF of wire and input pins beyond the edge.
 set_load 10 [all_outputs]
 
+# Slew limit
+# The lanes' views carry no transition limit on their pins, so without this the long scan and
+# data wires across the strip to a lane pin stay unbuffered (907 ps of slew seen at u_lane3).
+set_max_transition 250 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
