@@ -1,0 +1,252 @@
+B1 metal-only change, first trial
+=================================
+
+B1 makes two changes to the lane from spares that A0 already places. The
+truncate stage of the lattice ORs the 12 dropped bits of each update into its
+kept LSB, and status bit 3 becomes a sticky output clip flag. The RTL change is
+``eco/b1.patch``, and ``flow/scripts/eco_b1.tcl`` makes the same change in a
+lane database by rewiring spares, then reroutes the touched nets.
+
+This trial ran on the globally routed A0 lane (``5_1_grt.odb`` of the scratch
+lane run that finished global routing at 01:19). No detail-routed A0 database
+was ready in time. Three detailed routings of the lane were started while the
+trial ran, and each stopped in its first pass (at 30%, 90% and 90%) before a
+new run replaced it. So the ECO's detailed routing, the extracted timing and
+the M1 comparison of routed wires have not been run. Everything below that
+depends on routing is from global routes.
+
+The RTL change
+--------------
+
+The truncate register takes
+``{update[34:13], update[12] | (|update[11:0])}`` in I and Q. The ring node's
+sticky flags grow to four bits. The new event is ``out_valid & clip``, formed in
+the lane, so a clipped sample sets the flag once, in the cycle it leaves the
+output stage. ``clip_q`` alone would not do, because it holds the last sample's
+clip until the next sample and would set the flag again right after a status
+read has cleared it. The model's B1 mode counts the flag the same way. The tie
+cell on status bit 3 goes away, and two comments in the output stage that
+announced this change are dropped.
+
+``verilator --lint-only -Wall`` gives the same three warnings as on A0 (the
+unused ``scan_in`` and two unused package parameters), and
+``yosys read_slang ...; proc; check`` is clean.
+
+How the change is built
+-----------------------
+
+The script finds every cell by query and fails if the netlist is not shaped as
+expected. A spare is free while all its inputs sit on a ``spare_*_tie_lo`` net
+and its output is open, and each gate takes the free spare of its type nearest
+to the drivers of its inputs. Spares and their tie nets are ``dont_touch``,
+which odb enforces on every edit, so the mark is lifted around each edit and
+put back.
+
+Truncate rounding. Bit 0 of each truncate register is
+``AND2(reset, update[12])``. The ``B`` input moves to a new net, built from
+the true outputs of the update flops (synthesis left an inverter on the QN of
+every update bit, the unread low bits included) as::
+
+    low     = OR4(u0, u1, u2, u3)      middle = OR4(u4, u5, u6, u7)
+    high0   = OR2(u8, u9)              high1  = OR2(u10, u11)
+    dropped = NAND2(NOR2(low, middle), NOR2(high0, high1))
+    lsb     = OR2(dropped, u12)
+
+Clip flag. SDFHx1 has only QN, so the spare flop holds the inverse of the flag
+and its QN is the flag ``S``. With the event ``E = AND2(out_valid, clip)``
+and the status word decoded again from the ring input register::
+
+    not_status = OR2(cmd0, NAND2(valid, cmd1))
+    D          = OR2(reset_low, AOI21(S, not_status, E))
+    status[3]  = OR2(S, E)
+
+``reset_low`` is the QN of the ring node's local reset flop. The decode costs
+two gates more than reusing the internal net that synthesis made for the other
+flags, but it does not depend on that net's name or shape. The old load of the
+tie net (``u_ring_node/_2302_/A1``) moves to ``status[3]``, and the tie cell
+stays in place on its own net with no load.
+
+The flop is the free SDFHx1 nearest to the status logic
+(``spare_set46_10_sdfhx1``, 0.6 um from a flop on the ungated leaf
+``clknet_leaf_148_clk_regs``). It takes that flop's clock leaf, scan enable and
+place in the chain: its SI takes the QN of ``u_nlms/power_sum[24]`` and its QN
+feeds the SI of ``u_nlms/power_sum[26]``. The four output-stage spare flops
+beside ``clip_q`` were meant for this flop, but they lie about 85 um from the
+ring node. Used there, the flag would need three nets across that distance
+(status decode, reset and status bit), against one (the event) here. They stay
+free.
+
+Gates used
+~~~~~~~~~~
+
+=============  =====  ===============================================  =====
+change         cells  types                                            limit
+=============  =====  ===============================================  =====
+rounding       16     4 OR4x1, 6 OR2x2, 4 NOR2x1, 2 NAND2x1            30
+clip flag      7      1 SDFHx1, 3 OR2x2, AND2x2, NAND2x1, AOI21x1      30
+=============  =====  ===============================================  =====
+
+Only 2 of the rounding gates come from the update-register cluster
+(``spare_update_*``). ``spares.tcl`` puts the cluster beside the medoid of all
+update flops, which lies among the high bits near the truncate register, while
+B1 reads the 13 low bits. Those sit 10 to 20 um north-east of the cluster in I
+and about 45 um west of it in Q, so the nearest spares were in the uniform
+sets (215, 216, 217, 196, 209, 210, 191, 173). We suggest two clusters for a
+later stepping, each beside the low 13 bits of one part.
+
+The scan chain
+~~~~~~~~~~~~~~
+
+Chain 1 (``scan_in[1]`` to ``scan_out[1]``) grows from 1,712 to 1,713 flops
+and becomes inverting: a bit shifted in comes out inverted 1,713 cycles later.
+The other three chains are unchanged and true. ``scripts/scan_shift.py`` on
+the B1 netlist traced all four chains and shifted a pattern through each in
+Icarus, with the shift out matching the trace (408 s)::
+
+    scan_shift: chain 1: 1713 flops (inverting), 0 inverters between them, from u_basis/partial[2][8]$_SDFF_PN0_ to u_nlms/recip_start[13]$_SDFFE_PN0P_
+    scan_shift: chain 1: shift out as expected
+    scan_shift pimc_lane: PASS (0 problems, 408 s)
+
+Commands
+--------
+
+From the project root, with ``A0`` set to the A0 lane database::
+
+    patch -d COPY_OF_RTL -p1 < eco/b1.patch
+    B1_BASE_ODB=$A0 make -f flow/scripts/stage.mk DESIGN_CONFIG=$PWD/flow/pimc_lane/config.mk \
+      NUM_CORES=2 WORK_HOME=$PWD/build/b1/grt "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+      SCRIPT=flow/scripts/eco_b1.tcl STAGE=eco_b1 run
+    B1_ODB=build/b1/grt/results/asap7/pimc_lane/base/b1.odb make -f flow/scripts/stage.mk ... \
+      SCRIPT=eco/b1_timing.tcl STAGE=b1_timing run
+    python3 scripts/check_targets.py b1_patch_slack --report build/b1/grt/reports/asap7/pimc_lane/base/b1_patch_slack.txt
+    B1_BASE_ODB=$A0 B1_ODB=... B1_COMPARE_REPORT=build/b1/grt/compare.txt openroad -no_init -exit eco/b1_compare.tcl
+    $PYTHON_EXE eco/b1_layers.py --a-def A0.def --b-def build/b1/grt/.../b1.def --work build/b1/grt/layers --report ...
+    python3 eco/b1_cones.py build/b1/grt/.../b1.v --flag-flop spare_set46_10_sdfhx1 --report ...
+
+The ECO script took 36 s with two threads on the globally routed database,
+and the timing script 61 s. Timing runs in a session of its own on the written
+database: in the ECO session itself, after the incremental global route, the
+clock latencies came out about 100 ps short and the lane's worst setup read
++81 ps instead of -58.6, so figures from that session are not used.
+
+Timing
+------
+
+Slow corner setup and fast corner hold, on global-route parasitics, the flow
+SDC and propagated clocks. The truncate endpoints are the 46 D pins of the
+truncate register, from the update register; the file that the target check
+reads holds all of them.
+
+==========================================  =========  =========
+endpoint                                     A0 (ps)    B1 (ps)
+==========================================  =========  =========
+``truncate_i[0]/D`` setup                    821.1      678.3
+``truncate_q[0]/D`` setup                    841.1      696.9
+flag flop ``D`` setup                        --         615.0
+``ring_out_data[3]/D`` setup, via the flag   --         597.6
+flag flop ``D`` hold                         --         52.9
+``power_sum[26]/SI`` hold (shift path)       35.9       24.1
+whole lane, worst setup                      -58.6      -58.6
+whole lane, worst hold                       10.0       10.0
+==========================================  =========  =========
+
+::
+
+    pass  patch: worst slack 678.3 ps at u_lattice/truncate_i[0]$_SDFF_PN0_/D, none negative
+    PASS b1_patch_slack
+
+The worst lane setup (-58.6 ps) is the A0 database's own and is the same
+before and after. The event net runs about 60 um from the output stage to the
+ring node on an INVx1 and the AND2x2, with a slew of 109 ps at the AND input
+against the library's 320 ps. It is the net to watch once it is routed.
+
+Cells, places and layers
+------------------------
+
+``eco/b1_compare.tcl`` reads both databases and compares every instance's
+master, location, orientation and placement status, and every pin's net::
+
+    added 0, removed 0, resized 0, moved 0, pins rewired 84, nets rerouted 23
+
+The 84 rewired pins are the 80 pins of the 23 spares, the B input of the two
+truncate AND gates, the status load and the SI of ``power_sum[26]``. The four
+that are not on spares::
+
+    u_lattice/_10981_/B u_lattice/update_i\[12\] -> b1_round_i_lsb
+    u_lattice/_11005_/B u_lattice/update_q\[12\] -> b1_round_q_lsb
+    u_ring_node/_2302_/A1 u_ring_node/clip_flag -> b1_clip_status
+    u_nlms/power_sum\[26\]$_SDFFE_PN0P_/SI u_nlms/_00405_ -> b1_clip_flag
+
+The 23 changed nets are the new ones, since the base has no wires to
+compare. The project's sign-off ``frozen`` check with ``placement``,
+``base_layers``, ``ports``, ``pins``, ``outline`` and ``layers = ["M1"]``
+passed, with 0 cells added, removed, resized or moved (56 s).
+
+``eco/b1_layers.py`` streams both DEFs to GDS with the flow's
+``def2stream.py`` (LVT, RVT and SLVT cell layouts; the SRAM has no layout in
+either) and XORs every layer in klayout:
+
+=========  =========  ==========  ==========  ===========
+layer      group      A0 shapes   B1 shapes   XOR shapes
+=========  =========  ==========  ==========  ===========
+1 to 18    base       all equal   all equal   0
+19/0       M1         1,013,960   1,013,960   0
+88, 98,    base       all equal   all equal   0
+100
+=========  =========  ==========  ==========  ===========
+
+All 17 base and M1 layers are identical, and so are the layers above, which
+hold only the power grid here. On a globally routed database this shows that no
+cell moved or changed and that the supply rails on M1 stayed. It says nothing
+yet about routed signal wires on M1, because there are none. As a check of the
+check, one spare flop moved by 0.216 um in a copy of the A0 DEF gives XOR
+shapes on 14 of the 17 layers.
+
+Equivalence
+-----------
+
+Three checks, none of them a full proof of B1 against the patched RTL.
+
+* ``eco/b1_cones.py`` traces each changed point of the B1 netlist back to flop
+  outputs and evaluates it against the patched RTL for every input
+  combination, with the cell functions from the Liberty files. All four
+  points pass: ``truncate_i[0]`` and ``truncate_q[0]`` next state (14 inputs,
+  16,384 combinations each), the flag's next state and status bit 3 (7 inputs).
+  On the A0 netlist the same check fails on all four, as it should.
+* The sign-off ``rtl`` check (every register's next state against the RTL) was
+  run on A0 against the A0 RTL (444 s) and on B1 against the patched RTL
+  (930 s), with two threads each. It fails on both, on the same 629 registers
+  that differ, so those failures are A0's and not B1's, and they need a look
+  of their own. B1 has one register more (clocks and resets proved for 6,616
+  against 6,615). The truncate registers and the new flag are proved, and
+  ``ring_out_data[3]``, which takes status bit 3, fails in both. About ten
+  registers are undecided in one run and not the other, and the set changes
+  between repeated runs of the same pair, so we read them as proof limits.
+* The bench, on the patched RTL in Verilator, passes all 12 tests against
+  cases generated by the model in its B1 mode (``build/b1/sim``). The same
+  build fails the A0 cases of the workload, fullscale, clip and status tests,
+  so the tests are sensitive to the change.
+
+So the changed logic is proved and the rest of the netlist is shown unchanged
+by the pin comparison, but the claim that A0's netlist matches A0's RTL rests
+on A0 and is at present not supported by the sign-off check.
+
+Not done
+--------
+
+* Detailed routing of the change, with its run time, DRC count and any
+  DRT-1231 stop. The script runs ``detailed_route`` when the base has routed
+  wires, after destroying the wires of all 72 touched nets (the spare tie nets
+  among them), but this path has not been run.
+* Timing on extracted parasitics, and the XOR of routed M1. The tie nets of
+  the used spares are rerouted, and the router may move neighbouring wires,
+  so M1 may still change on a routed base. If it does, the fix is to hold
+  every untouched net as special wiring during the ECO route, as described for
+  sign-off ECOs.
+* A full sequential equivalence of B1 against the patched RTL.
+* ``6_final.odb``. The script reads it the same way, and fill is not touched.
+* The spare flop is chosen as the nearest free SDFHx1 to the status logic and
+  joins the chain of its nearest flop on an ungated leaf. On the project's
+  newer lane placement (global route of 03:10) the same query picked
+  ``spare_set66_10_sdfhx1`` and another chain neighbour, so the chain report of
+  each run has to be read for the flop and chain it chose.
