@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 # Fill
 set fillers {}
-foreach vt $::env(ASAP7_USE_VT) {
+foreach vt $vt_list {
   set tag [dict get {LVT L RVT R SLVT SL} $vt]
   lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag \
     DECAPx2_ASAP7_75t_$tag DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag
