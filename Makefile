@@ -36,6 +36,9 @@ FINISH_top := flow/pimc_top/finish.mk flow/scripts/late_stage.tcl
 
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/$(CONFIG_$(1)) WORK_HOME=$(ROOT)/$(BUILD)/$(NAME_$(1)) \
   FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
+# The stream-out reads the cell LEFs of every Vt flavour that repair may use, or those cells
+# land at the wrong origin in the GDS.
+GDS_CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220121a.lef SL_1x_220121a.lef)
 # Placement knobs that may be set on the command line. They enter the stage hashes, so a
 # database built with other values is not taken for this one.
 TIMING_DRIVEN ?= 1
@@ -94,7 +97,7 @@ $(eval $(call layout_stage,lane,5_2_route,flow/scripts/detail_route.tcl,5_1_grt.
 $(eval $(call layout_stage,lane,6_final,flow/scripts/final.tcl,5_2_route.odb,,$(FINISH_lane)))
 
 $(RESULTS_lane)/6_final.gds: $(RESULTS_lane)/6_final.odb
-	$(call ORFS,lane) do-gds
+	$(call ORFS,lane) do-gds "SC_LEF=$(GDS_CELL_LEFS)"
 
 .PHONY: lane-synth lane-floorplan lane-place lane-gplace lane-chains lane-cts lane-grt lane-route lane-final
 lane-synth: $(RESULTS_lane)/1_synth.odb
@@ -160,7 +163,7 @@ $(eval $(call layout_stage,top,5_2_route,flow/scripts/detail_route.tcl,5_1_grt.o
 $(eval $(call layout_stage,top,6_final,flow/scripts/final.tcl,5_2_route.odb,,$(FINISH_top)))
 
 $(RESULTS_top)/6_final.gds: $(RESULTS_top)/6_final.odb $(VIEWS)/pimc_lane.lef
-	$(call ORFS,top) do-gds
+	$(call ORFS,top) do-gds "SC_LEF=$(GDS_CELL_LEFS)"
 
 LANE_VIEW_FILES := $(addprefix $(VIEWS)/pimc_lane,.lef _slow.lib _typical.lib _fast.lib)
 $(HASHES)/top/2_1_floorplan.sha: $(LANE_VIEW_FILES)
