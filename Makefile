@@ -257,10 +257,10 @@ TARGETS := python3 scripts/check_targets.py
 own-checks: $(OWN_STEPS)
 
 scan-lane: $(FINAL_lane)
-	python3 scripts/scan_shift.py $(FINAL_lane) pimc_lane --work $(BUILD)/scan/pimc_lane
+	python3 scripts/scan_shift.py $(RESULTS_lane)/6_final.v pimc_lane --work $(BUILD)/scan/pimc_lane
 
 scan-top: $(FINAL_top)
-	python3 scripts/scan_shift.py $(FINAL_top) pimc_top --work $(BUILD)/scan/pimc_top
+	python3 scripts/scan_shift.py $(RESULTS_top)/6_final.v pimc_top --work $(BUILD)/scan/pimc_top
 
 four-state:
 	python3 scripts/four_state.py --work $(BUILD)/scan/four_state

@@ -3,8 +3,12 @@ Runs
 
 One row per layout run that decided something. Timing is setup at the slow
 corner and hold at both corners, from the flow SDC with 5% OCV and the locked
-uncertainty, on placement wire estimates and an ideal clock. Overflow and DRC
-are empty until the flow routes. Area is placed cell, tap and macro area.
+uncertainty: on placement estimates with an ideal clock up to placement, with
+the built tree after it, on global-route parasitics at global routing and on
+extracted parasitics in the final stage. Overflow is global routing's, DRC the
+detailed router's remaining violations. Area is placed cell, tap and macro
+area (for the top with the lanes). The sign-off figures of the final runs are
+in ``signoff_lane.rst``, ``signoff_top.rst`` and ``signoff.csv``.
 
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 run                             stage        WNS (ps)        TNS (ns)   hold (ps)   overflow  DRC  area um2   record
@@ -19,14 +23,28 @@ lane, fifth RTL (M = 3)         placement    -10.6           -0.05      -14.2   
 lane, sixth RTL                 placement    -1.3            -0.001     -12.9                      9,803      ``lane_pipelined_placement.rst``
 top, on the fifth lane          placement    -4.9            -0.005     -10.5                      81,074     ``top_first_placement.rst``
 top, on the sixth lane          placement    +83.2           0          -10.5                      82,279     ``top_first_placement.rst``
+lane, sixth RTL, first tree     clock tree   -33.1           -0.22      +9.9                       10,273     ``lane_clock_tree.rst``
+lane, sixth RTL, first tree     global rt    -58.6           -0.66      +10.0       0                         ``lane_clock_tree.rst``
+lane, sixth RTL, second tree    clock tree   +4.7            0          +9.6                       10,217     ``lane_clock_tree.rst``
+lane, sixth RTL, second tree    global rt    +4.3            0          +9.8        0                         ``lane_clock_tree.rst``
+lane, clock pin moved           placement    +1.1            0          -13.0                                 ``signoff_lane.rst``
+lane, clock pin moved           clock tree   +5.4            0          +9.6                                  ``signoff_lane.rst``
+lane, clock pin moved           global rt    +4.5            0          +10.0       0                         ``signoff_lane.rst``
+lane, clock pin moved           final        +19.6           0          +7.4        0         3    10,242     ``signoff_lane.rst``
+top, trial on early lane views  global rt                                           25,025                    ``top_pin_access.rst``
+top, side pins below macros     global rt    -65.8           -0.32      -82.4       0                         ``signoff_top.rst``
+top, side pins below macros     final        -28.1           -0.45      -25.6       0         0               ``signoff_top.rst``
+top, slew limit, early views    global rt    -34.2           -0.14      -3.2        0                         ``signoff_top.rst``
+top, slew limit, early views    final        -24.3           -0.49      -48.9       0         0    82,795     ``signoff_top.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.
-``pimc_lane_place.png`` is the sixth lane placement: logic grey, flops dark,
-spares red, the SRAM column blue and the signal pins green.
+``pimc_lane_place.png`` is the sixth lane placement and ``pimc_lane_final.png``
+the routed lane: logic and fill grey, flops dark, spares red, the SRAM column
+blue and the signal pins green.
 
-CI (``bash .ci/run`` in a fresh clone, empty build) took 2,402 s and passed
-7 of 7 steps: about 10 minutes of design, bench and mutant checks, 6.5 of lane
-synthesis, 18.5 of lane layout (15 of them timing-driven global placement), 2.5
-of the two lane checks and 2.5 of the early sign-off runs with the top's
-synthesis. That is twice the 20 minutes aimed at.
+CI (``bash .ci/run`` in a fresh clone, empty build) took 1,190 s at commit
+f674c53 and passed 7 of 7 steps, while other layout runs loaded the machine. The
+design, bench, mutant and coverage checks and the top's early run go one after
+another beside the lane's placement, which CI runs without timing-driven global
+placement or setup repair.

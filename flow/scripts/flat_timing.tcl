@@ -8,7 +8,6 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set tag [dict get {slow SS fast FF} $corner]
 
 # Libraries of this corner
-source $platform/liberty_suppressions.tcl
 foreach vt {L SL} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*] {
@@ -26,7 +25,10 @@ link_design pimc_top
 
 # Parasitics: the top's own, then each lane copy's
 read_spef $top_results/6_final.spef
-set lanes [lsort [get_full_name [get_cells -filter "ref_name == pimc_lane" *]]]
+set lanes {}
+foreach cell [get_cells -filter "ref_name == pimc_lane" *] {
+  lappend lanes [get_full_name $cell]
+}
 foreach lane $lanes {
   read_spef -path $lane $lane_results/6_final.spef
 }

@@ -1,0 +1,14 @@
+name,figure,value
+pimc_lane,bench_cycles_per_sample,16
+pimc_lane,cell_area_um2,9824.6
+pimc_lane,core_area_um2,19015.4
+pimc_lane,die_area_um2,19624.1
+pimc_lane,excepted_endpoints,0
+pimc_lane,exceptions,2
+pimc_lane,hold_slack_ns,0.007357
+pimc_lane,period_ns,1.017
+pimc_lane,power_mw,40.4569
+pimc_lane,setup_slack_ns,0.019563
+pimc_lane,synth_cells,70173
+pimc_lane,timed_endpoints,28004
+pimc_lane,wire_length_um,303614
