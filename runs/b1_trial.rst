@@ -7,13 +7,14 @@ kept LSB, and status bit 3 becomes a sticky output clip flag. The RTL change is
 ``eco/b1.patch``, and ``flow/scripts/eco_b1.tcl`` makes the same change in a
 lane database by rewiring spares, then reroutes the touched nets.
 
-This trial ran on the globally routed A0 lane (``5_1_grt.odb`` of the scratch
-lane run that finished global routing at 01:19). No detail-routed A0 database
-was ready in time. Three detailed routings of the lane were started while the
-trial ran, and each stopped in its first pass (at 30%, 90% and 90%) before a
-new run replaced it. So the ECO's detailed routing, the extracted timing and
-the M1 comparison of routed wires have not been run. Everything below that
-depends on routing is from global routes.
+The first attempt ran on the globally routed A0 lane (``5_1_grt.odb`` of the
+scratch lane run that finished global routing at 01:19), because no
+detail-routed A0 database was ready then. Most of this record is from that
+attempt. A second attempt on the routed lane (``6_final.odb`` of the lane run
+that finished at 04:33) started at 04:42 with detailed routing of the touched
+nets. Its detailed routing was stopped in its second iteration, about an hour
+in, so extracted timing, the cell comparison and the routed layer XOR were not
+reached. The section on the routed lane below gives what it showed until then.
 
 The RTL change
 --------------
@@ -116,15 +117,21 @@ From the project root, with ``A0`` set to the A0 lane database::
     B1_BASE_ODB=$A0 make -f flow/scripts/stage.mk DESIGN_CONFIG=$PWD/flow/pimc_lane/config.mk \
       NUM_CORES=2 WORK_HOME=$PWD/build/b1/grt "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
       SCRIPT=flow/scripts/eco_b1.tcl STAGE=eco_b1 run
-    B1_ODB=build/b1/grt/results/asap7/pimc_lane/base/b1.odb make -f flow/scripts/stage.mk ... \
-      SCRIPT=eco/b1_timing.tcl STAGE=b1_timing run
+    B1_CORNER=slow B1_ODB=build/b1/grt/results/asap7/pimc_lane/base/b1.odb B1_SPEF=.../b1.spef \
+      make -f flow/scripts/stage.mk ... SCRIPT=eco/b1_timing.tcl STAGE=b1_timing_slow run
+    B1_CORNER=fast ... STAGE=b1_timing_fast run
     python3 scripts/check_targets.py b1_patch_slack --report build/b1/grt/reports/asap7/pimc_lane/base/b1_patch_slack.txt
     B1_BASE_ODB=$A0 B1_ODB=... B1_COMPARE_REPORT=build/b1/grt/compare.txt openroad -no_init -exit eco/b1_compare.tcl
     $PYTHON_EXE eco/b1_layers.py --a-def A0.def --b-def build/b1/grt/.../b1.def --work build/b1/grt/layers --report ...
     python3 eco/b1_cones.py build/b1/grt/.../b1.v --flag-flop spare_set46_10_sdfhx1 --report ...
 
-The ECO script took 36 s with two threads on the globally routed database,
-and the timing script 61 s. Timing runs in a session of its own on the written
+The timing script loads one corner a session. On a routed database the first
+session extracts the SPEF with OpenRCX, as the final stage does, and the
+second reads it, so the slow corner runs first. On a database with global
+routes only, it estimates parasitics from them. The figures below for the
+first attempt come from an earlier form of the script that loaded both
+corners in one session. The ECO script took 36 s with two threads on the
+globally routed database, and the timing script 61 s. Timing runs in a session of its own on the written
 database: in the ECO session itself, after the incremental global route, the
 clock latencies came out about 100 ps short and the lane's worst setup read
 +81 ps instead of -58.6, so figures from that session are not used.
@@ -231,22 +238,83 @@ So the changed logic is proved and the rest of the netlist is shown unchanged
 by the pin comparison, but the claim that A0's netlist matches A0's RTL rests
 on A0 and is at present not supported by the sign-off check.
 
+The routed lane
+---------------
+
+The ECO script ran unchanged on ``6_final.odb`` with four threads, and the
+edits went through as on the globally routed lane. The newer placement moves
+some choices. The flag flop is ``spare_set66_10_sdfhx1`` at (82.19, 31.32),
+and it joins chain 1 after ``u_ring_node/ring_out_data[4]`` on
+``clknet_leaf_137_clk_regs``, 1.9 um away, ahead of
+``u_ring_node/pending_frame[1][10]``. The chain again grows to 1,713 flops
+and inverts. The event gate is ``spare_set13_4_and2x2`` at the output stage.
+The gate counts and types are those of the table above (16 and 7 cells)::
+
+    eco_b1: flag      SDFHx1   spare_set66_10_sdfhx1        (82.19, 31.32)
+    eco_b1: scan      scan_in[1] to scan_out[1]: 1713 flops, 1713 inversions, inverting (A0 had one flop and one inversion fewer)
+    eco_b1: routing   73 nets touched, 26 of them had wires
+
+The 47 touched nets without wires match the 23 new nets and the 24 unloaded
+inverter outputs of ``update_i[11:0]`` and ``update_q[11:0]``. Every touched
+net loses its whole wire, so the clock leaf, the scan enable and the reset
+net that gain a pin are rerouted end to end, not just extended.
+
+Detailed routing is the slow part. The router passes over the whole lane at
+each of its first iterations, although only 73 nets lack wires:
+
+====================================  ===========================
+step                                  result
+====================================  ===========================
+pin access                            8 min 36 s, 2,140 pins
+iteration 0                           41 min 26 s, 673 violations
+iteration 1 (from about 05:34)        20% done after 9 min 18 s
+peak memory                           22.0 GB
+wire length, A0 and B1 after iter 0   303,614 and 304,123 um
+vias, A0 and B1 after iter 0          704,739 and 705,329
+====================================  ===========================
+
+The 673 violations after iteration 0, by layer::
+
+    Viol/Layer          M1     M2     M3     V3     M4
+    CutSpcTbl            0      0      0      5      0
+    EOL                  0      4      5      0      1
+    Metal Spacing      214    340      4      0      3
+    Recheck              0      2      0      0      0
+    Short                0     20     22      0     11
+    eolKeepOut           0     15     18      0      9
+
+No DRT-1231 stop has occurred. M1 carries no signal routing here, so the 214
+M1 spacing violations are most likely at the router's via landings on cell
+pins. If any landing ends up outside its pin shape, the M1 XOR will show it.
+In A0's own run, iterations 1 to 3 took 26, 12 and 5 minutes on eight
+threads, and A0's three M4 violations at the SRAM column then kept the router
+going to iteration 64, with a full pass of about a minute every eight
+iterations or so. On four threads and at the pace of iteration 1, the ECO route would have
+needed one and a half to two hours more.
+
+For the next attempt there are two cheaper routes. The first is to route the
+changed nets alone in a scratch session from the DEF, with every other net
+held as special wiring, and splice their wiring back. The sign-off tool's
+closing notes (section ECOs) give this recipe, which routed 20 spares in
+17,000 sky130 cells in 22 s, and it keeps M1 and every untouched wire as they
+were by construction. The second is a lower ``-droute_end_iter`` for the
+ECO route, which only saves the tail after iteration 3.
+
 Not done
 --------
 
-* Detailed routing of the change, with its run time, DRC count and any
-  DRT-1231 stop. The script runs ``detailed_route`` when the base has routed
-  wires, after destroying the wires of all 72 touched nets (the spare tie nets
-  among them), but this path has not been run.
-* Timing on extracted parasitics, and the XOR of routed M1. The tie nets of
-  the used spares are rerouted, and the router may move neighbouring wires,
-  so M1 may still change on a routed base. If it does, the fix is to hold
-  every untouched net as special wiring during the ECO route, as described for
-  sign-off ECOs.
+* The end of the detailed routing on the routed lane, with its run time,
+  final DRC count and the written ``b1.odb``, ``b1.def`` and ``b1.v``.
+* Everything that needs that database: timing on extracted parasitics (slow
+  corner setup, fast corner hold, one corner a session), the patch slack
+  check, the cell comparison, the XOR of routed layers against A0 (M1 and the
+  base layers must be identical), the cone check on the new netlist and the
+  scan shift of the new chain.
+* Routed A0 figures for the before column. ``b1_timing.tcl`` reads
+  ``6_final.odb`` with its own ``6_final.spef`` for that, but it was not run,
+  to stay within four threads while the router ran.
 * A full sequential equivalence of B1 against the patched RTL.
-* ``6_final.odb``. The script reads it the same way, and fill is not touched.
 * The spare flop is chosen as the nearest free SDFHx1 to the status logic and
-  joins the chain of its nearest flop on an ungated leaf. On the project's
-  newer lane placement (global route of 03:10) the same query picked
-  ``spare_set66_10_sdfhx1`` and another chain neighbour, so the chain report of
-  each run has to be read for the flop and chain it chose.
+  joins the chain of its nearest flop on an ungated leaf. The two attempts
+  picked different flops and neighbours, so the chain report of each run has
+  to be read for the flop and chain it chose.
