@@ -52,6 +52,8 @@ export STRAP_WIDTH = 0.12
 export STRAP_SPACING = 0.072
 export STRAP_PITCH = 5.4
 export STRAP_OFFSET = 0.3
+# clk sits midway between two strap pairs, so within one strap pitch of the middle
+export CLOCK_PIN_TOLERANCE = 5.4
 export MAX_ROUTING_LAYER = M6
 export SUPPLY_PIN_LAYER = M6
 
