@@ -23,6 +23,17 @@ arrival. The insertion delay from the ``clk`` pin to the port registers is
 given per corner with each release of the block's timing views; integration
 balances its own tree against it.
 
+The lane's own insertion delay, from its ``clk`` pin to the mean of its
+registers, was measured on the routed lane in its sign-off run.
+
+======  ============
+corner  lane latency
+======  ============
+SS      274 ps
+TT      202 ps
+FF      161 ps
+======  ============
+
 ``rst_n`` is asynchronous. It must stay low for at least 6 cycles of ``clk``.
 The block accepts strobes from the sixth rising edge after ``rst_n`` rises.
 

@@ -43,8 +43,9 @@ top, slew limit, early views    final        -24.3           -0.49      -48.9   
 the routed lane: logic and fill grey, flops dark, spares red, the SRAM column
 blue and the signal pins green.
 
-CI (``bash .ci/run`` in a fresh clone, empty build) took 1,190 s at commit
-f674c53 and passed 7 of 7 steps, while other layout runs loaded the machine. The
+CI (``bash .ci/run`` in a fresh clone, empty build) took 1,141 s at commit
+5b45b49 and passed 7 of 7 steps, while the top's sign-off run loaded the
+machine. The
 design, bench, mutant and coverage checks and the top's early run go one after
 another beside the lane's placement, which CI runs without timing-driven global
 placement or setup repair.

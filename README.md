@@ -39,9 +39,9 @@ runs/signoff_top.rst) unless the run column says otherwise.
 | lane utilization | 53% | 53.86% | | `make utilization` |
 | channels between lanes | at most 12 um | | 10.206 um | `make channel-width` |
 | spares | 3% and every 30 um tile | 3.72%, 24 tiles | 4.29%, 93 tiles | `make spare-report` |
-| static IR drop | 1% lane, 2% top | 1.146% | see runs/signoff_top.rst | sign-off ir |
+| static IR drop | 1% lane, 2% top | 1.146% | VSS 21.8% at one rail, VDD within | sign-off ir |
 | DRC | clean | 0 deck violations, 3 router M4 spacing | see runs/signoff_top.rst | sign-off drc, routing |
-| LVS | clean | pass | see runs/signoff_top.rst | sign-off lvs |
+| LVS | clean | pass | pass | sign-off lvs |
 | coverage | 90% lines and branches | 99.6% / 99.3% | | sign-off coverage |
 | mutants | 85% and 70% | 100% / 90% | 100% / 95% | sign-off mutants |
 | PIM reduction, synthetic case | at least 25 dB | 32.0 dB | | runs/model_cancellation.rst |
@@ -54,6 +54,8 @@ cells for speed. M = 3 is the legal value nearest the plan.
 
 ### Known weaknesses and next work
 
+- The top's VSS rail in the row just south of `u_lane0`'s halo meets no M5
+  strap and drops 21.8%; the rows must stop one row further from the halo.
 - The top misses timing. Its clock tree puts the RX port registers at the east
   end up to 220 ps after the registers' mean, which breaks hold on the RX
   inputs and the lane ring outputs, and the tree needs about 4,700 hold
