@@ -26,13 +26,16 @@ balances its own tree against it.
 The lane's own insertion delay, from its ``clk`` pin to the mean of its
 registers, was measured on the routed lane in its sign-off run.
 
-======  ============
-corner  lane latency
-======  ============
-SS      274 ps
-TT      202 ps
-FF      161 ps
-======  ============
+The top's figures, from its ``clk`` pin to the mean of its own registers, come
+from the first routed top, which still misses timing, and will move.
+
+======  ============  ===========
+corner  lane latency  top latency
+======  ============  ===========
+SS      274 ps        616 ps
+TT      202 ps        468 ps
+FF      161 ps        385 ps
+======  ============  ===========
 
 ``rst_n`` is asynchronous. It must stay low for at least 6 cycles of ``clk``.
 The block accepts strobes from the sixth rising edge after ``rst_n`` rises.

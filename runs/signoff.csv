@@ -12,3 +12,17 @@ pimc_lane,setup_slack_ns,0.019563
 pimc_lane,synth_cells,70173
 pimc_lane,timed_endpoints,28004
 pimc_lane,wire_length_um,303614
+pimc_top,bench_cycles_per_sample,16
+pimc_top,cell_area_um2,2666.77
+pimc_top,core_area_um2,137604
+pimc_top,die_area_um2,139617
+pimc_top,excepted_endpoints,4
+pimc_top,exceptions,6
+pimc_top,hold_slack_ns,-0.048905
+pimc_top,max_delays_ns,1.017
+pimc_top,period_ns,1.017
+pimc_top,power_mw,188.37
+pimc_top,setup_slack_ns,-0.029333
+pimc_top,synth_cells,12949
+pimc_top,timed_endpoints,13172
+pimc_top,wire_length_um,241133

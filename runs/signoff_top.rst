@@ -45,8 +45,9 @@ Sign-off
 --------
 
 Passed: lock, design, bench, coverage, mutants, size, equiv, structure,
-crossings, placement, grid, antenna, power, routing, rtl, lvs, corners,
-parasitics, sdc, constrained and exceptions.
+crossings, placement, grid, antenna, power (188.4 mW on the workload at TT),
+routing, rtl, lvs, corners, parasitics, sdc, constrained, exceptions, goals
+and record.
 
 Failed, and listed in ``signoff/pending``:
 
@@ -65,7 +66,13 @@ Failed, and listed in ``signoff/pending``:
   stop, so it is fed only from far away. VDD is within its 2% share.
 * gatesim: every run stops at an RTL assertion in ``pimc_lattice`` from random
   start states, before reset has acted.
+* drc: two M5.W.3 markers at the top's ``clk`` pin, a 0.048 um wide M5 shape,
+  twice the minimum width. The deck ran on 285 of the die's 1,425 windows, as
+  the command draws them, and took 51 minutes.
 * levels: the lane's whole run is not a pass.
+
+Port-register skew was 39.1 ps at SS (limit 50.9 ps), and the registers' mean
+clock arrival 616, 468 and 385 ps at SS, TT and FF.
 
 Flat timing (``make flat-timing``: both netlists, the top's SPEF and one copy
 of the lane's SPEF per lane) gave setup +4.1 ps at SS and hold -78.1 ps at SS

@@ -34,13 +34,13 @@ runs/signoff_top.rst) unless the run column says otherwise.
 | setup slack, SS, OCV 5% | 0 | +19.6 ps | -29.3 ps (58 endpoints) | sign-off slack |
 | hold slack, SS and FF | 0 | +7.4 ps | -48.9 ps (118 endpoints) | sign-off slack |
 | flat timing across the levels | 0 | | setup +4.1 ps, hold -78.1 ps | `make flat-timing` |
-| port-register skew | 5% of the period | 8.8 ps | see runs/signoff_top.rst | sign-off clocks |
+| port-register skew | 5% of the period | 8.8 ps | 39.1 ps | sign-off clocks |
 | SLVT share | at most 25% | 0.19% | 0.32% | `make slvt-share` |
 | lane utilization | 53% | 53.86% | | `make utilization` |
 | channels between lanes | at most 12 um | | 10.206 um | `make channel-width` |
 | spares | 3% and every 30 um tile | 3.72%, 24 tiles | 4.29%, 93 tiles | `make spare-report` |
 | static IR drop | 1% lane, 2% top | 1.146% | VSS 21.8% at one rail, VDD within | sign-off ir |
-| DRC | clean | 0 deck violations, 3 router M4 spacing | see runs/signoff_top.rst | sign-off drc, routing |
+| DRC | clean | 0 deck violations, 3 router M4 spacing | 2 M5.W.3 at the clk pin (285 of 1,425 windows), router clean | sign-off drc, routing |
 | LVS | clean | pass | pass | sign-off lvs |
 | coverage | 90% lines and branches | 99.6% / 99.3% | | sign-off coverage |
 | mutants | 85% and 70% | 100% / 90% | 100% / 95% | sign-off mutants |
@@ -68,7 +68,8 @@ cells for speed. M = 3 is the legal value nearest the plan.
   with the RTL (629 registers unproved at the lane).
 - The delay-line SRAMs abut in their column, which leaves three M4 spacing
   violations, and the column's static drop is 1.146% against the lane's 1%.
-- Scan outputs of the lane and some top inputs have no port buffer.
+- Scan outputs of the lane and some top inputs have no port buffer, and the
+  top's clk pin is twice the minimum M5 width, which the deck rejects.
 - The trial B1 was built on the globally routed lane; on the routed lane it is
   still running (runs/b1_trial.rst). The update registers' low bits lie 10 to
   47 um from the spare cluster meant for them.
