@@ -500,9 +500,18 @@ module pimc_basis (
     end
   end
 
+  // Checks start once reset has been held for four cycles, longer than any pulse that a
+  // random start leaves in the reset synchronizer and the reset copies
+  int reset_age = 0;
+
+  always @(posedge clk) begin
+    if (!local_rst_n) reset_age <= reset_age + 1;
+    else if (reset_age < 4) reset_age <= 0;
+  end
+
   // Frame spacing
   always @(posedge clk) begin
-    if (local_rst_n && start) begin
+    if (local_rst_n && reset_age >= 4 && start) begin
       assert (!active || slot == 4'd15);
     end
   end

@@ -476,9 +476,18 @@ module pimc_cfg
     end
   end
 
+  // Checks start once reset has been held for four cycles, longer than any pulse that a
+  // random start leaves in the reset synchronizer and the reset copies
+  int reset_age = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_age <= reset_age + 1;
+    else if (reset_age < 4) reset_age <= 0;
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_age >= 4) begin
       assert (!(take && release_count != 4'd0));
       assert (!(emit && (release_count != 4'd0)));
     end

@@ -187,9 +187,18 @@ module pimc_delay_line #(
 
   assign tap_sample = captured_written ? captured_sample : '0;
 
+  // Checks start once reset has been held for four cycles, longer than any pulse that a
+  // random start leaves in the reset synchronizer and the reset copies
+  int reset_age = 0;
+
+  always @(posedge clk) begin
+    if (!local_rst_n) reset_age <= reset_age + 1;
+    else if (reset_age < 4) reset_age <= 0;
+  end
+
   // Frame spacing
   always @(posedge clk) begin
-    if (local_rst_n && b_valid) begin
+    if (local_rst_n && reset_age >= 4 && b_valid) begin
       assert (!busy || step > READ_STEP + 4'(M) - 4'd1);
     end
   end

@@ -274,6 +274,15 @@ module pimc_lane
   logic [16:0]       start_history;
   logic [L_LANE-2:0] output_history;
 
+  // Checks start once reset has been held for four cycles, longer than any pulse that a
+  // random start leaves in the reset synchronizer and the reset copies
+  int reset_age = 0;
+
+  always @(posedge clk) begin
+    if (!local_rst_n) reset_age <= reset_age + 1;
+    else if (reset_age < 4) reset_age <= 0;
+  end
+
   always @(posedge clk) begin
     if (!local_rst_n) begin
       frame_gap <= '1;
@@ -283,10 +292,12 @@ module pimc_lane
       frame_gap <= tx_valid_q ? 7'd1 : (frame_gap == '1) ? frame_gap : frame_gap + 7'd1;
       start_history <= {start_history[15:0], lattice_start};
       output_history <= {output_history[L_LANE-3:0], tx_valid_q && rx_valid_q};
-      assert (!tx_valid_q || frame_gap == 7'(FRAME) || frame_gap > 7'd48);
-      assert (b_valid == start_history[13]);
-      assert (power_valid == start_history[16]);
-      assert (out_valid == output_history[L_LANE-2]);
+      if (reset_age >= 4) begin
+        assert (!tx_valid_q || frame_gap == 7'(FRAME) || frame_gap > 7'd48);
+        assert (b_valid == start_history[13]);
+        assert (power_valid == start_history[16]);
+        assert (out_valid == output_history[L_LANE-2]);
+      end
     end
   end
 

@@ -809,8 +809,17 @@ module pimc_lattice
     end
   end
 
+  // Checks start once reset has been held for four cycles, longer than any pulse that a
+  // random start leaves in the reset synchronizer and the reset copies
+  int reset_age = 0;
+
+  always @(posedge clk) begin
+    if (!local_rst_n) reset_age <= reset_age + 1;
+    else if (reset_age < 4) reset_age <= 0;
+  end
+
   always_ff @(posedge clk) begin
-    if (local_rst_n) begin
+    if (local_rst_n && reset_age >= 4) begin
       assert (!(slot[0] && (|slot[FRAME-1:1])));
       assert (one_or_none(12'({apply_issue, correlate_issue})));
       assert (one_or_none(rm_issue));

@@ -590,9 +590,18 @@ module pimc_nlms #(
     end
   end
 
+  // Checks start once reset has been held for four cycles, longer than any pulse that a
+  // random start leaves in the reset synchronizer and the reset copies
+  int reset_age = 0;
+
+  always @(posedge clk) begin
+    if (!local_rst_n) reset_age <= reset_age + 1;
+    else if (reset_age < 4) reset_age <= 0;
+  end
+
   // Schedule checks
   always @(posedge clk) begin
-    if (local_rst_n) begin
+    if (local_rst_n && reset_age >= 4) begin
       assert (!(power_valid && !at_step(busy, step, 4'd3)));
       assert (32'(newton1_select) + 32'(newton2_select) + 32'(e_issue_i) + 32'(e_issue_q) <= 1);
       assert (newton1_select == at_step(busy, step, NEWTON1_STEP));
