@@ -28,6 +28,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = pimc_lane
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Register arrays become word registers first, so that flops keep their RTL names
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_canonicalize.tcl
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA ?= 0
