@@ -196,11 +196,13 @@ def check(design, settings, limits, failures, notes):
     flush = {n for n, m in macros.items()
              if min(abs(m["box"][0] - core[0]), abs(m["box"][1] - core[1]),
                     abs(core[2] - m["box"][2]), abs(core[3] - m["box"][3])) <= 0.05}
+    # A stacked macro may stand the stacking gap away from a flush neighbour
+    stack_gap = float(settings.get("MACRO_STACK_GAP", 0)) + 0.05
     grew = True
     while grew:
         grew = False
         for name, macro in macros.items():
-            if name not in flush and any(distance(macro["box"], macros[f]["box"]) <= 0.05 for f in flush):
+            if name not in flush and any(distance(macro["box"], macros[f]["box"]) <= stack_gap for f in flush):
                 flush.add(name)
                 grew = True
     for name in sorted(set(macros) - flush):

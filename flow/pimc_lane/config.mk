@@ -21,6 +21,8 @@ export ASAP7_USE_VT ?= LVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Register arrays become word registers first, so that flops keep their RTL names
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_canonicalize.tcl
 # The stock FAx1/HAxp5 adder map and ABC inside Yosys's synth give slow multipliers here.
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
@@ -40,6 +42,8 @@ export CORE_UTILIZATION_TARGET = 53
 export CORE_UTILIZATION_TOLERANCE = 2
 export LANE_SRAM = fakeram7_64x28
 export MACRO_HALO = 2.0
+# Free M4 tracks between the stacked SRAMs (12 at 0.048 um)
+export MACRO_STACK_GAP = 0.576
 export MACRO_ORIENTATION = R0
 export PINS_SOUTH = clk rst_n tx_* rx_* out_* scan_*
 export PINS_WEST = ring_in_*
@@ -47,10 +51,12 @@ export PINS_EAST = ring_out_*
 
 # Power and layers
 export MIN_ROUTING_LAYER = M2
-# M5 straps of the core grid, which the clk pin's place avoids
+# M5 straps of the core grid, which the clk pin's place avoids. They also carry the SRAMs'
+# M4 supply bars, whose own resistance over a 5.4 um strap pitch left the column 1.15% down,
+# so they stand every 2.7 um.
 export STRAP_WIDTH = 0.12
 export STRAP_SPACING = 0.072
-export STRAP_PITCH = 5.4
+export STRAP_PITCH = 2.7
 export STRAP_OFFSET = 0.3
 # clk sits midway between two strap pairs, so within one strap pitch of the middle
 export CLOCK_PIN_TOLERANCE = 5.4
@@ -68,8 +74,11 @@ export SCAN_FIRST_PORT = 0
 export SPARE_SHARE = 3.6
 export SPARE_TILE = 30
 export SPARE_GATES = INVx1 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 AOI21x1 OAI21x1 OR4x1
+# B1: a rounding cluster beside the low bits of each update part, and spare flops on an ungated
+# leaf beside the ring node's status flags
 export SPARE_UPDATE_FLOPS = *update_i* *update_q*
-export SPARE_OUTPUT_FLOPS = *clip_q* *u_lane_out*
+export SPARE_UPDATE_BITS = 13
+export SPARE_OUTPUT_FLOPS = *u_ring_node/sticky* *clip_q* *u_lane_out*
 
 # Clock tree, routing and finishing, in a file of their own so that a change there reruns
 # only the stages after placement.

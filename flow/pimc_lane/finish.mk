@@ -7,6 +7,8 @@ export CTS_BUFFER_SIZES = 4 8 12
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_SRAM_BUFFER = BUFx4_ASAP7_75t_L
+# SRAM clock buffers hang two stages above their writers' branch, so the SRAMs capture early
+export CTS_SRAM_TAP_LEVELS = 2
 export CTS_BALANCE_LEVELS = 0
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_DELAY_PER_BUFFER = 22

@@ -48,7 +48,9 @@ source $platform/openRoad/make_tracks.tcl
 
 # SRAM column
 # The four delay-line SRAMs stand in one column against the north core edge, a little west of
-# the middle, in R0 so that their pins (all on the west edge) face the lattice.
+# the middle, in R0 so that their pins (all on the west edge) face the lattice. Each SRAM's
+# lowest pin lies 0.048 um above its bottom edge, so SRAMs that abut leave the router no legal
+# M4 access to it: MACRO_STACK_GAP keeps M4 tracks free between them.
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [instances_of $::env(LANE_SRAM)]]
 set master [[lindex $srams 0] getMaster]
@@ -65,7 +67,7 @@ foreach sram $srams {
   if {[um [[$sram getBBox] yMax]] > $ceiling + 1e-6} {
     error "[$sram getName] does not fit under [format %.3f $ceiling]"
   }
-  set ceiling [um [[$sram getBBox] yMin]]
+  set ceiling [expr {[um [[$sram getBBox] yMin]] - $::env(MACRO_STACK_GAP)}]
 }
 
 # Pins

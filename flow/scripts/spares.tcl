@@ -223,28 +223,45 @@ foreach inst [$block getInsts] {
   }
 }
 
-# B1 rounding cluster
-# About 30 gates of the kinds that the truncate-stage patch needs, beside the lattice's
-# update register.
-if {[info exists ::env(SPARE_UPDATE_FLOPS)]} {
-  set update [flops_matching $::env(SPARE_UPDATE_FLOPS)]
-  if {![llength $update]} {
-    error "no update register flops ($::env(SPARE_UPDATE_FLOPS)) found"
+# B1 rounding clusters
+# One cluster of gates of the kinds that the truncate-stage patch needs beside the low bits of
+# each part of the lattice's update register (I and Q), since those are the bits that the
+# rounding reads and each part can lie tens of um from the other.
+proc flop_bit {inst} {
+  if {[regexp {\[(\d+)\][^\[]*$} [string map {\\ {}} [$inst getName]] -> bit]} {
+    return $bit
   }
+  return -1
+}
+
+if {[info exists ::env(SPARE_UPDATE_FLOPS)]} {
   set cluster_types {}
-  foreach {type count} {NAND2x1 8 NOR2x1 8 OR4x1 4 OR2x2 6 INVx1 6} {
+  foreach {type count} {NAND2x1 4 NOR2x1 4 OR4x1 3 OR2x2 4 INVx1 3} {
     lappend cluster_types {*}[lrepeat $count $type]
   }
-  # The register's bits can spread over tens of um, so the cluster goes beside its medoid
-  # flop rather than at a centroid that may lie far from every bit.
-  lassign [medoid $update] x y
-  set spot [nearest_free $x $y 2.5 2.2]
-  if {![llength $spot]} {
-    error "no room for the update cluster near the update register"
+  foreach pattern $::env(SPARE_UPDATE_FLOPS) {
+    set low {}
+    foreach inst [flops_matching [list $pattern]] {
+      set bit [flop_bit $inst]
+      if {$bit >= 0 && $bit < $::env(SPARE_UPDATE_BITS)} {
+        lappend low $inst
+      }
+    }
+    if {![llength $low]} {
+      error "no low update register bits ($pattern, below bit $::env(SPARE_UPDATE_BITS)) found"
+    }
+    # The cluster goes beside the medoid flop rather than at a centroid that may lie far from
+    # every bit.
+    lassign [medoid $low] x y
+    set spot [nearest_free $x $y 3.0 1.7]
+    if {![llength $spot]} {
+      error "no room for the update cluster near $pattern"
+    }
+    lassign $spot x y
+    set part [string map {* {} / _} $pattern]
+    add_spares spare_update_$part $cluster_types $x $y 6
+    puts "spares: update cluster $part of [llength $cluster_types] beside [llength $low] low bits, at ([format %.1f $x], [format %.1f $y])"
   }
-  lassign $spot x y
-  add_spares spare_update $cluster_types $x $y 8
-  puts "spares: update cluster of [llength $cluster_types] at ([format %.1f $x], [format %.1f $y])"
 }
 
 # Output-stage flops
