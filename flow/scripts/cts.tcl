@@ -3,6 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/scripts/common.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/late_stage.tcl
 load_stage 3_place.odb
+source $::env(PROJECT_ROOT)/flow/scripts/port_buffers.tcl
 set block [ord::get_db_block]
 
 # SRAM clock pins off the tree
@@ -37,9 +38,13 @@ clock_tree_synthesis {*}$options
 
 # SRAM clock pins back onto the tree
 # Each SRAM gets a buffer of its own at its pin, because its clock pin loads a leaf like twenty
-# flops. The buffer hangs from the tree where the registers that write the SRAM branch off: the
-# net ahead of their clock gate, or ahead of their leaf buffer when they are ungated. The SRAM
-# then captures no later than those registers launch, which its 50 ps hold time needs.
+# flops. The buffer hangs from the tree CTS_SRAM_TAP_LEVELS buffer stages above the net where
+# the registers that write the SRAM branch off (ahead of their clock gate, or ahead of their
+# leaf buffer when they are ungated). Tapped at that net itself, the SRAM's own buffer used up
+# the gate's delay and the SRAM captured together with its writers, so its 50 ps hold time
+# took one or two hold buffers on every write pin. Tapped higher, the SRAM captures about
+# 30 ps ahead of its writers at FF. The SRAM pins have over 600 ps of setup slack at SS, so
+# the earlier clock costs nothing there.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -94,6 +99,19 @@ proc branch_net {leaf_net} {
   return [[$leaf_buffer findITerm A] getNet]
 }
 
+# The net ahead of the buffer that drives a clock net, or "" at the root or a gate
+proc buffer_input {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  return [$input getNet]
+}
+
 set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
 foreach entry $detached {
   lassign $entry sram net_name
@@ -107,6 +125,12 @@ foreach entry $detached {
   }
   set leaf_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
   set feed [branch_net $leaf_net]
+  set branch $feed
+  for {set level 0} {$level < $::env(CTS_SRAM_TAP_LEVELS)} {incr level} {
+    set upper [buffer_input $feed]
+    if {$upper eq ""} break
+    set feed $upper
+  }
 
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -125,7 +149,7 @@ foreach entry $detached {
   }
   $buffer setLocation $buffer_x [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
-  puts "cts: [$sram getName] clk from [$feed getName], where its writers' leaf [$leaf_net getName] branches off"
+  puts "cts: [$sram getName] clk from [$feed getName], above [$branch getName] where its writers' leaf [$leaf_net getName] branches off"
 }
 
 # Constraints against the tree

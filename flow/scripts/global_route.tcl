@@ -29,6 +29,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,size
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
   puts "global_route: hold repair stopped: $message"
 }
+# Setup repair may take out repeaters on long nets (its unbuffer move), so electrical repair
+# runs again on what it left.
+repair_design -slew_margin 10 -cap_margin 10
 
 global_route -start_incremental
 set_placement_padding -global -left 0 -right 0
