@@ -61,7 +61,8 @@
       "+test=clip",
       "+test=missing",
       "+test=registers",
-      "+test=startup"
+      "+test=startup",
+      "+test=frame0"
     ],
     "timescale": "1ns/1ps"
   },

@@ -432,6 +432,22 @@ to their reset values from frame ``N + 2``. Updates that frames before it would
 write later are discarded. Configuration, NCO phase, delay lines and the frame
 are untouched.
 
+A write whose request ends before the first RX strobe after reset follows the
+same rule. ``N`` is 0, or 1 if frame 0 starts by edge ``t_end + 4``, so the
+write takes effect from frame 2 (or 3), and the frames before it use the reset
+values. For ``LATTICE_CTRL`` this means that the reset state (``P_j = Pmin``,
+``ER_j = 26 - q`` and ``ERE``) is formed from the reset ``q`` of 20. A new
+``q`` only moves the floor from the frame in which it takes effect. A lower
+floor lets the powers fall to the signal through the average, and a higher one
+raises every power below it in that frame and sets the power-floor flag. The
+reciprocals follow through their Newton steps. Software that wants the lattice
+to start from the new ``Pmin`` issues a lane restart after the write.
+
+We keep the one rule because software then sees the same timing for every
+field, whether it programs a lane before traffic or in mid-traffic. If ``q``
+formed the reset state again, it would be the only field whose effect depends
+on whether frames have started.
+
 Residual-power meter
 --------------------
 
@@ -463,6 +479,29 @@ versions), and the specification asks for 53% utilization, so the core needs
 0.27 um (116.640 um) by 163.026 um. The die is 165.186 x 118.800 um
 (19,624 um2). The four delay-line SRAMs stand in one column against the north
 edge, a little west of the middle, with their pins facing the lattice.
+
+The plan first put the lane at about 27,000 cells. Synthesis of the frozen
+RTL gives 70,516 (the lane synthesis of the closure run, counted per unit by
+``flow/scripts/unit_cells.tcl``), 2.6 times as many:
+
+================  ========  ==========
+unit              cells     area (um2)
+================  ========  ==========
+``u_nlms``        35,047    4,304.6
+``u_lattice``     23,252    2,778.9
+``u_basis``       6,435     809.9
+``u_ring_node``   2,015     267.8
+``u_delay_line``  1,857     610.3
+``u_lane_out``    1,295     162.9
+top level         615       87.6
+total             70,516    9,022.0
+================  ========  ==========
+
+The NLMS holds three tap engines at ``M = 3``, each with two tap sets, four
+complex 24-bit weights and two 24 x 14 multipliers. Adders are
+mapped without the kit's full-adder cells, for speed, which roughly doubles
+the cells of every multiplier and accumulator. The outline was sized from
+area, not from this count, so the count changes nothing above.
 
 The top's width is what its north row needs. From west to east the row holds
 the four TX SRAMs in facing pairs with a 4.32 um pin channel inside each pair,

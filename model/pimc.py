@@ -35,6 +35,15 @@ TAP_DELAY = 8
 # the frame whose error formed it.
 WEIGHT_FLAG_LAG = 1
 
+# B1 output clip flag, counted in edges. Its event reaches the ring node's sticky flop
+# CLIP_FLAG_LAG edges after the frame's RX strobe, and lane k's node sees a status word
+# STATUS_CAPTURE + RING_HOP * k edges after the request's end word. The specification leaves a
+# flag of the frames near a status read free to show in that read or the next, but both edges
+# are fixed in B1, so its mode checks this flag to the edge.
+CLIP_FLAG_LAG = 82
+STATUS_CAPTURE = 42
+RING_HOP = 3
+
 # top counters from 0x88, with their status bits
 COUNTER_NAMES = ("RX_DROP_COUNT", "TX_DROP_COUNT", "REACQ_COUNT", "LOST_COUNT",
                  "BAD_PACKET_COUNT", "REQUEST_DROP_COUNT")
@@ -382,6 +391,8 @@ class Top:
         self.flag_frames = [[deque() for _ in range(4)] for _ in range(4)]
         self.flag_old = [[False] * 4 for _ in range(4)]
         self.flag_carry = [[False] * 4 for _ in range(4)]
+        self.clip_edges = [[] for _ in range(4)]
+        self.capture_edges = None
 
 
     def step(self, rst_n, tx_valid, tx_data, tx_side, rx_valid, rx_data):
@@ -541,6 +552,9 @@ class Top:
                 r_q = signed16(rx_word)
             _, e_i, e_q, flags = self.lanes[i].frame(signed16(word >> 16), signed16(word),
                                                      rx_accepted, r_i, r_q)
+            if self.b1 and flags & 8:
+                self.clip_edges[i].append(t + CLIP_FLAG_LAG)
+                flags &= ~8
             if flags:
                 self._record_flags(i, f, flags)
             if rx_accepted:
@@ -587,6 +601,13 @@ class Top:
                 self.flag_frames[lane][bit] = later
                 self.flag_old[lane][bit] = False
                 self.flag_carry[lane][bit] = window
+
+            # An event at the capture edge is reported and stays set for the next read.
+            if self.b1:
+                capture = self.capture_edges[lane]
+                if any(edge <= capture for edge in self.clip_edges[lane]):
+                    value |= 8
+                self.clip_edges[lane] = [edge for edge in self.clip_edges[lane] if edge >= capture]
             self.reply_words[1 + lane] = (TAG_DATA << 6) | value
             self.reply_masks[1 + lane] = mask
 
@@ -643,6 +664,7 @@ class Top:
             words += [0, 0, 0, 0, (TAG_DATA << 6) | self.top_flags]
             self.top_flags = 0
             self.status_frame = self.frame_count
+            self.capture_edges = [t_end + STATUS_CAPTURE + RING_HOP * lane for lane in range(4)]
         else:
             self.frame_actions.setdefault(effect, []).append(("restart", fields & 3))
 

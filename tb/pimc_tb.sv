@@ -1,4 +1,4 @@
-// Self-checking testbench of pimc_top against the generated cases in tests/cases
+// Self-checking testbench of pimc_top against the generated cases in tests/cases, or in +cases=DIR
 module pimc_tb;
 
   localparam int STIM_DEPTH = 1 << 16;
@@ -44,6 +44,7 @@ module pimc_tb;
   logic [179:0] expected [EXPECT_DEPTH];
 
   string test_name;
+  string cases_root;
   string case_dir;
   int stim_count;
   int expect_count;
@@ -233,7 +234,10 @@ module pimc_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.017;
     end
-    case_dir = {"tests/cases/", test_name};
+    if (!$value$plusargs("cases=%s", cases_root)) begin
+      cases_root = "tests/cases";
+    end
+    case_dir = {cases_root, "/", test_name};
 
     // Whole picoseconds, split so that the period is exact at 1 ps precision
     period_ps = int'(period_ns * 1000.0);
