@@ -28,11 +28,12 @@ REPORTS_top := $(BUILD)/pimc_top/reports/asap7/pimc_top/base
 settings = $(shell $(MAKE) -s -f flow/scripts/stage.mk DESIGN_CONFIG=$(ROOT)/$(CONFIG_$(1)) print-$(2))
 SOURCES_lane := $(call settings,lane,VERILOG_FILES)
 SOURCES_top := $(call settings,top,VERILOG_FILES)
+CTS_SCRIPT_top := $(call settings,top,CTS_SCRIPT)
 COMMON := flow/scripts/common.tcl flow/scripts/stage.mk
 COMMON_lane := $(COMMON) $(CONFIG_lane) flow/sdc/pimc_lane.sdc
 COMMON_top := $(COMMON) $(CONFIG_top) flow/sdc/pimc_top.sdc
-FINISH_lane := flow/pimc_lane/finish.mk flow/scripts/late_stage.tcl
-FINISH_top := flow/pimc_top/finish.mk flow/scripts/late_stage.tcl
+FINISH_lane := flow/pimc_lane/finish.mk flow/scripts/late_stage.tcl flow/scripts/port_buffers.tcl
+FINISH_top := flow/pimc_top/finish.mk flow/scripts/late_stage.tcl flow/scripts/port_buffers.tcl
 
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/$(CONFIG_$(1)) WORK_HOME=$(ROOT)/$(BUILD)/$(NAME_$(1)) \
   FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
@@ -78,7 +79,7 @@ $(RESULTS_lane)/1_synth.odb: $(HASHES)/lane/1_synth.sha
 	cp $(RESULTS_lane)/1_2_yosys.v $(RESULTS_lane)/1_synth.v
 	$(call STAGE,lane) SCRIPT=flow/scripts/unit_cells.tcl STAGE=1_unit_cells
 
-$(HASHES)/lane/1_synth.sha: $(SOURCES_lane) $(CONFIG_lane) flow/sdc/pimc_lane.sdc FORCE
+$(HASHES)/lane/1_synth.sha: $(SOURCES_lane) $(CONFIG_lane) flow/sdc/pimc_lane.sdc flow/scripts/synth_canonicalize.tcl FORCE
 	$(hash_inputs)
 
 # Lane layout
@@ -111,27 +112,24 @@ lane-chains: $(RESULTS_lane)/3_3_chains.odb
 lane-place: $(RESULTS_lane)/3_place.odb
 
 # Lane views for the top
-# One openroad session per corner, from the flow SDC without its driving cell. The routed lane
-# also gives its GDS, which the top's GDS merges.
+# Always from the routed lane: one openroad session per corner, from the flow SDC without its
+# driving cell, and the lane's GDS, which the top's GDS merges. The top's floorplan hashes these
+# files, so a new lane rebuilds the top from its floorplan on.
 
-LANE_VIEW_SOURCE ?= 6_final
 VIEW_CORNERS := slow typical fast
+LANE_VIEW_FILES := $(addprefix $(VIEWS)/pimc_lane,.lef _slow.lib _typical.lib _fast.lib .gds)
 
-# GIVEN_LANE_VIEWS = 1 takes the views in $(VIEWS) as they are, without the lane's rules.
-ifndef GIVEN_LANE_VIEWS
-$(VIEWS)/pimc_lane.lef $(VIEWS)/pimc_lane_slow.lib $(VIEWS)/pimc_lane_typical.lib $(VIEWS)/pimc_lane_fast.lib &: \
-    $(HASHES)/lane/views.sha
+$(LANE_VIEW_FILES) &: $(HASHES)/lane/views.sha
 	@mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  $(call STAGE,lane) SCRIPT=flow/scripts/views.tcl STAGE=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_DIR=$(ROOT)/$(VIEWS) LANE_VIEW=1; \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(ROOT)/$(VIEWS) LANE_VIEW=1; \
 	done
-	if [[ $(LANE_VIEW_SOURCE) == 6_final ]]; then cp $(RESULTS_lane)/6_final.gds $(VIEWS)/pimc_lane.gds; fi
+	cp $(RESULTS_lane)/6_final.gds $(VIEWS)/pimc_lane.gds
 
-$(HASHES)/lane/views.sha: $(RESULTS_lane)/$(LANE_VIEW_SOURCE).odb flow/scripts/views.tcl $(COMMON_lane) \
-    $(if $(filter 6_final,$(LANE_VIEW_SOURCE)),$(RESULTS_lane)/6_final.gds) FORCE
-	$(call hash_inputs,$(LANE_VIEW_SOURCE))
-endif
+$(HASHES)/lane/views.sha: $(RESULTS_lane)/6_final.odb $(RESULTS_lane)/6_final.gds flow/scripts/views.tcl \
+    $(COMMON_lane) FORCE
+	$(call hash_inputs,6_final)
 
 .PHONY: lane-views
 lane-views: $(VIEWS)/pimc_lane.lef
@@ -144,7 +142,7 @@ $(RESULTS_top)/1_synth.v: $(HASHES)/top/1_synth.sha
 	$(call ORFS,top) $(ROOT)/$(RESULTS_top)/1_2_yosys.v
 	python3 flow/scripts/strip_parameters.py pimc_lane $(RESULTS_top)/1_2_yosys.v $@
 
-$(HASHES)/top/1_synth.sha: $(SOURCES_top) $(CONFIG_top) flow/sdc/pimc_top.sdc flow/scripts/strip_parameters.py FORCE
+$(HASHES)/top/1_synth.sha: $(SOURCES_top) $(CONFIG_top) flow/sdc/pimc_top.sdc flow/scripts/strip_parameters.py flow/scripts/synth_canonicalize.tcl FORCE
 	$(hash_inputs)
 
 # Top layout
@@ -157,15 +155,14 @@ $(eval $(call layout_stage,top,3_2_spares,flow/scripts/spares.tcl,3_1_gplace.odb
 $(eval $(call layout_stage,top,3_3_chains,flow/scripts/scan_stitch.tcl,3_2_spares.odb,$(KNOBS)))
 $(eval $(call layout_stage,top,3_4_resize,flow/scripts/resize.tcl,3_3_chains.odb,$(KNOBS)))
 $(eval $(call layout_stage,top,3_place,flow/scripts/detail_place.tcl,3_4_resize.odb,$(KNOBS)))
-$(eval $(call layout_stage,top,4_cts,flow/scripts/cts.tcl,3_place.odb,$(KNOBS),$(FINISH_top)))
+$(eval $(call layout_stage,top,4_cts,$(CTS_SCRIPT_top),3_place.odb,$(KNOBS),$(FINISH_top)))
 $(eval $(call layout_stage,top,5_1_grt,flow/scripts/global_route.tcl,4_cts.odb,,$(FINISH_top)))
 $(eval $(call layout_stage,top,5_2_route,flow/scripts/detail_route.tcl,5_1_grt.odb,,$(FINISH_top)))
 $(eval $(call layout_stage,top,6_final,flow/scripts/final.tcl,5_2_route.odb,,$(FINISH_top)))
 
-$(RESULTS_top)/6_final.gds: $(RESULTS_top)/6_final.odb $(VIEWS)/pimc_lane.lef
+$(RESULTS_top)/6_final.gds: $(RESULTS_top)/6_final.odb $(LANE_VIEW_FILES)
 	$(call ORFS,top) do-gds "SC_LEF=$(GDS_CELL_LEFS)"
 
-LANE_VIEW_FILES := $(addprefix $(VIEWS)/pimc_lane,.lef _slow.lib _typical.lib _fast.lib)
 $(HASHES)/top/2_1_floorplan.sha: $(LANE_VIEW_FILES)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
@@ -290,10 +287,10 @@ flat-timing: $(FINAL_lane) $(FINAL_top)
 
 
 .PHONY: signoff lane-signoff top-signoff
-lane-signoff:
+lane-signoff: $(RESULTS_lane)/6_final.gds
 	$(SIGNOFF) signoff/pimc_lane.toml --out $(BUILD)/signoff/pimc_lane
 
-top-signoff:
+top-signoff: $(RESULTS_top)/6_final.gds
 	$(SIGNOFF) signoff/pimc_top.toml --out $(BUILD)/signoff/pimc_top
 
 signoff:
@@ -307,6 +304,9 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[[ $$failed == 0 ]]
+
+# B1 stepping: patched RTL, its cases and bench
+include eco/b1.mk
 
 .PHONY: clean
 clean:

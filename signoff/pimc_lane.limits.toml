@@ -28,3 +28,7 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_cycles_per_sample"  # FIGURE cycles_per_sample, from the sustained workload
 max = 16
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 165.186 x 118.800 um die, 53% utilization at 1.4:1
+max = 19625

@@ -43,3 +43,7 @@ output_ns = [0.0, 0.660]
 [[goal]]
 figure = "bench_cycles_per_sample"  # FIGURE cycles_per_sample, from the sustained workload
 max = 16
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 747.252 x 186.840 um die, 4:1 with the lanes along the north edge
+max = 139617

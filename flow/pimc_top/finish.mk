@@ -14,6 +14,12 @@ export CTS_BALANCE_LEVELS = 0
 export CTS_NDR = none
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_DELAY_PER_BUFFER = 22
+# Own trunk along the strip below the lanes, with the tree builder below its taps. Repeaters
+# stand at most CLOCK_TRUNK_SPACING um apart, and the strip is cut into CLOCK_TAPS stretches.
+export CTS_SCRIPT = flow/scripts/top_clock.tcl
+export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_TRUNK_SPACING = 120
+export CLOCK_TAPS = 16
 export SETUP_MARGIN = 5
 export HOLD_MARGIN = 10
 export HOLD_BUFFER_PERCENT = 100

@@ -107,7 +107,14 @@ set_io_pin_constraint -region bottom:[expr {$middle - 30}]-[expr {$middle - 2}] 
   -pin_names [ports rst_n scan_en scan_in*]
 set_io_pin_constraint -region bottom:[expr {$middle + 2}]-[expr {$middle + 30}] -group -order \
   -pin_names [ports scan_out*]
-place_pin -pin_name clk -layer M5 -location [list $middle 0] -pin_size {0.048 0.4} -force_to_die_boundary
+# clk takes a minimum-width M5 pin on a track, as the lane's does, midway between the two M5
+# strap pairs of power.tcl's core grid west of the middle. A 0.048 um wide M5 shape is an even
+# multiple of the minimum width, which the kit's rules forbid.
+set strap_pitch 5.4
+set strap_pair [expr {$margin + 0.3 + floor(($middle - $margin - 0.3) / $strap_pitch - 1) * $strap_pitch}]
+set clock_x [expr {$strap_pair + (2 * 0.12 + 0.072 + $strap_pitch) / 2}]
+set clock_x [expr {0.012 + round(($clock_x - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.084} -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 report_design_area

@@ -31,7 +31,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Lanes
 # Each lane's supply pins are its M6 straps, joined from the M7 straps above.
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells pimc_lane -halo [list $halo $halo $halo $halo]
+# A lane's south edge, and so its halo's edge, falls on a row boundary. The core grid's M5 straps
+# end at the halo, where they cannot take a via onto the VSS rail on that boundary, which is then
+# fed only from the channels between lanes. The halo is half a row smaller at the south, so the
+# straps cross that rail.
+set south_halo [expr {$halo - 0.135}]
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells pimc_lane \
+  -halo [list $halo $south_halo $halo $halo]
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # TX SRAMs
