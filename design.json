@@ -61,8 +61,7 @@
       "+test=clip",
       "+test=missing",
       "+test=registers",
-      "+test=startup",
-      "+test=frame0"
+      "+test=startup"
     ],
     "timescale": "1ns/1ps"
   },

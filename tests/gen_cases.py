@@ -862,14 +862,18 @@ def case_startup():
             case.write(lane_register(lane, LATTICE_CTRL), (q << 8) | 0x16)
         case.drain()
         case.frames(STARTUP_FRAMES // 2)
+
+    # The sign-off bench allows twelve runs, so the frame-0 segments follow here, with the
+    # default request spacing that they were planned for.
+    case.close = False
+    frame0_segments(case)
     case.finish()
     return case
 
 
-def case_frame0():
+def frame0_segments(case):
     """LATTICE_CTRL q written on each lane in turn before frame 0, with the first RX strobe on
     either side of the frame-count boundary."""
-    case = Case("frame0", 14)
 
     # At GAIN 0 a -9 dBFS TX puts the branch powers between about 2^6 and 2^19, so the floors of
     # q = 10 and q = 14 (2^16 and 2^12) fall among them and the frame in which q applies shows at
@@ -896,8 +900,6 @@ def case_frame0():
         case.read(lane_register(lane, LATTICE_CTRL), f"LATTICE_CTRL lane {lane}", value)
         case.drain()
         case.frames(4)
-    case.finish()
-    return case
 
 
 CASES = {
@@ -913,7 +915,6 @@ CASES = {
     "missing": case_missing,
     "registers": case_registers,
     "startup": case_startup,
-    "frame0": case_frame0,
 }
 
 
@@ -1194,7 +1195,7 @@ def main():
     parser.add_argument("cases", nargs="*", help=f"cases to generate, of {', '.join(CASES)} (default: all)")
     parser.add_argument("--make-bad-input", metavar="DIR", type=Path,
                         help="write the cases to DIR/tests/cases from a model in which a lane write before frame 0 "
-                             "is in effect from frame 0; the bench run from DIR must fail on frame0")
+                             "is in effect from frame 0; the bench run from DIR must fail on startup")
     parser.add_argument("--b1", action="store_true",
                         help=f"expect the B1 stepping, and add the B1 cases {', '.join(B1_CASES)}")
     parser.add_argument("--out", metavar="DIR", type=Path,
