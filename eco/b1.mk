@@ -17,7 +17,7 @@ B1_STANDIN := tb/kit_cells.sv
 B1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 B1_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 B1_GENERATOR := tests/gen_cases.py $(wildcard model/*.py)
-B1_TESTS = $(shell python3 -c 'import sys; sys.path.insert(0, "tests"); import gen_cases as g; print(*g.CASES, *g.B1_CASES)')
+B1_TESTS = $(shell python3 -c 'import sys; sys.path.insert(0, "tests"); import gen_cases as g; print(*g.CASES)')
 
 VERILATE = verilator --binary --timing -Wno-fatal -j $(B1_JOBS) --top-module pimc_tb -Mdir $(1) \
   $(B1_STANDIN) $(2)/models/*.sv $(patsubst rtl/%,$(2)/%,$(B1_RTL_FILES)) $(B1_BENCH_FILES)
@@ -73,11 +73,11 @@ b1-bench: $(B1_BENCH)/b1/Vpimc_tb $(B1_CASES)/.generated
 	@[[ $$(cat $(B1_BENCH)/b1.runs/failed) == 0 ]]
 
 # The B1 cases on the A0 RTL. The rounding and clip flag runs must fail there, or the cases do
-# not see the change.
+# not see the change. The clip-flag segments run in clip and the rounding ones in taps.
 b1-bench-a0: $(B1_BENCH)/a0/Vpimc_tb $(B1_CASES)/.generated
 	$(call b1_run_cases,$(B1_BENCH)/a0/Vpimc_tb,$(B1_BENCH)/a0.runs)
-	@for name in rounding sticky; do \
+	@for name in clip taps; do \
 	  if grep -q '^BENCH PASS' $(B1_BENCH)/a0.runs/$$name.log; then echo "$$name passes on A0"; exit 1; fi; \
 	  grep -q '^BENCH FAIL' $(B1_BENCH)/a0.runs/$$name.log || { echo "$$name did not run on A0"; exit 1; }; \
 	done
-	@echo "b1-bench-a0: rounding and sticky fail on A0 as they must"
+	@echo "b1-bench-a0: clip and taps fail on A0 as they must"
