@@ -7,10 +7,11 @@ export CTS_DETACHED_MACROS = fakeram7_256x32
 export CTS_BUFFER_SIZES = 4 8 12
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
-export CTS_SRAM_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_SRAM_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BALANCE_LEVELS = 0
-# No wide-spacing rule on the tree's nets: with it the router finds no access to the lanes' M5
-# clock pins inside their abstracts (DRT-0073).
+# No wide-spacing rule on the nets the tree builder makes: with it the router found no access to
+# the lanes' M5 clock pins inside their abstracts (DRT-0073). The trunk takes its own rule
+# (CLOCK_TRUNK_NDR), which stops short of the taps.
 export CTS_NDR = none
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_DELAY_PER_BUFFER = 22
@@ -20,6 +21,12 @@ export CTS_SCRIPT = flow/scripts/top_clock.tcl
 export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING = 120
 export CLOCK_TAPS = 16
+# Sizes the taps are trimmed among, how far (ps) the trim can move a tap, and where between a
+# lane's earliest (0) and latest flop (1) the lane counts. 0.84 is the lane's mean flop at SS.
+export CLOCK_TAP_SIZES = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CLOCK_TRIM_REACH = 7
+export CLOCK_LANE_POINT = 0.84
+export CLOCK_TRUNK_NDR = 1
 export SETUP_MARGIN = 5
 export HOLD_MARGIN = 10
 export HOLD_BUFFER_PERCENT = 100

@@ -1,4 +1,5 @@
-# Small PNG of a placed database for runs/: cells grey, spares red, flops dark, macros blue.
+# Small PNG of a placed database for runs/: cells grey, spares red, flops dark, SRAMs blue,
+# hardened blocks teal.
 # openroad -python -exit flow/scripts/picture.py with PICTURE_DATABASE, PICTURE_FILE and
 # optionally PICTURE_WIDTH (pixels, default 900).
 import os
@@ -21,6 +22,7 @@ colours = {
     "tap": (225, 225, 225),
     "spare": (220, 40, 40),
     "macro": (60, 100, 200),
+    "block": (40, 150, 150),
     "pin": (0, 150, 0),
 }
 pixels = bytearray([255]) * (width * height * 3)
@@ -42,9 +44,11 @@ for inst in block.getInsts():
     master = inst.getMaster()
     name = master.getName()
     if master.isBlock():
-        paint(inst.getBBox(), colours["macro"])
+        paint(inst.getBBox(), colours["macro"] if name.startswith("fakeram") else colours["block"])
     elif inst.getName().startswith("spare_"):
         spares.append(inst)
+    elif master.getType() == "CORE_SPACER":
+        continue
     elif master.getType() == "CORE_WELLTAP":
         paint(inst.getBBox(), colours["tap"])
     elif name.startswith("SDFH"):
@@ -58,7 +62,7 @@ for bterm in block.getBTerms():
         continue
     for bpin in bterm.getBPins():
         for shape in bpin.getBoxes():
-            paint(shape, colours["pin"], grow=1)
+            paint(shape, colours["pin"], grow=2)
 
 rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
 

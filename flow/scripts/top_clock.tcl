@@ -62,11 +62,25 @@ proc driver_of {net} {
   return ""
 }
 
+# Trunk wires
+# Trunk and delay-chain nets get double width and spacing. The nets from the taps stay plain,
+# because with the rule the router found no access to a lane's M5 clock pin (DRT-0073). The rule
+# goes on as each net is made, since the placement estimates count its width (about 30 ps less
+# insertion at SS) and the balancing below must see it.
+set trunk_rule NULL
+if {$::env(CLOCK_TRUNK_NDR)} {
+  create_ndr -name clock_trunk -width *2 -spacing *2
+  set trunk_rule [$block findNonDefaultRule clock_trunk]
+}
+
 proc add_buffer {name master x y input} {
-  global block
+  global block trunk_rule
   set inst [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
+  if {$trunk_rule ne "NULL" && ([string match clktrunk_* $name] || [string match clkdelay_* $name])} {
+    $net setNonDefaultRule $trunk_rule
+  }
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   $inst setLocation [dbu $x] [dbu $y]
@@ -111,8 +125,7 @@ proc grow {name net x targets} {
 
 # Root
 # One buffer at the clock pin drives two trees: one for the lanes' clock pins and one for the
-# taps of the top's own registers. Each tree starts with a node buffer, ahead of which the
-# balancing below puts the delay that the tree needs as a whole.
+# taps of the top's own registers.
 set root_net [add_buffer clktrunk_root $trunk_master $port_x $bottom $clock_net]
 foreach iterm [concat $registers $gates $lanes] {
   $iterm disconnect
@@ -283,9 +296,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Balance
 # Every tap's sinks are timed at the slow corner: registers by their clock pins, a lane by its
 # clock pin plus the insertion delay in its view. The latest tap on the first pass sets the
-# target. Each earlier tap gets a chain of delay buffers ahead of it, and what every tap of a
-# tree needs goes once ahead of that tree's first node. Later passes keep the target and trim
-# the chains at the taps, both ways.
+# target. Each earlier tap gets a chain of delay buffers, shared where the trunk allows, and
+# later passes keep the target and trim the chains at the taps, both ways.
 proc view_insertion {cell pin} {
   foreach lib $::env(MACRO_LIBS_SLOW) {
     set file [open $lib]
@@ -294,13 +306,17 @@ proc view_insertion {cell pin} {
     set start [string first "cell (\"$cell\")" $text]
     if {$start < 0} continue
     set start [string first "pin(\"$pin\")" $text $start]
-    # The view gives the lane's earliest and latest flop. Most of its flops sit near the
-    # latest, so that one stands for the lane.
-    set at [string first max_clock_tree_path $text $start]
-    if {$start < 0 || $at < 0 || ![regexp -start $at {cell_rise[^\{]*\{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
-      error "top_clock: no max_clock_tree_path for $cell/$pin in $lib"
+    set paths {}
+    foreach kind {min max} {
+      set at [string first ${kind}_clock_tree_path $text $start]
+      if {$start < 0 || $at < 0 || ![regexp -start $at {cell_rise[^\{]*\{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
+        error "top_clock: no ${kind}_clock_tree_path for $cell/$pin in $lib"
+      }
+      dict set paths $kind $value
     }
-    return $value
+    # A lane counts at CLOCK_LANE_POINT of the way from its earliest flop to its latest. The view
+    # gives only those two, so the point stands for the lane's mean flop.
+    return [expr {[dict get $paths min] + $::env(CLOCK_LANE_POINT) * ([dict get $paths max] - [dict get $paths min])}]
   }
   error "top_clock: no view of $cell in MACRO_LIBS_SLOW"
 }
@@ -373,39 +389,103 @@ proc tap_arrivals {} {
   return [dict map {tap list} $times {expr {[tcl::mathop::+ {*}$list] / [llength $list]}}]
 }
 
+# Trunk buffers above a cell, nearest first
+proc trunk_above {inst} {
+  set found {}
+  while {[set input [$inst findITerm A]] ne "NULL" && [$input getNet] ne "NULL"} {
+    set driver [driver_of [$input getNet]]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[string match clktrunk_* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# On the first pass the delay that all taps below a trunk buffer need goes once ahead of it,
+# from the root down, and each tap gets what is left. One buffer stays at every tap that needs
+# any, so that the later passes can still take one out there.
+proc share_delay {counts} {
+  set below {}
+  dict for {tap count} $counts {
+    foreach node [trunk_above $tap] {
+      dict lappend below $node $tap
+    }
+  }
+  set order [lsort -integer -index 0 [lmap node [dict keys $below] {list [llength [trunk_above $node]] $node}]]
+  set shared 0
+  foreach entry $order {
+    set node [lindex $entry 1]
+    set taps [dict get $below $node]
+    set share [expr {[tcl::mathfunc::min {*}[lmap tap $taps {dict get $counts $tap}]] - 1}]
+    if {$share <= 0} continue
+    delay_ahead $node $share
+    incr shared $share
+    foreach tap $taps {
+      dict incr counts $tap -$share
+    }
+  }
+  return [list $shared $counts]
+}
+
 proc balance {pass} {
-  global taps register_root lane_root
+  global taps
   set arrivals [tap_arrivals]
   if {$pass == 1} {
     set ::balance_target [tcl::mathfunc::max {*}[dict values $arrivals]]
   }
   set counts {}
-  set shares {}
-  set common {lane 0 registers 0}
+  # The trim below can only make a tap earlier, by up to CLOCK_TRIM_REACH ps, so the chains aim
+  # half of that behind the target.
+  set aim [expr {$::balance_target + $::env(CLOCK_TRIM_REACH) / 2.0}]
   dict for {tap time} $arrivals {
-    set count [expr {int(round(($::balance_target - $time) / $::env(CTS_DELAY_PER_BUFFER)))}]
-    set tree [expr {[dict get $taps $tap] eq "lane" ? "lane" : "registers"}]
-    dict set counts $tap [list $tree $count]
-    dict lappend shares $tree $count
+    dict set counts $tap [expr {int(round(($aim - $time) / $::env(CTS_DELAY_PER_BUFFER)))}]
   }
+  set shared 0
   if {$pass == 1} {
-    dict for {tree list} $shares {
-      dict set common $tree [tcl::mathfunc::min {*}$list]
+    lassign [share_delay $counts] shared counts
+  }
+  dict for {tap count} $counts {
+    puts [format "top_clock: pass %d, %s (%s) at %.1f ps, %+d buffers" $pass [$tap getName] \
+      [dict get $taps $tap] [dict get $arrivals $tap] $count]
+    delay_ahead $tap $count
+  }
+  puts [format "top_clock: pass %d, taps from %.1f to %.1f ps for %.1f, %d buffers shared on the trunk" \
+    $pass [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] \
+    $::balance_target $shared]
+}
+
+# Trim
+# The chains leave each tap within half a delay buffer of the target. Each tap buffer is then
+# sized to whichever of CLOCK_TAP_SIZES lands its sinks nearest the target. Every size is
+# timed on all taps at once, since a tap's size barely moves the others. BUFx6f is the
+# quickest of them, about 7 ps ahead of BUFx12 at SS, and the rest lie within a few ps of BUFx12.
+proc trim_taps {} {
+  global taps
+  set times {}
+  foreach size $::env(CLOCK_TAP_SIZES) {
+    set master [[ord::get_db] findMaster $size]
+    dict for {tap kind} $taps {
+      $tap swapMaster $master
+    }
+    dict for {tap time} [tap_arrivals] {
+      dict set times $tap $size $time
     }
   }
-  foreach {tree root} [list lane $lane_root registers $register_root] {
-    delay_ahead [[driver_of $root] getInst] [dict get $common $tree]
+  dict for {tap kind} $taps {
+    set best ""
+    dict for {size time} [dict get $times $tap] {
+      set miss [expr {abs($time - $::balance_target)}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $size
+        set best_miss $miss
+      }
+    }
+    $tap swapMaster [[ord::get_db] findMaster $best]
+    puts [format "top_clock: trim, %s (%s) %s, %+.1f ps" [$tap getName] $kind $best \
+      [expr {[dict get $times $tap $best] - $::balance_target}]]
   }
-  dict for {tap entry} $counts {
-    lassign $entry tree count
-    set extra [expr {$count - [dict get $common $tree]}]
-    puts [format "top_clock: pass %d, %s (%s) at %.1f ps, %+d buffers" $pass [$tap getName] \
-      [dict get $taps $tap] [dict get $arrivals $tap] $extra]
-    delay_ahead $tap $extra
-  }
-  puts [format "top_clock: pass %d, taps from %.1f to %.1f ps for %.1f, %d buffers ahead of the lane tree, %d ahead of the register tree" \
-    $pass [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] \
-    $::balance_target [dict get $common lane] [dict get $common registers]]
 }
 
 set ::delay_buffers 0
@@ -414,6 +494,12 @@ foreach pass {1 2 3} {
   balance $pass
   detailed_placement
 }
+trim_taps
+detailed_placement
+set arrivals [tap_arrivals]
+puts [format "top_clock: taps from %.1f to %.1f ps for %.1f, %d delay buffers" \
+  [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] \
+  $::balance_target [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkdelay_*]]]
 
 estimate_parasitics -placement
 set_cmd_units -time ps -capacitance fF
@@ -421,10 +507,15 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Synchronizer clock pins
+# Synchronizer and SRAM clock pins
 # The specification limits clock-pin slew to 60 ps at TT. The slow corner's slew is reported here
-# for the synchronizer, whose flops once hung at the end of a long leaf wire.
-foreach pin [get_pins $::env(SYNC_FLOPS)/CLK] {
+# for the synchronizer, whose flops once hung at the end of a long leaf wire, and for the SRAMs,
+# whose clock pins face the narrow channels between them, far from any row.
+set clock_pins [get_pins $::env(SYNC_FLOPS)/CLK]
+foreach entry $detached {
+  lappend clock_pins [get_pins [[[lindex $entry 0] findITerm clk] getName]]
+}
+foreach pin $clock_pins {
   puts [format "top_clock: %s slew %.1f ps" [get_full_name $pin] [get_property $pin slew_max_rise]]
 }
 
