@@ -15,6 +15,11 @@ that finished at 04:33) started at 04:42 with detailed routing of the touched
 nets. Its detailed routing was stopped in its second iteration, about an hour
 in, so extracted timing, the cell comparison and the routed layer XOR were not
 reached. The section on the routed lane below gives what it showed until then.
+A third attempt on the same database, from 07:23, routed the changed nets alone
+with every other net held. It routed clean in 14 minutes and left every
+untouched wire as it was, but it changes M1 at the via landings of the
+rerouted nets, so its stage fails the M1 check. Its section comes after the
+one on the routed lane.
 
 The RTL change
 --------------
@@ -300,21 +305,207 @@ closing notes (section ECOs) give this recipe, which routed 20 spares in
 were by construction. The second is a lower ``-droute_end_iter`` for the
 ECO route, which only saves the tail after iteration 3.
 
+Routing the changed nets alone
+------------------------------
+
+``flow/scripts/eco_b1_route.tcl`` is the ECO stage for a routed base. It
+sources ``eco_b1.tcl`` for the edits only, so the spares, flag flop and scan
+place are found by query as before, and every touched net loses its wire. It
+then writes the patched DEF with those nets unrouted, and A0's DEF from the
+base database through the same writer. A scratch openroad session
+(``flow/scripts/eco_b1_scratch.tcl``) reads the patched DEF, turns every other
+net into a special net whose boxes are exactly the shapes of its wire, and
+runs ``global_route`` and ``detailed_route`` on the touched nets alone. It
+loads the slow libraries and the flow SDC first, because the global router
+takes clock nets from timing and would otherwise route the touched clock leaf
+on the signal layers. Back in the main session the wires of the touched nets
+are appended from the scratch database (the layers of both technologies are
+checked to be listed in the same order), and ``b1.odb``, ``b1.def`` and
+``b1.v`` are written. The checks follow, and then timing in one session a
+corner with ``eco/b1_timing.tcl``, whose slow session extracts the SPEF with
+OpenRCX as the final stage does. A failed check stops the stage only after
+timing, so that its figures can still be read.
+
+The stage fails if the netlist is not shaped as expected (as ``eco_b1.tcl``
+always did), if the router's report lists a violation that names a touched net
+or no net, if the report and the router's markers disagree on the count, if a
+touched net with two or more pins comes back without a wire, or if any of the
+three checks below fails.
+
+Run on the A0 routed lane (a copy of ``6_final.odb`` of the lane run that
+finished at 04:33), with three threads, in ``build/b1route``. The edits chose
+the same cells, flop and chain place as the second attempt. The scratch
+session held 72,074 nets as 1,233,248 special boxes and routed 73::
+
+    eco_b1_scratch: held 72074 nets, 72037 of them wired, as 1233248 special boxes; 73 nets to route
+    eco_b1_scratch: route took 830 s, 0 s of it global
+    eco_b1_scratch: violations: 0 on changed nets, 0 elsewhere
+    eco_b1_route: spliced the wires of 72 of 73 changed nets
+
+The 73rd net is the tie cell's own net, which has no load left. The router's
+steps:
+
+=================================  =====================================
+step                               result
+=================================  =====================================
+global route                       under 1 s, 829 clock nets found
+pin access                         4 min 57 s, 378 unique patterns
+track assignment                   18 s
+iteration 0                        3 min 57 s, 65 violations
+iteration 1                        4 min 25 s, 2 violations
+iteration 2                        4 s, 0 violations
+scratch session in all             14 min 33 s, peak memory 5.7 GB
+touched nets after the route       695 um of wire, 1,488 vias
+=================================  =====================================
+
+Against the trial's whole-lane pass (41 minutes for iteration 0 alone, 673
+violations, 22 GB), the route is done before the old route's first iteration
+would have ended. Pin access over every cell type is now the largest part.
+
+Held wiring
+~~~~~~~~~~~
+
+``flow/scripts/eco_b1_nets.tcl`` compares the NETS and SPECIALNETS sections
+of A0's and B1's DEF. Every net outside the touched list must be written
+exactly as in A0, no net may be new or missing outside that list, and every
+touched net must be written exactly as the scratch route wrote it. It also
+counts the held nets' paths per layer and vias per via type on both sides::
+
+    eco_b1_nets: 72076 held nets, 0 problems; 73 changed nets, 73 equal to the scratch route; special nets equal
+
+=========  ==========  ==========
+layer      A0 paths    B1 paths
+=========  ==========  ==========
+M1         238,540     238,540
+M2         763,308     763,308
+M3         315,787     315,787
+M4         33,735      33,735
+M5         3,241       3,241
+M6         311         311
+=========  ==========  ==========
+
+The via counts (VIA12 to VIA56) are equal as well. A copy of ``b1.def`` in
+which one held net's first wire is moved by 1 nm, made with
+``--make-bad-input``, fails the check::
+
+    eco_b1_nets: 72076 held nets, 1 problems; 73 changed nets, 0 equal to the scratch route; special nets equal
+    eco_b1_nets: held net _000_ differs from A0
+
+The flow's own ``6_final.def`` and the DEF that the stage writes from the
+same database also match on every net, so the two writers agree.
+
+M1 and the base layers
+~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/b1_layers.py`` fails on M1. All 17 base layers are identical::
+
+    b1_layers: 18 base and M1 layers held, 1 differ
+
+=========  ==========  ==========  ===========  ===========
+layer      A0 shapes   B1 shapes   XOR shapes   XOR um2
+=========  ==========  ==========  ===========  ===========
+base       all equal   all equal   0            0
+19/0 M1    1,635,888   1,635,930   85           0.0158
+=========  ==========  ==========  ===========  ===========
+
+Every one of the 85 pieces lies under a VIA12 of a touched net. The via's M1
+enclosure is 18 by 22 nm and stands past the end of the pin it lands on, so a
+landing leaves M1 outside the cell. Of the pieces, 28 are in A0 only, where
+touched nets landed before the route (15 of them on the clock leaf, most of
+the rest on spare tie nets), and 57 are in B1 only, at the new landings. Each
+is 18 by 11 nm or smaller. A0's own routing lands the same way everywhere, so
+M1 of a routed lane holds signal shapes, and a net that is routed again moves
+them. Holding M1 would need every touched net to keep its old landings and
+every new landing to stay inside its pin.
+
+A second run asked the router for vias inside the pins on M1
+(``-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1``, in
+``build/b1route/pin``). It routed clean in 723 s, but M1 came out worse, with
+104 pieces (79 in A0 only, 25 in B1 only, each 18 by 11 nm), so that option
+is not used.
+
+Timing
+~~~~~~
+
+Slow corner setup and fast corner hold on the extracted parasitics of
+``b1.odb``, one corner a session, with the flow SDC and propagated clocks. A0
+is its own ``6_final.odb`` with its own ``6_final.spef``. In the first run
+the stage stopped at the M1 check, so ``eco/b1_timing.tcl`` was run by hand
+on its ``b1.odb``. A second run of the whole stage (``build/b1route/final``,
+from 08:47, 27 minutes in all, 885 s of it in the scratch session), in which
+timing follows a failed check, wrote a ``b1.def`` identical to the first and
+the same slack files, and failed as it should::
+
+    eco_b1_route: M1 and base layers failed, see .../eco_b1_layers.log
+    Error: eco_b1_route.tcl, 117 eco_b1_route: failed: M1 and base layers
+
+==========================================  =========  =========
+endpoint                                     A0 (ps)    B1 (ps)
+==========================================  =========  =========
+``truncate_i[0]/D`` setup                    823.8      707.4
+``truncate_q[0]/D`` setup                    843.9      721.6
+flag flop ``D`` setup                        --         640.9
+``ring_out_data[3]/D`` setup, via the flag   --         619.1
+``truncate_i[0]/D`` hold                     38.0       57.0
+``truncate_q[0]/D`` hold                     31.6       47.4
+flag flop ``D`` hold                         --         44.4
+``ring_out_data[3]/D`` hold, via the flag    --         60.8
+flag flop ``SI`` hold                        --         17.8
+``pending_frame[1][10]/SI`` hold             18.1       23.7
+whole lane, worst setup                      19.6       19.6
+whole lane, worst hold                       7.4        7.4
+==========================================  =========  =========
+
+::
+
+    pass  patch: worst slack 707.4 ps at u_lattice/truncate_i[0]$_SDFF_PN0_/D, none negative
+    PASS b1_patch_slack
+
+The worst setup and hold of the lane do not move, although the clock leaf of
+the flag flop (``clknet_leaf_137_clk_regs``, 65 pins) was routed again end to
+end. The cone check on ``b1.v`` passes on all four points, as on the globally
+routed netlist.
+
+Commands
+~~~~~~~~
+
+From the project root::
+
+    B1_BASE_ODB=$A0 make -f flow/scripts/stage.mk DESIGN_CONFIG=$PWD/flow/pimc_lane/config.mk \
+      NUM_CORES=3 WORK_HOME=$PWD/build/b1route SCRIPT=flow/scripts/eco_b1_route.tcl STAGE=eco_b1_route run
+    tclsh flow/scripts/eco_b1_nets.tcl --b-def B1.def --changed b1_changed_nets.txt --make-bad-input BAD.def
+
+The scratch session also runs as a stage of its own
+(``SCRIPT=flow/scripts/eco_b1_scratch.tcl`` with ``B1_PATCHED_DEF``,
+``B1_CHANGED_NETS`` and ``B1_SCRATCH_DIR``). With ``ROUTE_ITERATIONS=1`` it
+stops after iteration 1, and it must then fail on the violations left on the
+touched nets. The first such run (``build/b1route/drc_demo``, which still
+had the via-in-pin option) left 7 violations, all between the clock leaf and
+a held net on M2, and failed, but on a Tcl error in the marker count rather
+than on the violations. The count now reads the ``DRC`` marker category
+directly. The second run (``build/b1route/drc_demo2``) left 2 and failed on
+them::
+
+    eco_b1_scratch: violations: 2 on changed nets, 0 elsewhere
+    Error: eco_b1_scratch.tcl, 136 eco_b1_scratch: 2 violations on changed nets, see .../drc_changed.txt
+
 Not done
 --------
 
-* The end of the detailed routing on the routed lane, with its run time,
-  final DRC count and the written ``b1.odb``, ``b1.def`` and ``b1.v``.
-* Everything that needs that database: timing on extracted parasitics (slow
-  corner setup, fast corner hold, one corner a session), the patch slack
-  check, the cell comparison, the XOR of routed layers against A0 (M1 and the
-  base layers must be identical), the cone check on the new netlist and the
-  scan shift of the new chain.
-* Routed A0 figures for the before column. ``b1_timing.tcl`` reads
-  ``6_final.odb`` with its own ``6_final.spef`` for that, but it was not run,
-  to stay within four threads while the router ran.
+* The end of the second attempt's whole-lane route, which was stopped. The
+  changed-net route replaces it, with the timing, patch slack check, layer XOR
+  and cone check that were open after that attempt.
+* A B1 layout that leaves M1 as A0 has it. The route of the changed nets
+  alone fails the M1 check (85 pieces at the via landings of touched nets),
+  so B1 on a routed lane changes the M1 mask as it stands.
+* ``eco/b1_compare.tcl`` on the routed databases. It stops at line 86, where
+  this openroad's ``getBBox`` of a wire returns an unwrapped
+  ``std::optional``, so the cell comparison of the routed lane was not made.
+* DRC and LVS of the B1 layout with the sign-off tool, antenna checks of the
+  rerouted nets, the sign-off ``frozen`` check on the routed databases and the
+  scan shift of the new chain in the routed netlist.
 * A full sequential equivalence of B1 against the patched RTL.
 * The spare flop is chosen as the nearest free SDFHx1 to the status logic and
-  joins the chain of its nearest flop on an ungated leaf. The two attempts
-  picked different flops and neighbours, so the chain report of each run has
-  to be read for the flop and chain it chose.
+  joins the chain of its nearest flop on an ungated leaf. The attempts on the
+  two A0 databases picked different flops and neighbours, so the chain report
+  of each run has to be read for the flop and chain it chose.

@@ -155,12 +155,18 @@ proc gate {change type inputs output {places {}}} {
 }
 
 set gates {}
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock M4-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
+
+# The route of the changed nets alone (eco_b1_route.tcl) sources this file for the edits and
+# routes in a scratch session of its own, so it needs no incremental global route here.
+set edits_only [info exists ::b1_edits_only]
+if {!$edits_only} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock M4-$::env(MAX_ROUTING_LAYER)
+  foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
 }
-global_route -start_incremental
 
 # Truncate rounding
 # Bit 0 of each truncate register takes update[12] through its reset AND. That input moves to
@@ -361,6 +367,10 @@ dict for {name net} $touched {
   }
 }
 note "routing   [dict size $touched] nets touched, $rerouted of them had wires"
+if {$edits_only} {
+  close $log
+  return
+}
 global_route -end_incremental -congestion_report_file $reports/eco_b1_congestion.rpt
 
 # A database that has no detailed routing yet gets the global routes only.
