@@ -86,3 +86,34 @@ Hand-off views
 The Makefile builds, for each level, the GDS, LEF, Liberty at the slow, typical
 and fast corners, the netlist, SPEF and the SDC of each mode. The SRAM
 figures rest on the kit's typical-only fakeram views and are estimates.
+
+B1 stepping
+-----------
+
+B1 is a metal-only stepping of the lane. It makes two changes from spares that
+A0 already places: the truncate stage ORs the dropped bits into its kept LSB,
+and lane status bit 3 becomes the sticky output clip flag. The cells, the
+device layers and M1 of both levels must stay as in A0, so only the masks from
+V1 up are new. The top's database is A0's own, and its GDS is merged again
+around the B1 lane, whose outline and pins are those of A0.
+
+The B1 views are built from A0's routed databases into ``build/b1``:
+
+==============  ==============================================================
+target          builds
+==============  ==============================================================
+``b1-rtl``      the patched RTL
+``b1-cases``    the model's cases in its B1 mode (``b1-bench`` runs them)
+``b1-synth``    the patched lane, synthesized with the lane's settings
+``b1-lane``     the ECO on A0's lane, its GDS, and LEF, Liberty and GDS views
+``b1-top``      the top's GDS with the B1 lane merged in
+``b1-xor``      the XOR of each level's GDS against A0's on the device layers
+                and M1
+``b1-signoff``  the sign-off run of the lane, then of the top
+==============  ==============================================================
+
+``B1_ROUTE_SCRIPT`` names the ECO stage. Integration must take the lane's
+Liberty and GDS of one stepping together. In a trial of these targets on the
+first-pass databases, the B1 lane's LEF equalled A0's, while its Liberty
+differed slightly in its arcs and in the clock pin's load (7.711 and 7.698 fF
+at the slow corner).

@@ -81,3 +81,160 @@ b1-bench-a0: $(B1_BENCH)/a0/Vpimc_tb $(B1_CASES)/.generated
 	  grep -q '^BENCH FAIL' $(B1_BENCH)/a0.runs/$$name.log || { echo "$$name did not run on A0"; exit 1; }; \
 	done
 	@echo "b1-bench-a0: clip and taps fail on A0 as they must"
+
+# B1 synthesis, lane, top, layer XOR and sign-off
+# The lane is cut from A0's routed database and the top keeps A0's database, so only the lane's
+# views and the merged GDS are new at the top. Each step reruns when the content of its inputs
+# changes, as the main flow's stages do.
+
+B1_HASHES := $(B1_WORK)/hash
+B1_SYNTH := $(B1_WORK)/synth
+B1_LANE := $(B1_WORK)/lane
+B1_VIEWS := $(B1_WORK)/views
+B1_TOP := $(B1_WORK)/top
+B1_XOR := $(B1_WORK)/xor
+B1_SYNTH_RESULTS := $(B1_SYNTH)/results/asap7/pimc_lane/base
+B1_LANE_RESULTS := $(B1_LANE)/results/asap7/pimc_lane/base
+B1_TOP_RESULTS := $(B1_TOP)/results/asap7/pimc_top/base
+
+# A0 databases that B1 starts from
+B1_A0_LANE ?= $(RESULTS_lane)
+B1_A0_TOP ?= $(RESULTS_top)
+
+# A0's databases are read as they stand, so they are hashed here rather than made prerequisites:
+# B1 must never ask make to rebuild a stage of A0. $(1) A0 files, $(2) further text.
+define b1_hash_inputs
+	@mkdir -p $(@D)
+	@for file in $(1); do [[ -f $$file ]] || { echo "$(@F:.sha=): $$file is missing"; exit 1; }; done
+	@{ sha256sum $(1) $(filter-out FORCE,$^); echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F:.sha=): inputs changed"; fi
+endef
+
+# $(1) level, $(2) work folder
+B1_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/$(CONFIG_$(1)) WORK_HOME=$(ROOT)/$(2) \
+  FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
+B1_STAGE = $(MAKE) -f flow/scripts/stage.mk DESIGN_CONFIG=$(ROOT)/$(CONFIG_$(1)) NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(ROOT)/$(2) "DONT_USE_CELLS=$(DONT_USE)" run
+
+.PHONY: b1-synth b1-lane b1-top b1-xor b1-xor-bad b1-signoff b1-lane-signoff b1-top-signoff
+
+# Synthesis of the patched lane
+# The lane's config takes its sources from the lane's design file unless VERILOG_FILES is given,
+# so the patched copies are passed on the command line.
+B1_LANE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pimc_lane.json"))["files"]))')
+B1_SYNTH_FILES := $(patsubst rtl/%,$(B1_RTL)/%,$(B1_LANE_FILES))
+
+b1-synth: $(B1_SYNTH_RESULTS)/1_synth.v
+
+$(B1_SYNTH_FILES): $(B1_RTL)/.patched ;
+
+$(B1_SYNTH_RESULTS)/1_synth.v: $(B1_HASHES)/synth.sha
+	$(call B1_ORFS,lane,$(B1_SYNTH)) clean_synth
+	$(call B1_ORFS,lane,$(B1_SYNTH)) synth "VERILOG_FILES=$(addprefix $(ROOT)/,$(B1_SYNTH_FILES))"
+	cp $(B1_SYNTH_RESULTS)/1_2_yosys.v $@
+
+$(B1_HASHES)/synth.sha: $(B1_SYNTH_FILES) $(CONFIG_lane) flow/sdc/pimc_lane.sdc flow/scripts/synth_canonicalize.tcl FORCE
+	$(call hash_inputs,$(DONT_USE))
+
+# Lane ECO
+# B1_ROUTE_SCRIPT is the stage that edits A0's lane and routes the changed nets, writing b1.odb,
+# b1.def, b1.v and b1.spef; B1_ROUTE_FILES are the files it reads. The outputs take the final
+# stage's names, so that the GDS and view steps read them as they read A0's. A metal-only change
+# keeps the constraints, so the SDC is A0's.
+B1_ROUTE_SCRIPT ?= flow/scripts/eco_b1_route.tcl
+B1_ROUTE_FILES ?= flow/scripts/eco_b1.tcl flow/scripts/eco_b1_scratch.tcl flow/scripts/eco_b1_nets.tcl \
+  eco/b1_layers.py eco/b1_timing.tcl scripts/check_targets.py
+
+b1-lane: $(B1_LANE_RESULTS)/6_final.gds $(B1_VIEWS)/pimc_lane.lef
+
+$(B1_LANE_RESULTS)/6_final.odb: $(B1_HASHES)/lane.sha
+	rm -rf $(B1_LANE)
+	B1_BASE_ODB=$(ROOT)/$(B1_A0_LANE)/6_final.odb $(call B1_STAGE,lane,$(B1_LANE)) \
+	  SCRIPT=$(B1_ROUTE_SCRIPT) STAGE=eco_b1
+	for kind in def v spef; do mv $(B1_LANE_RESULTS)/b1.$$kind $(B1_LANE_RESULTS)/6_final.$$kind; done
+	cp $(B1_A0_LANE)/6_final.sdc $(B1_LANE_RESULTS)/6_final.sdc
+	mv $(B1_LANE_RESULTS)/b1.odb $@
+
+$(B1_HASHES)/lane.sha: $(B1_ROUTE_SCRIPT) $(B1_ROUTE_FILES) $(COMMON_lane) $(FINISH_lane) FORCE
+	$(call b1_hash_inputs,$(B1_A0_LANE)/6_final.odb $(B1_A0_LANE)/6_final.sdc,$(B1_ROUTE_SCRIPT))
+
+$(addprefix $(B1_LANE_RESULTS)/6_final.,def v spef sdc): $(B1_LANE_RESULTS)/6_final.odb ;
+
+# The merge writes its log into the flow's log folder, which must exist beforehand.
+$(B1_LANE_RESULTS)/6_final.gds: $(B1_LANE_RESULTS)/6_final.odb
+	mkdir -p $(B1_LANE)/logs/asap7/pimc_lane/base
+	$(call B1_ORFS,lane,$(B1_LANE)) do-gds "SC_LEF=$(GDS_CELL_LEFS)"
+
+# Lane views, by A0's rule: one session a corner, and the lane's GDS beside them
+B1_VIEW_FILES := $(addprefix $(B1_VIEWS)/pimc_lane,.lef _slow.lib _typical.lib _fast.lib .gds)
+
+$(B1_VIEW_FILES) &: $(B1_HASHES)/views.sha
+	@mkdir -p $(B1_VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  $(call B1_STAGE,lane,$(B1_LANE)) SCRIPT=flow/scripts/views.tcl STAGE=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(ROOT)/$(B1_VIEWS) LANE_VIEW=1; \
+	done
+	cp $(B1_LANE_RESULTS)/6_final.gds $(B1_VIEWS)/pimc_lane.gds
+
+$(B1_HASHES)/views.sha: $(B1_LANE_RESULTS)/6_final.odb $(B1_LANE_RESULTS)/6_final.spef \
+    $(B1_LANE_RESULTS)/6_final.gds flow/scripts/views.tcl $(COMMON_lane) FORCE
+	$(call hash_inputs,6_final)
+
+# Top
+# No top cell changes: A0's top DEF is merged again with the B1 lane's LEF and GDS.
+b1-top: $(B1_TOP_RESULTS)/6_final.gds
+
+$(B1_TOP_RESULTS)/6_final.gds: $(B1_HASHES)/top.sha
+	rm -rf $(B1_TOP)
+	mkdir -p $(B1_TOP_RESULTS) $(B1_TOP)/logs/asap7/pimc_top/base
+	cp $(B1_A0_TOP)/6_final.def $(B1_TOP_RESULTS)/6_final.def
+	$(call B1_ORFS,top,$(B1_TOP)) do-gds "SC_LEF=$(GDS_CELL_LEFS)" LANE_VIEWS=$(ROOT)/$(B1_VIEWS)
+
+$(B1_HASHES)/top.sha: $(B1_VIEW_FILES) $(CONFIG_top) flow/pimc_top/finish.mk FORCE
+	$(call b1_hash_inputs,$(B1_A0_TOP)/6_final.def,$(B1_VIEWS))
+
+# Layer XOR of each level against A0, device layers and M1. Both levels run before the verdict.
+# b1-xor-bad compares copies of the B1 GDS with one spare moved by a site, and passes only if
+# both comparisons fail.
+B1_XOR_lane := --a-gds $(B1_A0_LANE)/6_final.gds --b-gds $(B1_LANE_RESULTS)/6_final.gds --cell pimc_lane \
+  --def $(B1_LANE_RESULTS)/6_final.def
+B1_XOR_top := --a-gds $(B1_A0_TOP)/6_final.gds --b-gds $(B1_TOP_RESULTS)/6_final.gds --cell pimc_top \
+  --def $(B1_TOP_RESULTS)/6_final.def
+
+# $(1) report suffix, $(2) further options with LEVEL for the level's name
+define b1_xor_levels
+	@mkdir -p $(B1_XOR)
+	@failed=0; \
+	for level in lane top; do \
+	  case $$level in lane) options="$(B1_XOR_lane)";; top) options="$(B1_XOR_top)";; esac; \
+	  python3 eco/b1_xor.py $$options $(subst LEVEL,$${level},$(2)) \
+	    --report $(B1_XOR)/pimc_$${level}$(1).txt || failed=$$((failed + 1)); \
+	done; \
+	[[ $$failed == 0 ]]
+endef
+
+b1-xor: $(B1_LANE_RESULTS)/6_final.gds $(B1_TOP_RESULTS)/6_final.gds
+	$(call b1_xor_levels,,)
+
+b1-xor-bad: $(B1_LANE_RESULTS)/6_final.gds $(B1_TOP_RESULTS)/6_final.gds
+	$(call b1_xor_levels,_bad,--make-bad-input $(B1_XOR)/pimc_LEVEL_bad.gds)
+
+# Sign-off of both levels, the lane first, since the top reads its report. Both run, and the
+# last line counts them.
+b1-lane-signoff: $(B1_LANE_RESULTS)/6_final.gds $(B1_SYNTH_RESULTS)/1_synth.v $(B1_CASES)/.generated
+	$(SIGNOFF) signoff/pimc_lane_b1.toml --out $(BUILD)/signoff/pimc_lane_b1
+
+b1-top-signoff: $(B1_TOP_RESULTS)/6_final.gds $(B1_RTL)/.patched $(B1_CASES)/.generated
+	$(SIGNOFF) signoff/pimc_top_b1.toml --out $(BUILD)/signoff/pimc_top_b1
+
+b1-signoff:
+	@passed=0; failed=0; \
+	for step in b1-lane-signoff b1-top-signoff; do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "b1-signoff: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "b1-signoff: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[[ $$failed == 0 ]]
