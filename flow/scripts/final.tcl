@@ -20,6 +20,26 @@ if {![design_is_routed]} {
   error "final: the design has unrouted nets"
 }
 
+# Port nets
+# An output's port buffer drives a new net, while the net behind it keeps the port's name. In
+# the written Verilog that name then labels both, a loop through the buffer, so each port's net
+# takes the port's name here and the net behind the buffer a name of its own.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} continue
+  set clash [$block findNet $name]
+  if {$clash ne "NULL" && ![$clash rename "[$net getName]_driver"]} {
+    error "final: net $name cannot be renamed"
+  }
+  if {![$net rename $name]} {
+    error "final: net [$net getName] cannot take the name of port $name"
+  }
+  incr renamed
+}
+puts "final: $renamed port nets renamed after their ports"
+
 save_stage 6_final
 write_def $results/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/6_final.v
