@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -81,14 +82,42 @@ def compare(a_gds, b_gds, threads):
     return rows
 
 
+# A copy of the B1 DEF with one VIA12 pad's worth of M1 added 0.1 um above the first VIA12 of
+# the NETS section, which the check must fail.
+def make_bad_input(b_def, target):
+    if os.path.abspath(target) == os.path.abspath(b_def):
+        raise SystemExit("b1_layers: the bad input would overwrite its source")
+    landing = re.compile(r"^(\s*NEW M1 \( )(-?\d+) (-?\d+)( \) VIA12)\s*$")
+    inside = False
+    done = False
+    with open(b_def) as source, open(target, "w") as out:
+        for line in source:
+            out.write(line)
+            inside = inside or line.startswith("NETS ")
+            match = landing.match(line) if inside and not done else None
+            if match:
+                x, y = int(match.group(2)), int(match.group(3)) + 100
+                out.write(f"{match.group(1)}{x} {y} ) RECT ( -9 -11 9 11 )\n")
+                print(f"b1_layers: wrote {target}, with an M1 pad added at ({x}, {y})")
+                done = True
+    if not done:
+        raise SystemExit(f"b1_layers: {b_def} has no VIA12 in its NETS section")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--a-def", required=True)
+    parser.add_argument("--a-def")
     parser.add_argument("--b-def", required=True)
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--work")
+    parser.add_argument("--report")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--make-bad-input", metavar="PATH")
     arguments = parser.parse_args()
+    if arguments.make_bad_input:
+        make_bad_input(arguments.b_def, arguments.make_bad_input)
+        return 0
+    if not (arguments.a_def and arguments.work and arguments.report):
+        parser.error("--a-def, --work and --report are required")
     os.makedirs(arguments.work, exist_ok=True)
 
     tech = technology(arguments.work)

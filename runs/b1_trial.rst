@@ -19,7 +19,9 @@ A third attempt on the same database, from 07:23, routed the changed nets alone
 with every other net held. It routed clean in 14 minutes and left every
 untouched wire as it was, but it changes M1 at the via landings of the
 rerouted nets, so its stage fails the M1 check. Its section comes after the
-one on the routed lane.
+one on the routed lane. A fourth version of that stage, from 10:46, lands the
+changed nets inside A0's M1 and keeps A0's old landings, so M1 is held. Its
+section, "Holding M1", follows.
 
 The RTL change
 --------------
@@ -462,7 +464,7 @@ whole lane, worst hold                       7.4        7.4
     PASS b1_patch_slack
 
 The worst setup and hold of the lane do not move, although the clock leaf of
-the flag flop (``clknet_leaf_137_clk_regs``, 65 pins) was routed again end to
+the flag flop (``clknet_leaf_137_clk_regs``, 22 pins) was routed again end to
 end. The cone check on ``b1.v`` passes on all four points, as on the globally
 routed netlist.
 
@@ -489,15 +491,218 @@ them::
     eco_b1_scratch: violations: 2 on changed nets, 0 elsewhere
     Error: eco_b1_scratch.tcl, 136 eco_b1_scratch: 2 violations on changed nets, see .../drc_changed.txt
 
+Holding M1
+----------
+
+In ASAP7 the M1 pad of a VIA12 is 18 by 22 nm, and the M2 tracks sit at the
+same six heights in every row (45, 81, 117, 153, 189 and 225 nm above the
+row's lower edge). Many pins end in a horizontal stub 18 nm tall, and on such
+a stub the nearest track lies 9 nm off the stub's centre, so the pad stands
+11 nm past the stub. On the flop clock pins the router puts the via on the edge of an
+18 nm bar, so the pad stands 9 nm to the side. A0 lands this way all over the
+lane, so M1 of a routed lane holds pads, and a net routed again leaves its old
+pads and makes new ones. The via-in-pin run made this worse for two reasons.
+Nothing kept the old pads, and the option moved more of the rerouted landings
+away from A0's positions, so more old pads were left bare (79 against 28).
+The option did not keep the new pads inside the pins either. Each of the 25
+new pieces of that run is half a pad centred on a pin edge, so the cut itself
+is half outside the pin.
+
+The stage now holds M1 by construction, in four steps.
+
+1. The main session lists every M1 shape of A0's wiring on a changed net,
+   with the pin it lies on (``b1_a0_landings.txt``). On the lane of 04:33 all
+   423 are VIA12 pads, and each lies on a pin.
+2. The first scratch session runs the global route and ``pin_access`` as
+   before, then plans the landings. Every cell with a pin on a changed net
+   gets a pin access class of its own, and each of its pins on a changed net
+   gets only points whose pad lies inside the pin and A0's pads on that pin:
+   A0's own landings first, then the router's preferred point if its pad
+   fits, then every M2 track along an 18 nm bar of the pin where the pad
+   fits. Pins of held nets keep the router's points. The access points are
+   made by ``flow/scripts/eco_b1_access.py`` in a Python session, because
+   ``dbAccessPoint_create`` takes its class as a ``uint32_t``, which the Tcl
+   binding cannot pass. The points must be given relative to the lower left
+   corner of the placed cell, in the cell's orientation, as the router keeps
+   them. Points relative to the master's origin land on the wrong side of
+   mirrored cells, and the router then leaves those pins unconnected.
+3. The second scratch session runs ``detailed_route -no_pin_access``, so the
+   router uses those points and no others. Afterwards every M1 shape of a
+   changed net must lie inside its pins and A0's pads, and each A0 pad that
+   the new wiring does not cover is put back as an M1 patch on the net its
+   pin now carries. A patch is a 4 nm M1 segment of the default width, whose
+   end extensions make exactly the 18 by 22 nm pad. A ``RECT`` of the wire
+   draws the same shape, but OpenRCX stopped on it (an assertion in
+   ``odb::tmg_conn::findConnections``) for the tie net
+   ``u_ring_node/clip_flag``, whose wire holds the patch alone.
+4. The main session runs the router's own checker (``check_drc``) over the
+   pins of the changed nets, padded by 1 um and merged into regions, with the
+   patches in place. A violation that names a changed net fails the stage.
+
+Run on the same A0 copy as above, with three threads, in ``build/b1route/m1b``
+(from 10:46)::
+
+    eco_b1_route: A0 has 423 M1 shapes on the changed nets
+    eco_b1_scratch: 273 cells on changed nets, landing points: 423 of A0, 276 of the router inside the pin, 2119 on pin bars
+    eco_b1_access: 273 cells in classes of their own, 3150 access points
+    eco_b1_scratch: violations: 0 on changed nets, 0 elsewhere
+    eco_b1_scratch: new landings: 535 M1 shapes on changed nets, 0 outside A0's M1
+    eco_b1_scratch: old landings: 423, 393 covered by pins and new wiring, 30 kept as M1 patches
+    eco_b1_nets: 72076 held nets, 0 problems; 73 changed nets, 73 equal to the scratch route; special nets equal
+    b1_layers: 18 base and M1 layers held, 0 differ
+    eco_b1_route: router DRC over 3 regions took 164 s: 6 violations on changed nets, 88 elsewhere
+    pass  patch: worst slack 714.0 ps at u_lattice/truncate_i[0]$_SDFF_PN0_/D, none negative
+    Error: eco_b1_route.tcl, 280 eco_b1_route: failed: router DRC of the changed nets
+
+Of the 535 new pads, 252 sit exactly on an A0 landing. Of the 30 patches, 15
+are tie pads on spare pins that stay on their tie net, 4 are on the clock leaf
+(three flops that now land at another point of their clock pin, and the flag
+flop's clock pin, which keeps its old tie pad), 6 are old tie pads on spare
+inputs that now carry a new net, and 5 are on other rerouted nets.
+
+===============================  =====================  =====================
+step                             first route above      M1 held (``m1b``)
+===============================  =====================  =====================
+pin access                       4 min 57 s             5 min 12 s
+detailed route                   8 min 53 s             8 min 28 s
+violations after each iteration  65, 2, 0               70, 8, 1, 1, 0
+scratch sessions in all          14 min 33 s            14 min 52 s
+route violations at the end      0                      0
+M1 XOR against A0                85 pieces, 0.0158 um2  0
+base layers                      equal                  equal
+held nets                        0 problems             0 problems
+router DRC on changed nets       not run                6 (corner spacing)
+M1 patches                       none                   30
+===============================  =====================  =====================
+
+The whole stage took 28 minutes. Timing on the extracted parasitics moves by
+less than 7 ps against the first route, and the lane's worst slacks do not
+move:
+
+==========================================  =========  ===========  ===========
+endpoint                                    A0 (ps)    first route  M1 held
+==========================================  =========  ===========  ===========
+``truncate_i[0]/D`` setup                   823.8      707.4        714.0
+``truncate_q[0]/D`` setup                   843.9      721.6        722.2
+flag flop ``D`` setup                       --         640.9        640.3
+``ring_out_data[3]/D`` setup, via the flag  --         619.1        620.0
+``truncate_i[0]/D`` hold                    38.0       57.0         56.5
+``truncate_q[0]/D`` hold                    31.6       47.4         47.4
+flag flop ``D`` hold                        --         44.4         44.6
+``ring_out_data[3]/D`` hold, via the flag   --         60.8         61.4
+``pending_frame[1][10]/SI`` hold            18.1       23.7         24.6
+whole lane, worst setup                     19.6       19.6         19.6
+whole lane, worst hold                      7.4        7.4          7.4
+==========================================  =========  ===========  ===========
+
+The new checks fail on bad inputs. The route step's checks, run with the
+route itself skipped on the third attempt's scratch database
+(``build/b1route/final/scratch/routed.odb``), find its 57 new pads outside
+A0's M1 and its 28 bare old pads, which are the XOR pieces of that run::
+
+    eco_b1_scratch: new landings: 465 M1 shapes on changed nets, 57 outside A0's M1
+    eco_b1_scratch: old landings: 423, 395 covered by pins and new wiring, 28 kept as M1 patches
+    Error: route_bad.tcl, 466 eco_b1_scratch: 57 new M1 shapes outside A0's M1, see .../landings_outside.txt
+
+``eco/b1_layers.py --make-bad-input`` adds one pad of M1 0.1 um above the first
+VIA12 of B1's DEF, and the check then fails with one M1 piece::
+
+    b1_layers: wrote build/b1route/exp/bad/b1_bad.def, with an M1 pad added at (74565, 2575)
+    b1_layers: 18 base and M1 layers held, 1 differ
+
+The router DRC step, run on a scratch database with one extra M1 pad of
+``b1_clip_status`` on the ``B`` pin of ``u_ring_node/_0798_``, reports a short
+and a minimum area violation on that net and fails. An access plan
+line that names no cell stops ``eco_b1_access.py`` with exit code 1.
+
+Router DRC
+~~~~~~~~~~
+
+The router's checker on the spliced lane finds six corner spacing violations
+between a changed net and a held net, on M2 and M3, where two convex corners
+stand about 18 nm apart and the rule asks for 20 nm (for example
+``b1_clip_event`` against ``u_ring_node/net3278`` at (75.47, 30.41) on M3).
+The other 88 violations in the same regions lie between held nets alone (55
+end-of-line keepout, 15 metal spacing, 9 corner spacing, 6 end-of-line
+spacing and 3 minimum width), and the checker finds exactly these 88 in A0
+itself. A0's own route report lists none of them, and the scratch route
+reports none, so the checker is stricter than the router's own count, and
+the six new corners are of a kind that A0 carries as well. Whether the
+sign-off DRC flags either was not checked. The stage fails on this check as
+it stands.
+
+A0 of 10:33
+~~~~~~~~~~~
+
+Run once on a copy of the lane that finished at 10:33 (``build/b1route/a0new``,
+work folder ``build/b1route/m1new``). The edits choose other spares there:
+the flag flop is ``spare_output_2_sdfhx1`` at (82.24, 29.70) on
+``clknet_leaf_129_clk_regs``, the chain grows to 1,712 flops and no longer
+inverts, and 71 nets are touched::
+
+    eco_b1_scratch: 250 cells on changed nets, landing points: 361 of A0, 216 of the router inside the pin, 1896 on pin bars
+    eco_b1_scratch: violations: 0 on changed nets, 0 elsewhere
+    eco_b1_scratch: new landings: 466 M1 shapes on changed nets, 0 outside A0's M1
+    eco_b1_scratch: old landings: 361, 335 covered by pins and new wiring, 26 kept as M1 patches
+    eco_b1_nets: 72081 held nets, 0 problems; 71 changed nets, 71 equal to the scratch route; special nets equal
+    b1_layers: 18 base and M1 layers held, 0 differ
+    eco_b1_route: router DRC over 3 regions took 246 s: 7 violations on changed nets, 143 elsewhere
+
+The scratch sessions took 980 s (5 min 37 s of pin access, 9 min 38 s of
+detailed route, with 93, 10, 2 and 0 violations after its iterations), and the
+whole stage 31 min 50 s. The seven router DRC findings on changed nets are
+again corner spacing against held nets. Patch slack passes::
+
+    pass  patch: worst slack 682.7 ps at u_lattice/truncate_i[0]$_SDFF_PN0_/D, none negative
+    PASS b1_patch_slack
+    Error: eco_b1_route.tcl, 280 eco_b1_route: failed: router DRC of the changed nets
+
+==========================================  =========
+endpoint (10:33 lane)                        B1 (ps)
+==========================================  =========
+``truncate_i[0]/D`` setup                    682.7
+``truncate_q[0]/D`` setup                    749.2
+flag flop ``D`` setup                        655.6
+``ring_out_data[3]/D`` setup, via the flag   598.5
+``truncate_i[0]/D`` hold                     49.1
+``truncate_q[0]/D`` hold                     45.8
+flag flop ``D`` hold                         49.7
+``ring_out_data[3]/D`` hold, via the flag    72.5
+``applied[3][5]/SI`` hold, after the flag    15.9
+whole lane, worst setup                      20.1
+whole lane, worst hold                       5.2
+==========================================  =========
+
+A0's own slacks on this lane were not measured.
+
+Commands
+~~~~~~~~
+
+The stage is run as before. The scratch part alone now takes three sessions,
+each with ``B1_PATCHED_DEF``, ``B1_CHANGED_NETS``, ``B1_A0_LANDINGS`` and
+``B1_SCRATCH_DIR`` set: ``eco_b1_scratch.tcl`` with ``B1_SCRATCH_STEP=access``,
+then ``openroad -python flow/scripts/eco_b1_access.py``, then
+``eco_b1_scratch.tcl`` with ``B1_SCRATCH_STEP=route``. The bad input of the
+layer check is made with::
+
+    python3 eco/b1_layers.py --b-def B1.def --make-bad-input BAD.def
+
 Not done
 --------
 
 * The end of the second attempt's whole-lane route, which was stopped. The
   changed-net route replaces it, with the timing, patch slack check, layer XOR
   and cone check that were open after that attempt.
-* A B1 layout that leaves M1 as A0 has it. The route of the changed nets
-  alone fails the M1 check (85 pieces at the via landings of touched nets),
-  so B1 on a routed lane changes the M1 mask as it stands.
+* The six corner spacing violations that the router's checker finds between
+  changed and held nets after the splice (section "Router DRC"). The router's
+  own report counts none, as it counts none of A0's 88 in the same regions, so
+  the sign-off DRC has to decide. The stage fails on them as it stands.
+* The router DRC step checks the pins' span of each changed net, padded by
+  1 um. Wiring that detours further from its pins is not checked by it.
+* On the M1-held runs, the cone check on ``b1.v``, the layer XOR of the merged
+  GDS (``b1-xor``) and A0's own slacks on the lane of 10:33. The landing
+  points on pin bars are not checked by the router's pin access, only by its
+  route and the checker after it.
 * ``eco/b1_compare.tcl`` on the routed databases. It stops at line 86, where
   this openroad's ``getBBox`` of a wire returns an unwrapped
   ``std::optional``, so the cell comparison of the routed lane was not made.

@@ -28,16 +28,95 @@ write_def $results/b1_patched.def
 # A0 as the same writer prints it, for the comparison of held nets
 set base_db [odb::dbDatabase_create]
 odb::read_db $base_db $::env(B1_BASE_ODB)
-odb::write_def [[$base_db getChip] getBlock] $results/a0.def
+set base_block [[$base_db getChip] getBlock]
+odb::write_def $base_block $results/a0.def
+
+# A0 landings
+# Every M1 shape of A0's wiring on a changed net is listed with the pin it lies on, so that the
+# scratch route can land inside A0's M1 and keep the old landings.
+proc m1_boxes {iterm} {
+  set boxes {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    if {[$layer getName] eq "M1"} {
+      lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $boxes
+}
+
+set path [odb::dbWirePath]
+set item [odb::dbWirePathShape]
+set walker [odb::dbWirePathItr]
+set handle [open $results/b1_a0_landings.txt w]
+set landings 0
+foreach name $changed {
+  set net [$base_block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] [m1_boxes $iterm]
+  }
+  $walker begin [$net getWire]
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $item]} {
+      set shape [$item cget -shape]
+      set kind wire
+      set boxes {}
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} continue
+        set kind [$via getName]
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M1"} {
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      } elseif {[[$shape getTechLayer] getName] eq "M1"} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach box $boxes {
+        set owner {}
+        dict for {pin rects} $pins {
+          foreach rect $rects {
+            lassign $box ax0 ay0 ax1 ay1
+            lassign $rect bx0 by0 bx1 by1
+            if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+              set owner $pin
+            }
+          }
+        }
+        if {$owner eq ""} {
+          error "eco_b1_route: A0's M1 $kind at $box on $name lies on none of its pins"
+        }
+        puts $handle [list $name $kind $box $owner]
+        incr landings
+      }
+    }
+  }
+}
+close $handle
 odb::dbDatabase_destroy $base_db
+say "A0 has $landings M1 shapes on the changed nets"
 
 # Scratch route
+# Three sessions: the held nets, global route and pin access with the landing plan, then the
+# plan's access points (made in Python), then the detailed route with the landing checks.
 set ::env(B1_PATCHED_DEF) $results/b1_patched.def
 set ::env(B1_CHANGED_NETS) $results/b1_changed_nets.txt
+set ::env(B1_A0_LANDINGS) $results/b1_a0_landings.txt
 set ::env(B1_SCRATCH_DIR) $scratch
 set started [clock seconds]
+set ::env(B1_SCRATCH_STEP) access
+run $logs/eco_b1_scratch_access.log openroad -threads $threads -no_init -no_splash -exit \
+  $scripts/eco_b1_scratch.tcl
+run $logs/eco_b1_access.log openroad -python -threads $threads -no_init -no_splash -exit \
+  $scripts/eco_b1_access.py
+set ::env(B1_SCRATCH_STEP) route
 run $logs/eco_b1_scratch.log openroad -threads $threads -no_init -no_splash -exit $scripts/eco_b1_scratch.tcl
-say "scratch session took [expr {[clock seconds] - $started}] s"
+say "scratch sessions took [expr {[clock seconds] - $started}] s"
 
 # Splice
 # Wires of the changed nets are appended from the scratch database. Their data names layers by
@@ -95,6 +174,90 @@ check "held wiring" $logs/eco_b1_nets.log tclsh $scripts/eco_b1_nets.tcl --a-def
 check "M1 and base layers" $logs/eco_b1_layers.log $::env(PYTHON_EXE) \
   $::env(PROJECT_ROOT)/eco/b1_layers.py --a-def $results/a0.def --b-def $results/b1.def \
   --work $scratch/layers --report $reports/b1_layers.txt --threads $threads
+
+# Router DRC of the changed nets
+# The router's checker runs over the pins of the changed nets, padded by 1 um, in the spliced
+# lane with the M1 patches in place. Overlapping regions are merged first. A violation that
+# names a changed net, or names none, fails the check.
+set regions {}
+foreach name $changed {
+  set box {}
+  foreach iterm [[$block findNet $name] getITerms] {
+    set rect [$iterm getBBox]
+    set edges [list [expr {[$rect xMin] - 1000}] [expr {[$rect yMin] - 1000}] \
+      [expr {[$rect xMax] + 1000}] [expr {[$rect yMax] + 1000}]]
+    if {![llength $box]} {
+      set box $edges
+    }
+    lassign $box x0 y0 x1 y1
+    lassign $edges a0 b0 a1 b1
+    set box [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+  }
+  if {[llength $box]} {
+    lappend regions $box
+  }
+}
+set merged 1
+while {$merged} {
+  set merged 0
+  set next {}
+  foreach box $regions {
+    lassign $box x0 y0 x1 y1
+    set joined 0
+    for {set index 0} {$index < [llength $next]} {incr index} {
+      lassign [lindex $next $index] a0 b0 a1 b1
+      if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+        lset next $index [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] \
+          [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+        set joined 1
+        set merged 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend next $box
+    }
+  }
+  set regions $next
+}
+set started [clock seconds]
+set on_changed 0
+set elsewhere 0
+set out [open $reports/b1_changed_drc.txt w]
+set index 0
+set listed 0
+foreach box $regions {
+  incr index
+  drt::check_drc -box $box -output_file $scratch/check_drc_$index.rpt
+  set handle [open $scratch/check_drc_$index.rpt]
+  set kind ""
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      set kind [string trim [string range $line 15 end]]
+      incr listed
+    } elseif {[string match "srcs:*" $line]} {
+      set sources [lmap word [lrange [regexp -all -inline {\S+} $line] 1 end] {regsub {^net:} $word ""}]
+      set hit [expr {![llength $sources]}]
+      foreach name $sources {
+        if {$name in $changed} {
+          set hit 1
+        }
+      }
+      incr on_changed $hit
+      incr elsewhere [expr {!$hit}]
+      puts $out "[expr {$hit ? "changed" : "held"}] $kind: [join $sources] (region $box)"
+    }
+  }
+  close $handle
+}
+close $out
+say "router DRC over [llength $regions] regions took [expr {[clock seconds] - $started}] s:\
+  $on_changed violations on changed nets, $elsewhere elsewhere"
+if {$on_changed || $listed != $on_changed + $elsewhere} {
+  lappend failed "router DRC of the changed nets"
+  say "router DRC of the changed nets failed, see $reports/b1_changed_drc.txt"
+}
 
 # Timing
 # One corner a session, as the timing views are written. The slow session extracts the SPEF

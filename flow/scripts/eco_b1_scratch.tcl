@@ -1,92 +1,309 @@
-# Scratch session of the B1 route: the changed nets alone, with every other net held as special wiring
+# Scratch sessions of the B1 route: the changed nets alone, with every other net held as special wiring
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set scratch $::env(B1_SCRATCH_DIR)
-
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach tag {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+set step $::env(B1_SCRATCH_STEP)
+if {$step ni {access route}} {
+  error "eco_b1_scratch: B1_SCRATCH_STEP is $step, not access or route"
 }
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-# The sign-off tool's closing notes (ECOs) report a router crash on held nets made special in a
-# database read from .odb, so the scratch design starts from the patched DEF.
-read_def $::env(B1_PATCHED_DEF)
-set block [ord::get_db_block]
 
-set changed {}
-set handle [open $::env(B1_CHANGED_NETS)]
-foreach name [split [string trim [read $handle]] "\n"] {
-  if {[$block findNet $name] eq "NULL"} {
-    error "eco_b1_scratch: changed net $name is not in the patched DEF"
+# Boxes as {xlo ylo xhi yhi}
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+proc box_minus {a b} {
+  if {![overlaps $a $b]} {
+    return [list $a]
   }
-  dict set changed $name 1
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set parts {}
+  if {$ay0 < $by0} {
+    lappend parts [list $ax0 $ay0 $ax1 $by0]
+  }
+  if {$by1 < $ay1} {
+    lappend parts [list $ax0 $by1 $ax1 $ay1]
+  }
+  set y0 [expr {max($ay0, $by0)}]
+  set y1 [expr {min($ay1, $by1)}]
+  if {$ax0 < $bx0} {
+    lappend parts [list $ax0 $y0 $bx0 $y1]
+  }
+  if {$bx1 < $ax1} {
+    lappend parts [list $bx1 $y0 $ax1 $y1]
+  }
+  return $parts
 }
-close $handle
 
-# Held nets
-# Each shape of a held net's wire becomes a special box of the same net, so that the router
-# keeps it as a fixed shape and neither rips it up nor routes the net.
-set path [odb::dbWirePath]
-set item [odb::dbWirePathShape]
-set walker [odb::dbWirePathItr]
-set held 0
-set boxes 0
-set wired 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-  incr held
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set swire [odb::dbSWire_create $net ROUTED]
-    $walker begin $wire
-    while {[$walker getNextPath $path]} {
-      while {[$walker getNextShape $item]} {
-        set shape [$item cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
+proc covered {box boxes} {
+  set left [list $box]
+  foreach cutter $boxes {
+    set next {}
+    foreach part $left {
+      lappend next {*}[box_minus $part $cutter]
+    }
+    set left $next
+    if {![llength $left]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc m1_boxes {iterm} {
+  set boxes {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    if {[$layer getName] eq "M1"} {
+      lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc read_changed {block} {
+  set changed {}
+  set handle [open $::env(B1_CHANGED_NETS)]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    if {[$block findNet $name] eq "NULL"} {
+      error "eco_b1_scratch: changed net $name is not in the scratch design"
+    }
+    dict set changed $name 1
+  }
+  close $handle
+  return $changed
+}
+
+# M1 shapes of A0's wiring on the changed nets, each with the pin it lands on
+proc read_landings {} {
+  set landings {}
+  set handle [open $::env(B1_A0_LANDINGS)]
+  while {[gets $handle line] >= 0} {
+    lappend landings $line
+  }
+  close $handle
+  return $landings
+}
+
+proc via12_pad {} {
+  foreach box [[[ord::get_db_tech] findVia VIA12] getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M1"} {
+      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  error "eco_b1_scratch: VIA12 has no M1 box"
+}
+
+proc pad_at {x y} {
+  lassign [via12_pad] x0 y0 x1 y1
+  list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+}
+
+if {$step eq "access"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach tag {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  # The sign-off tool's closing notes (ECOs) report a router crash on held nets made special in a
+  # database read from .odb, so the scratch design starts from the patched DEF.
+  read_def $::env(B1_PATCHED_DEF)
+  set block [ord::get_db_block]
+  set changed [read_changed $block]
+
+  # Held nets
+  # Each shape of a held net's wire becomes a special box of the same net, so that the router
+  # keeps it as a fixed shape and neither rips it up nor routes the net.
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  set walker [odb::dbWirePathItr]
+  set held 0
+  set boxes 0
+  set wired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+    incr held
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set swire [odb::dbSWire_create $net ROUTED]
+      $walker begin $wire
+      while {[$walker getNextPath $path]} {
+        while {[$walker getNextShape $item]} {
+          set shape [$item cget -shape]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            lassign [$shape getViaXY] x y
+            odb::dbSBox_create $swire $via $x $y NONE
+          } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+              [$shape xMax] [$shape yMax] NONE
           }
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-            [$shape xMax] [$shape yMax] NONE
+          incr boxes
         }
-        incr boxes
+      }
+      odb::dbWire_destroy $wire
+      incr wired
+    }
+    $net setSpecial
+  }
+  puts "eco_b1_scratch: held $held nets, $wired of them wired, as $boxes special boxes;\
+    [dict size $changed] nets to route"
+
+  # Global route
+  # The global router takes clock nets from timing, so the libraries and the SDC are loaded to
+  # keep the touched clock leaf on the clock layers. The guides are kept in the database.
+  source $::env(PROJECT_ROOT)/flow/scripts/common.tcl
+  read_corner_libraries slow
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock M4-$::env(MAX_ROUTING_LAYER)
+  foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set started [clock seconds]
+  global_route -congestion_report_file $scratch/congestion.rpt -verbose
+  puts "eco_b1_scratch: global route took [expr {[clock seconds] - $started}] s"
+  set started [clock seconds]
+  pin_access -verbose 1
+  puts "eco_b1_scratch: pin access took [expr {[clock seconds] - $started}] s"
+
+  # Landing plan
+  # Every cell with a pin on a changed net gets a pin access class of its own, so that its
+  # access points can differ from those of the held cells of its kind. A pin on a changed net
+  # may land where A0 landed on that pin, at the router's own point if the VIA12 pad lies inside
+  # the pin, or on an M2 track along an 18 nm wide bar of the pin if the pad fits there. A0's
+  # landings come first, so that a rerouted pin keeps its old via. Pins of held nets keep the
+  # router's points. The access points themselves are made by eco_b1_access.py, since
+  # dbAccessPoint_create takes its class as a uint32_t, which the Tcl binding cannot pass.
+  set pad [via12_pad]
+  set pad_width [expr {[lindex $pad 2] - [lindex $pad 0]}]
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M2]] getGridY]
+  set landings {}
+  foreach landing [read_landings] {
+    lassign $landing net kind box owner
+    dict lappend landings $owner $box
+  }
+  set next_class {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set class [$inst getPinAccessIdx]
+    if {![dict exists $next_class $master] || [dict get $next_class $master] <= $class} {
+      dict set next_class $master [expr {$class + 1}]
+    }
+  }
+  set cells {}
+  dict for {name flag} $changed {
+    foreach iterm [[$block findNet $name] getITerms] {
+      dict set cells [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+  set plan [open $scratch/access_plan.txt w]
+  set report [open $scratch/landing_points.txt w]
+  set counts {a0 0 router 0 bar 0}
+  dict for {name inst} $cells {
+    lassign [$inst getLocation] left bottom
+    set master [[$inst getMaster] getName]
+    set class [dict get $next_class $master]
+    dict incr next_class $master
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set pins [m1_boxes $iterm]
+      set points {}
+      if {$net ne "NULL" && [dict exists $changed [$net getName]]} {
+        if {[llength [$mterm getMPins]] != 1} {
+          error "eco_b1_scratch: $name/[$mterm getName] has [llength [$mterm getMPins]] ports"
+        }
+        set old {}
+        if {[dict exists $landings [list $name [$mterm getName]]]} {
+          set old [dict get $landings [list $name [$mterm getName]]]
+        }
+        set allowed [concat $pins $old]
+        foreach box $old {
+          lassign $box x0 y0 x1 y1
+          lappend points [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] a0
+        }
+        foreach ap [$iterm getPrefAccessPoints] {
+          lassign [$ap getPoint] x y
+          set x [expr {$left + $x}]
+          set y [expr {$bottom + $y}]
+          if {[covered [pad_at $x $y] $allowed]} {
+            lappend points [list $x $y] router
+          }
+        }
+        foreach box $pins {
+          lassign $box x0 y0 x1 y1
+          if {$x1 - $x0 != $pad_width} continue
+          set x [expr {($x0 + $x1) / 2}]
+          foreach y $tracks {
+            if {$y >= $y0 && $y <= $y1 && [covered [pad_at $x $y] $allowed]} {
+              lappend points [list $x $y] bar
+            }
+          }
+        }
+        set unique {}
+        foreach {point kind} $points {
+          if {![dict exists $unique $point]} {
+            dict set unique $point $kind
+            dict incr counts $kind
+          }
+        }
+        if {![dict size $unique]} {
+          error "eco_b1_scratch: $name/[$mterm getName] has no landing inside A0's M1"
+        }
+        puts $report "$name [$mterm getName] [$net getName]: $unique"
+        set points [dict keys $unique]
+      } else {
+        foreach ap [$iterm getPrefAccessPoints] {
+          lassign [$ap getPoint] x y
+          lappend points [list [expr {$left + $x}] [expr {$bottom + $y}]]
+        }
+        # Every signal pin of a class needs at least one point, or the router's table of
+        # classes would be short for this cell.
+        if {![llength $points] && [llength $pins]} {
+          lassign [lindex $pins 0] x0 y0 x1 y1
+          lappend points [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        }
+      }
+      # Points are kept relative to the lower left corner of the placed cell, in its orientation,
+      # as the router keeps them for its classes.
+      foreach point $points {
+        lassign $point x y
+        puts $plan [join [list $name [$mterm getName] $class [expr {$x - $left}] [expr {$y - $bottom}]] "\t"]
       }
     }
-    odb::dbWire_destroy $wire
-    incr wired
+    puts $plan [join [list $name - $class] "\t"]
   }
-  $net setSpecial
-}
-puts "eco_b1_scratch: held $held nets, $wired of them wired, as $boxes special boxes;\
-  [dict size $changed] nets to route"
+  close $plan
+  close $report
+  puts "eco_b1_scratch: [dict size $cells] cells on changed nets, landing points: [dict get $counts a0] of\
+    A0, [dict get $counts router] of the router inside the pin, [dict get $counts bar] on pin bars"
 
-# Route
-# The global router takes clock nets from timing, so the libraries and the SDC are loaded to
-# keep the touched clock leaf on the clock layers.
-source $::env(PROJECT_ROOT)/flow/scripts/common.tcl
-read_corner_libraries slow
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+  write_db $scratch/access.odb
+  exit
+}
+
+# Detailed route
+# The access points are read from the database, so that the router's own pin access is skipped.
+read_db $scratch/access_points.odb
+set block [ord::get_db_block]
+set changed [read_changed $block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set started [clock seconds]
-global_route -congestion_report_file $scratch/congestion.rpt -verbose
-set global [expr {[clock seconds] - $started}]
-detailed_route -output_drc $scratch/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-set total [expr {[clock seconds] - $started}]
-puts "eco_b1_scratch: route took $total s, $global s of it global"
-
-write_db $scratch/routed.odb
-write_def $scratch/routed.def
+detailed_route -no_pin_access -output_drc $scratch/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -verbose 1
+puts "eco_b1_scratch: detailed route took [expr {[clock seconds] - $started}] s"
 
 # Violations
 # Each violation in the router's report is listed with its sources. One that names a changed
@@ -131,6 +348,119 @@ foreach violation $violations {
 close $out
 puts "eco_b1_scratch: violations: $on_changed on changed nets,\
   [expr {[llength $violations] - $on_changed}] elsewhere"
+
+# New landings
+# Every M1 shape of a changed net's new wire must lie inside its own pins and A0's landings.
+set landings [read_landings]
+set old_boxes [lmap landing $landings {lindex $landing 2}]
+set path [odb::dbWirePath]
+set item [odb::dbWirePathShape]
+set walker [odb::dbWirePathItr]
+set new_m1 {}
+set shapes 0
+set outside 0
+set out [open $scratch/landings_outside.txt w]
+dict for {name flag} $changed {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins {*}[m1_boxes $iterm]
+  }
+  $walker begin $wire
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $item]} {
+      set shape [$item cget -shape]
+      set boxes {}
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M1"} {
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      } elseif {[[$shape getTechLayer] getName] eq "M1"} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach box $boxes {
+        incr shapes
+        dict lappend new_m1 $name $box
+        set near [lmap other [concat $pins $old_boxes] {expr {[overlaps $box $other] ? $other : [continue]}}]
+        if {![covered $box $near]} {
+          incr outside
+          puts $out "$name $box"
+        }
+      }
+    }
+  }
+}
+close $out
+puts "eco_b1_scratch: new landings: $shapes M1 shapes on changed nets, $outside outside A0's M1"
+
+# Old landings
+# An A0 landing that the new wiring does not cover stays as an M1 patch on the net its pin
+# carries now, so that M1 keeps A0's shape. It lies on that pin alone. The patch is a short M1
+# segment of the default width, whose default end extension of half the width gives exactly the
+# pad. A RECT of the wire would do for the layout, but OpenRCX's wire ordering aborts on a net
+# whose wire holds nothing else.
+set encoder [odb::dbWireEncoder]
+set m1 [[ord::get_db_tech] findLayer M1]
+set m1_width [$m1 getWidth]
+set kept 0
+set patched 0
+set out [open $scratch/landings_patched.txt w]
+foreach landing $landings {
+  lassign $landing old_net kind box owner
+  lassign $owner inst_name mterm_name
+  set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [$block findNet $old_net]
+  }
+  set name [$net getName]
+  set own [m1_boxes $iterm]
+  if {[dict exists $new_m1 $name]} {
+    lappend own {*}[dict get $new_m1 $name]
+  }
+  if {[covered $box $own]} {
+    incr kept
+    continue
+  }
+  lassign $box x0 y0 x1 y1
+  set half [expr {$m1_width / 2}]
+  if {$x1 - $x0 != $m1_width || $y1 - $y0 <= $m1_width} {
+    error "eco_b1_scratch: the A0 landing $box of $old_net is no M1 pad of the default width"
+  }
+  set x [expr {($x0 + $x1) / 2}]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    $encoder begin [odb::dbWire_create $net]
+  } else {
+    $encoder append $wire
+  }
+  $encoder newPath $m1 ROUTED
+  $encoder addPoint $x [expr {$y0 + $half}]
+  $encoder addPoint $x [expr {$y1 - $half}]
+  $encoder end
+  incr patched
+  puts $out "$name $box, A0 $kind of $old_net on $inst_name/$mterm_name"
+}
+close $out
+puts "eco_b1_scratch: old landings: [llength $landings], $kept covered by pins and new wiring,\
+  $patched kept as M1 patches"
+
+write_db $scratch/routed.odb
+write_def $scratch/routed.def
+
 if {$on_changed} {
   error "eco_b1_scratch: $on_changed violations on changed nets, see $scratch/drc_changed.txt"
+}
+if {$outside} {
+  error "eco_b1_scratch: $outside new M1 shapes outside A0's M1, see $scratch/landings_outside.txt"
 }
