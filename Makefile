@@ -245,12 +245,12 @@ ci:
 
 FINAL_lane := $(RESULTS_lane)/6_final.odb
 OWN_STEPS := slvt-share utilization channel-width spare-report ir-share flat-timing scan-lane scan-top \
-  four-state
+  four-state rails
 FINAL_top := $(RESULTS_top)/6_final.odb
 TARGETS := python3 scripts/check_targets.py
 
 .PHONY: own-checks slvt-share utilization channel-width spare-report ir-share flat-timing \
-  scan-lane scan-top four-state
+  scan-lane scan-top four-state rails
 own-checks: $(OWN_STEPS)
 
 scan-lane: $(FINAL_lane)
@@ -258,6 +258,11 @@ scan-lane: $(FINAL_lane)
 
 scan-top: $(FINAL_top)
 	python3 scripts/scan_shift.py $(RESULTS_top)/6_final.v pimc_top --work $(BUILD)/scan/pimc_top
+
+rails: $(RESULTS_lane)/2_2_power.odb $(RESULTS_top)/2_2_power.odb
+	for database in $^; do \
+	  RAILS_DATABASE=$$database openroad -no_splash -exit flow/scripts/check_rails.tcl || exit 1; \
+	done
 
 four-state:
 	python3 scripts/four_state.py --work $(BUILD)/scan/four_state

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``pimc_top`` is a hard block of 745.524 x 186.300 um for the front-end ASIC.
+``pimc_top`` is a hard block of 747.252 x 186.840 um for the front-end ASIC.
 It holds four copies of the hardened lane ``pimc_lane`` (165.186 x 118.800 um)
 in a row along its north edge and the four TX alignment SRAMs in its
 north-west corner. This page lists
@@ -24,7 +24,8 @@ given per corner with each release of the block's timing views; integration
 balances its own tree against it.
 
 The lane's own insertion delay, from its ``clk`` pin to the mean of its
-registers, was measured on the routed lane in its sign-off run.
+registers, was measured on the routed lane in its closure sign-off run
+(runs/signoff_lane_closure.rst).
 
 The top's figures, from its ``clk`` pin to the mean of its own registers, come
 from the first routed top, which still misses timing, and will move.
@@ -32,8 +33,8 @@ from the first routed top, which still misses timing, and will move.
 ======  ============  ===========
 corner  lane latency  top latency
 ======  ============  ===========
-SS      274 ps        616 ps
-TT      202 ps        468 ps
+SS      276 ps        616 ps
+TT      203 ps        468 ps
 FF      161 ps        385 ps
 ======  ============  ===========
 

@@ -1,17 +1,17 @@
 name,figure,value
 pimc_lane,bench_cycles_per_sample,16
-pimc_lane,cell_area_um2,9824.6
+pimc_lane,cell_area_um2,9822.98
 pimc_lane,core_area_um2,19015.4
 pimc_lane,die_area_um2,19624.1
 pimc_lane,excepted_endpoints,0
 pimc_lane,exceptions,2
-pimc_lane,hold_slack_ns,0.007357
+pimc_lane,hold_slack_ns,0.005242
 pimc_lane,period_ns,1.017
-pimc_lane,power_mw,40.4569
-pimc_lane,setup_slack_ns,0.019563
-pimc_lane,synth_cells,70173
-pimc_lane,timed_endpoints,28004
-pimc_lane,wire_length_um,303614
+pimc_lane,power_mw,40.4671
+pimc_lane,setup_slack_ns,0.020088
+pimc_lane,synth_cells,70512
+pimc_lane,timed_endpoints,27996
+pimc_lane,wire_length_um,303239
 pimc_top,bench_cycles_per_sample,16
 pimc_top,cell_area_um2,2666.77
 pimc_top,core_area_um2,137604
