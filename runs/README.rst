@@ -36,16 +36,25 @@ top, side pins below macros     global rt    -65.8           -0.32      -82.4   
 top, side pins below macros     final        -28.1           -0.45      -25.6       0         0               ``signoff_top.rst``
 top, slew limit, early views    global rt    -34.2           -0.14      -3.2        0                         ``signoff_top.rst``
 top, slew limit, early views    final        -24.3           -0.49      -48.9       0         0    82,795     ``signoff_top.rst``
+lane, closure run               placement    -0.3            -0.0003    -13.6                      9,818      ``signoff_lane_closure.rst``
+lane, closure run               clock tree   +5.2            0          +9.7                       10,225     ``signoff_lane_closure.rst``
+lane, closure run               global rt    +5.1            0          +10.0       0              10,240     ``signoff_lane_closure.rst``
+lane, closure run               final        +20.1           0          +5.2        0         0    10,240     ``signoff_lane_closure.rst``
+top, preview, own trunk         clock tree   +5.6            0          +9.7                                  ``top_closure.rst``
+top, preview, own trunk         global rt    -82.6                      +8.2        0                         ``top_closure.rst``
+top, closure run                placement    -20.0           -0.02      -10.5                      82,289     ``top_closure.rst``
+top, closure run                clock tree   +6.3            0          +9.7                       82,481     ``top_closure.rst``
+top, closure run                global rt    -117.0          -0.40      +9.9        0              82,506     ``top_closure.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.
-``pimc_lane_place.png`` is the sixth lane placement and ``pimc_lane_final.png``
-the routed lane: logic and fill grey, flops dark, spares red, the SRAM column
-blue and the signal pins green.
+``pimc_lane_place.png`` is the sixth lane placement, ``pimc_lane_final.png``
+the routed closure lane and ``pimc_top_final.png`` the routed closure top:
+logic grey, flops dark, spares red, SRAMs blue, lanes teal and signal pins
+green (fill is left out).
 
-CI (``bash .ci/run`` in a fresh clone, empty build) took 1,141 s at commit
-5b45b49 and passed 7 of 7 steps, while the top's sign-off run loaded the
-machine. The
-design, bench, mutant and coverage checks and the top's early run go one after
+CI (``bash .ci/run`` in a fresh clone, empty build) took 1,150 s at commit
+047579e and passed 7 of 7 steps, while the top's clock-tree and routing runs
+loaded the machine. The design, bench, mutant and coverage checks and the top's early run go one after
 another beside the lane's placement, which CI runs without timing-driven global
 placement or setup repair.

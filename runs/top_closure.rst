@@ -1,0 +1,57 @@
+Top closure run
+===============
+
+The top was rebuilt from synthesis on the closure lane's final views
+(``signoff_lane_closure.rst``) with the fixes found by the first pass's
+sign-off (``signoff_top.rst``): its own clock trunk (``top_clock.tcl``,
+``top_clock_tree.rst``), port buffers on every signal port, the lanes' PDN halo
+cut short on the south so that the M5 straps reach the rail under the lanes, a
+0.024 um clk pin on an M5 track, BUFx12 SRAM clock buffers and a second
+electrical repair at global routing.
+
+Preview on the lane's global-route views
+----------------------------------------
+
+While the lane routed, a scratch copy of the top ran from floorplan to global
+route on views written from the lane's global route (``build/scratch_top2``).
+After the tree it stood at +5.6 ps setup and +9.7 ps hold, but global routing
+left -82.6 ps:
+
+.. code-block:: text
+
+   Startpoint: u_rx_io/announce$_SDFF_PN0_
+   Endpoint: u_cfg/release_count[0]$_SDFFE_PN0P_
+   ...
+                  574.9 ^ u_rx_io/announce$_SDFF_PN0_/CLK
+                 1521.2 ^ u_cfg/release_count[0]$_SDFFE_PN0P_/CLK
+                  -82.6   slack (VIOLATED)
+
+The path runs from the RX ports at the east end to the reply logic of the
+configuration decoder, whose cells lie spread along the strip, with nine
+repeaters in the data path, and the capturing register is clocked 54 ps
+before the launching one. A second tap balance on global-route parasitics was
+tried on the preview: its taps already lay within 18 ps of each other
+(531.7 to 550.1 ps at SS), so the 54 ps lie in the leaf trees below the taps,
+and the two passes left the taps 22 ps apart. It was dropped.
+
+The run
+-------
+
+==============  ==========  ==========  ==========  ========  =========
+stage           setup (ps)  TNS (ps)    hold (ps)   overflow  area um2
+==============  ==========  ==========  ==========  ========  =========
+placement       -20.0       -22.5       -10.5                 82,289
+clock tree      +6.3        0           +9.7                  82,481
+global route    -117.0      -399.3      +9.9        0         82,506
+==============  ==========  ==========  ==========  ========  =========
+
+The tree took 1,277 hold buffers and global routing 257, against 4,578 and
+918 on the stock tree of the first pass. The taps ended between 473.6 and
+489.5 ps at SS with 33 delay buffers, and the synchronizer's clock pins had
+12.5 ps of slew at SS (102.5 ps at TT in the first pass). The TX SRAM clock
+pins had 75.1, 68.0, 43.9 and 38.8 ps at SS.
+
+The worst paths at global route are again ``u_rx_io/announce`` into
+``u_cfg/release_count`` and ``reply_done`` (-117.0 ps), with the capturing
+register clocked 69 ps before the launching one (tap 1 at the west end under
+three buffer levels of its leaf tree, tap 9 under two).

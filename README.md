@@ -8,76 +8,82 @@ NLMS filter from the RX sample. It is built in ASAP7 at 983.04 MHz as a top
 level, `pimc_top`, that holds the TX alignment SRAMs, the configuration decoder,
 the register ring and four copies of one hardened lane, `pimc_lane`.
 
-![Routed lane](runs/pimc_lane_final.png)
+![The top level at global routing: four lanes (teal) on the north edge, the TX SRAMs (blue) in the north-west corner, the strip of the top's own logic below, spares (red) and pins (green)](runs/pimc_top_final.png)
 
-The design is **not signed off**. Revision A0 has had its first full pass: both
-levels are routed to GDS and have had a whole `signoff run` in both modes
-(functional and scan shift). The lane meets timing at sign-off and passes DRC
-and LVS, and every check that still fails at either level is listed in
-`signoff/pending` with its figure. The B1 respin has been tried on the lane,
-not yet delivered.
+The design is **not signed off**. Revision A0 has had its closure pass: the
+lane passes every sign-off check but one (`rtl`, 26 registers of the basis
+multiplier that synthesis merged), and the top was rebuilt on the lane's final
+views with its own clock trunk, but misses setup on paths that cross the strip.
+Every open item is in `signoff/pending` with its figure. Revision B1 is built
+and checked on the lane in trials (runs/b1_trial.rst) but not signed off at
+either level.
 
-**RTL freeze.** The RTL is frozen at commit 9847578, the last commit that
-changed `rtl/`. The outlines are fixed in the flow settings and derived in the
-specification, section Floorplan and outlines: the lane is 165.186 x 118.800 um,
-the top 747.252 x 186.840 um. Later RTL changes need a reason from a report, a
-review or a failing test. The next ones are already known (see below).
+**RTL.** The RTL was frozen at commit 9847578. One change has followed since,
+at commit c2a466d: the assertions of every module wait until its reset has been
+held four cycles, because gate-level simulation from random starts stopped at
+them before the lanes' registered reset had acted (the failing sign-off check
+was the reason). The outlines are fixed in the flow settings and derived in the
+specification, section Floorplan and outlines: the lane is 165.186 x 118.800
+um, the top 747.252 x 186.840 um.
 
 ## Targets and results
 
-Figures from the whole sign-off runs of 2026-12-25 (runs/signoff_lane.rst and
-runs/signoff_top.rst) unless the run column says otherwise.
+Lane figures are from the whole sign-off run of the closure lane
+(runs/signoff_lane_closure.rst, commit ca5cb2c). Top figures are from the
+closure top's flow (runs/top_closure.rst), whose whole sign-off run has not
+been made; the first pass's sign-off figures of the top are in
+runs/signoff_top.rst.
 
-| target | limit | lane | top | run |
-|---|---|---|---|---|
-| throughput | 16 cycles per sample | 16 | 16 | sign-off bench, workload |
-| setup slack, SS, OCV 5% | 0 | +19.6 ps | -29.3 ps (58 endpoints) | sign-off slack |
-| hold slack, SS and FF | 0 | +7.4 ps | -48.9 ps (118 endpoints) | sign-off slack |
-| flat timing across the levels | 0 | | setup +4.1 ps, hold -78.1 ps | `make flat-timing` |
-| port-register skew | 5% of the period | 8.8 ps | 39.1 ps | sign-off clocks |
-| SLVT share | at most 25% | 0.19% | 0.32% | `make slvt-share` |
-| lane utilization | 53% | 53.86% | | `make utilization` |
-| channels between lanes | at most 12 um | | 10.206 um | `make channel-width` |
-| spares | 3% and every 30 um tile | 3.72%, 24 tiles | 4.29%, 93 tiles | `make spare-report` |
-| static IR drop | 1% lane, 2% top | 1.146% | VSS 21.8% at one rail, VDD within | sign-off ir |
-| DRC | clean | 0 deck violations, 3 router M4 spacing | 2 M5.W.3 at the clk pin (285 of 1,425 windows), router clean | sign-off drc, routing |
-| LVS | clean | pass | pass | sign-off lvs |
-| coverage | 90% lines and branches | 99.6% / 99.3% | | sign-off coverage |
-| mutants | 85% and 70% | 100% / 90% | 100% / 95% | sign-off mutants |
-| PIM reduction, synthetic case | at least 25 dB | 32.0 dB | | runs/model_cancellation.rst |
-| lane cells | about 27,000 planned | 70,173 synthesized | | sign-off size |
+| target | limit | lane | top | run | state |
+|---|---|---|---|---|---|
+| throughput | 16 cycles per sample | 16 | 16 | sign-off bench, workload | closed |
+| setup slack, SS, OCV 5% | 0 | +20.1 ps | -117.0 ps at global route | sign-off slack; top: flow | lane closed, top open |
+| hold slack, SS and FF | 0 | +5.2 ps | +9.9 ps at global route | sign-off slack; top: flow | lane closed, top open |
+| flat timing across the levels | 0 | | not run on the closure top | `make flat-timing` | open |
+| port-register skew | 5% of the period | 10.6 ps | not judged | sign-off clocks | lane closed |
+| static IR drop | 1% lane, 2% top | 0.817% | estimate 1.53% (rails fixed, old placement) | sign-off ir | lane closed |
+| DRC | clean | 0 | not judged | sign-off drc, routing | lane closed |
+| LVS | clean | pass | not judged | sign-off lvs | lane closed |
+| gate-level simulation | pass | 24 of 24 runs | not judged | sign-off gatesim | lane closed |
+| equivalence with the RTL | every register | equiv pass; rtl 26 of 6,996 differ | not judged | sign-off equiv, rtl | open |
+| coverage | 90% lines and branches | 99.2% / 98.2% | 99.2% / 98.2% | sign-off coverage; top: CI | closed |
+| mutants | 85% and 70% | 100% / 90% | 100% / 95% | sign-off mutants; top: CI | closed |
+| lane utilization | 53% | 53.85% | | `make utilization` | closed |
+| hold buffers | | 2,910 at the tree | 1,277 at the tree | flow logs | |
+| PIM reduction, synthetic case | at least 25 dB | 32.0 dB | | runs/model_cancellation.rst | closed |
+| lane cells | about 27,000 planned | 70,512 synthesized | | sign-off size | see below |
 
-The lane is 2.6 times the planned cell count. Each NLMS tap engine holds two
-tap sets, four complex 24-bit weights and two 24 x 14 multipliers, about 7,000
-cells per step of M, and synthesis maps adders without the kit's full-adder
-cells for speed. M = 3 is the legal value nearest the plan.
+The lane is 2.6 times the planned cell count; the specification gives the
+count per unit (section Floorplan and outlines). Most of it is the NLMS, with
+three tap engines of two tap sets, four complex 24-bit weights and two
+24 x 14 multipliers each, and synthesis maps adders without the kit's
+full-adder cells for speed.
 
 ### Known weaknesses and next work
 
-- The top's VSS rail in the row just south of `u_lane0`'s halo meets no M5
-  strap and drops 21.8%; the rows must stop one row further from the halo.
-- The top misses timing. Its clock tree puts the RX port registers at the east
-  end up to 220 ps after the registers' mean, which breaks hold on the RX
-  inputs and the lane ring outputs, and the tree needs about 4,700 hold
-  buffers. The top was also placed on lane views from the lane's global route,
-  not its final ones.
-- Gate-level simulation fails at both levels from random start states, because
-  RTL assertions fire before the lanes' own reset has acted. They need a guard
-  that counts reset edges.
-- The sign-off `rtl` check cannot pair the flops of unpacked register arrays
-  with the RTL (629 registers unproved at the lane).
-- The delay-line SRAMs abut in their column, which leaves three M4 spacing
-  violations, and the column's static drop is 1.146% against the lane's 1%.
-- Scan outputs of the lane and some top inputs have no port buffer, and the
-  top's clk pin is twice the minimum M5 width, which the deck rejects.
-- The trial B1 was built on the globally routed lane; on the routed lane it is
-  still running (runs/b1_trial.rst). The update registers' low bits lie 10 to
-  47 um from the spare cluster meant for them.
+- The lane's `rtl` check: synthesis merges the basis multiplier's slice 0 and
+  1 operand-select flops into their complements in slices 2 and 3, so 26
+  registers of the first partial product differ from random starts. The four
+  copies must survive synthesis, which needs another lane run.
+- The top misses setup on paths from the RX ports' `announce` into the
+  configuration decoder's reply logic, which crosses the strip (-117.0 ps at
+  global route). The capturing registers at the west end are clocked up to
+  69 ps before the launching ones, because the leaf trees below the trunk's
+  taps differ in depth; the taps themselves lie within 16 ps.
+- The closure top has not had a whole sign-off run, nor flat timing, its scan
+  shift simulation or the spare and channel checks.
+- The lane's scan chains cross clock-gate groups on about a third of their
+  links, which carries most of its 2,910 hold buffers
+  (runs/lane_hold_buffers.rst).
+- B1 is built and checked on the lane only in trials: the route of the
+  changed nets holds every other wire and M1 identical to A0, but the router's
+  DRC checker finds 7 corner-spacing findings against held nets
+  (runs/b1_trial.rst). No B1 sign-off run has been made.
+- The NLMS `small_valid` mutant survives; its proof did not finish
+  (runs/mutant_proofs.rst). The delay line's `issued_valid` mutant is proved
+  to change no lane output.
 - The reset value of `LATTICE_CTRL` (`mu` 6) does not converge on a
   multi-carrier TX. Software must program it; the model run uses 0x149C.
-- Two surviving mutants (`small_valid` in the NLMS, the delay line's
-  `issued_valid` reset) are argued to be equivalent in every reachable state,
-  not proved.
 
 ## Using it
 
@@ -95,9 +101,15 @@ the four-state simulation. It takes about four hours.
 The project's sign-off is the machine's `signoff` command; only its SIGNOFF
 PASS signs a level off. Tools needed, all as installed on the build machine:
 `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7 kit in `$PDK_ROOT`,
-Yosys with read_slang, OpenSTA, Verilator, Icarus Verilog, KLayout with its
+Yosys with read_slang, SymbiYosys, OpenSTA, Verilator, Icarus Verilog, KLayout with its
 Python module (`$PYTHON_EXE`) and Python 3.11 with NumPy. `.ci/run` installs
 the Debian packages that are missing.
+
+B1 has targets of its own (`eco/b1.mk`): `make b1-bench` runs the bench on
+the patched RTL against the model's B1 mode, and `b1-synth`, `b1-lane`,
+`b1-top`, `b1-xor` and `b1-signoff` build and judge the B1 layouts from A0's.
+`formal/run_proofs.sh` runs the equivalence proofs of the two surviving
+mutants (SymbiYosys).
 
 No SDC limits the slew on clock paths, so the project has no clock-slew script
 of its own; the sign-off command's clock-pin slew limit applies.
@@ -114,7 +126,8 @@ checkout before a long run.
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds our simulation models of the two fakeram macros |
 | `tb/`, `tests/` | the testbench, the four-state testbench and the cases that `tests/gen_cases.py` generates from the model |
 | `flow/` | ORFS settings, SDCs by mode, and the Tcl stages from floorplan to GDS |
-| `eco/` | the trial B1 patch and its checks |
+| `eco/` | the B1 patch, its make targets and checks |
+| `formal/` | mutant equivalence proofs |
 | `scripts/` | the project's own checks and the CI driver |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run records, the run table and layout pictures |
