@@ -45,6 +45,7 @@ top, preview, own trunk         global rt    -82.6                      +8.2    
 top, closure run                placement    -20.0           -0.02      -10.5                      82,289     ``top_closure.rst``
 top, closure run                clock tree   +6.3            0          +9.7                       82,481     ``top_closure.rst``
 top, closure run                global rt    -117.0          -0.40      +9.9        0              82,506     ``top_closure.rst``
+top, closure run                final        +30.0           0          -38.8       0              82,506     ``top_closure.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.
@@ -53,8 +54,8 @@ the routed closure lane and ``pimc_top_final.png`` the routed closure top:
 logic grey, flops dark, spares red, SRAMs blue, lanes teal and signal pins
 green (fill is left out).
 
-CI (``bash .ci/run`` in a fresh clone, empty build) took 1,150 s at commit
-047579e and passed 7 of 7 steps, while the top's clock-tree and routing runs
-loaded the machine. The design, bench, mutant and coverage checks and the top's early run go one after
-another beside the lane's placement, which CI runs without timing-driven global
-placement or setup repair.
+CI (``bash .ci/run`` in a fresh clone, empty build) took 1,053 s at commit
+9e284cc and passed 7 of 7 steps, while the top's routing loaded the machine.
+The design, bench, mutant and coverage checks and the top's early run go one
+after another beside the lane's placement, which CI runs without timing-driven
+global placement or setup repair.

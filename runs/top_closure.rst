@@ -43,6 +43,7 @@ stage           setup (ps)  TNS (ps)    hold (ps)   overflow  area um2
 placement       -20.0       -22.5       -10.5                 82,289
 clock tree      +6.3        0           +9.7                  82,481
 global route    -117.0      -399.3      +9.9        0         82,506
+final           +30.0       0           -38.8       0         82,506
 ==============  ==========  ==========  ==========  ========  =========
 
 The tree took 1,277 hold buffers and global routing 257, against 4,578 and
@@ -55,3 +56,12 @@ The worst paths at global route are again ``u_rx_io/announce`` into
 ``u_cfg/release_count`` and ``reply_done`` (-117.0 ps), with the capturing
 register clocked 69 ps before the launching one (tap 1 at the west end under
 three buffer levels of its leaf tree, tap 9 under two).
+
+Detailed routing ended clean after 12 passes (6,387, 721, 167, 145, 105, 96,
+63, 51, ..., 9, 3, 0 violations), and the final stage renamed 4 port nets. On
+extracted parasitics, with both corners in one session and the flow SDC, the
+worst setup is +30.0 ps (``scan_out[12]``) and the announce paths met; hold
+misses by -38.8 ps (TNS -54.6 ps) at FF on input ports (``tx_in_valid`` into
+``u_tx_align/port_valid`` at -27.6 ps, ``tx_in_side``, ``scan_in``). No sign-off
+run, flat timing, scan shift simulation or spare, channel and IR check has been
+made on this top.

@@ -8,12 +8,13 @@ NLMS filter from the RX sample. It is built in ASAP7 at 983.04 MHz as a top
 level, `pimc_top`, that holds the TX alignment SRAMs, the configuration decoder,
 the register ring and four copies of one hardened lane, `pimc_lane`.
 
-![The top level at global routing: four lanes (teal) on the north edge, the TX SRAMs (blue) in the north-west corner, the strip of the top's own logic below, spares (red) and pins (green)](runs/pimc_top_final.png)
+![The routed top level: four lanes (teal) on the north edge, the TX SRAMs (blue) in the north-west corner, the strip of the top's own logic below, spares (red) and pins (green)](runs/pimc_top_final.png)
 
 The design is **not signed off**. Revision A0 has had its closure pass: the
 lane passes every sign-off check but one (`rtl`, 26 registers of the basis
-multiplier that synthesis merged), and the top was rebuilt on the lane's final
-views with its own clock trunk, but misses setup on paths that cross the strip.
+multiplier that synthesis merged), and the top was rebuilt and routed on the lane's
+final views with its own clock trunk; its flow meets setup (+30.0 ps) but
+misses hold on input ports (-38.8 ps), and it has had no whole sign-off run.
 Every open item is in `signoff/pending` with its figure. Revision B1 is built
 and checked on the lane in trials (runs/b1_trial.rst) but not signed off at
 either level.
@@ -37,8 +38,8 @@ runs/signoff_top.rst.
 | target | limit | lane | top | run | state |
 |---|---|---|---|---|---|
 | throughput | 16 cycles per sample | 16 | 16 | sign-off bench, workload | closed |
-| setup slack, SS, OCV 5% | 0 | +20.1 ps | -117.0 ps at global route | sign-off slack; top: flow | lane closed, top open |
-| hold slack, SS and FF | 0 | +5.2 ps | +9.9 ps at global route | sign-off slack; top: flow | lane closed, top open |
+| setup slack, SS, OCV 5% | 0 | +20.1 ps | +30.0 ps (flow, extracted) | sign-off slack; top: final stage | lane closed, top not judged |
+| hold slack, SS and FF | 0 | +5.2 ps | -38.8 ps (flow, extracted; TX and scan inputs) | sign-off slack; top: final stage | lane closed, top open |
 | flat timing across the levels | 0 | | not run on the closure top | `make flat-timing` | open |
 | port-register skew | 5% of the period | 10.6 ps | not judged | sign-off clocks | lane closed |
 | static IR drop | 1% lane, 2% top | 0.817% | estimate 1.53% (rails fixed, old placement) | sign-off ir | lane closed |
@@ -65,11 +66,11 @@ full-adder cells for speed.
   1 operand-select flops into their complements in slices 2 and 3, so 26
   registers of the first partial product differ from random starts. The four
   copies must survive synthesis, which needs another lane run.
-- The top misses setup on paths from the RX ports' `announce` into the
-  configuration decoder's reply logic, which crosses the strip (-117.0 ps at
-  global route). The capturing registers at the west end are clocked up to
-  69 ps before the launching ones, because the leaf trees below the trunk's
-  taps differ in depth; the taps themselves lie within 16 ps.
+- The routed top misses hold on input ports (-38.8 ps at FF in its final
+  stage: `tx_in_valid`, `tx_in_side`, `scan_in`), and at global route it
+  missed setup by 117 ps on `announce` into the configuration decoder across
+  the strip, where the leaf trees below the trunk's taps differ in depth by up
+  to 69 ps. Extracted, that path met (+30.0 ps worst setup).
 - The closure top has not had a whole sign-off run, nor flat timing, its scan
   shift simulation or the spare and channel checks.
 - The lane's scan chains cross clock-gate groups on about a third of their
