@@ -100,3 +100,21 @@ which makes the proofs stronger than a run with scan held at 0. The mutants are 
 the current RTL text by ``formal/make_mutant.py``, which stops if its pattern is not found
 exactly once. They are not taken from the sign-off's own mutated netlist, and the two were not
 compared.
+
+The NLMS proof, run again without a time limit
+----------------------------------------------
+
+``sby -f nlms_small_valid.sby mutant`` was run once more with a three-hour
+limit. ``abc pdr`` finished:
+
+.. code-block:: text
+
+   summary: Elapsed process time [H:MM:SS (secs)]: 0:56:39 (3399)
+   summary: engine_0 (abc pdr) returned PASS
+   DONE (PASS, rc=0)
+
+With the schedule assumption that ``lane_schedule.sby`` proves on the lane,
+the ``small_valid`` mutant changes no output of the NLMS, so both survivors
+are proved equivalent. ``formal/run_proofs.sh`` still stops this task after an
+hour, so as written it reports it as a miss; the limit must be raised to
+repeat the proof.

@@ -13,8 +13,9 @@ the register ring and four copies of one hardened lane, `pimc_lane`.
 The design is **not signed off**. Revision A0 has had its closure pass: the
 lane passes every sign-off check but one (`rtl`, 26 registers of the basis
 multiplier that synthesis merged), and the top was rebuilt and routed on the lane's
-final views with its own clock trunk; its flow meets setup (+30.0 ps) but
-misses hold on input ports (-38.8 ps), and it has had no whole sign-off run.
+final views with its own clock trunk. A sign-off run of its timing, clocks
+and electrical checks gives setup +41.2 ps, one hold miss of -29.2 ps on a
+scan input, clocks passing and 5 slew misses; it has had no whole sign-off run.
 Every open item is in `signoff/pending` with its figure. Revision B1 is built
 and checked on the lane in trials (runs/b1_trial.rst) but not signed off at
 either level.
@@ -38,10 +39,10 @@ runs/signoff_top.rst.
 | target | limit | lane | top | run | state |
 |---|---|---|---|---|---|
 | throughput | 16 cycles per sample | 16 | 16 | sign-off bench, workload | closed |
-| setup slack, SS, OCV 5% | 0 | +20.1 ps | +30.0 ps (flow, extracted) | sign-off slack; top: final stage | lane closed, top not judged |
-| hold slack, SS and FF | 0 | +5.2 ps | -38.8 ps (flow, extracted; TX and scan inputs) | sign-off slack; top: final stage | lane closed, top open |
+| setup slack, SS, OCV 5% | 0 | +20.1 ps | +41.2 ps | sign-off slack (top: timing checks only) | closed |
+| hold slack, SS and FF | 0 | +5.2 ps | -29.2 ps, 1 endpoint (`scan_in[18]`) | sign-off slack (top: timing checks only) | lane closed, top open |
 | flat timing across the levels | 0 | | not run on the closure top | `make flat-timing` | open |
-| port-register skew | 5% of the period | 10.6 ps | not judged | sign-off clocks | lane closed |
+| port-register skew and clock slew | 5% of the period, 60 ps | 10.6 ps | pass | sign-off clocks (top: timing checks only) | closed |
 | static IR drop | 1% lane, 2% top | 0.817% | estimate 1.53% (rails fixed, old placement) | sign-off ir | lane closed |
 | DRC | clean | 0 | not judged | sign-off drc, routing | lane closed |
 | LVS | clean | pass | not judged | sign-off lvs | lane closed |
@@ -66,11 +67,11 @@ full-adder cells for speed.
   1 operand-select flops into their complements in slices 2 and 3, so 26
   registers of the first partial product differ from random starts. The four
   copies must survive synthesis, which needs another lane run.
-- The routed top misses hold on input ports (-38.8 ps at FF in its final
-  stage: `tx_in_valid`, `tx_in_side`, `scan_in`), and at global route it
-  missed setup by 117 ps on `announce` into the configuration decoder across
+- The routed top misses hold by 29.2 ps on one scan input into the RX staging
+  register, and slew on 5 pins inside the TX alignment (266.9 ps against
+  250) and on `scan_out[2]`. At global route it missed setup by 117 ps across
   the strip, where the leaf trees below the trunk's taps differ in depth by up
-  to 69 ps. Extracted, that path met (+30.0 ps worst setup).
+  to 69 ps; extracted, it meets setup by 41.2 ps.
 - The closure top has not had a whole sign-off run, nor flat timing, its scan
   shift simulation or the spare and channel checks.
 - The lane's scan chains cross clock-gate groups on about a third of their
@@ -80,9 +81,9 @@ full-adder cells for speed.
   changed nets holds every other wire and M1 identical to A0, but the router's
   DRC checker finds 7 corner-spacing findings against held nets
   (runs/b1_trial.rst). No B1 sign-off run has been made.
-- The NLMS `small_valid` mutant survives; its proof did not finish
-  (runs/mutant_proofs.rst). The delay line's `issued_valid` mutant is proved
-  to change no lane output.
+- Both surviving mutants are proved to change no output of the lane by our
+  own proofs (runs/mutant_proofs.rst), which the sign-off cannot see within
+  its minute.
 - The reset value of `LATTICE_CTRL` (`mu` 6) does not converge on a
   multi-carrier TX. Software must program it; the model run uses 0x149C.
 
