@@ -32,8 +32,8 @@ CTS_SCRIPT_top := $(call settings,top,CTS_SCRIPT)
 COMMON := flow/scripts/common.tcl flow/scripts/stage.mk
 COMMON_lane := $(COMMON) $(CONFIG_lane) flow/sdc/pimc_lane.sdc
 COMMON_top := $(COMMON) $(CONFIG_top) flow/sdc/pimc_top.sdc
-FINISH_lane := flow/pimc_lane/finish.mk flow/scripts/late_stage.tcl flow/scripts/port_buffers.tcl
-FINISH_top := flow/pimc_top/finish.mk flow/scripts/late_stage.tcl flow/scripts/port_buffers.tcl
+FINISH_lane := flow/pimc_lane/finish.mk flow/scripts/late_stage.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_nets.tcl
+FINISH_top := flow/pimc_top/finish.mk flow/scripts/late_stage.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_nets.tcl
 
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/$(CONFIG_$(1)) WORK_HOME=$(ROOT)/$(BUILD)/$(NAME_$(1)) \
   FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
@@ -95,7 +95,8 @@ $(eval $(call layout_stage,lane,3_place,flow/scripts/detail_place.tcl,3_4_resize
 $(eval $(call layout_stage,lane,4_cts,flow/scripts/cts.tcl,3_place.odb,$(KNOBS),$(FINISH_lane)))
 $(eval $(call layout_stage,lane,5_1_grt,flow/scripts/global_route.tcl,4_cts.odb,,$(FINISH_lane)))
 $(eval $(call layout_stage,lane,5_2_route,flow/scripts/detail_route.tcl,5_1_grt.odb,,$(FINISH_lane)))
-$(eval $(call layout_stage,lane,6_final,flow/scripts/final.tcl,5_2_route.odb,,$(FINISH_lane)))
+$(eval $(call layout_stage,lane,5_3_eco,flow/scripts/eco_repair.tcl,5_2_route.odb,,$(FINISH_lane)))
+$(eval $(call layout_stage,lane,6_final,flow/scripts/final.tcl,5_3_eco.odb,,$(FINISH_lane)))
 
 $(RESULTS_lane)/6_final.gds: $(RESULTS_lane)/6_final.odb
 	$(call ORFS,lane) do-gds "SC_LEF=$(GDS_CELL_LEFS)"
@@ -158,7 +159,8 @@ $(eval $(call layout_stage,top,3_place,flow/scripts/detail_place.tcl,3_4_resize.
 $(eval $(call layout_stage,top,4_cts,$(CTS_SCRIPT_top),3_place.odb,$(KNOBS),$(FINISH_top)))
 $(eval $(call layout_stage,top,5_1_grt,flow/scripts/global_route.tcl,4_cts.odb,,$(FINISH_top)))
 $(eval $(call layout_stage,top,5_2_route,flow/scripts/detail_route.tcl,5_1_grt.odb,,$(FINISH_top)))
-$(eval $(call layout_stage,top,6_final,flow/scripts/final.tcl,5_2_route.odb,,$(FINISH_top)))
+$(eval $(call layout_stage,top,5_3_eco,flow/scripts/eco_repair.tcl,5_2_route.odb,,$(FINISH_top)))
+$(eval $(call layout_stage,top,6_final,flow/scripts/final.tcl,5_3_eco.odb,,$(FINISH_top)))
 
 $(RESULTS_top)/6_final.gds: $(RESULTS_top)/6_final.odb $(LANE_VIEW_FILES)
 	$(call ORFS,top) do-gds "SC_LEF=$(GDS_CELL_LEFS)"

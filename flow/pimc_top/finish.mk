@@ -30,6 +30,8 @@ export CLOCK_TRUNK_NDR = 1
 export SETUP_MARGIN = 5
 export HOLD_MARGIN = 10
 export HOLD_BUFFER_PERCENT = 100
+# Repair on extracted parasitics after routing keeps this much hold slack at both corners.
+export ECO_HOLD_MARGIN = 5
 
 # Routing
 # Adjustments are the share of each layer's tracks kept from global routing.

@@ -2,6 +2,7 @@
 
 source $::env(PROJECT_ROOT)/flow/scripts/common.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/late_stage.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/clock_nets.tcl
 load_stage 3_place.odb
 source $::env(PROJECT_ROOT)/flow/scripts/port_buffers.tcl
 set block [ord::get_db_block]
@@ -45,59 +46,6 @@ clock_tree_synthesis {*}$options
 # took one or two hold buffers on every write pin. Tapped higher, the SRAM captures about
 # 30 ps ahead of its writers at FF. The SRAM pins have over 600 ps of setup slack at SS, so
 # the earlier clock costs nothing there.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc launch_clock_nets {sram} {
-  set found {}
-  foreach pin [$sram getITerms] {
-    if {![$pin isInputSignal] || [[$pin getMTerm] getSigType] ne "SIGNAL"} continue
-    set net [$pin getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
-      set driver [driver_of $net]
-      if {$driver eq ""} break
-      set inst [$driver getInst]
-      if {[[$inst getMaster] isSequential]} {
-        lappend found [[$inst findITerm CLK] getNet]
-        break
-      }
-      set inputs {}
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-          lappend inputs $iterm
-        }
-      }
-      if {[llength $inputs] != 1} break
-      set net [[lindex $inputs 0] getNet]
-    }
-  }
-  return $found
-}
-
-proc branch_net {leaf_net} {
-  set driver [driver_of $leaf_net]
-  if {$driver eq ""} {
-    return $leaf_net
-  }
-  set leaf_buffer [$driver getInst]
-  set net $leaf_net
-  while {[set driver [driver_of $net]] ne ""} {
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [[$inst findITerm CLK] getNet]
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-    set net [$input getNet]
-  }
-  return [[$leaf_buffer findITerm A] getNet]
-}
 
 # The net ahead of the buffer that drives a clock net, or "" at the root or a gate
 proc buffer_input {net} {

@@ -2,7 +2,7 @@
 
 source $::env(PROJECT_ROOT)/flow/scripts/common.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/late_stage.tcl
-load_stage 5_2_route.odb
+load_stage 5_3_eco.odb
 set block [ord::get_db_block]
 
 # Fill

@@ -131,7 +131,44 @@ proc snake {entries band northwards} {
   return [lsort -integer -decreasing -index 1 $ordered]
 }
 
+# A link between flops under different clock gates needs hold buffers for the skew between
+# the branches (the record 'Lane hold buffers at the clock tree' counts 2,064 of 2,146 shift
+# buffers on such links). The snake order is therefore taken group by group: each clock group
+# (the net on its flops' clock pins) keeps its own flops in snake order, and the groups follow
+# each other in the order of their mean place on the snake.
+proc clock_group {unit} {
+  set net [[[lindex $unit 0] findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+proc clock_groups {ordered} {
+  set members {}
+  set rank 0
+  foreach entry $ordered {
+    dict lappend members [clock_group [lindex $entry 0]] [list $rank $entry]
+    incr rank
+  }
+  set groups {}
+  dict for {group list} $members {
+    set sum 0.0
+    foreach member $list {
+      set sum [expr {$sum + [lindex $member 0]}]
+    }
+    lappend groups [list $group [expr {$sum / [llength $list]}]]
+  }
+  set result {}
+  foreach group [lsort -real -index 1 $groups] {
+    foreach member [dict get $members [lindex $group 0]] {
+      lappend result [lindex $member 1]
+    }
+  }
+  global group_links
+  incr group_links [expr {[llength $groups] - 1}]
+  return $result
+}
+
 set band 5.0
+set group_links 0
 set index $first_port
 set report [open $reports/scan_chains.txt w]
 foreach chain $chains {
@@ -145,7 +182,7 @@ foreach chain $chains {
       lappend east $entry
     }
   }
-  set ordered [concat [snake $west $band 1] [snake $east $band 0]]
+  set ordered [clock_groups [concat [snake $west $band 1] [snake $east $band 0]]]
 
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set net [$scan_in getNet]
@@ -193,6 +230,8 @@ foreach chain $chains {
   puts "scan: chain $index has $count flops"
   incr index
 }
+puts "scan: $group_links links between clock groups"
+puts $report "$group_links links between clock groups"
 close $report
 
 save_stage 3_3_chains

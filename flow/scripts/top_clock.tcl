@@ -2,6 +2,7 @@
 
 source $::env(PROJECT_ROOT)/flow/scripts/common.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/late_stage.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/clock_nets.tcl
 load_stage 3_place.odb
 source $::env(PROJECT_ROOT)/flow/scripts/port_buffers.tcl
 set block [ord::get_db_block]
@@ -52,15 +53,6 @@ set port_x [um [expr {([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMa
 set spacing $::env(CLOCK_TRUNK_SPACING)
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 # Trunk wires
 # Trunk and delay-chain nets get double width and spacing. The nets from the taps stay plain,
@@ -214,51 +206,6 @@ clock_tree_synthesis {*}$options
 # SRAM clock pins back onto the tree
 # Each SRAM gets a buffer of its own at its pin, fed from the net where the registers that write
 # it branch off: ahead of their clock gate, or ahead of their leaf buffer when they are ungated.
-
-proc launch_clock_nets {sram} {
-  set found {}
-  foreach pin [$sram getITerms] {
-    if {![$pin isInputSignal] || [[$pin getMTerm] getSigType] ne "SIGNAL"} continue
-    set net [$pin getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
-      set driver [driver_of $net]
-      if {$driver eq ""} break
-      set inst [$driver getInst]
-      if {[[$inst getMaster] isSequential]} {
-        lappend found [[$inst findITerm CLK] getNet]
-        break
-      }
-      set inputs {}
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-          lappend inputs $iterm
-        }
-      }
-      if {[llength $inputs] != 1} break
-      set net [[lindex $inputs 0] getNet]
-    }
-  }
-  return $found
-}
-
-proc branch_net {leaf_net} {
-  set driver [driver_of $leaf_net]
-  if {$driver eq ""} {
-    return $leaf_net
-  }
-  set leaf_buffer [$driver getInst]
-  set net $leaf_net
-  while {[set driver [driver_of $net]] ne ""} {
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [[$inst findITerm CLK] getNet]
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-    set net [$input getNet]
-  }
-  return [[$leaf_buffer findITerm A] getNet]
-}
 
 set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
 foreach entry $detached {

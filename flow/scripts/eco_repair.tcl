@@ -1,0 +1,144 @@
+# Repair on extracted parasitics of the routed database, with an incremental route
+# Global routing repairs on its own estimates, and the extracted wires can differ from them by
+# tens of picoseconds on a long net. This stage extracts the routed database, and where hold,
+# setup or the slew and capacitance limits miss, repairs them with the other cells locked in
+# place, takes the wires off every net whose pins changed and routes those nets again. A
+# database that meets every target is written unchanged.
+
+source $::env(PROJECT_ROOT)/flow/scripts/common.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/late_stage.tcl
+load_stage 5_2_route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+set_cmd_units -time ps -capacitance fF
+
+define_process_corner -ext_model_index 0 X
+
+proc extract {name} {
+  global platform results
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/$name.spef
+  }
+}
+
+# Worst setup and hold slack in ps, and the number of slew and capacitance violators
+proc standing {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts [format "eco_repair: %s setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violators" \
+    $label [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $cap]
+  return [list [expr {$setup * 1e12}] [expr {$hold * 1e12}] [expr {$slew + $cap}]]
+}
+
+extract 5_3_eco_before
+lassign [standing "before:"] setup hold electrical
+report_checks -scenes fast -path_delay min -group_path_count 5 -digits 1 > $reports/5_3_eco_before.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 >> $reports/5_3_eco_before.rpt
+
+if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && $electrical == 0} {
+  puts "eco_repair: nothing to repair"
+  save_stage 5_3_eco
+  exit
+}
+
+# Each net's pins, to find the nets that the repair touches
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set before [net_pins]
+set places {}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+# Only new and resized cells move; every other cell stays where it was routed.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+repair_design -slew_margin 10 -cap_margin 10
+if {$setup < 0} {
+  repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer,vt_swap" -skip_pin_swap
+}
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)} message]} {
+  puts "eco_repair: hold repair stopped: $message"
+}
+# A resized cell may have grown into its neighbour, so it may move as well.
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires off the nets whose pins changed, or whose cells moved
+set after [net_pins]
+set touched {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco_repair: [dict size $touched] nets touched, $rerouted to route again"
+global_route -end_incremental
+
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $results/maze_eco.log \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 10 -verbose 1
+if {![design_is_routed]} {
+  error "eco_repair: the design has unrouted nets"
+}
+
+extract 5_3_eco_after
+standing "after:"
+report_checks -scenes fast -path_delay min -group_path_count 5 -digits 1 > $reports/5_3_eco_after.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 >> $reports/5_3_eco_after.rpt
+save_stage 5_3_eco
