@@ -57,8 +57,8 @@ FORCE:
 # has a hash file that is rewritten only when the hash of its inputs differs.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F:.sha=): inputs changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$(@F:.sha=): inputs changed"; fi
 endef
 
 # $(1) level, $(2) database written, $(3) script, $(4) database read, $(5) knobs it depends on,
@@ -176,20 +176,35 @@ top-final: $(RESULTS_top)/6_final.gds
 top-floorplan: $(RESULTS_top)/2_3_scan.odb
 top-place: $(RESULTS_top)/3_place.odb
 
-# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF per corner and the
+# SDC of each mode. The kit has one set of extraction rules, so the three SPEF files are the same
+# extraction under each corner's name. MANIFEST lists the files and the databases left in build/.
 
 HANDOFF := $(BUILD)/handoff
+MODES := func shift
+
+# $(1) level, $(2) results folder, $(3) hand-off folder, $(4) work folder when not the A0 one
+define handoff_common
+	cp $(2)/6_final.gds $(3)/$(NAME_$(1)).gds
+	cp $(2)/6_final.v $(3)/$(NAME_$(1)).v
+	for corner in $(VIEW_CORNERS); do cp $(2)/6_final.spef $(3)/$(NAME_$(1))_$$corner.spef; done
+	for mode in $(MODES); do \
+	  $(call STAGE,$(1)) SCRIPT=flow/scripts/handoff_sdc.tcl STAGE=handoff_sdc_$$mode \
+	    $(if $(4),WORK_HOME=$(ROOT)/$(4)) \
+	    HANDOFF_MODE_SDC=$(ROOT)/flow/sdc/$(NAME_$(1))_$$mode.sdc HANDOFF_OUT=$(ROOT)/$(3)/$(NAME_$(1))_$$mode.sdc; \
+	done
+	{ echo "# $(NAME_$(1)) hand-off, written by make from the final database"; \
+	  (cd $(3) && ls -1 | grep -v MANIFEST | sed 's/^/view      /'); \
+	  ls -1 $(2)/*.odb | sed 's|^|database  |'; } > $(3)/MANIFEST
+endef
 
 .PHONY: handoff lane-handoff top-handoff
 handoff: lane-handoff top-handoff
 
 lane-handoff: $(RESULTS_lane)/6_final.gds lane-views
 	@mkdir -p $(HANDOFF)/pimc_lane
-	cp $(RESULTS_lane)/6_final.gds $(HANDOFF)/pimc_lane/pimc_lane.gds
 	cp $(VIEWS)/pimc_lane.lef $(VIEWS)/pimc_lane_*.lib $(HANDOFF)/pimc_lane/
-	cp $(RESULTS_lane)/6_final.v $(HANDOFF)/pimc_lane/pimc_lane.v
-	cp $(RESULTS_lane)/6_final.spef $(HANDOFF)/pimc_lane/pimc_lane.spef
-	cp $(RESULTS_lane)/6_final.sdc $(HANDOFF)/pimc_lane/pimc_lane.sdc
+	$(call handoff_common,lane,$(RESULTS_lane),$(HANDOFF)/pimc_lane)
 
 top-handoff: $(RESULTS_top)/6_final.gds
 	@mkdir -p $(HANDOFF)/pimc_top
@@ -197,10 +212,7 @@ top-handoff: $(RESULTS_top)/6_final.gds
 	  $(call STAGE,top) SCRIPT=flow/scripts/views.tcl STAGE=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(ROOT)/$(HANDOFF)/pimc_top TIMING_VIEW=1; \
 	done
-	cp $(RESULTS_top)/6_final.gds $(HANDOFF)/pimc_top/pimc_top.gds
-	cp $(RESULTS_top)/6_final.v $(HANDOFF)/pimc_top/pimc_top.v
-	cp $(RESULTS_top)/6_final.spef $(HANDOFF)/pimc_top/pimc_top.spef
-	cp $(RESULTS_top)/6_final.sdc $(HANDOFF)/pimc_top/pimc_top.sdc
+	$(call handoff_common,top,$(RESULTS_top),$(HANDOFF)/pimc_top)
 
 # Checks
 # CHECKED names the lane database that the checks read.
@@ -246,7 +258,7 @@ ci:
 # Own checks on the final databases, for what the sign-off command does not judge
 
 FINAL_lane := $(RESULTS_lane)/6_final.odb
-OWN_STEPS := slvt-share utilization channel-width spare-report ir-share flat-timing scan-lane scan-top \
+OWN_STEPS := slvt-share utilization channel-width ir-share flat-timing scan-lane scan-top \
   four-state rails
 FINAL_top := $(RESULTS_top)/6_final.odb
 TARGETS := python3 scripts/check_targets.py
@@ -278,9 +290,7 @@ utilization: $(FINAL_lane)
 channel-width: $(FINAL_top)
 	$(TARGETS) channel_width --database $(FINAL_top)
 
-spare-report: $(FINAL_lane) $(FINAL_top)
-	@mkdir -p $(HANDOFF)
-	$(TARGETS) spare_report --database $(FINAL_lane) --database $(FINAL_top) --report $(HANDOFF)/spare_report.rst
+# spare-report, for both revisions, is in eco/b1.mk
 
 ir-share:
 	$(TARGETS) ir_share --report $(BUILD)/signoff/pimc_lane/report.json --report $(BUILD)/signoff/pimc_top/report.json
@@ -289,9 +299,10 @@ flat-timing: $(FINAL_lane) $(FINAL_top)
 	python3 scripts/flat_timing.py --top $(RESULTS_top) --lane $(RESULTS_lane) \
 	  --signoff $(BUILD)/signoff/pimc_top/report.json --out $(BUILD)/flat
 
-# Sign-off of every level from a clean checkout: both levels to GDS, the whole sign-off run of
-# each, the hand-off views and the own checks. Every step runs, and the last lines count them.
-
+# Sign-off of every level and both revisions from a clean checkout: both levels of A0 to GDS, the
+# whole sign-off run of each, the hand-off views and the own checks, then B1 cut from A0 with its
+# bench, XOR, sign-off runs, own checks and hand-off. Every step runs, in phases whose steps run
+# side by side (scripts/signoff_all.sh), and the last lines count them.
 
 .PHONY: signoff lane-signoff top-signoff
 lane-signoff: $(RESULTS_lane)/6_final.gds
@@ -301,16 +312,7 @@ top-signoff: $(RESULTS_top)/6_final.gds
 	$(SIGNOFF) signoff/pimc_top.toml --out $(BUILD)/signoff/pimc_top
 
 signoff:
-	@passed=0; failed=0; \
-	for step in lane-final lane-signoff lane-views top-final top-signoff handoff $(OWN_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[[ $$failed == 0 ]]
+	bash scripts/signoff_all.sh
 
 # B1 stepping: patched RTL, its cases and bench
 include eco/b1.mk

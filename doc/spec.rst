@@ -520,3 +520,63 @@ level                 die (um)              core (um)           die area
 ``pimc_lane``         165.186 x 118.800     163.026 x 116.640   19,624 um2
 ``pimc_top``          747.252 x 186.840     745.092 x 184.680   0.1396 mm2
 ====================  ====================  ==================  ===========
+
+B1 stepping
+-----------
+
+B1 is a metal-only respin of A0. The cells, their places, the device layers
+and M1 of both levels stay as in A0, so only the masks from V1 up are new. Two
+changes are made, each from spare cells that A0 already places.
+
+Truncate rounding. The truncate stage of the lattice ORs the 12 dropped bits
+of each update into the kept LSB, in I and Q (*Gram-Schmidt lattice*). A0
+truncates toward minus infinity, which biases every coefficient update by
+half an LSB and lets a weak branch's coefficients drift. The model shows the
+drift and its removal in the record *B1 lattice rounding in the model*.
+
+Output clip flag. Lane status bit 3 becomes a sticky flag that is set when a
+cleaned sample clips (``c`` of the output stage, taken once per sample as it
+leaves the stage) and follows the rule of the other status flags (*Lane status
+flags*). A0 reads 0 there.
+
+Both changes are built by rewiring spares, so the gates are those of the
+spare sets:
+
+============  =====  ===========================================================
+change        gates  logic
+============  =====  ===========================================================
+rounding      16     per part, two ``OR4`` and two ``OR2`` over the 12 dropped
+                     bits, two ``NOR2`` and a ``NAND2`` to combine them, and an
+                     ``OR2`` with bit 12 into the LSB's ``AND2``
+clip flag     7      one ``SDFHx1``, an ``AND2`` for the event, a ``NAND2`` and
+                     an ``OR2`` for the status decode, an ``AOI21`` and an
+                     ``OR2`` for the next state, and an ``OR2`` for the status
+                     bit
+============  =====  ===========================================================
+
+Each change stays under the limit of 30 gates. The flag's flop takes the
+clock leaf, the scan enable and a place in the scan chain of a neighbouring
+flop on an ungated leaf. Because ``SDFHx1`` has only ``QN``, the flop holds
+the flag's inverse, and the chain it joins becomes inverting or stops being
+so, which the scan shift check traces.
+
+How B1 is made and checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A0 is rebuilt by ``make`` from the frozen RTL and scripts. B1 never edits
+them. The RTL change is ``eco/b1.patch``, which ``make b1-rtl`` applies to a
+copy of the RTL in ``build/b1``. ``make b1-lane`` then runs the ECO stage on
+A0's routed lane. It finds every cell and net by query, fails when the
+netlist is not shaped as expected, rewires the spares and routes the changed
+nets alone while every other net is held, so that M1 and every untouched wire
+stay as they are. ``make b1-top`` merges A0's top again with the B1 lane's
+views and GDS, with no top cell touched.
+
+B1 is checked against the patched RTL. The bench runs the patched RTL
+against the model's B1 mode (``make b1-bench``), and the clip and rounding
+cases must fail on A0's RTL (``make b1-bench-a0``). The B1 sign-off
+configurations compare the B1 layout with the patched RTL and with its own
+synthesis, with every register proved, and freeze A0's placement, base
+layers, M1, ports, pins and outline. ``make b1-xor`` compares the B1 GDS of
+both levels with A0's on the device layers and M1, and fails when any shape
+differs.

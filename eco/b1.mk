@@ -106,8 +106,8 @@ B1_A0_TOP ?= $(RESULTS_top)
 define b1_hash_inputs
 	@mkdir -p $(@D)
 	@for file in $(1); do [[ -f $$file ]] || { echo "$(@F:.sha=): $$file is missing"; exit 1; }; done
-	@{ sha256sum $(1) $(filter-out FORCE,$^); echo "$(2)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F:.sha=): inputs changed"; fi
+	@{ sha256sum $(1) $(filter-out FORCE,$^); echo "$(2)"; } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$(@F:.sha=): inputs changed"; fi
 endef
 
 # $(1) level, $(2) work folder
@@ -238,3 +238,52 @@ b1-signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[[ $$failed == 0 ]]
+
+# Own checks on B1: scan shift of the lane's chains, flat timing of A0's top with the B1 lane, and
+# the four-state simulation of the patched RTL. The top's netlist is A0's, so its own chains are
+# those that scan-top shifts.
+.PHONY: b1-scan b1-flat-timing b1-four-state b1-own b1-handoff
+
+b1-scan: $(B1_LANE_RESULTS)/6_final.odb
+	python3 scripts/scan_shift.py $(B1_LANE_RESULTS)/6_final.v pimc_lane --work $(B1_WORK)/scan/pimc_lane
+
+b1-flat-timing: $(B1_LANE_RESULTS)/6_final.odb
+	python3 scripts/flat_timing.py --top $(B1_A0_TOP) --lane $(B1_LANE_RESULTS) \
+	  --signoff $(BUILD)/signoff/pimc_top_b1/report.json --out $(B1_WORK)/flat
+
+b1-four-state: $(B1_RTL)/.patched
+	python3 scripts/four_state.py --rtl $(B1_RTL) --work $(B1_WORK)/scan/four_state
+
+b1-own:
+	@passed=0; failed=0; \
+	for step in b1-scan b1-flat-timing b1-four-state; do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "b1-own: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "b1-own: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[[ $$failed == 0 ]]
+
+# Hand-off of B1. The lane's views come from the B1 lane. The top's database is A0's, so its
+# netlist, SPEF and SDC are A0's, its Liberty is written again with the B1 lane's views, and its
+# GDS is the B1 merge.
+b1-handoff: $(B1_LANE_RESULTS)/6_final.gds $(B1_VIEW_FILES) $(B1_TOP_RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF)/b1/pimc_lane $(HANDOFF)/b1/pimc_top
+	cp $(B1_VIEWS)/pimc_lane.lef $(B1_VIEWS)/pimc_lane_*.lib $(HANDOFF)/b1/pimc_lane/
+	$(call handoff_common,lane,$(B1_LANE_RESULTS),$(HANDOFF)/b1/pimc_lane,$(B1_LANE))
+	for corner in $(VIEW_CORNERS); do \
+	  $(call STAGE,top) SCRIPT=flow/scripts/views.tcl STAGE=views_b1_$$corner LANE_VIEWS=$(ROOT)/$(B1_VIEWS) \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(ROOT)/$(HANDOFF)/b1/pimc_top TIMING_VIEW=1; \
+	done
+	$(call handoff_common,top,$(B1_A0_TOP),$(HANDOFF)/b1/pimc_top)
+	cp $(B1_TOP_RESULTS)/6_final.gds $(HANDOFF)/b1/pimc_top/pimc_top.gds
+
+# Spares of both levels in both revisions. The B1 top is A0's database with the B1 lane's views.
+.PHONY: spare-report
+spare-report: $(FINAL_lane) $(FINAL_top) $(B1_LANE_RESULTS)/6_final.odb
+	@mkdir -p $(HANDOFF)
+	$(TARGETS) spare_report --database $(FINAL_lane) --revision A0 --database $(FINAL_top) --revision A0 \
+	  --database $(B1_LANE_RESULTS)/6_final.odb --revision B1 --database $(B1_A0_TOP)/6_final.odb --revision B1 \
+	  --report $(HANDOFF)/spare_report.rst

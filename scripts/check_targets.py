@@ -45,6 +45,7 @@ KIND_NAMES = {"BLOCK": "macros", "CORE_WELLTAP": "taps", "CORE_SPACER": "fill", 
               "ENDCAP_POST": "end caps", "CORE": "cells", "CORE_TIELOW": "tie cells", "CORE_TIEHIGH": "tie cells"}
 VT_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 CLOCK_GATE = re.compile(r"ICG")
+SPARE_TIE_NET = re.compile(r"spare_.+_tie_\w+")
 REPEATER = re.compile(r"(BUF|INV|HB|CKINV|CKBUF)")
 
 SLACK_FORMAT = """\
@@ -337,7 +338,7 @@ def spare_facts(design, settings):
               if name.startswith("spare_") and inst["type"] not in TIE_TYPES}
     ties = [name for name, inst in design.insts.items() if name.startswith("spare_") and inst["type"] in TIE_TYPES]
     in_use = sorted(name for name, inst in spares.items()
-                    if any(direction == "in" and not net.startswith("spare_")
+                    if any(direction == "in" and not SPARE_TIE_NET.fullmatch(net)
                            for direction, net in inst["pins"].values()))
     placed = [inst for inst in design.insts.values() if inst["type"] != "CORE_SPACER"]
     unplaced = [name for name, inst in design.insts.items()
@@ -353,11 +354,16 @@ def spare_facts(design, settings):
     halo = float(settings.get("MACRO_HALO", 0))
     blocked = [grow(inst["box"], halo) for inst in design.insts.values() if inst["type"] == "BLOCK"]
     holdings = defaultdict(Counter)
+    busy = Counter()
+    tile_of = {}
     core = design.core
-    for inst in spares.values():
+    for name, inst in spares.items():
         box = inst["box"]
         key = (int(((box[0] + box[2]) / 2 - core[0]) // tile), int(((box[1] + box[3]) / 2 - core[1]) // tile))
+        tile_of[name] = key
         holdings[key][cell_name(inst["master"])] += 1
+    for name in in_use:
+        busy[tile_of[name]] += 1
     tiles = []
     for key, box in tile_grid(design, tile):
         free = free_row_area(design, box, blocked)
@@ -366,8 +372,12 @@ def spare_facts(design, settings):
         held = holdings[key]
         lacking = sorted(set(gate_types + [SPARE_FLOP]) - set(held))
         state = "exempt" if free < EXEMPT_AREA else "short" if lacking else "ok"
-        tiles.append(dict(key=key, box=box, free=free, held=held, lacking=lacking, state=state))
-    facts.update(tile=tile, tiles=tiles)
+        tiles.append(dict(key=key, box=box, free=free, held=held, busy=busy[key], lacking=lacking, state=state))
+    # Spares in a tile without free rows are not judged, but the report still lists their tile.
+    listed = {entry["key"] for entry in tiles}
+    stray = [dict(key=key, held=holdings[key], busy=busy[key]) for key in sorted(holdings) if key not in listed]
+    facts.update(tile=tile, tiles=tiles, stray=stray, tile_of=tile_of)
+    facts["uses"] = {name: spare_use(spares[name]) for name in in_use}
 
     # Clock leaves
     clock = design.ports.get("clk", {}).get("net")
@@ -395,18 +405,18 @@ def spare_facts(design, settings):
     if update:
         targets = [inst["box"] for name, inst in registers.items() if matches(name, update)]
         members = {name: inst for name, inst in spares.items() if name.startswith("spare_update_")}
-        clusters.append(cluster_facts("update register", update, targets, members, "gates"))
+        clusters.append(cluster_facts("update register", update, targets, members, "gates", in_use))
     output = settings.get("SPARE_OUTPUT_FLOPS", "").split()
     if output:
         targets = [registers[name]["box"] for name in registers
                    if matches(name, output) and origins[name] == "ungated"]
         members = {name: inst for name, inst in spares.items() if name.startswith("spare_output_")}
-        clusters.append(cluster_facts("ungated output-stage flops", output, targets, members, "flops"))
+        clusters.append(cluster_facts("ungated output-stage flops", output, targets, members, "flops", in_use))
     facts["clusters"] = clusters
     return facts
 
 
-def cluster_facts(what, patterns, targets, members, unit):
+def cluster_facts(what, patterns, targets, members, unit, in_use):
     reaches = sorted(min((distance(inst["box"], box) for box in targets), default=math.inf)
                      for inst in members.values())
     spread = []
@@ -416,11 +426,37 @@ def cluster_facts(what, patterns, targets, members, unit):
                    max(box[2] for box in boxes), max(box[3] for box in boxes))
         spread = sorted(distance(box, outline) for box in targets)
     return dict(what=what, patterns=patterns, targets=len(targets), members=len(members), spread=spread,
-                types=Counter(cell_name(inst["master"]) for inst in members.values()), reaches=reaches, unit=unit)
+                types=Counter(cell_name(inst["master"]) for inst in members.values()), reaches=reaches, unit=unit,
+                busy=sum(1 for name in members if name in in_use))
+
+
+def spare_use(inst):
+    """The nets of a spare in use other than its tie net, and what they serve."""
+    nets = []
+    for pin, (direction, net) in sorted(inst["pins"].items()):
+        if direction == "supply" or SPARE_TIE_NET.fullmatch(net) or (net == "-" and direction == "out"):
+            continue
+        nets.append((pin, "open" if net == "-" else net))
+    purposes = []
+    for _, net in nets:
+        if not net.startswith("b1_"):
+            continue
+        rounding = re.match(r"b1_round_([iq])_", net)
+        if rounding:
+            purpose = f"rounding of the {rounding.group(1).upper()} part"
+        elif re.match(r"b1_(clip_|not_status)", net):
+            purpose = "clip flag"
+        else:
+            purpose = "unknown b1_* net"
+        if purpose not in purposes:
+            purposes.append(purpose)
+    # b1_* nets come first, since they say what the spare was taken for.
+    nets.sort(key=lambda entry: not entry[1].startswith("b1_"))
+    return dict(purpose=" and ".join(purposes) or "no b1_* net", nets=nets)
 
 
 def judge_spares(facts, verdict):
-    level = facts["level"]
+    level = facts["label"]
     spares = facts["spares"]
     verdict.note(level, f"{facts['stage']}; spares are the spare_* instances of flow/scripts/spares.tcl, "
                         f"without their {len(facts['ties'])} tie cells")
@@ -499,38 +535,76 @@ def table(headings, rows):
     return lines + [rule, ""]
 
 
+def spare_origin(name):
+    if name.startswith("spare_update_"):
+        return "update cluster"
+    if name.startswith("spare_output_"):
+        return "output cluster"
+    return "uniform set"
+
+
 def spare_text(all_facts):
-    lines = ["Spare cells", "===========", "",
+    lines = [".. Written by scripts/check_targets.py spare_report.", "",
+             "Spare cells", "===========", "",
              "Spares are the ``spare_*`` cells that ``flow/scripts/spares.tcl`` places for metal-only changes.",
              f"Each tile of rows holds a uniform set of one {SPARE_FLOP} and one gate of each ``SPARE_GATES`` type,",
              "and the B1 clusters sit beside the registers that B1 changes. A spare is in use once an input leaves",
              "its tie net. Tiles are numbered by column and row from the core origin, and distances are edge to",
-             "edge.", ""]
+             "edge. B1 is a metal-only stepping built from spares, and the nets that it adds are named ``b1_*``.", ""]
     for facts in all_facts:
-        title = f"{facts['level']} ({facts['stage']})"
+        title = f"{facts['level']} {facts['revision']} ({facts['stage']})"
         share = 100 * len(facts["spares"]) / facts["placed"]
         lines += [title, "-" * len(title), "",
-                  f"{len(facts['spares'])} spares and {len(facts['ties'])} tie cells among {facts['placed']} placed "
-                  f"instances, not counting fill. Spares are {share:.2f}% of them, and {len(facts['in_use'])} "
-                  "are in use.", ""]
+                  f"Read from ``{facts['path']}``. {len(facts['spares'])} spares and {len(facts['ties'])} tie cells "
+                  f"among {facts['placed']} placed instances, not counting fill. Spares are {share:.2f}% of them, and "
+                  f"{len(facts['in_use'])} are in use.", ""]
+        revision = facts["revision"]
+        if facts["lanes"] and revision != "A0":
+            lines += [f"{revision} changes no top cell, and its top is the A0 top database with the {revision} lane "
+                      f"views. This section therefore reads a top database under the label {revision}, and its "
+                      "spares are those of A0."]
+        if facts["same_as"]:
+            lines += [f"It reads the same database as the {facts['same_as']} section."]
+        if facts["lanes"]:
+            lines += [f"The {facts['lanes']} lanes are macros here, and the spares inside them are counted in the "
+                      "lane sections.", ""]
+        elif facts["same_as"]:
+            lines += [""]
+        if revision == "A0" and facts["in_use"]:
+            lines += ["Note that the database is labelled A0 but has spares in use.", ""]
+        if revision != "A0" and not facts["lanes"] and not facts["in_use"]:
+            lines += [f"Note that the database is labelled {revision} but has no spare in use.", ""]
+        if revision != "A0" and facts["lanes"] and facts["in_use"]:
+            lines += [f"Note that {revision} changes no top cell, but this top has spares in use.", ""]
+
+        # Types
         order = facts["gate_types"] + [SPARE_FLOP] + facts["odd"]
         lines += table(["type", "count"], [(kind, facts["types"][kind]) for kind in order])
-        headings = ["tile", "x (um)", "y (um)", "free rows (um2)", "flops", "gates", "state"]
+
+        # Tiles
         rows = []
         for tile in facts["tiles"]:
             box = tile["box"]
-            gates = sum(count for kind, count in tile["held"].items() if kind != SPARE_FLOP)
             state = "lacks " + " ".join(tile["lacking"]) if tile["state"] == "short" else tile["state"]
-            rows.append((f"{tile['key'][0]},{tile['key'][1]}", f"{box[0]:.1f}-{box[2]:.1f}",
-                         f"{box[1]:.1f}-{box[3]:.1f}", f"{tile['free']:.0f}", tile["held"][SPARE_FLOP], gates, state))
-        lines += table(headings, rows)
+            rows.append([f"{tile['key'][0]},{tile['key'][1]}", f"{box[0]:.1f}-{box[2]:.1f}",
+                         f"{box[1]:.1f}-{box[3]:.1f}", f"{tile['free']:.0f}"] +
+                        [tile["held"][kind] for kind in order] + [tile["busy"], state])
+        for tile in facts["stray"]:
+            rows.append([f"{tile['key'][0]},{tile['key'][1]}", "-", "-", "0"] +
+                        [tile["held"][kind] for kind in order] + [tile["busy"], "no free rows"])
+        rows.append(["all", "", "", ""] + [facts["types"][kind] for kind in order] + [len(facts["in_use"]), ""])
+        lines += [f"Spares of each type by tile of {facts['tile']:g} um:", ""]
+        lines += table(["tile", "x (um)", "y (um)", "free rows (um2)"] + order + ["in use", "state"], rows)
+
+        # Clusters and leaves
         if facts["clusters"]:
             rows = [(cluster["what"], cluster["targets"], cluster["members"],
                      " ".join(f"{kind} {count}" for kind, count in sorted(cluster["types"].items())),
+                     cluster["busy"],
                      f"{cluster['reaches'][-1]:.1f}" if cluster["reaches"] else "-",
                      f"{sum(1 for value in cluster['spread'] if value <= CLUSTER_REACH)}" if cluster["spread"] else "-",
                      f"{cluster['spread'][-1]:.1f}" if cluster["spread"] else "-") for cluster in facts["clusters"]]
-            lines += table(["cluster beside", "flops", "spares", "types", "farthest spare (um)",
+            lines += table(["cluster beside", "flops", "spares", "types", "in use", "farthest spare (um)",
                             f"flops within {CLUSTER_REACH:g} um", "farthest flop (um)"], rows)
             lines += ["A spare's distance is to the nearest of the flops, and a flop's to the outline of the cluster.",
                       ""]
@@ -542,6 +616,32 @@ def spare_text(all_facts):
                       "ungated clock leaf.", ""]
         else:
             lines += ["The database has no clock tree, so the ungated leaves are not known yet.", ""]
+
+        # Spares in use
+        uses = facts["uses"]
+        if uses:
+            purposes = defaultdict(Counter)
+            for name, use in uses.items():
+                purposes[use["purpose"]][cell_name(facts["spares"][name]["master"])] += 1
+            lines += ["Spares in use by purpose:", ""]
+            lines += table(["used for", "spares", "types"],
+                           [(purpose, sum(kinds.values()), " ".join(f"{kind} {count}"
+                                                                    for kind, count in sorted(kinds.items())))
+                            for purpose, kinds in sorted(purposes.items())])
+            rows = []
+            for name in sorted(uses, key=lambda name: (uses[name]["purpose"], name)):
+                key = facts["tile_of"][name]
+                rows.append((f"``{name}``", cell_name(facts["spares"][name]["master"]), f"{key[0]},{key[1]}",
+                             spare_origin(name), uses[name]["purpose"],
+                             " ".join(f"``{pin}={net}``" for pin, net in uses[name]["nets"])))
+            lines += ["Each spare in use, with the nets on its pins other than its tie net:", ""]
+            lines += table(["instance", "type", "tile", "from", "used for", "nets"], rows)
+        else:
+            lines += ["No spare is in use.", ""]
+        free = Counter(facts["types"])
+        free.subtract(cell_name(facts["spares"][name]["master"]) for name in facts["in_use"])
+        lines += [f"Free: {', '.join(f'{kind} {free[kind]}' for kind in order)}, "
+                  f"{len(facts['spares']) - len(facts['in_use'])} in all.", ""]
     return "\n".join(lines)
 
 
@@ -549,14 +649,45 @@ def check_spare_report(arguments, verdict):
     configs = arguments.config_list or [None] * len(arguments.database)
     if len(configs) != len(arguments.database):
         raise CannotRun("give one --config per --database, or none")
+    revisions = arguments.revision or ["A0"] * len(arguments.database)
+    if len(revisions) != len(arguments.database):
+        raise CannotRun(f"give one --revision per --database, or none ({len(revisions)} for "
+                        f"{len(arguments.database)} databases)")
+    for revision in revisions:
+        if not re.fullmatch(r"[A-Z]\d+", revision):
+            raise CannotRun(f"--revision {revision!r} is not a stepping name such as A0 or B1")
+    if len(set(zip(map(os.path.realpath, arguments.database), revisions))) < len(revisions):
+        raise CannotRun("a database is given twice with the same --revision")
+
+    # A database given under two revisions is read once.
+    read = {}
     collected = []
-    for database, config in zip(arguments.database, configs):
-        design = load(database)
-        settings = level_settings(design, config)
-        for key in ("SPARE_GATES", "SPARE_TILE"):
-            if key not in settings:
-                raise CannotRun(f"the flow settings of {design.name} have no {key}")
-        facts = spare_facts(design, settings)
+    for database, config, revision in zip(arguments.database, configs, revisions):
+        source = (os.path.realpath(database), config)
+        if source not in read:
+            design = load(database)
+            settings = level_settings(design, config)
+            for key in ("SPARE_GATES", "SPARE_TILE"):
+                if key not in settings:
+                    raise CannotRun(f"the flow settings of {design.name} have no {key}")
+            facts = spare_facts(design, settings)
+            facts["lanes"] = sum(1 for inst in design.insts.values() if inst["master"] == LANE_MASTER)
+            path = os.path.abspath(database)
+            facts["path"] = os.path.relpath(path, ROOT) if path.startswith(ROOT + os.sep) else path
+            read[source] = (facts, f"{facts['level']} {revision}")
+            same_as = None
+        else:
+            facts, same_as = read[source]
+        facts = dict(facts, revision=revision, label=f"{facts['level']} {revision}", same_as=same_as)
+        b1_nets = sum(1 for use in facts["uses"].values() for _, net in use["nets"] if net.startswith("b1_"))
+        if revision == "A0" and facts["in_use"]:
+            verdict.note(facts["label"], f"labelled A0, but {len(facts['in_use'])} spares are in use "
+                                         f"({b1_nets} b1_* pins)")
+        if revision != "A0" and not facts["lanes"] and not facts["in_use"]:
+            verdict.note(facts["label"], f"labelled {revision}, but no spare of the lane is in use")
+        if revision != "A0" and facts["lanes"] and facts["in_use"]:
+            verdict.note(facts["label"], f"{revision} changes no top cell, but {len(facts['in_use'])} spares of the "
+                                         "top are in use")
         judge_spares(facts, verdict)
         collected.append(facts)
     if arguments.report:
@@ -855,6 +986,8 @@ def main():
                                      help="the level's flow config.mk (default flow/NAME/config.mk)")
         if key == "spare_report":
             command.add_argument("--report", help="where to write the spare-cell report")
+            command.add_argument("--revision", action="append", default=[],
+                                 help="the stepping of each --database in turn, such as A0 or B1 (default A0)")
         if key == "ir_share":
             command.add_argument("--limits", help="the level's limits file (default signoff/NAME.limits.toml)")
             command.add_argument("--drop", type=float, help="with --make-bad-input, a made-up drop in percent")

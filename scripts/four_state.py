@@ -33,8 +33,14 @@ def blackbox_stubs(cells, models):
     return "\n".join(lines) + "\n"
 
 
-def elaborate(design, work):
+def elaborate(design, work, rtl=None):
     sources = [os.path.join(ROOT, path) for path in design["files"]]
+    if rtl:
+        sources = [os.path.join(os.path.abspath(rtl), os.path.relpath(path, os.path.join(ROOT, "rtl")))
+                   if path.startswith(os.path.join(ROOT, "rtl") + os.sep) else path for path in sources]
+        missing = [path for path in sources if not os.path.exists(path)]
+        if missing:
+            raise CheckError(f"{len(missing)} RTL files missing under {rtl}, first {missing[0]}")
     text = "\n".join(open(path).read() for path in sources)
     kit_names = set(re.findall(r"\b(\w+_ASAP7_75t_\w+)\s+\w+\s*\(", text))
     cells = kit_cells(kit_names)
@@ -65,6 +71,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", help="simulate this elaborated netlist instead of elaborating the RTL")
     parser.add_argument("--work", help="folder for generated files (default build/scan/four_state)")
+    parser.add_argument("--rtl", help="take the design's files from this copy of rtl/ (the B1 patched RTL)")
     args = parser.parse_args()
 
     started = time.time()
@@ -72,7 +79,7 @@ def main():
     os.makedirs(work, exist_ok=True)
     design = json.load(open(os.path.join(ROOT, "design.json")))
     try:
-        elaborated, kit_models, models, modules = elaborate(design, work)
+        elaborated, kit_models, models, modules = elaborate(design, work, args.rtl)
         print(f"four_state: Yosys elaborated {design['top']} into {modules} modules "
               f"in {time.time() - started:.0f} s")
         if args.netlist:

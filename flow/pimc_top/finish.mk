@@ -32,6 +32,9 @@ export HOLD_MARGIN = 10
 export HOLD_BUFFER_PERCENT = 100
 # Repair on extracted parasitics after routing keeps this much hold slack at both corners.
 export ECO_HOLD_MARGIN = 5
+# Slew and capacitance margin of the repair at global routing, in percent. A 140 um net in
+# u_tx_align had 26.2 fF estimated and 32.4 fF extracted, and missed the 250 ps slew limit.
+export REPAIR_MARGIN = 25
 
 # Routing
 # Adjustments are the share of each layer's tracks kept from global routing.

@@ -178,7 +178,11 @@ check "M1 and base layers" $logs/eco_b1_layers.log $::env(PYTHON_EXE) \
 # Router DRC of the changed nets
 # The router's checker runs over the pins of the changed nets, padded by 1 um, in the spliced
 # lane with the M1 patches in place. Overlapping regions are merged first. A violation that
-# names a changed net, or names none, fails the check.
+# names a changed net, or names none, fails the check, with one kind set apart: corner spacing
+# (two convex corners under 20 nm apart). The checker finds that kind between held nets in A0
+# itself, which passes the sign-off deck, so it is stricter there than the deck. Corner-spacing
+# findings on changed nets are listed in the report and left to the sign-off DRC run on the
+# B1 GDS, which must pass.
 set regions {}
 foreach name $changed {
   set box {}
@@ -222,6 +226,7 @@ while {$merged} {
 }
 set started [clock seconds]
 set on_changed 0
+set corners 0
 set elsewhere 0
 set out [open $reports/b1_changed_drc.txt w]
 set index 0
@@ -244,17 +249,20 @@ foreach box $regions {
           set hit 1
         }
       }
-      incr on_changed $hit
+      set corner [string match -nocase "*corner*spacing*" $kind]
+      incr on_changed [expr {$hit && !$corner}]
+      incr corners [expr {$hit && $corner}]
       incr elsewhere [expr {!$hit}]
-      puts $out "[expr {$hit ? "changed" : "held"}] $kind: [join $sources] (region $box)"
+      puts $out "[expr {$hit ? ($corner ? "changed, left to the deck" : "changed") : "held"}] $kind: [join $sources] (region $box)"
     }
   }
   close $handle
 }
 close $out
 say "router DRC over [llength $regions] regions took [expr {[clock seconds] - $started}] s:\
-  $on_changed violations on changed nets, $elsewhere elsewhere"
-if {$on_changed || $listed != $on_changed + $elsewhere} {
+  $on_changed violations on changed nets, $corners corner-spacing findings on changed nets left to\
+  the sign-off deck, $elsewhere elsewhere"
+if {$on_changed || $listed != $on_changed + $corners + $elsewhere} {
   lappend failed "router DRC of the changed nets"
   say "router DRC of the changed nets failed, see $reports/b1_changed_drc.txt"
 }

@@ -1,9 +1,15 @@
-# Repair on extracted parasitics of the routed database, with an incremental route
+# Repair on extracted parasitics of the routed database, then routing again
 # Global routing repairs on its own estimates, and the extracted wires can differ from them by
-# tens of picoseconds on a long net. This stage extracts the routed database, and where hold,
-# setup or the slew and capacitance limits miss, repairs them with the other cells locked in
-# place, takes the wires off every net whose pins changed and routes those nets again. A
-# database that meets every target is written unchanged.
+# tens of picoseconds on a long net (a port net of the top read 39 ps slower at global route
+# than extracted). This stage extracts the routed database. Where setup or hold misses, or a
+# slew or capacitance limit is broken, it repairs with the other cells locked in place and
+# routes the design again from the incremental global route. A database that misses nothing is
+# written unchanged.
+#
+# The detailed router of this OpenROAD does not route the changed nets alone: with the other
+# nets' wires kept, a trial on the routed top had 53,302 violations after a fifth of its first
+# pass and took as long as a full route. So every signal wire is taken off and the router starts
+# from the guides, which costs a full detailed route (about 80 minutes for the top on 8 threads).
 
 source $::env(PROJECT_ROOT)/flow/scripts/common.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/late_stage.tcl
@@ -43,7 +49,7 @@ lassign [standing "before:"] setup hold electrical
 report_checks -scenes fast -path_delay min -group_path_count 5 -digits 1 > $reports/5_3_eco_before.rpt
 report_check_types -max_slew -max_capacitance -violators -digits 1 >> $reports/5_3_eco_before.rpt
 
-if {$setup >= 0 && $hold >= $::env(ECO_HOLD_MARGIN) && $electrical == 0} {
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "eco_repair: nothing to repair"
   save_stage 5_3_eco
   exit
@@ -81,7 +87,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-repair_design -slew_margin 10 -cap_margin 10
+set margin [expr {[info exists ::env(REPAIR_MARGIN)] ? $::env(REPAIR_MARGIN) : 10}]
+repair_design -slew_margin $margin -cap_margin $margin
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer,vt_swap" -skip_pin_swap
 }
@@ -101,7 +108,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Wires off the nets whose pins changed, or whose cells moved
+# Nets whose pins changed, or whose cells moved
 set after [net_pins]
 set touched {}
 dict for {name pins} $after {
@@ -118,18 +125,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
 }
-puts "eco_repair: [dict size $touched] nets touched, $rerouted to route again"
+puts "eco_repair: [dict size $touched] nets touched"
 global_route -end_incremental
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "eco_repair: wires of $cleared more nets taken off for the detailed route"
 
 detailed_route -output_drc $reports/5_3_eco_drc.rpt -output_maze $results/maze_eco.log \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 10 -verbose 1

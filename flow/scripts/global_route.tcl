@@ -19,10 +19,13 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair
+# The margin on slew and capacitance is REPAIR_MARGIN percent, 10 unless a level sets it. On
+# long nets the extracted wire capacitance can exceed the global-route estimate by a quarter.
+set margin [expr {[info exists ::env(REPAIR_MARGIN)] ? $::env(REPAIR_MARGIN) : 10}]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $margin -cap_margin $margin
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,vt_swap" \
   -skip_pin_swap
 # Hold repair may stop at its buffer budget, which leaves the rest to later stages.
@@ -31,7 +34,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_per
 }
 # Setup repair may take out repeaters on long nets (its unbuffer move), so electrical repair
 # runs again on what it left.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $margin -cap_margin $margin
 
 global_route -start_incremental
 set_placement_padding -global -left 0 -right 0

@@ -29,14 +29,21 @@ set_max_transition 250 [current_design]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Flow margin on input hold
+# Global-route estimates put up to 39 ps more delay on a long port net than extraction finds
+# (scan_in[18] to the RX staging register, record 'Top closure run'), and the flow repairs hold
+# on those estimates. Hold repair therefore sees the inputs 30 ps earlier than their budget.
+# Sign-off's SDCs and the timing views keep the budget of 0.
+set early [expr {[info exists ::env(TIMING_VIEW)] ? 0 : -30}]
+
 # TX interface, west edge
 set_input_delay {*}$outside -max 460 [get_ports tx_in_*]
-set_input_delay {*}$outside -min 0 [get_ports tx_in_*]
+set_input_delay {*}$outside -min $early [get_ports tx_in_*]
 
 # RX interface, east edge
 # The RX DFE sits across the die, so both directions get 660 ps outside.
 set_input_delay {*}$outside -max 660 [get_ports rx_in_*]
-set_input_delay {*}$outside -min 0 [get_ports rx_in_*]
+set_input_delay {*}$outside -min $early [get_ports rx_in_*]
 set_output_delay {*}$outside -max 660 [get_ports rx_out_*]
 set_output_delay {*}$outside -min 0 [get_ports rx_out_*]
 
@@ -44,11 +51,11 @@ set_output_delay {*}$outside -min 0 [get_ports rx_out_*]
 # The chains are idle in functional mode. Their ports get half a cycle so that no endpoint is
 # left unconstrained.
 set_input_delay {*}$outside -max 500 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min $early [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_input_delay {*}$outside -max 500 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -min $early [get_ports scan_en]
 
 # Reset
 # rst_n is asynchronous to clk and enters through the two-flop synchronizer in pimc_reset. It is
