@@ -81,12 +81,62 @@ them in a lane-side capture register, a hold for the frame, the bus stages
 and an east-end hold that all four lanes load together ahead of the port
 register at ``T + 96``.
 
+Scan
+----
+
+Scan shift runs at 200 MHz with ``scan_en`` high. Every scan flop is an
+``SDFHx1``, which has only an inverting output, so a chain with an odd number
+of flops delivers its data inverted. ``scan_in[i]`` feeds chain ``i`` and
+``scan_out[i]`` ends it.
+
+==========  ===========================  =============  =========================
+chains      where                        flops          in and out
+==========  ===========================  =============  =========================
+0 to 15     lane ``j`` chain ``k`` is    1,711 or       through the lane's
+            chain ``4j + k``             1,712 each     ``scan_in[k]``, ``scan_out[k]``
+16 to 19    the top's own registers      731 or 732     top ports
+==========  ===========================  =============  =========================
+
+The lane's chains are stitched in four upright slices of the lane, and inside
+each slice clock group by clock group, so that few shift paths cross between
+the branches of two clock gates. The lengths above are those of the lane of
+the second closure run and of the closure top (``scan_chains.txt`` in each
+level's reports). In B1 the clip flag's flop joins one lane chain next to a
+flop on the same clock leaf. That chain grows by one flop and changes its
+polarity, and the B1 scan shift check traces which one it is.
+
+Register map
+------------
+
+The registers, packets and status words are in the interface description
+(*Status words*). B1 adds one bit: lane status bit 3 is the sticky output clip
+flag, which A0 reads as 0. Software that reads status must ignore bit 3 on A0
+or treat it as never set.
+
+SRAM estimates
+--------------
+
+The kit gives the fakeram SRAMs one typical Liberty view, which every corner
+reads. Their timing arcs carry twice the OCV derate of the standard cells
+(0.90 early and 1.10 late) at every corner, and their power and the IR drop
+figures count only what that view states. Timing into and out of the SRAMs,
+the lane's and the top's power and both levels' IR figures are therefore
+estimates where they include the SRAMs.
+
 Hand-off views
 --------------
 
-The Makefile builds, for each level, the GDS, LEF, Liberty at the slow, typical
-and fast corners, the netlist, SPEF and the SDC of each mode. The SRAM
-figures rest on the kit's typical-only fakeram views and are estimates.
+``make handoff`` builds, for each level, the GDS, the LEF, Liberty at the slow,
+typical and fast corners, the netlist, a SPEF for each corner and the SDC of
+each mode (``func`` and ``shift``) in ``build/handoff``. ``make b1-handoff``
+does the same for B1 in ``build/handoff/b1``. The kit has one set of
+extraction rules, so the three SPEF files of a level hold the same
+extraction. The mode SDCs are written by OpenSTA from the project's
+constraints on the final database, so that the registers' mean clock
+arrival, to which the port budgets refer, stands in them as a resolved
+reference. Each folder's ``MANIFEST`` lists its files and the databases that
+the build leaves in ``build/``. The spare-cell report of both levels and both
+steppings is ``build/handoff/spare_report.rst``.
 
 B1 stepping
 -----------

@@ -227,17 +227,22 @@ b1-lane-signoff: $(B1_LANE_RESULTS)/6_final.gds $(B1_SYNTH_RESULTS)/1_synth.v $(
 b1-top-signoff: $(B1_TOP_RESULTS)/6_final.gds $(B1_RTL)/.patched $(B1_CASES)/.generated
 	$(SIGNOFF) signoff/pimc_top_b1.toml --out $(BUILD)/signoff/pimc_top_b1
 
-b1-signoff:
+# $(1) name for the log lines, $(2) targets. Every target runs, and the last line counts them.
+define b1_steps
 	@passed=0; failed=0; \
-	for step in b1-lane-signoff b1-top-signoff; do \
+	for step in $(2); do \
 	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "b1-signoff: $$step passed"; \
+	    passed=$$((passed + 1)); echo "$(1): $$step passed"; \
 	  else \
-	    failed=$$((failed + 1)); echo "b1-signoff: $$step FAILED"; \
+	    failed=$$((failed + 1)); echo "$(1): $$step FAILED"; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[[ $$failed == 0 ]]
+endef
+
+b1-signoff:
+	$(call b1_steps,b1-signoff,b1-lane-signoff b1-top-signoff)
 
 # Own checks on B1: scan shift of the lane's chains, flat timing of A0's top with the B1 lane, and
 # the four-state simulation of the patched RTL. The top's netlist is A0's, so its own chains are
@@ -255,16 +260,7 @@ b1-four-state: $(B1_RTL)/.patched
 	python3 scripts/four_state.py --rtl $(B1_RTL) --work $(B1_WORK)/scan/four_state
 
 b1-own:
-	@passed=0; failed=0; \
-	for step in b1-scan b1-flat-timing b1-four-state; do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "b1-own: $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "b1-own: $$step FAILED"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[[ $$failed == 0 ]]
+	$(call b1_steps,b1-own,b1-scan b1-flat-timing b1-four-state)
 
 # Hand-off of B1. The lane's views come from the B1 lane. The top's database is A0's, so its
 # netlist, SPEF and SDC are A0's, its Liberty is written again with the B1 lane's views, and its

@@ -11,12 +11,13 @@ for mutant in nlms_small_valid_high nlms_small_valid_low delay_issued_valid_no_r
   python3 "$root/formal/make_mutant.py" "$mutant" || status=1
 done
 
-# run one sby task and compare its final verdict with the expected one
+# run one sby task and compare its final verdict with the expected one; a fourth argument
+# raises the time limit from an hour
 run() {
-  local file=$1 task=$2 expected=$3
+  local file=$1 task=$2 expected=$3 limit=${4:-3600}
   local log="$build/${file%.sby}_$task.log"
   local start=$SECONDS
-  (cd "$root/formal" && timeout 3600 sby -f --prefix "../build/formal/${file%.sby}" "$file" "$task") > "$log" 2>&1
+  (cd "$root/formal" && timeout "$limit" sby -f --prefix "../build/formal/${file%.sby}" "$file" "$task") > "$log" 2>&1
   local verdict
   verdict=$(grep -o 'DONE ([A-Z]*' "$log" | tail -1 | cut -c7-)
   verdict=${verdict:-NONE}
@@ -43,7 +44,8 @@ else
 fi
 
 # NLMS, under the schedule assumption that the lane proof discharges
-run nlms_small_valid.sby mutant PASS
+# abc pdr took 57 minutes on this task (record 'Mutant proofs'), so it gets three hours.
+run nlms_small_valid.sby mutant PASS 10800
 run nlms_small_valid.sby no_assumption FAIL
 run nlms_small_valid.sby bad_mutant FAIL
 run lane_schedule.sby lane PASS

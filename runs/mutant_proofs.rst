@@ -115,6 +115,6 @@ limit. ``abc pdr`` finished:
 
 With the schedule assumption that ``lane_schedule.sby`` proves on the lane,
 the ``small_valid`` mutant changes no output of the NLMS, so both survivors
-are proved equivalent. ``formal/run_proofs.sh`` still stops this task after an
-hour, so as written it reports it as a miss; the limit must be raised to
-repeat the proof.
+are proved equivalent. ``formal/run_proofs.sh`` stopped this task after an
+hour when it was run, and reported it as a miss. It now gives the task three
+hours; the script has not been run again with that limit.
