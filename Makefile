@@ -98,7 +98,12 @@ $(eval $(call layout_stage,lane,5_2_route,flow/scripts/detail_route.tcl,5_1_grt.
 $(eval $(call layout_stage,lane,5_3_eco,flow/scripts/eco_repair.tcl,5_2_route.odb,,$(FINISH_lane)))
 $(eval $(call layout_stage,lane,6_final,flow/scripts/final.tcl,5_3_eco.odb,,$(FINISH_lane)))
 
-$(RESULTS_lane)/6_final.gds: $(RESULTS_lane)/6_final.odb
+# KLayout reads a wire of several points as one polyline, which can end 6 nm short of the last
+# segment that the database draws, so every wire is streamed as two-point segments.
+SPLIT_DEF := flow/scripts/def_segments.py
+
+$(RESULTS_lane)/6_final.gds: $(RESULTS_lane)/6_final.odb $(SPLIT_DEF)
+	python3 $(SPLIT_DEF) $(RESULTS_lane)/6_final.def
 	$(call ORFS,lane) do-gds "SC_LEF=$(GDS_CELL_LEFS)"
 
 .PHONY: lane-synth lane-floorplan lane-place lane-gplace lane-chains lane-cts lane-grt lane-route lane-final
@@ -162,7 +167,8 @@ $(eval $(call layout_stage,top,5_2_route,flow/scripts/detail_route.tcl,5_1_grt.o
 $(eval $(call layout_stage,top,5_3_eco,flow/scripts/eco_repair.tcl,5_2_route.odb,,$(FINISH_top)))
 $(eval $(call layout_stage,top,6_final,flow/scripts/final.tcl,5_3_eco.odb,,$(FINISH_top)))
 
-$(RESULTS_top)/6_final.gds: $(RESULTS_top)/6_final.odb $(LANE_VIEW_FILES)
+$(RESULTS_top)/6_final.gds: $(RESULTS_top)/6_final.odb $(LANE_VIEW_FILES) $(SPLIT_DEF)
+	python3 $(SPLIT_DEF) $(RESULTS_top)/6_final.def
 	$(call ORFS,top) do-gds "SC_LEF=$(GDS_CELL_LEFS)"
 
 $(HASHES)/top/2_1_floorplan.sha: $(LANE_VIEW_FILES)

@@ -161,8 +161,9 @@ $(B1_HASHES)/lane.sha: $(B1_ROUTE_SCRIPT) $(B1_ROUTE_FILES) $(COMMON_lane) $(FIN
 $(addprefix $(B1_LANE_RESULTS)/6_final.,def v spef sdc): $(B1_LANE_RESULTS)/6_final.odb ;
 
 # The merge writes its log into the flow's log folder, which must exist beforehand.
-$(B1_LANE_RESULTS)/6_final.gds: $(B1_LANE_RESULTS)/6_final.odb
+$(B1_LANE_RESULTS)/6_final.gds: $(B1_LANE_RESULTS)/6_final.odb $(SPLIT_DEF)
 	mkdir -p $(B1_LANE)/logs/asap7/pimc_lane/base
+	python3 $(SPLIT_DEF) $(B1_LANE_RESULTS)/6_final.def
 	$(call B1_ORFS,lane,$(B1_LANE)) do-gds "SC_LEF=$(GDS_CELL_LEFS)"
 
 # Lane views, by A0's rule: one session a corner, and the lane's GDS beside them
@@ -188,6 +189,7 @@ $(B1_TOP_RESULTS)/6_final.gds: $(B1_HASHES)/top.sha
 	rm -rf $(B1_TOP)
 	mkdir -p $(B1_TOP_RESULTS) $(B1_TOP)/logs/asap7/pimc_top/base
 	cp $(B1_A0_TOP)/6_final.def $(B1_TOP_RESULTS)/6_final.def
+	python3 $(SPLIT_DEF) $(B1_TOP_RESULTS)/6_final.def
 	$(call B1_ORFS,top,$(B1_TOP)) do-gds "SC_LEF=$(GDS_CELL_LEFS)" LANE_VIEWS=$(ROOT)/$(B1_VIEWS)
 
 $(B1_HASHES)/top.sha: $(B1_VIEW_FILES) $(CONFIG_top) flow/pimc_top/finish.mk FORCE

@@ -117,4 +117,10 @@ With the schedule assumption that ``lane_schedule.sby`` proves on the lane,
 the ``small_valid`` mutant changes no output of the NLMS, so both survivors
 are proved equivalent. ``formal/run_proofs.sh`` stopped this task after an
 hour when it was run, and reported it as a miss. It now gives the task three
-hours; the script has not been run again with that limit.
+hours, and a run of the whole script with that limit (commit af1110a, one
+thread beside other runs) gave every verdict as expected::
+
+    ok    nlms_small_valid.sby mutant: PASS as expected (3415 s)
+    ok    nlms_small_valid.sby no_assumption: FAIL as expected (13 s)
+    ok    nlms_small_valid.sby bad_mutant: FAIL as expected (4 s)
+    ok    lane_schedule.sby lane: PASS as expected (118 s)
