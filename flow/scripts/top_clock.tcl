@@ -55,13 +55,14 @@ set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
 
 # Trunk wires
-# Trunk and delay-chain nets get double width and spacing. The nets from the taps stay plain,
-# because with the rule the router found no access to a lane's M5 clock pin (DRT-0073). The rule
-# goes on as each net is made, since the placement estimates count its width (about 30 ps less
-# insertion at SS) and the balancing below must see it.
+# Trunk and delay-chain nets get triple width and double spacing. The deck forbids a width of an
+# even multiple of the minimum on M4 and M5 (M4.W.3, M5.W.3), which double width broke at 24 wire
+# ends in the closure top. The nets from the taps stay plain, because with the rule the router
+# found no access to a lane's M5 clock pin (DRT-0073). The rule goes on as each net is made,
+# since the placement estimates count its width and the balancing below must see it.
 set trunk_rule NULL
 if {$::env(CLOCK_TRUNK_NDR)} {
-  create_ndr -name clock_trunk -width *2 -spacing *2
+  create_ndr -name clock_trunk -width *3 -spacing *2
   set trunk_rule [$block findNonDefaultRule clock_trunk]
 }
 
