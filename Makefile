@@ -99,12 +99,17 @@ $(eval $(call layout_stage,lane,5_3_eco,flow/scripts/eco_repair.tcl,5_2_route.od
 $(eval $(call layout_stage,lane,6_final,flow/scripts/final.tcl,5_3_eco.odb,,$(FINISH_lane)))
 
 # KLayout reads a wire of several points as one polyline, which can end 6 nm short of the last
-# segment that the database draws, so every wire is streamed as two-point segments.
-SPLIT_DEF := flow/scripts/def_segments.py
+# segment that the database draws. wire_ends.py finds those ends in the database and adds their
+# metal to the GDS. $(1) results folder
+WIRE_ENDS := flow/scripts/wire_ends.py
+define wire_ends
+	openroad -python -no_splash -exit $(WIRE_ENDS) find $(1)/6_final.odb $(1)/wire_ends.txt
+	$(PYTHON_EXE) $(WIRE_ENDS) patch $(1)/6_final.gds $(1)/wire_ends.txt
+endef
 
-$(RESULTS_lane)/6_final.gds: $(RESULTS_lane)/6_final.odb $(SPLIT_DEF)
-	python3 $(SPLIT_DEF) $(RESULTS_lane)/6_final.def
+$(RESULTS_lane)/6_final.gds: $(RESULTS_lane)/6_final.odb $(WIRE_ENDS)
 	$(call ORFS,lane) do-gds "SC_LEF=$(GDS_CELL_LEFS)"
+	$(call wire_ends,$(RESULTS_lane))
 
 .PHONY: lane-synth lane-floorplan lane-place lane-gplace lane-chains lane-cts lane-grt lane-route lane-final
 lane-synth: $(RESULTS_lane)/1_synth.odb
@@ -167,9 +172,9 @@ $(eval $(call layout_stage,top,5_2_route,flow/scripts/detail_route.tcl,5_1_grt.o
 $(eval $(call layout_stage,top,5_3_eco,flow/scripts/eco_repair.tcl,5_2_route.odb,,$(FINISH_top)))
 $(eval $(call layout_stage,top,6_final,flow/scripts/final.tcl,5_3_eco.odb,,$(FINISH_top)))
 
-$(RESULTS_top)/6_final.gds: $(RESULTS_top)/6_final.odb $(LANE_VIEW_FILES) $(SPLIT_DEF)
-	python3 $(SPLIT_DEF) $(RESULTS_top)/6_final.def
+$(RESULTS_top)/6_final.gds: $(RESULTS_top)/6_final.odb $(LANE_VIEW_FILES) $(WIRE_ENDS)
 	$(call ORFS,top) do-gds "SC_LEF=$(GDS_CELL_LEFS)"
+	$(call wire_ends,$(RESULTS_top))
 
 $(HASHES)/top/2_1_floorplan.sha: $(LANE_VIEW_FILES)
 

@@ -161,10 +161,10 @@ $(B1_HASHES)/lane.sha: $(B1_ROUTE_SCRIPT) $(B1_ROUTE_FILES) $(COMMON_lane) $(FIN
 $(addprefix $(B1_LANE_RESULTS)/6_final.,def v spef sdc): $(B1_LANE_RESULTS)/6_final.odb ;
 
 # The merge writes its log into the flow's log folder, which must exist beforehand.
-$(B1_LANE_RESULTS)/6_final.gds: $(B1_LANE_RESULTS)/6_final.odb $(SPLIT_DEF)
+$(B1_LANE_RESULTS)/6_final.gds: $(B1_LANE_RESULTS)/6_final.odb $(WIRE_ENDS)
 	mkdir -p $(B1_LANE)/logs/asap7/pimc_lane/base
-	python3 $(SPLIT_DEF) $(B1_LANE_RESULTS)/6_final.def
 	$(call B1_ORFS,lane,$(B1_LANE)) do-gds "SC_LEF=$(GDS_CELL_LEFS)"
+	$(call wire_ends,$(B1_LANE_RESULTS))
 
 # Lane views, by A0's rule: one session a corner, and the lane's GDS beside them
 B1_VIEW_FILES := $(addprefix $(B1_VIEWS)/pimc_lane,.lef _slow.lib _typical.lib _fast.lib .gds)
@@ -189,8 +189,9 @@ $(B1_TOP_RESULTS)/6_final.gds: $(B1_HASHES)/top.sha
 	rm -rf $(B1_TOP)
 	mkdir -p $(B1_TOP_RESULTS) $(B1_TOP)/logs/asap7/pimc_top/base
 	cp $(B1_A0_TOP)/6_final.def $(B1_TOP_RESULTS)/6_final.def
-	python3 $(SPLIT_DEF) $(B1_TOP_RESULTS)/6_final.def
 	$(call B1_ORFS,top,$(B1_TOP)) do-gds "SC_LEF=$(GDS_CELL_LEFS)" LANE_VIEWS=$(ROOT)/$(B1_VIEWS)
+	openroad -python -no_splash -exit $(WIRE_ENDS) find $(B1_A0_TOP)/6_final.odb $(B1_TOP_RESULTS)/wire_ends.txt
+	$(PYTHON_EXE) $(WIRE_ENDS) patch $(B1_TOP_RESULTS)/6_final.gds $(B1_TOP_RESULTS)/wire_ends.txt
 
 $(B1_HASHES)/top.sha: $(B1_VIEW_FILES) $(CONFIG_top) flow/pimc_top/finish.mk FORCE
 	$(call b1_hash_inputs,$(B1_A0_TOP)/6_final.def,$(B1_VIEWS))
