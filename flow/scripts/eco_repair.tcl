@@ -49,9 +49,13 @@ lassign [standing "before:"] setup hold electrical
 report_checks -scenes fast -path_delay min -group_path_count 5 -digits 1 > $reports/5_3_eco_before.rpt
 report_check_types -max_slew -max_capacitance -violators -digits 1 >> $reports/5_3_eco_before.rpt
 
+# Extraction orders every net's wire again (OpenRCX), which rewrote path ends of the routed lane
+# and left 13,426 V1 enclosure and 16,040 M2 minimum-area markers in sign-off. So a database
+# that needs no repair is copied, not written from this session.
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "eco_repair: nothing to repair"
-  save_stage 5_3_eco
+  file copy -force $results/5_2_route.odb $results/5_3_eco.odb
+  puts "stage 5_3_eco written"
   exit
 }
 
