@@ -23,19 +23,19 @@ arrival. The insertion delay from the ``clk`` pin to the port registers is
 given per corner with each release of the block's timing views; integration
 balances its own tree against it.
 
-The lane's own insertion delay, from its ``clk`` pin to the mean of its
-registers, was measured on the routed lane in its closure sign-off run
-(runs/signoff_lane_closure.rst).
-
-The top's figures, from its ``clk`` pin to the mean of its own registers, come
-from the first routed top, which still misses timing, and will move.
+The lane's own insertion delay, from its ``clk`` pin to the mean of its port
+registers, was measured in the whole sign-off run of the lane's second closure
+run (runs/lane_closure2.rst). The top's, from its ``clk`` pin to the mean of
+its port registers, comes from the whole sign-off run of the closure top
+(runs/signoff_top_closure.rst), which was built on the previous lane and will
+move with the top's next build.
 
 ======  ============  ===========
 corner  lane latency  top latency
 ======  ============  ===========
-SS      276 ps        616 ps
-TT      203 ps        468 ps
-FF      161 ps        385 ps
+SS      276 ps        456 ps
+TT      203 ps        349 ps
+FF      161 ps        287 ps
 ======  ============  ===========
 
 ``rst_n`` is asynchronous. It must stay low for at least 6 cycles of ``clk``.
@@ -80,6 +80,17 @@ LANE_EDGE = 14`` edges before the port strobe, and the output path spends
 them in a lane-side capture register, a hold for the frame, the bus stages
 and an east-end hold that all four lanes load together ahead of the port
 register at ``T + 96``.
+
+IR budget
+---------
+
+Each level's static drop is judged against its own share of the supply, 1%
+for the lane and 2% for the top, and the two add where a lane sits. The lane
+used 0.817% (second closure run) and the closure top 1.548% on VDD and 1.530%
+on VSS, with the worst places under ``u_lane1`` and ``u_lane0``, so a lane's
+cells see up to 2.365%. Chip integration must hold the drop at the top's
+M7 supply pins within its own budget on top of that. The SRAMs' share rests
+on their typical view (section SRAM estimates).
 
 Scan
 ----

@@ -46,11 +46,18 @@ top, closure run                placement    -20.0           -0.02      -10.5   
 top, closure run                clock tree   +6.3            0          +9.7                       82,481     ``top_closure.rst``
 top, closure run                global rt    -117.0          -0.40      +9.9        0              82,506     ``top_closure.rst``
 top, closure run                final        +30.0           0          -38.8       0              82,506     ``top_closure.rst``
+lane, second closure run        placement    -3.5            -0.0035    -14.1                      9,819      ``lane_closure2.rst``
+lane, second closure run        clock tree   +4.7            0          +10.0                      10,064     ``lane_closure2.rst``
+lane, second closure run        global rt    +3.9            0          +10.0       0              10,073     ``lane_closure2.rst``
+lane, second closure run        final        +29.0           0          +7.6        0         0    10,073     ``lane_closure2.rst``
+top, on second closure lane     placement    -104.4          -0.28      -40.5                      82,294     ``top_estimates.rst``
+top, on second closure lane     clock tree   -25.4           -0.05      -55.8                      82,524     ``top_estimates.rst``
+top, on second closure lane     global rt    -133.4          -0.47      +9.9        0              82,584     ``top_estimates.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.
 ``pimc_lane_place.png`` is the sixth lane placement, ``pimc_lane_final.png``
-the routed closure lane and ``pimc_top_final.png`` the routed closure top:
+the routed second closure lane and ``pimc_top_final.png`` the routed closure top:
 logic grey, flops dark, spares red, SRAMs blue, lanes teal and signal pins
 green (fill is left out).
 

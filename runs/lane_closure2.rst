@@ -80,3 +80,86 @@ buffers (139 before). Utilization is 53% of the core (53.85% before).
 Detailed routing took 107 minutes on 8 threads beside other runs, with
 16,599, 1,989, 1,173 and 0 violations after its passes. Stages from
 synthesis to global routing took 41 minutes.
+
+Sign-off
+--------
+
+The first whole run (commit 0281f91, GDS written with every wire split into
+two-point segments, see below) passed 26 checks and failed three:
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 3175 s
+           fail registers: 26 of 6996 registers' next states differ from the RTL: u_basis.partial[0][0], ...
+   FAIL  routing      5 of 20 items passed
+           fail rules/Min_Area/M2: 16040 ...
+   FAIL  drc          3 of 8 items passed
+           fail rule/V1.M2.EN.2: 13426 of 'enclosure of V1 by M2 on one side : 5nm' ...
+   figures: ... setup_slack_ns=0.02901 hold_slack_ns=0.007635 ...
+
+The rtl check still fails on the same 26 registers. The flops now carry the
+RTL's names (``g_slice[0].stored_a[k]``), and the fan-in of
+``partial[0][5]`` in the routed netlist is slice 0's own select flops, the
+sources and ``local_rst_n``, as in the RTL. So the names were not the cause,
+and the earlier record's reading (flops merged into their complements) was
+wrong too: all four slices keep their own flops. What remains in the netlist
+is that each slice's ``stored_b[2]`` is gone, merged into ``stored_a[2]``,
+whose next state is the same (both select slot 2), while in the RTL the two
+start apart from random states. Why the check then fails slice 0 alone was
+not found. The row stays open.
+
+GDS wire ends
+-------------
+
+An earlier whole run on the unsplit GDS (stopped during its DRC windows) had
+failed LVS::
+
+   fail gds/wires: 7 wires, vias or pins of the database are missing from the GDS: on M2 at 128.814 3.663 um, ...
+
+At each of the seven places the router ended an M2 path with a 3 nm step that
+carries an extension of 0 (``( 128820 3663 ) ( 128817 * 0 )``). OpenDB extends
+the segment before that step by half its width at 128820, to 128811. KLayout
+reads the path as one polyline that stops at 128817, so 6 nm of the
+database's metal are missing from the GDS.
+
+Splitting every wire into two-point segments (``def_segments.py``) gave the
+same merged geometry (a layer XOR against the earlier GDS was empty) and
+passed LVS, but the deck and the routing check judged the fragments shape by
+shape, and the run above found 13,426 V1 enclosure and 16,040 M2 minimum-area
+markers. The split was dropped. ``wire_ends.py`` now finds the extended path
+ends in the database (7 here) and merges a square of the wire's width,
+centred on the point before the step, into the wire's polygon in the GDS.
+
+A whole run on that GDS (``build/signoff/pimc_lane_final``) passed LVS but
+found exactly the same routing and DRC markers as the split run, 21,613 in
+the routing check, so they were in the database, not in the stream. The
+closure lane's routing check had found none. The difference is the new
+``5_3_eco`` stage: it extracted the routed lane and then wrote the database
+from that session, and OpenRCX orders every net's wire again when it
+extracts, which rewrote the path ends that the router had drawn. The stage
+now copies the routed database when it repairs nothing, and writes from its
+own session only after a repair, which routes every net again. On the
+database copied so, ``wire_ends.py`` finds no extended path end, so the seven
+LVS slivers came from the same rewrite; the step stays in the GDS recipe as a
+guard and changes nothing here.
+
+A whole run on the database copied so (commit 1b00f36, ``make lane-signoff``,
+pinned to nine cores beside the top's routing) passed routing (6 of 6), DRC
+(3 of 3), LVS, slack, electrical, clocks, IR, power, gate-level simulation,
+mutants and every other check that had finished when this record was written
+(18:22). Its rtl check was still running then; on the same netlist the two
+earlier whole runs found the 26 registers above, so the lane stays open on
+that row.
+
+====================  ===================  ======================
+figure                closure run          second closure run
+====================  ===================  ======================
+setup, SS             +20.1 ps             +29.0 ps
+hold                  +5.2 ps              +7.6 ps
+IR drop               0.817%               0.817%
+port-register skew    10.6 ps              10.6 ps
+cell area             9,823.0 um2          9,655.9 um2
+wire length           303,239 um           308,510 um
+power, TT             40.47 mW             40.42 mW
+hold buffers, tree    2,910                659
+====================  ===================  ======================

@@ -1,28 +1,28 @@
 name,figure,value
 pimc_lane,bench_cycles_per_sample,16
-pimc_lane,cell_area_um2,9822.98
+pimc_lane,cell_area_um2,9655.9
 pimc_lane,core_area_um2,19015.4
 pimc_lane,die_area_um2,19624.1
 pimc_lane,excepted_endpoints,0
 pimc_lane,exceptions,2
-pimc_lane,hold_slack_ns,0.005242
+pimc_lane,hold_slack_ns,0.007635
 pimc_lane,period_ns,1.017
-pimc_lane,power_mw,40.4671
-pimc_lane,setup_slack_ns,0.020088
+pimc_lane,power_mw,40.416
+pimc_lane,setup_slack_ns,0.02901
 pimc_lane,synth_cells,70512
 pimc_lane,timed_endpoints,27996
-pimc_lane,wire_length_um,303239
+pimc_lane,wire_length_um,308510
 pimc_top,bench_cycles_per_sample,16
-pimc_top,cell_area_um2,2666.77
+pimc_top,cell_area_um2,2377.9
 pimc_top,core_area_um2,137604
 pimc_top,die_area_um2,139617
 pimc_top,excepted_endpoints,4
 pimc_top,exceptions,6
-pimc_top,hold_slack_ns,-0.048905
+pimc_top,hold_slack_ns,-0.029212
 pimc_top,max_delays_ns,1.017
 pimc_top,period_ns,1.017
-pimc_top,power_mw,188.37
-pimc_top,setup_slack_ns,-0.029333
-pimc_top,synth_cells,12949
+pimc_top,power_mw,188.18
+pimc_top,setup_slack_ns,0.041246
+pimc_top,synth_cells,12733
 pimc_top,timed_endpoints,13172
-pimc_top,wire_length_um,241133
+pimc_top,wire_length_um,235270

@@ -76,6 +76,10 @@ have no partner, start apart in the random runs, and the product differs.
 Keeping the four copies in synthesis is the next fix; it needs another lane
 run.
 
+This reading was wrong. The flops of slices 0 and 1 were in the netlist under
+the names ``select_a`` and ``select_b``, and with the RTL's names kept the
+check still fails on the same 26 registers (record *Lane second closure run*).
+
 ==========================  =====================  ===========================
 figure                      first pass             closure run
 ==========================  =====================  ===========================

@@ -78,3 +78,27 @@ Not done
   the 87 ps between the reference register and the RX staging registers
   stands.
 * The estimate itself was not calibrated (layer RC or a per-net scale).
+
+The top rebuilt on the second closure lane
+------------------------------------------
+
+With these changes the top ran again from synthesis on the views of the
+lane's second closure run (``lane_closure2.rst``), in the second checkout, at
+commit b9b6179, with 6 threads. The trunk still had double width here; the
+triple width came after this run.
+
+==============  ==========  ==========  ==========  ============
+stage           setup (ps)  TNS (ns)    hold (ps)   area (um2)
+==============  ==========  ==========  ==========  ============
+placement       -104.4      -0.28       -40.5       82,294
+clock tree      -25.4       -0.05       -55.8       82,524
+global route    -133.4      -0.47       +9.9        82,584
+==============  ==========  ==========  ==========  ============
+
+The tree's hold repair stopped at the reset synchronizer's scan enable
+(``RSZ-0064``, 24 buffers for 508 endpoints), and global routing then took
+630 hold buffers and met hold with its 10 ps margin. The worst setup paths at
+global routing are again ``u_rx_io/announce`` into ``u_cfg/release_count``
+(-133.4 ps, against -117.0 ps on the closure top, which met them once routed).
+Detailed routing started at 16:30 and was still running at the end of the
+session, so this top has no routed or signed-off figure.

@@ -10,15 +10,20 @@ the register ring and four copies of one hardened lane, `pimc_lane`.
 
 ![The routed top level: four lanes (teal) on the north edge, the TX SRAMs (blue) in the north-west corner, the strip of the top's own logic below, spares (red) and pins (green)](runs/pimc_top_final.png)
 
-The design is **not signed off**. Revision A0 has had its closure pass: the
-lane passes every sign-off check but one (`rtl`, 26 registers of the basis
-multiplier that synthesis merged), and the top was rebuilt and routed on the lane's
-final views with its own clock trunk. A sign-off run of its timing, clocks
-and electrical checks gives setup +41.2 ps, one hold miss of -29.2 ps on a
-scan input, clocks passing and 5 slew misses; it has had no whole sign-off run.
-Every open item is in `signoff/pending` with its figure. Revision B1 is built
-and checked on the lane in trials (runs/b1_trial.rst) but not signed off at
-either level.
+The design is **not signed off**. Revision A0's lane was rebuilt once more
+(runs/lane_closure2.rst): its flops keep their RTL names, its scan chains are
+stitched clock group by clock group (659 hold buffers at the tree against
+2,910), and a stage after routing repairs what extraction still finds
+missing. Its whole sign-off run passes every check but `rtl`, which still
+finds the same 26 registers of the basis multiplier's first partial product
+differing from random starts; the cause is not found. The top's whole
+sign-off run on the previous lane (runs/signoff_top_closure.rst) left a hold
+miss of 29.2 ps on one scan input, slew misses, 24 DRC markers from its clock
+trunk's double width and the lane's open check. The top was rebuilt on the new
+lane's views to detailed routing with the fixes from those runs
+(runs/top_estimates.rst) but has not been signed off. Every open item is in
+`signoff/pending` with its figure. Revision B1 is built and checked on the
+lane in trials only (runs/b1_trial.rst) and is not signed off at either level.
 
 **RTL.** The RTL was frozen at commit 9847578. One change has followed since,
 at commit c2a466d: the assertions of every module wait until its reset has been
@@ -30,28 +35,30 @@ um, the top 747.252 x 186.840 um.
 
 ## Targets and results
 
-Lane figures are from the whole sign-off run of the closure lane
-(runs/signoff_lane_closure.rst, commit ca5cb2c). Top figures are from the
-closure top's flow (runs/top_closure.rst), whose whole sign-off run has not
-been made; the first pass's sign-off figures of the top are in
-runs/signoff_top.rst.
+Lane figures are from the whole sign-off run of the lane's second closure run
+(runs/lane_closure2.rst, databases of commit 3d34780 with the final stage
+and GDS of commit 1b00f36). Top figures are from the whole sign-off run of the closure top
+(runs/signoff_top_closure.rst), which was built on the previous lane; the top
+rebuilt on the new lane has not been signed off.
 
 | target | limit | lane | top | run | state |
 |---|---|---|---|---|---|
 | throughput | 16 cycles per sample | 16 | 16 | sign-off bench, workload | closed |
-| setup slack, SS, OCV 5% | 0 | +20.1 ps | +41.2 ps | sign-off slack (top: timing checks only) | closed |
-| hold slack, SS and FF | 0 | +5.2 ps | -29.2 ps, 1 endpoint (`scan_in[18]`) | sign-off slack (top: timing checks only) | lane closed, top open |
+| setup slack, SS, OCV 5% | 0 | +29.0 ps | +41.2 ps | sign-off slack | closed at both, top to be redone |
+| hold slack, SS and FF | 0 | +7.6 ps | -29.2 ps, 1 endpoint (`scan_in[18]`) | sign-off slack | lane closed, top open |
+| electrical (slew, capacitance) | SDC's 250 ps | pass | 5 pins at SS up to 266.9 ps, `scan_out[2]` 254.5 ps at TT | sign-off electrical | lane closed, top open |
 | flat timing across the levels | 0 | | not run on the closure top | `make flat-timing` | open |
-| port-register skew and clock slew | 5% of the period, 60 ps | 10.6 ps | pass | sign-off clocks (top: timing checks only) | closed |
-| static IR drop | 1% lane, 2% top | 0.817% | estimate 1.53% (rails fixed, old placement) | sign-off ir | lane closed |
-| DRC | clean | 0 | not judged | sign-off drc, routing | lane closed |
-| LVS | clean | pass | not judged | sign-off lvs | lane closed |
-| gate-level simulation | pass | 24 of 24 runs | not judged | sign-off gatesim | lane closed |
-| equivalence with the RTL | every register | equiv pass; rtl 26 of 6,996 differ | not judged | sign-off equiv, rtl | open |
+| port-register skew and clock slew | 5% of the period, 60 ps | 10.6 ps, 34.1 ps | pass | sign-off clocks | closed |
+| static IR drop | 1% lane, 2% top | 0.817% | 1.548% (sum over both levels 2.365%) | sign-off ir | closed, top to be redone |
+| DRC | clean | 0 (drc and routing pass) | 24 markers, double-width clock trunk | sign-off drc, routing | lane closed, top open |
+| LVS | clean | pass | pass | sign-off lvs | closed |
+| gate-level simulation | pass | 24 of 24 runs | pass | sign-off gatesim | closed |
+| equivalence with the RTL | every register | equiv pass; rtl 26 of 6,996 differ | rtl pass | sign-off equiv, rtl | lane open |
 | coverage | 90% lines and branches | 99.2% / 98.2% | 99.2% / 98.2% | sign-off coverage; top: CI | closed |
-| mutants | 85% and 70% | 100% / 90% | 100% / 95% | sign-off mutants; top: CI | closed |
-| lane utilization | 53% | 53.85% | | `make utilization` | closed |
-| hold buffers | | 2,910 at the tree | 1,277 at the tree | flow logs | |
+| mutants | 85% and 70% | 100% / 90% | 100% / 95% | sign-off mutants | closed |
+| lane utilization | 53% | 53% | | flow final stage | closed |
+| hold buffers | | 659 at the tree, 50 at global route | 1,277 at the tree (closure top) | flow logs | |
+| power | | 40.42 mW | 188.18 mW | sign-off power, TT | |
 | PIM reduction, synthetic case | at least 25 dB | 32.0 dB | | runs/model_cancellation.rst | closed |
 | lane cells | about 27,000 planned | 70,512 synthesized | | sign-off size | see below |
 
@@ -63,24 +70,35 @@ full-adder cells for speed.
 
 ### Known weaknesses and next work
 
-- The lane's `rtl` check: synthesis merges the basis multiplier's slice 0 and
-  1 operand-select flops into their complements in slices 2 and 3, so 26
-  registers of the first partial product differ from random starts. The four
-  copies must survive synthesis, which needs another lane run.
-- The routed top misses hold by 29.2 ps on one scan input into the RX staging
-  register, and slew on 5 pins inside the TX alignment (266.9 ps against
-  250) and on `scan_out[2]`. At global route it missed setup by 117 ps across
-  the strip, where the leaf trees below the trunk's taps differ in depth by up
-  to 69 ps; extracted, it meets setup by 41.2 ps.
-- The closure top has not had a whole sign-off run, nor flat timing, its scan
-  shift simulation or the spare and channel checks.
-- The lane's scan chains cross clock-gate groups on about a third of their
-  links, which carries most of its 2,910 hold buffers
-  (runs/lane_hold_buffers.rst).
-- B1 is built and checked on the lane only in trials: the route of the
-  changed nets holds every other wire and M1 identical to A0, but the router's
-  DRC checker finds 7 corner-spacing findings against held nets
-  (runs/b1_trial.rst). No B1 sign-off run has been made.
+- The lane's `rtl` check: 26 registers of the basis multiplier's first partial
+  product differ from random starts. Keeping the RTL's register names through
+  synthesis did not change it, so the earlier reading (flops merged into their
+  complements) was wrong; each slice's `stored_b[2]` is merged into its
+  `stored_a[2]`, which has the same next state, but why slice 0 alone fails
+  is not found.
+- The top has not been signed off on the new lane. Its rebuild reached
+  detailed routing; at global routing it missed setup by 133.4 ps on the same
+  `u_rx_io/announce` to `u_cfg/release_count` paths across the strip that the
+  closure top met once routed (-117.0 ps at global route, +41.2 ps signed off).
+  Global-route estimates differ from extraction by up to 39 ps on single nets
+  (runs/top_estimates.rst).
+- The leaf trees under the top's taps differ in depth, and the RX staging
+  registers are clocked 87 ps after the register that the port budgets count
+  from, which the input hold repair pays for.
+- A repair after routing re-routes the whole level, because the router of this
+  OpenROAD does not route the changed nets alone (about 80 minutes at the top).
+- OpenRCX rewrites every wire of the database it extracts, so no stage may
+  write a database after extracting it; the post-route repair stage did so at
+  first and left 21,613 routing markers in the lane (runs/lane_closure2.rst).
+  `wire_ends.py` stays in the GDS recipe for path ends that KLayout draws
+  shorter than the database.
+- B1 was not rebuilt on the new lane: its stage was killed for memory while
+  the top routed. The trials of the previous lane stand (runs/b1_trial.rst);
+  router corner-spacing findings on changed nets are now left to the sign-off
+  deck, which A0 passes with the same kind.
+- `make signoff` from a clean checkout has not been run in one piece. Its
+  phases (scripts/signoff_all.sh) need about five hours or more on this
+  machine.
 - Both surviving mutants are proved to change no output of the lane by our
   own proofs (runs/mutant_proofs.rst), which the sign-off cannot see within
   its minute.
@@ -93,12 +111,14 @@ The test command is `make ci`. It runs the sign-off command on both levels for
 the lock, the design files, the bench, mutants and coverage, places the lane
 with the flow's own gates and the floorplan and scan check, and runs the early
 sign-off of both levels; the checks run beside the lane's placement and take
-about 20 minutes. `make signoff` rebuilds both levels to GDS, runs the whole
-sign-off on each, writes the hand-off views (`make handoff`: GDS, LEF, Liberty
-per corner, netlist, SPEF and SDC of each level) and runs the project's own
-checks (`make own-checks`): SLVT share, utilization, channel width, the spare
-report, the IR share, flat timing, the scan shift simulation of every chain and
-the four-state simulation. It takes about four hours.
+about 20 minutes. `make signoff` rebuilds both levels of A0 to GDS, runs the
+whole sign-off on each, writes the hand-off views (`make handoff`: GDS, LEF,
+Liberty per corner, netlist, SPEF per corner and the SDC of each mode) and runs
+the project's own checks (`make own-checks`), then cuts B1 from A0 and runs its
+bench, layer XOR, sign-off, own checks and hand-off, and writes the spare-cell
+report of both levels and both revisions. Its steps run in four phases, side
+by side within a phase (scripts/signoff_all.sh), and each step's log goes to
+`build/signoff_steps/`.
 
 The project's sign-off is the machine's `signoff` command; only its SIGNOFF
 PASS signs a level off. Tools needed, all as installed on the build machine:
@@ -109,9 +129,10 @@ the Debian packages that are missing.
 
 B1 has targets of its own (`eco/b1.mk`): `make b1-bench` runs the bench on
 the patched RTL against the model's B1 mode, and `b1-synth`, `b1-lane`,
-`b1-top`, `b1-xor` and `b1-signoff` build and judge the B1 layouts from A0's.
-`formal/run_proofs.sh` runs the equivalence proofs of the two surviving
-mutants (SymbiYosys).
+`b1-top`, `b1-xor` and `b1-signoff` build and judge the B1 layouts from A0's;
+`b1-own` runs the scan shift, flat timing and four-state checks on B1 and
+`b1-handoff` writes its views. `formal/run_proofs.sh` runs the equivalence
+proofs of the two surviving mutants (SymbiYosys).
 
 No SDC limits the slew on clock paths, so the project has no clock-slew script
 of its own; the sign-off command's clock-pin slew limit applies.
