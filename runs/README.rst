@@ -61,8 +61,9 @@ the routed second closure lane and ``pimc_top_final.png`` the routed closure top
 logic grey, flops dark, spares red, SRAMs blue, lanes teal and signal pins
 green (fill is left out).
 
-CI (``bash .ci/run`` in a fresh clone, empty build) took 1,053 s at commit
-9e284cc and passed 7 of 7 steps, while the top's routing loaded the machine.
+CI (``bash .ci/run`` in a fresh clone, empty build) took 1,014 s at commit
+95d0026 and passed 7 of 7 steps, pinned to six cores while the top routed and
+the lane's sign-off ran (1,053 s at commit 9e284cc before).
 The design, bench, mutant and coverage checks and the top's early run go one
 after another beside the lane's placement, which CI runs without timing-driven
 global placement or setup repair.
