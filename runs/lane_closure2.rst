@@ -146,10 +146,11 @@ guard and changes nothing here.
 A whole run on the database copied so (commit 1b00f36, ``make lane-signoff``,
 pinned to nine cores beside the top's routing) passed routing (6 of 6), DRC
 (3 of 3), LVS, slack, electrical, clocks, IR, power, gate-level simulation,
-mutants and every other check that had finished when this record was written
-(18:22). Its rtl check was still running then; on the same netlist the two
-earlier whole runs found the 26 registers above, so the lane stays open on
-that row.
+mutants and every other check, 28 in all. Its rtl check found the same 26 registers::
+
+   OPEN  rtl          5 of 6 items passed, 1720 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF OPEN pimc_lane (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ====================  ===================  ======================
 figure                closure run          second closure run

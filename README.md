@@ -14,7 +14,7 @@ The design is **not signed off**. Revision A0's lane was rebuilt once more
 (runs/lane_closure2.rst): its flops keep their RTL names, its scan chains are
 stitched clock group by clock group (659 hold buffers at the tree against
 2,910), and a stage after routing repairs what extraction still finds
-missing. Its whole sign-off run passes every check but `rtl`, which still
+missing. Its whole sign-off run gives SIGNOFF OPEN: 28 checks pass, and `rtl` still
 finds the same 26 registers of the basis multiplier's first partial product
 differing from random starts; the cause is not found. The top's whole
 sign-off run on the previous lane (runs/signoff_top_closure.rst) left a hold
