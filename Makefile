@@ -54,10 +54,11 @@ STAGE = $(MAKE) -f flow/scripts/stage.mk DESIGN_CONFIG=$(ROOT)/$(CONFIG_$(1)) NU
 FORCE:
 
 # A stage runs again when the content of its inputs changes, whatever their dates. Each stage
-# has a hash file that is rewritten only when the hash of its inputs differs.
+# has a hash file that is rewritten only when the hash of its inputs differs. Paths are hashed
+# from the checkout's root, so that a build folder serves a checkout laid anywhere.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } | sha256sum > $@.new.$$$$; \
+	@{ sha256sum $(filter-out FORCE,$^) | sed 's|  $(ROOT)/|  |'; echo "$(1)"; } | sha256sum > $@.new.$$$$; \
 	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$(@F:.sha=): inputs changed"; fi
 endef
 

@@ -106,7 +106,7 @@ B1_A0_TOP ?= $(RESULTS_top)
 define b1_hash_inputs
 	@mkdir -p $(@D)
 	@for file in $(1); do [[ -f $$file ]] || { echo "$(@F:.sha=): $$file is missing"; exit 1; }; done
-	@{ sha256sum $(1) $(filter-out FORCE,$^); echo "$(2)"; } | sha256sum > $@.new.$$$$; \
+	@{ sha256sum $(1) $(filter-out FORCE,$^) | sed 's|  $(ROOT)/|  |'; echo "$(2)"; } | sha256sum > $@.new.$$$$; \
 	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$(@F:.sha=): inputs changed"; fi
 endef
 
