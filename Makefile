@@ -31,7 +31,7 @@ SOURCES_top := $(call settings,top,VERILOG_FILES)
 CTS_SCRIPT_top := $(call settings,top,CTS_SCRIPT)
 COMMON := flow/scripts/common.tcl flow/scripts/stage.mk
 COMMON_lane := $(COMMON) $(CONFIG_lane) flow/sdc/pimc_lane.sdc
-COMMON_top := $(COMMON) $(CONFIG_top) flow/sdc/pimc_top.sdc
+COMMON_top = $(COMMON) $(CONFIG_top) flow/sdc/pimc_top.sdc $(LANE_VIEW_FILES)
 FINISH_lane := flow/pimc_lane/finish.mk flow/scripts/late_stage.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_nets.tcl
 FINISH_top := flow/pimc_top/finish.mk flow/scripts/late_stage.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_nets.tcl
 
@@ -125,8 +125,8 @@ lane-place: $(RESULTS_lane)/3_place.odb
 
 # Lane views for the top
 # Always from the routed lane: one openroad session per corner, from the flow SDC without its
-# driving cell, and the lane's GDS, which the top's GDS merges. The top's floorplan hashes these
-# files, so a new lane rebuilds the top from its floorplan on.
+# driving cell, and the lane's GDS, which the top's GDS merges. Every top layout stage hashes
+# these files: a new lane can leave the top's floorplan unchanged, but not its timing.
 
 VIEW_CORNERS := slow typical fast
 LANE_VIEW_FILES := $(addprefix $(VIEWS)/pimc_lane,.lef _slow.lib _typical.lib _fast.lib .gds)
@@ -176,8 +176,6 @@ $(eval $(call layout_stage,top,6_final,flow/scripts/final.tcl,5_3_eco.odb,,$(FIN
 $(RESULTS_top)/6_final.gds: $(RESULTS_top)/6_final.odb $(LANE_VIEW_FILES) $(WIRE_ENDS)
 	$(call ORFS,top) do-gds "SC_LEF=$(GDS_CELL_LEFS)"
 	$(call wire_ends,$(RESULTS_top))
-
-$(HASHES)/top/2_1_floorplan.sha: $(LANE_VIEW_FILES)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth: $(RESULTS_top)/1_synth.v

@@ -51,10 +51,12 @@ report_check_types -max_slew -max_capacitance -violators -digits 1 >> $reports/5
 
 # Extraction orders every net's wire again (OpenRCX), which rewrote path ends of the routed lane
 # and left 13,426 V1 enclosure and 16,040 M2 minimum-area markers in sign-off. So a database
-# that needs no repair is copied, not written from this session.
+# that needs no repair is copied, not written from this session. The copy keeps the source's
+# date, which make would take for a stale output, so it is stamped anew.
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "eco_repair: nothing to repair"
   file copy -force $results/5_2_route.odb $results/5_3_eco.odb
+  file mtime $results/5_3_eco.odb [clock seconds]
   puts "stage 5_3_eco written"
   exit
 }
