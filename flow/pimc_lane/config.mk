@@ -23,6 +23,8 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Register arrays become word registers first, so that flops keep their RTL names
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_canonicalize.tcl
+# No flop merged into another, so that each pairs with its RTL register
+export SYNTH_KEEP_REGISTERS = 1
 # The stock FAx1/HAxp5 adder map and ABC inside Yosys's synth give slow multipliers here.
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc

@@ -26,3 +26,16 @@ foreach path [split [string trim [tee -q -s result.string select -list {t:$*dff*
   }
 }
 puts "canonicalize: $kept register names kept"
+
+# Registers kept apart
+# Synthesis merges flops with the same next state and reset, such as stored_a[2] and stored_b[2]
+# of each basis slice, which both select on slot 2. The lane's rtl check then paired slice 0's
+# lost copy with a flop that starts apart from it, and partial[0] differed from random starts.
+# The keep attribute holds each flop apart through synth's bit split. Every register cell needs
+# it, because a plain cell is still merged into a kept twin. It costs the lane 10 flops and 37
+# cells; the top, whose check passes without it, would take 77 flops, so it is the lane's setting.
+if {[info exists ::env(SYNTH_KEEP_REGISTERS)] && $::env(SYNTH_KEEP_REGISTERS)} {
+  set registers [llength [split [string trim [tee -q -s result.string select -list {t:$*dff*}]] "\n"]]
+  yosys setattr -set keep 1 {t:$*dff*}
+  puts "canonicalize: $registers register cells kept apart"
+}
