@@ -53,11 +53,15 @@ lane, second closure run        final        +29.0           0          +7.6    
 top, on second closure lane     placement    -104.4          -0.28      -40.5                      82,294     ``top_estimates.rst``
 top, on second closure lane     clock tree   -25.4           -0.05      -55.8                      82,524     ``top_estimates.rst``
 top, on second closure lane     global rt    -133.4          -0.47      +9.9        0              82,584     ``top_estimates.rst``
+lane, third closure run         placement    -10.3           -0.0105    -13.7                      9,844      ``lane_closure3.rst``
+lane, third closure run         clock tree   +5.0            0          +10.0                      10,101     ``lane_closure3.rst``
+lane, third closure run         global rt    +4.2            0          +10.0       0              10,113     ``lane_closure3.rst``
+lane, third closure run         final        +21.1           0          +8.2        0         0    10,113     ``lane_closure3.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.
 ``pimc_lane_place.png`` is the sixth lane placement, ``pimc_lane_final.png``
-the routed second closure lane and ``pimc_top_final.png`` the routed closure top:
+the routed third closure lane and ``pimc_top_final.png`` the routed closure top:
 logic grey, flops dark, spares red, SRAMs blue, lanes teal and signal pins
 green (fill is left out).
 

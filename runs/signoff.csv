@@ -1,17 +1,17 @@
 name,figure,value
 pimc_lane,bench_cycles_per_sample,16
-pimc_lane,cell_area_um2,9655.9
+pimc_lane,cell_area_um2,9695.16
 pimc_lane,core_area_um2,19015.4
 pimc_lane,die_area_um2,19624.1
 pimc_lane,excepted_endpoints,0
 pimc_lane,exceptions,2
-pimc_lane,hold_slack_ns,0.007635
+pimc_lane,hold_slack_ns,0.008167
 pimc_lane,period_ns,1.017
-pimc_lane,power_mw,40.416
-pimc_lane,setup_slack_ns,0.02901
-pimc_lane,synth_cells,70512
-pimc_lane,timed_endpoints,27996
-pimc_lane,wire_length_um,308510
+pimc_lane,power_mw,40.3677
+pimc_lane,setup_slack_ns,0.021067
+pimc_lane,synth_cells,70549
+pimc_lane,timed_endpoints,28036
+pimc_lane,wire_length_um,308235
 pimc_top,bench_cycles_per_sample,16
 pimc_top,cell_area_um2,2377.9
 pimc_top,core_area_um2,137604
