@@ -24,8 +24,8 @@ given per corner with each release of the block's timing views; integration
 balances its own tree against it.
 
 The lane's own insertion delay, from its ``clk`` pin to the mean of its port
-registers, was measured in the whole sign-off run of the lane's second closure
-run (runs/lane_closure2.rst). The top's, from its ``clk`` pin to the mean of
+registers, was measured in the whole sign-off run of the lane's third closure
+run (runs/lane_closure3.rst), which is signed off. The top's, from its ``clk`` pin to the mean of
 its port registers, comes from the whole sign-off run of the closure top
 (runs/signoff_top_closure.rst), which was built on the previous lane and will
 move with the top's next build.
@@ -33,9 +33,9 @@ move with the top's next build.
 ======  ============  ===========
 corner  lane latency  top latency
 ======  ============  ===========
-SS      276 ps        456 ps
-TT      203 ps        349 ps
-FF      161 ps        287 ps
+SS      277 ps        456 ps
+TT      204 ps        349 ps
+FF      162 ps        287 ps
 ======  ============  ===========
 
 ``rst_n`` is asynchronous. It must stay low for at least 6 cycles of ``clk``.
@@ -86,7 +86,7 @@ IR budget
 
 Each level's static drop is judged against its own share of the supply, 1%
 for the lane and 2% for the top, and the two add where a lane sits. The lane
-used 0.817% (second closure run) and the closure top 1.548% on VDD and 1.530%
+used 0.817% (third closure run) and the closure top 1.548% on VDD and 1.530%
 on VSS, with the worst places under ``u_lane1`` and ``u_lane0``, so a lane's
 cells see up to 2.365%. Chip integration must hold the drop at the top's
 M7 supply pins within its own budget on top of that. The SRAMs' share rests

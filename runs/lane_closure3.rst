@@ -32,6 +32,8 @@ as the second closure run                  fail, 26 registers     70,516       6
 ``keep`` on slice 0's ``stored_b`` only    fail                   (not kept)
 =========================================  =====================  ===========  =======
 
+Cells and flops in this table are Yosys's statistics of the netlist; the
+sign-off's ``synth_cells`` counts the same two netlists as 70,512 and 70,549.
 With every register kept, the check proved 6,800 of 6,976 points and settled
 the rest by 64 random runs with no difference (176 points on random cycles).
 The ten flops that came back are ``g_slice[0..3].stored_b[2]``,

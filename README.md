@@ -10,20 +10,16 @@ the register ring and four copies of one hardened lane, `pimc_lane`.
 
 ![The routed top level: four lanes (teal) on the north edge, the TX SRAMs (blue) in the north-west corner, the strip of the top's own logic below, spares (red) and pins (green)](runs/pimc_top_final.png)
 
-The design is **not signed off**. Revision A0's lane was rebuilt once more
-(runs/lane_closure2.rst): its flops keep their RTL names, its scan chains are
-stitched clock group by clock group (659 hold buffers at the tree against
-2,910), and a stage after routing repairs what extraction still finds
-missing. Its whole sign-off run gives SIGNOFF OPEN: 28 checks pass, and `rtl` still
-finds the same 26 registers of the basis multiplier's first partial product
-differing from random starts; the cause is not found. The top's whole
-sign-off run on the previous lane (runs/signoff_top_closure.rst) left a hold
-miss of 29.2 ps on one scan input, slew misses, 24 DRC markers from its clock
-trunk's double width and the lane's open check. The top was rebuilt on the new
-lane's views to detailed routing with the fixes from those runs
-(runs/top_estimates.rst) but has not been signed off. Every open item is in
-`signoff/pending` with its figure. Revision B1 is built and checked on the
-lane in trials only (runs/b1_trial.rst) and is not signed off at either level.
+The design is **not signed off** as a whole. Revision A0's lane is: its third
+closure run (runs/lane_closure3.rst) gives **SIGNOFF PASS** for `pimc_lane`,
+29 checks, after synthesis was set to keep every register as its own flop,
+which cleared the `rtl` check's 26 registers. The top, `pimc_top`, has not
+been signed off: its whole sign-off run on an earlier lane
+(runs/signoff_top_closure.rst) left a hold miss on one scan input, slew misses,
+24 DRC markers from its clock trunk's double width and the lane's open check,
+and it is being rebuilt on the signed-off lane's views (see the runs table).
+Every open item is in `signoff/pending` with its figure. Revision B1 is not
+signed off at either level (runs/b1_lane_signoff.rst).
 
 **RTL.** The RTL was frozen at commit 9847578. One change has followed since,
 at commit c2a466d: the assertions of every module wait until its reset has been
@@ -35,32 +31,31 @@ um, the top 747.252 x 186.840 um.
 
 ## Targets and results
 
-Lane figures are from the whole sign-off run of the lane's second closure run
-(runs/lane_closure2.rst, databases of commit 3d34780 with the final stage
-and GDS of commit 1b00f36). Top figures are from the whole sign-off run of the closure top
-(runs/signoff_top_closure.rst), which was built on the previous lane; the top
-rebuilt on the new lane has not been signed off.
+Lane figures are from the whole sign-off run of the lane's third closure run
+(runs/lane_closure3.rst, databases of commit c326365). Top figures are from the
+whole sign-off run of the closure top (runs/signoff_top_closure.rst), which was
+built on an earlier lane; the top has not been signed off on the current lane.
 
 | target | limit | lane | top | run | state |
 |---|---|---|---|---|---|
 | throughput | 16 cycles per sample | 16 | 16 | sign-off bench, workload | closed |
-| setup slack, SS, OCV 5% | 0 | +29.0 ps | +41.2 ps | sign-off slack | closed at both, top to be redone |
-| hold slack, SS and FF | 0 | +7.6 ps | -29.2 ps, 1 endpoint (`scan_in[18]`) | sign-off slack | lane closed, top open |
+| setup slack, SS, OCV 5% | 0 | +21.1 ps | +41.2 ps | sign-off slack | closed at both, top to be redone |
+| hold slack, SS and FF | 0 | +8.2 ps | -29.2 ps, 1 endpoint (`scan_in[18]`) | sign-off slack | lane closed, top open |
 | electrical (slew, capacitance) | SDC's 250 ps | pass | 5 pins at SS up to 266.9 ps, `scan_out[2]` 254.5 ps at TT | sign-off electrical | lane closed, top open |
 | flat timing across the levels | 0 | | not run on the closure top | `make flat-timing` | open |
-| port-register skew and clock slew | 5% of the period, 60 ps | 10.6 ps, 34.1 ps | pass | sign-off clocks | closed |
+| port-register skew and clock slew | 5% of the period, 60 ps | 13.4 ps, 42.4 ps | pass | sign-off clocks | closed |
 | static IR drop | 1% lane, 2% top | 0.817% | 1.548% (sum over both levels 2.365%) | sign-off ir | closed, top to be redone |
 | DRC | clean | 0 (drc and routing pass) | 24 markers, double-width clock trunk | sign-off drc, routing | lane closed, top open |
 | LVS | clean | pass | pass | sign-off lvs | closed |
 | gate-level simulation | pass | 24 of 24 runs | pass | sign-off gatesim | closed |
-| equivalence with the RTL | every register | equiv pass; rtl 26 of 6,996 differ | rtl pass | sign-off equiv, rtl | lane open |
+| equivalence with the RTL | every register | equiv and rtl pass | rtl pass | sign-off equiv, rtl | closed |
 | coverage | 90% lines and branches | 99.2% / 98.2% | 99.2% / 98.2% | sign-off coverage; top: CI | closed |
 | mutants | 85% and 70% | 100% / 90% | 100% / 95% | sign-off mutants | closed |
-| lane utilization | 53% | 53% | | flow final stage | closed |
-| hold buffers | | 659 at the tree, 50 at global route | 1,277 at the tree (closure top) | flow logs | |
-| power | | 40.42 mW | 188.18 mW | sign-off power, TT | |
+| lane utilization | 53% | 53.18% | | flow final stage | closed |
+| hold buffers | | 786 at the tree, 43 at global route | 1,277 at the tree (closure top) | flow logs | |
+| power | | 40.37 mW | 188.18 mW | sign-off power, TT | |
 | PIM reduction, synthetic case | at least 25 dB | 32.0 dB | | runs/model_cancellation.rst | closed |
-| lane cells | about 27,000 planned | 70,512 synthesized | | sign-off size | see below |
+| lane cells | about 27,000 planned | 70,549 synthesized | | sign-off size | see below |
 
 The lane is 2.6 times the planned cell count; the specification gives the
 count per unit (section Floorplan and outlines). Most of it is the NLMS, with
@@ -70,12 +65,10 @@ full-adder cells for speed.
 
 ### Known weaknesses and next work
 
-- The lane's `rtl` check: 26 registers of the basis multiplier's first partial
-  product differ from random starts. Keeping the RTL's register names through
-  synthesis did not change it, so the earlier reading (flops merged into their
-  complements) was wrong; each slice's `stored_b[2]` is merged into its
-  `stored_a[2]`, which has the same next state, but why slice 0 alone fails
-  is not found.
+- The lane's `rtl` check passes only with every register kept as its own flop
+  in synthesis (`SYNTH_KEEP_REGISTERS`). With the stock merge of equal flops,
+  it failed on slice 0 of the basis multiplier alone, although slices 1 to 3
+  lose the same copy; why only slice 0 was not found (runs/lane_closure3.rst).
 - The top has not been signed off on the new lane. Its rebuild reached
   detailed routing; at global routing it missed setup by 133.4 ps on the same
   `u_rx_io/announce` to `u_cfg/release_count` paths across the strip that the
@@ -92,10 +85,12 @@ full-adder cells for speed.
   first and left 21,613 routing markers in the lane (runs/lane_closure2.rst).
   `wire_ends.py` stays in the GDS recipe for path ends that KLayout draws
   shorter than the database.
-- B1 was not rebuilt on the new lane: its stage was killed for memory while
-  the top routed. The trials of the previous lane stand (runs/b1_trial.rst);
-  router corner-spacing findings on changed nets are now left to the sign-off
-  deck, which A0 passes with the same kind.
+- B1's lane stage on the signed-off lane stopped at its own router check: 7
+  end-of-line and spacing findings on changed nets, on M3 beside one rounding
+  spare, that the scratch route of the changed nets did not see. On the
+  previous lane, B1's whole sign-off run failed `frozen` on M1 (71 new V1
+  vias on spare pins; the M1 geometry is unchanged), `routing` and `drc`
+  (corner spacing on changed nets) and `rtl` (runs/b1_lane_signoff.rst).
 - `make signoff` from a clean checkout has not been run in one piece. Its
   phases (scripts/signoff_all.sh) need about five hours or more on this
   machine.
