@@ -153,8 +153,11 @@ if {![design_is_routed]} {
   error "eco_repair: the design has unrouted nets"
 }
 
+# Written before the extraction below, which would order the wires again (the top on the
+# signed-off lane, written after it, had 13,725 M2 minimum-area and 994 corner-spacing markers
+# in sign-off's routing check).
+save_stage 5_3_eco
 extract 5_3_eco_after
 standing "after:"
 report_checks -scenes fast -path_delay min -group_path_count 5 -digits 1 > $reports/5_3_eco_after.rpt
 report_check_types -max_slew -max_capacitance -violators -digits 1 >> $reports/5_3_eco_after.rpt
-save_stage 5_3_eco
