@@ -39,10 +39,12 @@ def own_figures(path):
         report = json.load(handle)
     figures = {}
     for name, entry in report.get("figures", {}).items():
-        found = re.match(r"(setup|hold)_slack_(\w+)_(slow|fast)_ns$", name)
+        # The sign-off command names its corners SS, TT and FF; older reports said slow and fast.
+        found = re.match(r"(setup|hold)_slack_(\w+?)_(slow|fast|SS|FF)_ns$", name)
         if found:
             value = entry["value"] if isinstance(entry, dict) else entry
-            figures[(found.group(2), found.group(3), found.group(1))] = value * 1000
+            corner = {"SS": "slow", "FF": "fast"}.get(found.group(3), found.group(3))
+            figures[(found.group(2), corner, found.group(1))] = value * 1000
     return figures
 
 
