@@ -57,17 +57,22 @@ lane, third closure run         placement    -10.3           -0.0105    -13.7   
 lane, third closure run         clock tree   +5.0            0          +10.0                      10,101     ``lane_closure3.rst``
 lane, third closure run         global rt    +4.2            0          +10.0       0              10,113     ``lane_closure3.rst``
 lane, third closure run         final        +21.1           0          +8.2        0         0    10,113     ``lane_closure3.rst``
+top, on signed-off lane         placement    -119.8          -0.375     -40.5                      82,289     ``top_closure3.rst``
+top, on signed-off lane         clock tree   -10.7           -0.019     -67.8                      82,532     ``top_closure3.rst``
+top, on signed-off lane         global rt    -159.2          -0.581     +9.7        0              82,566     ``top_closure3.rst``
+top, on signed-off lane         final        -132.9          -0.133     -0.1        0         0    82,586     ``top_closure3.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.
 ``pimc_lane_place.png`` is the sixth lane placement, ``pimc_lane_final.png``
-the routed third closure lane and ``pimc_top_final.png`` the routed closure top:
+the routed third closure lane and ``pimc_top_final.png`` the routed top on it:
 logic grey, flops dark, spares red, SRAMs blue, lanes teal and signal pins
 green (fill is left out).
 
-CI (``bash .ci/run`` in a fresh clone, empty build) took 1,014 s at commit
-95d0026 and passed 7 of 7 steps, pinned to six cores while the top routed and
-the lane's sign-off ran (1,053 s at commit 9e284cc before).
+CI (``bash .ci/run`` in a fresh clone, empty build) took 2,045 s at commit
+23010da and passed 7 of 7 steps, pinned to two cores while the top routed
+(1,634 s at c326365 on three cores beside the lane's run; 1,014 s at 95d0026
+on six).
 The design, bench, mutant and coverage checks and the top's early run go one
 after another beside the lane's placement, which CI runs without timing-driven
 global placement or setup repair.

@@ -14,10 +14,13 @@ The design is **not signed off** as a whole. Revision A0's lane is: its third
 closure run (runs/lane_closure3.rst) gives **SIGNOFF PASS** for `pimc_lane`,
 29 checks, after synthesis was set to keep every register as its own flop,
 which cleared the `rtl` check's 26 registers. The top, `pimc_top`, has not
-been signed off: its whole sign-off run on an earlier lane
-(runs/signoff_top_closure.rst) left a hold miss on one scan input, slew misses,
-24 DRC markers from its clock trunk's double width and the lane's open check,
-and it is being rebuilt on the signed-off lane's views (see the runs table).
+been signed off. Rebuilt on the signed-off lane's views (runs/top_closure3.rst),
+it meets hold at every corner, but its post-route hold repair left one RX
+input port register 146.9 ps short of setup at SS, and one scan output 0.1 ps
+over the slew limit; its routing check found 16,194 markers because the
+post-route stage wrote the database after extracting it (fixed in the
+script, not rerun). Its checks ran in parts, without the DRC windows, and no
+whole top run was made.
 Every open item is in `signoff/pending` with its figure. Revision B1 is not
 signed off at either level (runs/b1_lane_signoff.rst).
 
@@ -33,27 +36,29 @@ um, the top 747.252 x 186.840 um.
 
 Lane figures are from the whole sign-off run of the lane's third closure run
 (runs/lane_closure3.rst, databases of commit c326365). Top figures are from the
-whole sign-off run of the closure top (runs/signoff_top_closure.rst), which was
-built on an earlier lane; the top has not been signed off on the current lane.
+partial sign-off runs of the top rebuilt on that lane (runs/top_closure3.rst,
+databases of commit c326365): layout and timing, design checks, equiv,
+rtl, lvs, routing, crossings and gatesim; drc was not run on it, and the DRC figure is the
+closure top's (runs/signoff_top_closure.rst).
 
 | target | limit | lane | top | run | state |
 |---|---|---|---|---|---|
 | throughput | 16 cycles per sample | 16 | 16 | sign-off bench, workload | closed |
-| setup slack, SS, OCV 5% | 0 | +21.1 ps | +41.2 ps | sign-off slack | closed at both, top to be redone |
-| hold slack, SS and FF | 0 | +8.2 ps | -29.2 ps, 1 endpoint (`scan_in[18]`) | sign-off slack | lane closed, top open |
-| electrical (slew, capacitance) | SDC's 250 ps | pass | 5 pins at SS up to 266.9 ps, `scan_out[2]` 254.5 ps at TT | sign-off electrical | lane closed, top open |
-| flat timing across the levels | 0 | | not run on the closure top | `make flat-timing` | open |
+| setup slack, SS, OCV 5% | 0 | +21.1 ps | -146.9 ps, 1 endpoint (`rx_in_valid`) | sign-off slack | lane closed, top open |
+| hold slack, SS and FF | 0 | +8.2 ps | +5.1 ps | sign-off slack | closed |
+| electrical (slew, capacitance) | SDC's 250 ps | pass | `scan_out[3]` 250.1 ps at SS | sign-off electrical | lane closed, top open |
+| flat timing across the levels | 0 | | setup -155.7 ps (SS, func), hold +5.1 ps (FF) | `make flat-timing` | open |
 | port-register skew and clock slew | 5% of the period, 60 ps | 13.4 ps, 42.4 ps | pass | sign-off clocks | closed |
-| static IR drop | 1% lane, 2% top | 0.817% | 1.548% (sum over both levels 2.365%) | sign-off ir | closed, top to be redone |
-| DRC | clean | 0 (drc and routing pass) | 24 markers, double-width clock trunk | sign-off drc, routing | lane closed, top open |
+| static IR drop | 1% lane, 2% top | 0.817% | 1.545% (sum over both levels 2.362%, `make ir-share` pass) | sign-off ir | closed |
+| DRC | clean | 0 (drc and routing pass) | drc not run; routing 16,194 markers from a database written after extraction | sign-off drc, routing | lane closed, top open |
 | LVS | clean | pass | pass | sign-off lvs | closed |
 | gate-level simulation | pass | 24 of 24 runs | pass | sign-off gatesim | closed |
 | equivalence with the RTL | every register | equiv and rtl pass | rtl pass | sign-off equiv, rtl | closed |
 | coverage | 90% lines and branches | 99.2% / 98.2% | 99.2% / 98.2% | sign-off coverage; top: CI | closed |
 | mutants | 85% and 70% | 100% / 90% | 100% / 95% | sign-off mutants | closed |
 | lane utilization | 53% | 53.18% | | flow final stage | closed |
-| hold buffers | | 786 at the tree, 43 at global route | 1,277 at the tree (closure top) | flow logs | |
-| power | | 40.37 mW | 188.18 mW | sign-off power, TT | |
+| hold buffers | | 786 at the tree, 43 at global route | 302 at global route, 236 after routing | flow logs | |
+| power | | 40.37 mW | 187.88 mW | sign-off power, TT | |
 | PIM reduction, synthetic case | at least 25 dB | 32.0 dB | | runs/model_cancellation.rst | closed |
 | lane cells | about 27,000 planned | 70,549 synthesized | | sign-off size | see below |
 
@@ -69,15 +74,18 @@ full-adder cells for speed.
   in synthesis (`SYNTH_KEEP_REGISTERS`). With the stock merge of equal flops,
   it failed on slice 0 of the basis multiplier alone, although slices 1 to 3
   lose the same copy; why only slice 0 was not found (runs/lane_closure3.rst).
-- The top has not been signed off on the new lane. Its rebuild reached
-  detailed routing; at global routing it missed setup by 133.4 ps on the same
-  `u_rx_io/announce` to `u_cfg/release_count` paths across the strip that the
-  closure top met once routed (-117.0 ps at global route, +41.2 ps signed off).
-  Global-route estimates differ from extraction by up to 39 ps on single nets
-  (runs/top_estimates.rst).
-- The leaf trees under the top's taps differ in depth, and the RX staging
-  registers are clocked 87 ps after the register that the port budgets count
-  from, which the input hold repair pays for.
+- The top has not been signed off. On the signed-off lane it met setup after
+  detailed routing (+22.6 ps) and missed hold by 27.7 ps with the flow's
+  30 ps input margin; the post-route repair's 236 hold buffers and second
+  route then left `rx_in_valid` to `u_rx_io/port_valid` 146.9 ps short at SS,
+  a register whose leaf is 58 ps earlier than the port budgets' reference
+  (runs/top_closure3.rst). Global routing again missed setup on the
+  `u_rx_io/announce` to `u_cfg/release_count` paths (-159.2 ps), which
+  routing met.
+- The leaf trees under the top's taps differ in depth, so RX port registers
+  are not clocked at the register that the port budgets count from: on this
+  top `u_rx_io/port_valid` is 58 ps early, and on the closure top the RX
+  staging registers were 87 ps late. Hold repair pays for both.
 - A repair after routing re-routes the whole level, because the router of this
   OpenROAD does not route the changed nets alone (about 80 minutes at the top).
 - OpenRCX rewrites every wire of the database it extracts, so no stage may
