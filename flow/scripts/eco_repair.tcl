@@ -16,7 +16,6 @@ source $::env(PROJECT_ROOT)/flow/scripts/late_stage.tcl
 load_stage 5_2_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
@@ -45,6 +44,33 @@ proc standing {label} {
 }
 
 extract 5_3_eco_before
+
+# The port budgets count from the register whose clock arrives nearest the mean
+# (at_mean_arrival), which the SDC picks when it is read. load_stage read it before there were
+# any parasitics, so it is read again on the extracted wires, as sign-off reads it. The input
+# and output delays of the first reading are taken off first: one from another reference pin
+# would stand beside the new one.
+# The flow SDC may give inputs a negative minimum delay: a hold margin for the estimates of
+# global routing. On extracted wires it has no reason, and on the top on the signed-off lane it
+# cost setup: rx_in_valid met hold by 16 ps at the fast corner but missed the margin by 14,
+# hold repair put about 250 ps (slow corner) of buffers on it, and the path then missed setup
+# by 147 ps in sign-off. Here every input keeps the
+# budget that sign-off's SDCs give it, a minimum delay of 0. The delay is the second-last
+# argument of set_input_delay, ahead of the port list.
+unset_input_delay [all_inputs]
+unset_output_delay [all_outputs]
+array unset ::clock_arrival::chosen
+rename ::set_input_delay ::eco_flow_set_input_delay
+proc ::set_input_delay {args} {
+  if {"-min" in $args && [lindex $args end-1] < 0} {
+    lset args end-1 0
+  }
+  uplevel 1 [list ::eco_flow_set_input_delay {*}$args]
+}
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+puts "eco_repair: port budgets from [join [lsort [array names ::clock_arrival::chosen]] {, }]"
+
 lassign [standing "before:"] setup hold electrical
 report_checks -scenes fast -path_delay min -group_path_count 5 -digits 1 > $reports/5_3_eco_before.rpt
 report_check_types -max_slew -max_capacitance -violators -digits 1 >> $reports/5_3_eco_before.rpt
