@@ -142,7 +142,7 @@ $(B1_HASHES)/synth.sha: $(B1_SYNTH_FILES) $(CONFIG_lane) flow/sdc/pimc_lane.sdc 
 # stage's names, so that the GDS and view steps read them as they read A0's. A metal-only change
 # keeps the constraints, so the SDC is A0's.
 B1_ROUTE_SCRIPT ?= flow/scripts/eco_b1_route.tcl
-B1_ROUTE_FILES ?= flow/scripts/eco_b1.tcl flow/scripts/eco_b1_scratch.tcl flow/scripts/eco_b1_nets.tcl flow/scripts/eco_b1_access.py \
+B1_ROUTE_FILES ?= flow/scripts/eco_b1.tcl flow/scripts/boxes.tcl flow/scripts/eco_b1_scratch.tcl flow/scripts/eco_b1_nets.tcl flow/scripts/eco_b1_access.py \
   eco/b1_layers.py eco/b1_timing.tcl scripts/check_targets.py
 
 b1-lane: $(B1_LANE_RESULTS)/6_final.gds $(B1_VIEWS)/pimc_lane.lef

@@ -2,6 +2,7 @@
 
 set ::b1_edits_only 1
 source $::env(PROJECT_ROOT)/flow/scripts/eco_b1.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/boxes.tcl
 
 set threads $::env(NUM_CORES)
 set scripts $::env(PROJECT_ROOT)/flow/scripts
@@ -178,11 +179,68 @@ check "M1 and base layers" $logs/eco_b1_layers.log $::env(PYTHON_EXE) \
 # Router DRC of the changed nets
 # The router's checker runs over the pins of the changed nets, padded by 1 um, in the spliced
 # lane with the M1 patches in place. Overlapping regions are merged first. A violation that
-# names a changed net, or names none, fails the check, with one kind set apart: corner spacing
-# (two convex corners under 20 nm apart). The checker finds that kind between held nets in A0
-# itself, which passes the sign-off deck, so it is stricter there than the deck. Corner-spacing
-# findings on changed nets are listed in the report and left to the sign-off DRC run on the
-# B1 GDS, which must pass.
+# names a changed net, or names none, fails the check, with two kinds set apart:
+# - corner spacing (two convex corners under 20 nm apart). The checker finds that kind between
+#   held nets in A0 itself, which passes the sign-off deck, so it is stricter there than the
+#   deck. Corner-spacing findings on changed nets are listed in the report and left to the
+#   sign-off DRC run on the B1 GDS, which must pass.
+# - a finding that names one net and lies on or inside that net's own metal on its layer. The
+#   checker measures end-of-line keep-out and spacing between the pads of two vias of one net
+#   that a short wire joins, where the layer holds one merged shape and no space. A0 shows the
+#   same findings on held nets, for example between the two VIA23 pads of spare_set196_tie_lo
+#   at x 55.88 um (the third closure lane, router check over the same region), and passes the
+#   sign-off deck. On B1 the net update_q[11] had such a finding between its VIA23 and VIA34
+#   pads, 20 nm apart on one M3 wire. Each finding so set apart is listed, and the rule is tried
+#   on the finding's box moved 0.2 um off the net's metal, where it must not hold, so that a
+#   real space is never taken for one.
+proc net_metal {net layer} {
+  set boxes {}
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  set walker [odb::dbWirePathItr]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  $walker begin $wire
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] eq $layer} {
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      } elseif {[[$shape getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# A box of zero width or height is an edge: it lies on the metal when the metal covers one side
+# of it, a unit wide.
+proc on_metal {box metal} {
+  lassign $box x0 y0 x1 y1
+  set xs [expr {$x0 == $x1 ? [list [list [expr {$x0 - 1}] $x0] [list $x0 [expr {$x0 + 1}]]] : [list [list $x0 $x1]]}]
+  set ys [expr {$y0 == $y1 ? [list [list [expr {$y0 - 1}] $y0] [list $y0 [expr {$y0 + 1}]]] : [list [list $y0 $y1]]}]
+  foreach xr $xs {
+    foreach yr $ys {
+      if {[covered [list [lindex $xr 0] [lindex $yr 0] [lindex $xr 1] [lindex $yr 1]] $metal]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 set regions {}
 foreach name $changed {
   set box {}
@@ -227,33 +285,65 @@ while {$merged} {
 set started [clock seconds]
 set on_changed 0
 set corners 0
+set own 0
 set elsewhere 0
 set out [open $reports/b1_changed_drc.txt w]
 set index 0
 set listed 0
+set units [$block getDbUnitsPerMicron]
 foreach box $regions {
   incr index
   drt::check_drc -box $box -output_file $scratch/check_drc_$index.rpt
   set handle [open $scratch/check_drc_$index.rpt]
   set kind ""
+  set sources {}
   foreach line [split [read $handle] "\n"] {
     set line [string trim $line]
     if {[string match "violation type:*" $line]} {
       set kind [string trim [string range $line 15 end]]
+      set sources {}
       incr listed
     } elseif {[string match "srcs:*" $line]} {
-      set sources [lmap word [lrange [regexp -all -inline {\S+} $line] 1 end] {regsub {^net:} $word ""}]
-      set hit [expr {![llength $sources]}]
-      foreach name $sources {
+      set sources [lrange [regexp -all -inline {\S+} $line] 1 end]
+    } elseif {[string match "bbox*" $line]} {
+      if {![regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line \
+          -> x0 y0 x1 y1 layer]} {
+        error "eco_b1_route: router DRC line not read: $line"
+      }
+      set place [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+      set names [lmap word $sources {regsub {^net:} $word ""}]
+      set hit [expr {![llength $names]}]
+      foreach name $names {
         if {$name in $changed} {
           set hit 1
         }
       }
       set corner [string match -nocase "*corner*spacing*" $kind]
-      incr on_changed [expr {$hit && !$corner}]
+      set inside 0
+      if {$hit && !$corner && [llength $sources] == 1 && [string match "net:*" [lindex $sources 0]]} {
+        set metal [net_metal [$block findNet [lindex $names 0]] $layer]
+        set inside [on_metal $place $metal]
+        lassign $place p0 q0 p1 q1
+        set shifted 0
+        foreach dx {-200 0 200} {
+          foreach dy {-200 0 200} {
+            if {$dx == 0 && $dy == 0} continue
+            set moved [list [expr {$p0 + $dx}] [expr {$q0 + $dy}] [expr {$p1 + $dx}] [expr {$q1 + $dy}]]
+            if {![on_metal $moved $metal]} {
+              set shifted 1
+            }
+          }
+        }
+        if {$inside && !$shifted} {
+          error "eco_b1_route: the own-metal rule holds for every box 0.2 um round $place of [lindex $names 0]"
+        }
+      }
+      incr on_changed [expr {$hit && !$corner && !$inside}]
       incr corners [expr {$hit && $corner}]
+      incr own [expr {$hit && !$corner && $inside}]
       incr elsewhere [expr {!$hit}]
-      puts $out "[expr {$hit ? ($corner ? "changed, left to the deck" : "changed") : "held"}] $kind: [join $sources] (region $box)"
+      set verdict [expr {!$hit ? "held" : ($corner ? "changed, left to the deck" : ($inside ? "changed, on its own metal" : "changed"))}]
+      puts $out "$verdict $kind: [join $names] at [join $place { }] on $layer (region $box)"
     }
   }
   close $handle
@@ -261,8 +351,8 @@ foreach box $regions {
 close $out
 say "router DRC over [llength $regions] regions took [expr {[clock seconds] - $started}] s:\
   $on_changed violations on changed nets, $corners corner-spacing findings on changed nets left to\
-  the sign-off deck, $elsewhere elsewhere"
-if {$on_changed || $listed != $on_changed + $corners + $elsewhere} {
+  the sign-off deck, $own findings on changed nets inside their own metal, $elsewhere elsewhere"
+if {$on_changed || $listed != $on_changed + $corners + $own + $elsewhere} {
   lappend failed "router DRC of the changed nets"
   say "router DRC of the changed nets failed, see $reports/b1_changed_drc.txt"
 }
