@@ -26,16 +26,15 @@ balances its own tree against it.
 The lane's own insertion delay, from its ``clk`` pin to the mean of its port
 registers, was measured in the whole sign-off run of the lane's third closure
 run (runs/lane_closure3.rst), which is signed off. The top's, from its ``clk`` pin to the mean of
-its port registers, comes from the whole sign-off run of the closure top
-(runs/signoff_top_closure.rst), which was built on the previous lane and will
-move with the top's next build.
+its port registers, comes from the whole sign-off run of the signed-off top
+(runs/top_closure4.rst), built on that lane.
 
 ======  ============  ===========
 corner  lane latency  top latency
 ======  ============  ===========
-SS      277 ps        456 ps
-TT      204 ps        349 ps
-FF      162 ps        287 ps
+SS      277 ps        478 ps
+TT      204 ps        364 ps
+FF      162 ps        298 ps
 ======  ============  ===========
 
 ``rst_n`` is asynchronous. It must stay low for at least 6 cycles of ``clk``.
@@ -86,9 +85,9 @@ IR budget
 
 Each level's static drop is judged against its own share of the supply, 1%
 for the lane and 2% for the top, and the two add where a lane sits. The lane
-used 0.817% (third closure run) and the closure top 1.548% on VDD and 1.530%
-on VSS, with the worst places under ``u_lane1`` and ``u_lane0``, so a lane's
-cells see up to 2.365%. Chip integration must hold the drop at the top's
+used 0.817% (third closure run) and the signed-off top 1.545% on VDD and
+1.526% on VSS (runs/top_closure4.rst), with the worst places under
+``u_lane1`` and ``u_lane0``, so a lane's cells see up to 2.362%. Chip integration must hold the drop at the top's
 M7 supply pins within its own budget on top of that. The SRAMs' share rests
 on their typical view (section SRAM estimates).
 
@@ -103,18 +102,19 @@ of flops delivers its data inverted. ``scan_in[i]`` feeds chain ``i`` and
 ==========  ===========================  =============  =========================
 chains      where                        flops          in and out
 ==========  ===========================  =============  =========================
-0 to 15     lane ``j`` chain ``k`` is    1,711 or       through the lane's
-            chain ``4j + k``             1,712 each     ``scan_in[k]``, ``scan_out[k]``
+0 to 15     lane ``j`` chain ``k`` is    1,714 each     through the lane's
+            chain ``4j + k``                            ``scan_in[k]``, ``scan_out[k]``
 16 to 19    the top's own registers      731 or 732     top ports
 ==========  ===========================  =============  =========================
 
 The lane's chains are stitched in four upright slices of the lane, and inside
 each slice clock group by clock group, so that few shift paths cross between
-the branches of two clock gates. The lengths above are those of the lane of
-the second closure run and of the closure top (``scan_chains.txt`` in each
-level's reports). In B1 the clip flag's flop joins one lane chain next to a
-flop on the same clock leaf. That chain grows by one flop and changes its
-polarity, and the B1 scan shift check traces which one it is.
+the branches of two clock gates. The lengths above are those of the signed-off
+lane (third closure run) and top (``scan_chains.txt`` in each level's
+reports). In B1 the clip flag's flop joins one lane chain next to a flop on
+the same clock leaf. That chain grows by one flop and changes its polarity: on
+the signed-off lane it is chain 1, 1,715 flops and inverting
+(runs/b1_lane_signoff.rst), and the B1 scan shift check traces it.
 
 Register map
 ------------

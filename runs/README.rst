@@ -61,11 +61,13 @@ top, on signed-off lane         placement    -119.8          -0.375     -40.5   
 top, on signed-off lane         clock tree   -10.7           -0.019     -67.8                      82,532     ``top_closure3.rst``
 top, on signed-off lane         global rt    -159.2          -0.581     +9.7        0              82,566     ``top_closure3.rst``
 top, on signed-off lane         final        -132.9          -0.133     -0.1        0         0    82,586     ``top_closure3.rst``
+top, eco on sign-off budgets    final        +20.0           0          +6.3        0         0    82,578     ``top_closure4.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.
 ``pimc_lane_place.png`` is the sixth lane placement, ``pimc_lane_final.png``
-the routed third closure lane and ``pimc_top_final.png`` the routed top on it:
+the routed third closure lane and ``pimc_top_final.png`` the routed, signed-off top on it
+(``top_closure4.rst``):
 logic grey, flops dark, spares red, SRAMs blue, lanes teal and signal pins
 green (fill is left out).
 

@@ -13,16 +13,16 @@ pimc_lane,synth_cells,70549
 pimc_lane,timed_endpoints,28036
 pimc_lane,wire_length_um,308235
 pimc_top,bench_cycles_per_sample,16
-pimc_top,cell_area_um2,2377.9
+pimc_top,cell_area_um2,2449.82
 pimc_top,core_area_um2,137604
 pimc_top,die_area_um2,139617
 pimc_top,excepted_endpoints,4
 pimc_top,exceptions,6
-pimc_top,hold_slack_ns,-0.029212
+pimc_top,hold_slack_ns,0.006274
 pimc_top,max_delays_ns,1.017
 pimc_top,period_ns,1.017
-pimc_top,power_mw,188.18
-pimc_top,setup_slack_ns,0.041246
+pimc_top,power_mw,187.874
+pimc_top,setup_slack_ns,0.01999
 pimc_top,synth_cells,12733
 pimc_top,timed_endpoints,13172
-pimc_top,wire_length_um,235270
+pimc_top,wire_length_um,235721

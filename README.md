@@ -10,19 +10,20 @@ the register ring and four copies of one hardened lane, `pimc_lane`.
 
 ![The routed top level: four lanes (teal) on the north edge, the TX SRAMs (blue) in the north-west corner, the strip of the top's own logic below, spares (red) and pins (green)](runs/pimc_top_final.png)
 
-The design is **not signed off** as a whole. Revision A0's lane is: its third
-closure run (runs/lane_closure3.rst) gives **SIGNOFF PASS** for `pimc_lane`,
-29 checks, after synthesis was set to keep every register as its own flop,
-which cleared the `rtl` check's 26 registers. The top, `pimc_top`, has not
-been signed off. Rebuilt on the signed-off lane's views (runs/top_closure3.rst),
-it meets hold at every corner, but its post-route hold repair left one RX
-input port register 146.9 ps short of setup at SS, and one scan output 0.1 ps
-over the slew limit; its routing check found 16,194 markers because the
-post-route stage wrote the database after extracting it (fixed in the
-script, not rerun). Its checks ran in parts, without the DRC windows, and no
-whole top run was made.
-Every open item is in `signoff/pending` with its figure. Revision B1 is not
-signed off at either level (runs/b1_lane_signoff.rst).
+Revision A0 is **signed off at both levels**. The lane's third closure run
+(runs/lane_closure3.rst) gives **SIGNOFF PASS** for `pimc_lane`, 29 checks,
+after synthesis was set to keep every register as its own flop, which cleared
+the `rtl` check's 26 registers. The top, rebuilt on that lane's views, gives
+**SIGNOFF PASS** for `pimc_top`, 29 checks, in one whole run
+(runs/top_closure4.rst), once the post-route repair read the port budgets as
+sign-off does: it had put about 250 ps of hold buffers on one RX input and
+missed setup by 146.9 ps (runs/top_closure3.rst). The project's own checks
+(flat timing across the levels, IR share, scan shift, SLVT share, channel
+width) pass on the same databases. Revision B1 is **not signed off**: its
+lane's run is open on the `frozen` check, which counts B1's new V1 cuts under
+M1 although the M1 mask is A0's (a `tool:` row in `signoff/pending`), and the
+B1 top has had no whole run (runs/b1_lane_signoff.rst). `make signoff` has not
+been run in one piece from a clean checkout.
 
 **RTL.** The RTL was frozen at commit 9847578. One change has followed since,
 at commit c2a466d: the assertions of every module wait until its reset has been
@@ -36,29 +37,27 @@ um, the top 747.252 x 186.840 um.
 
 Lane figures are from the whole sign-off run of the lane's third closure run
 (runs/lane_closure3.rst, databases of commit c326365). Top figures are from the
-partial sign-off runs of the top rebuilt on that lane (runs/top_closure3.rst,
-databases of commit c326365): layout and timing, design checks, equiv,
-rtl, lvs, routing, crossings and gatesim; drc was not run on it, and the DRC figure is the
-closure top's (runs/signoff_top_closure.rst).
+whole sign-off run of the top of runs/top_closure4.rst (databases of commit
+69c22f1, on that lane), and the own checks from the same databases.
 
 | target | limit | lane | top | run | state |
 |---|---|---|---|---|---|
 | throughput | 16 cycles per sample | 16 | 16 | sign-off bench, workload | closed |
-| setup slack, SS, OCV 5% | 0 | +21.1 ps | -146.9 ps, 1 endpoint (`rx_in_valid`) | sign-off slack | lane closed, top open |
-| hold slack, SS and FF | 0 | +8.2 ps | +5.1 ps | sign-off slack | closed |
-| electrical (slew, capacitance) | SDC's 250 ps | pass | `scan_out[3]` 250.1 ps at SS | sign-off electrical | lane closed, top open |
-| flat timing across the levels | 0 | | setup -155.7 ps (SS, func), hold +5.1 ps (FF) | `make flat-timing` | open |
-| port-register skew and clock slew | 5% of the period, 60 ps | 13.4 ps, 42.4 ps | pass | sign-off clocks | closed |
+| setup slack, SS, OCV 5% | 0 | +21.1 ps | +20.0 ps | sign-off slack | closed |
+| hold slack, SS and FF | 0 | +8.2 ps | +6.3 ps (FF) | sign-off slack | closed |
+| electrical (slew, capacitance) | SDC's 250 ps | pass | pass (worst `scan_out[3]` 249.1 ps at SS) | sign-off electrical | closed |
+| flat timing across the levels | 0 | | setup +4.9 ps (SS, func), hold +6.3 ps (FF) | `make flat-timing` | closed |
+| port-register skew and clock slew | 5% of the period, 60 ps | 13.4 ps, 42.4 ps | 19.3 ps, 29.5 ps | sign-off clocks | closed |
 | static IR drop | 1% lane, 2% top | 0.817% | 1.545% (sum over both levels 2.362%, `make ir-share` pass) | sign-off ir | closed |
-| DRC | clean | 0 (drc and routing pass) | drc not run; routing 16,194 markers from a database written after extraction | sign-off drc, routing | lane closed, top open |
+| DRC | clean | 0 (drc and routing pass) | 0 (drc 3 of 3, routing 6 of 6) | sign-off drc, routing | closed |
 | LVS | clean | pass | pass | sign-off lvs | closed |
-| gate-level simulation | pass | 24 of 24 runs | pass | sign-off gatesim | closed |
-| equivalence with the RTL | every register | equiv and rtl pass | rtl pass | sign-off equiv, rtl | closed |
-| coverage | 90% lines and branches | 99.2% / 98.2% | 99.2% / 98.2% | sign-off coverage; top: CI | closed |
+| gate-level simulation | pass | 24 of 24 runs | 24 of 24 runs | sign-off gatesim | closed |
+| equivalence with the RTL | every register | equiv and rtl pass | equiv and rtl pass | sign-off equiv, rtl | closed |
+| coverage | 90% lines and branches | 99.2% / 98.2% | 99.2% / 98.2% | sign-off coverage | closed |
 | mutants | 85% and 70% | 100% / 90% | 100% / 95% | sign-off mutants | closed |
 | lane utilization | 53% | 53.18% | | flow final stage | closed |
-| hold buffers | | 786 at the tree, 43 at global route | 302 at global route, 236 after routing | flow logs | |
-| power | | 40.37 mW | 187.88 mW | sign-off power, TT | |
+| hold buffers | | 786 at the tree, 43 at global route | 302 at global route, 125 after routing | flow logs | |
+| power | | 40.37 mW | 187.87 mW | sign-off power, TT | |
 | PIM reduction, synthetic case | at least 25 dB | 32.0 dB | | runs/model_cancellation.rst | closed |
 | lane cells | about 27,000 planned | 70,549 synthesized | | sign-off size | see below |
 
@@ -74,18 +73,17 @@ full-adder cells for speed.
   in synthesis (`SYNTH_KEEP_REGISTERS`). With the stock merge of equal flops,
   it failed on slice 0 of the basis multiplier alone, although slices 1 to 3
   lose the same copy; why only slice 0 was not found (runs/lane_closure3.rst).
-- The top has not been signed off. On the signed-off lane it met setup after
-  detailed routing (+22.6 ps) and missed hold by 27.7 ps with the flow's
-  30 ps input margin; the post-route repair's 236 hold buffers and second
-  route then left `rx_in_valid` to `u_rx_io/port_valid` 146.9 ps short at SS,
-  a register whose leaf is 58 ps earlier than the port budgets' reference
-  (runs/top_closure3.rst). Global routing again missed setup on the
-  `u_rx_io/announce` to `u_cfg/release_count` paths (-159.2 ps), which
-  routing met.
+- The top's margins are thin: setup +20.0 ps at SS on its own views and
+  +4.9 ps flat across the levels, hold +6.3 ps at FF, and `scan_out[3]` meets
+  its 250 ps slew limit by 0.9 ps on a 110 um port net (runs/top_closure4.rst).
+  Global routing misses setup on the `u_rx_io/announce` to
+  `u_cfg/release_count` paths (-159.2 ps), which routing meets.
 - The leaf trees under the top's taps differ in depth, so RX port registers
-  are not clocked at the register that the port budgets count from: on this
-  top `u_rx_io/port_valid` is 58 ps early, and on the closure top the RX
-  staging registers were 87 ps late. Hold repair pays for both.
+  are not clocked at the register that the port budgets count from
+  (`u_rx_io/port_valid` 58 ps early at SS). The post-route repair now reads
+  the budgets on extracted wires with sign-off's minimum input delay of 0;
+  with the flow's 30 ps input margin it had bought that register's hold with
+  146.9 ps of setup (runs/top_closure3.rst, runs/top_closure4.rst).
 - A repair after routing re-routes the whole level, because the router of this
   OpenROAD does not route the changed nets alone (about 80 minutes at the top).
 - OpenRCX rewrites every wire of the database it extracts, so no stage may
