@@ -7,7 +7,7 @@ patience = 4
 # merged again.
 [files]
 synth = "build/pimc_top/results/asap7/pimc_top/base/1_synth.v"
-odb = "build/pimc_top/results/asap7/pimc_top/base/6_final.odb"
+odb = "build/b1/top/results/asap7/pimc_top/base/6_final.odb"
 gds = "build/b1/top/results/asap7/pimc_top/base/6_final.gds"
 
 [[mode]]

@@ -115,67 +115,20 @@ run $logs/eco_b1_scratch_access.log openroad -threads $threads -no_init -no_spla
   $scripts/eco_b1_scratch.tcl
 run $logs/eco_b1_access.log openroad -python -threads $threads -no_init -no_splash -exit \
   $scripts/eco_b1_access.py
-set ::env(B1_SCRATCH_STEP) route
-run $logs/eco_b1_scratch.log openroad -threads $threads -no_init -no_splash -exit $scripts/eco_b1_scratch.tcl
-say "scratch sessions took [expr {[clock seconds] - $started}] s"
-
-# Splice
-# Wires of the changed nets are appended from the scratch database. Their data names layers by
-# number, so both technologies must list the same layers in the same order.
-set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $scratch/routed.odb
-set routed_block [[$routed_db getChip] getBlock]
-set layers [lmap layer [[ord::get_db_tech] getLayers] {$layer getName}]
-if {$layers ne [lmap layer [[$routed_db getTech] getLayers] {$layer getName}]} {
-  error "eco_b1_route: the scratch technology orders its layers differently"
-}
-set spliced 0
-foreach name $changed {
-  set net [$block findNet $name]
-  set source [$routed_block findNet $name]
-  if {$source eq "NULL"} {
-    error "eco_b1_route: $name is missing from the scratch route"
-  }
-  if {[$net getWire] ne "NULL"} {
-    error "eco_b1_route: $name still has a wire of its own"
-  }
-  set routed [$source getWire]
-  if {$routed eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      error "eco_b1_route: $name has no wire after the scratch route"
-    }
-    continue
-  }
-  [odb::dbWire_create $net] append $routed
-  incr spliced
-}
-odb::dbDatabase_destroy $routed_db
-say "spliced the wires of $spliced of [llength $changed] changed nets"
-if {![design_is_routed]} {
-  error "eco_b1_route: the spliced lane has unrouted nets"
-}
-
-write_db $results/b1.odb
-write_def $results/b1.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/b1.v
-
-# Checks
-# A failed check is held until timing has run, so that its figures are there to read.
-set failed {}
-proc check {name log args} {
-  global failed
-  if {[catch {run $log {*}$args}]} {
-    lappend failed $name
-    say "$name failed, see $log"
-  }
-}
-check "held wiring" $logs/eco_b1_nets.log tclsh $scripts/eco_b1_nets.tcl --a-def $results/a0.def \
-  --b-def $results/b1.def --changed $results/b1_changed_nets.txt --routed $scratch/routed.def \
-  --report $reports/b1_nets.txt
-check "M1 and base layers" $logs/eco_b1_layers.log $::env(PYTHON_EXE) \
-  $::env(PROJECT_ROOT)/eco/b1_layers.py --a-def $results/a0.def --b-def $results/b1.def \
-  --work $scratch/layers --report $reports/b1_layers.txt --threads $threads
-
+# Rounds of the route
+# The scratch route sees no corner spacing between its wires and the held nets' special boxes:
+# on the signed-off lane it reported no violation where the spliced lane's checker then found
+# five corner-spacing findings on changed nets, and the deck two of them (M2.S.6 and M3.S.6,
+# corners 19.7 nm apart against 20). So each corner-spacing finding on a changed net becomes a
+# keep-out for the next scratch route: an obstruction on its layer over the finding's box grown
+# by 10 nm on each side, which the router keeps its spacing from. The route, splice and
+# check repeat until no such finding is left or B1_ROUTE_ROUNDS rounds have run; those left
+# after the last round go to the deck as before.
+set rounds [expr {[info exists ::env(B1_ROUTE_ROUNDS)] ? $::env(B1_ROUTE_ROUNDS) : 3}]
+set growth 10
+set keepouts $scratch/keepouts.txt
+file delete $keepouts
+set ::env(B1_KEEPOUTS) $keepouts
 # Router DRC of the changed nets
 # The router's checker runs over the pins of the changed nets, padded by 1 um, in the spliced
 # lane with the M1 patches in place. Overlapping regions are merged first. A violation that
@@ -283,75 +236,160 @@ while {$merged} {
   set regions $next
 }
 set started [clock seconds]
-set on_changed 0
-set corners 0
-set own 0
-set elsewhere 0
-set out [open $reports/b1_changed_drc.txt w]
-set index 0
-set listed 0
-set units [$block getDbUnitsPerMicron]
-foreach box $regions {
-  incr index
-  drt::check_drc -box $box -output_file $scratch/check_drc_$index.rpt
-  set handle [open $scratch/check_drc_$index.rpt]
-  set kind ""
-  set sources {}
-  foreach line [split [read $handle] "\n"] {
-    set line [string trim $line]
-    if {[string match "violation type:*" $line]} {
-      set kind [string trim [string range $line 15 end]]
-      set sources {}
-      incr listed
-    } elseif {[string match "srcs:*" $line]} {
-      set sources [lrange [regexp -all -inline {\S+} $line] 1 end]
-    } elseif {[string match "bbox*" $line]} {
-      if {![regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line \
-          -> x0 y0 x1 y1 layer]} {
-        error "eco_b1_route: router DRC line not read: $line"
+for {set round 1} {1} {incr round} {
+  set ::env(B1_SCRATCH_STEP) route
+  run $logs/eco_b1_scratch_$round.log openroad -threads $threads -no_init -no_splash -exit $scripts/eco_b1_scratch.tcl
+
+  # Splice
+  # Wires of the changed nets are appended from the scratch database. Their data names layers by
+  # number, so both technologies must list the same layers in the same order.
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $scratch/routed.odb
+  set routed_block [[$routed_db getChip] getBlock]
+  set layers [lmap layer [[ord::get_db_tech] getLayers] {$layer getName}]
+  if {$layers ne [lmap layer [[$routed_db getTech] getLayers] {$layer getName}]} {
+    error "eco_b1_route: the scratch technology orders its layers differently"
+  }
+  set spliced 0
+  foreach name $changed {
+    set net [$block findNet $name]
+    set source [$routed_block findNet $name]
+    if {$source eq "NULL"} {
+      error "eco_b1_route: $name is missing from the scratch route"
+    }
+    if {[$net getWire] ne "NULL"} {
+      if {$round == 1} {
+        error "eco_b1_route: $name still has a wire of its own"
       }
-      set place [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
-      set names [lmap word $sources {regsub {^net:} $word ""}]
-      set hit [expr {![llength $names]}]
-      foreach name $names {
-        if {$name in $changed} {
-          set hit 1
+      odb::dbWire_destroy [$net getWire]
+    }
+    set routed [$source getWire]
+    if {$routed eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "eco_b1_route: $name has no wire after the scratch route"
+      }
+      continue
+    }
+    [odb::dbWire_create $net] append $routed
+    incr spliced
+  }
+  odb::dbDatabase_destroy $routed_db
+  say "spliced the wires of $spliced of [llength $changed] changed nets"
+  if {![design_is_routed]} {
+    error "eco_b1_route: the spliced lane has unrouted nets"
+  }
+
+  set checking [clock seconds]
+  set corner_places {}
+  set on_changed 0
+  set corners 0
+  set own 0
+  set elsewhere 0
+  set out [open $reports/b1_changed_drc_$round.txt w]
+  set index 0
+  set listed 0
+  set units [$block getDbUnitsPerMicron]
+  foreach box $regions {
+    incr index
+    drt::check_drc -box $box -output_file $scratch/check_drc_${round}_$index.rpt
+    set handle [open $scratch/check_drc_${round}_$index.rpt]
+    set kind ""
+    set sources {}
+    foreach line [split [read $handle] "\n"] {
+      set line [string trim $line]
+      if {[string match "violation type:*" $line]} {
+        set kind [string trim [string range $line 15 end]]
+        set sources {}
+        incr listed
+      } elseif {[string match "srcs:*" $line]} {
+        set sources [lrange [regexp -all -inline {\S+} $line] 1 end]
+      } elseif {[string match "bbox*" $line]} {
+        if {![regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line \
+            -> x0 y0 x1 y1 layer]} {
+          error "eco_b1_route: router DRC line not read: $line"
         }
-      }
-      set corner [string match -nocase "*corner*spacing*" $kind]
-      set inside 0
-      if {$hit && !$corner && [llength $sources] == 1 && [string match "net:*" [lindex $sources 0]]} {
-        set metal [net_metal [$block findNet [lindex $names 0]] $layer]
-        set inside [on_metal $place $metal]
-        lassign $place p0 q0 p1 q1
-        set shifted 0
-        foreach dx {-200 0 200} {
-          foreach dy {-200 0 200} {
-            if {$dx == 0 && $dy == 0} continue
-            set moved [list [expr {$p0 + $dx}] [expr {$q0 + $dy}] [expr {$p1 + $dx}] [expr {$q1 + $dy}]]
-            if {![on_metal $moved $metal]} {
-              set shifted 1
-            }
+        set place [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+        set names [lmap word $sources {regsub {^net:} $word ""}]
+        set hit [expr {![llength $names]}]
+        foreach name $names {
+          if {$name in $changed} {
+            set hit 1
           }
         }
-        if {$inside && !$shifted} {
-          error "eco_b1_route: the own-metal rule holds for every box 0.2 um round $place of [lindex $names 0]"
+        set corner [string match -nocase "*corner*spacing*" $kind]
+        set inside 0
+        if {$hit && !$corner && [llength $sources] == 1 && [string match "net:*" [lindex $sources 0]]} {
+          set metal [net_metal [$block findNet [lindex $names 0]] $layer]
+          set inside [on_metal $place $metal]
+          lassign $place p0 q0 p1 q1
+          set shifted 0
+          foreach dx {-200 0 200} {
+            foreach dy {-200 0 200} {
+              if {$dx == 0 && $dy == 0} continue
+              set moved [list [expr {$p0 + $dx}] [expr {$q0 + $dy}] [expr {$p1 + $dx}] [expr {$q1 + $dy}]]
+              if {![on_metal $moved $metal]} {
+                set shifted 1
+              }
+            }
+          }
+          if {$inside && !$shifted} {
+            error "eco_b1_route: the own-metal rule holds for every box 0.2 um round $place of [lindex $names 0]"
+          }
         }
+        incr on_changed [expr {$hit && !$corner && !$inside}]
+        incr corners [expr {$hit && $corner}]
+        if {$hit && $corner} {
+          lappend corner_places [list $layer {*}$place]
+        }
+        incr own [expr {$hit && !$corner && $inside}]
+        incr elsewhere [expr {!$hit}]
+        set verdict [expr {!$hit ? "held" : ($corner ? "changed, left to the deck" : ($inside ? "changed, on its own metal" : "changed"))}]
+        puts $out "$verdict $kind: [join $names] at [join $place { }] on $layer (region $box)"
       }
-      incr on_changed [expr {$hit && !$corner && !$inside}]
-      incr corners [expr {$hit && $corner}]
-      incr own [expr {$hit && !$corner && $inside}]
-      incr elsewhere [expr {!$hit}]
-      set verdict [expr {!$hit ? "held" : ($corner ? "changed, left to the deck" : ($inside ? "changed, on its own metal" : "changed"))}]
-      puts $out "$verdict $kind: [join $names] at [join $place { }] on $layer (region $box)"
     }
+    close $handle
+  }
+  close $out
+  say "round $round: router DRC over [llength $regions] regions took [expr {[clock seconds] - $checking}] s:\
+    $on_changed violations on changed nets, $corners corner-spacing findings on changed nets left to\
+    the sign-off deck, $own findings on changed nets inside their own metal, $elsewhere elsewhere"
+
+  if {![llength $corner_places] || $round == $rounds} {
+    break
+  }
+  set handle [open $keepouts a]
+  foreach place $corner_places {
+    lassign $place layer x0 y0 x1 y1
+    puts $handle [list $layer [expr {$x0 - $growth}] [expr {$y0 - $growth}] [expr {$x1 + $growth}] [expr {$y1 + $growth}]]
   }
   close $handle
+  say "round $round: [llength $corner_places] corner-spacing findings on changed nets become keep-outs for the next route"
 }
-close $out
-say "router DRC over [llength $regions] regions took [expr {[clock seconds] - $started}] s:\
-  $on_changed violations on changed nets, $corners corner-spacing findings on changed nets left to\
-  the sign-off deck, $own findings on changed nets inside their own metal, $elsewhere elsewhere"
+say "scratch sessions and checks took [expr {[clock seconds] - $started}] s in $round rounds"
+file copy -force $reports/b1_changed_drc_$round.txt $reports/b1_changed_drc.txt
+
+write_db $results/b1.odb
+write_def $results/b1.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $results/b1.v
+
+# Checks
+# A failed check is held until timing has run, so that its figures are there to read.
+set failed {}
+proc check {name log args} {
+  global failed
+  if {[catch {run $log {*}$args}]} {
+    lappend failed $name
+    say "$name failed, see $log"
+  }
+}
+check "held wiring" $logs/eco_b1_nets.log tclsh $scripts/eco_b1_nets.tcl --a-def $results/a0.def \
+  --b-def $results/b1.def --changed $results/b1_changed_nets.txt --routed $scratch/routed.def \
+  --report $reports/b1_nets.txt
+check "M1 and base layers" $logs/eco_b1_layers.log $::env(PYTHON_EXE) \
+  $::env(PROJECT_ROOT)/eco/b1_layers.py --a-def $results/a0.def --b-def $results/b1.def \
+  --work $scratch/layers --report $reports/b1_layers.txt --threads $threads
+
+# Router DRC verdict, from the last round
 if {$on_changed || $listed != $on_changed + $corners + $own + $elsewhere} {
   lappend failed "router DRC of the changed nets"
   say "router DRC of the changed nets failed, see $reports/b1_changed_drc.txt"

@@ -256,6 +256,26 @@ set block [ord::get_db_block]
 set changed [read_changed $block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# Keep-outs from earlier rounds (eco_b1_route.tcl): obstructions in the scratch design alone
+set keepouts 0
+if {[info exists ::env(B1_KEEPOUTS)] && [file exists $::env(B1_KEEPOUTS)]} {
+  set handle [open $::env(B1_KEEPOUTS)]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if {[llength $line] != 5} {
+      error "eco_b1_scratch: keep-out line not read: $line"
+    }
+    lassign $line name x0 y0 x1 y1
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL"} {
+      error "eco_b1_scratch: keep-out on unknown layer $name"
+    }
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    incr keepouts
+  }
+  close $handle
+}
+puts "eco_b1_scratch: $keepouts keep-outs"
 set started [clock seconds]
 detailed_route -no_pin_access -output_drc $scratch/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -verbose 1
