@@ -1,4 +1,5 @@
-# Rectangle arithmetic of the B1 stages, on boxes written {xlo ylo xhi yhi}
+# Rectangle arithmetic of the B1 stages, on boxes written {xlo ylo xhi yhi}, and the boxes of a
+# routed wire
 
 proc overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
@@ -45,3 +46,40 @@ proc covered {box boxes} {
   return 0
 }
 
+
+# The via of a wire's via shape: a technology via, or else a block via
+proc shape_via {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  return $via
+}
+
+# The boxes of a routed wire on one layer, in the order of the wire: its segments, and the
+# shapes on that layer of its vias
+proc wire_boxes {wire layer} {
+  set boxes {}
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  set walker [odb::dbWirePathItr]
+  $walker begin $wire
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [shape_via $shape]
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] eq $layer} {
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      } elseif {[[$shape getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}

@@ -147,36 +147,11 @@ set ::env(B1_KEEPOUTS) $keepouts
 #   on the finding's box moved 0.2 um off the net's metal, where it must not hold, so that a
 #   real space is never taken for one.
 proc net_metal {net layer} {
-  set boxes {}
-  set path [odb::dbWirePath]
-  set item [odb::dbWirePathShape]
-  set walker [odb::dbWirePathItr]
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return {}
   }
-  $walker begin $wire
-  while {[$walker getNextPath $path]} {
-    while {[$walker getNextShape $item]} {
-      set shape [$item cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        foreach box [$via getBoxes] {
-          if {[[$box getTechLayer] getName] eq $layer} {
-            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-          }
-        }
-      } elseif {[[$shape getTechLayer] getName] eq $layer} {
-        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  return $boxes
+  return [wire_boxes $wire $layer]
 }
 
 # A box of zero width or height is an edge: it lies on the metal when the metal covers one side

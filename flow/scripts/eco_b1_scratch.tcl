@@ -92,12 +92,8 @@ if {$step eq "access"} {
         while {[$walker getNextShape $item]} {
           set shape [$item cget -shape]
           if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-              set via [$shape getVia]
-            }
             lassign [$shape getViaXY] x y
-            odb::dbSBox_create $swire $via $x $y NONE
+            odb::dbSBox_create $swire [shape_via $shape] $x $y NONE
           } else {
             odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
               [$shape xMax] [$shape yMax] NONE
@@ -329,9 +325,6 @@ puts "eco_b1_scratch: violations: $on_changed on changed nets,\
 # Every M1 shape of a changed net's new wire must lie inside its own pins and A0's landings.
 set landings [read_landings]
 set old_boxes [lmap landing $landings {lindex $landing 2}]
-set path [odb::dbWirePath]
-set item [odb::dbWirePathShape]
-set walker [odb::dbWirePathItr]
 set new_m1 {}
 set shapes 0
 set outside 0
@@ -344,35 +337,13 @@ dict for {name flag} $changed {
   foreach iterm [$net getITerms] {
     lappend pins {*}[m1_boxes $iterm]
   }
-  $walker begin $wire
-  while {[$walker getNextPath $path]} {
-    while {[$walker getNextShape $item]} {
-      set shape [$item cget -shape]
-      set boxes {}
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        foreach box [$via getBoxes] {
-          if {[[$box getTechLayer] getName] eq "M1"} {
-            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-          }
-        }
-      } elseif {[[$shape getTechLayer] getName] eq "M1"} {
-        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-      foreach box $boxes {
-        incr shapes
-        dict lappend new_m1 $name $box
-        set near [lmap other [concat $pins $old_boxes] {expr {[overlaps $box $other] ? $other : [continue]}}]
-        if {![covered $box $near]} {
-          incr outside
-          puts $out "$name $box"
-        }
-      }
+  foreach box [wire_boxes $wire M1] {
+    incr shapes
+    dict lappend new_m1 $name $box
+    set near [lmap other [concat $pins $old_boxes] {expr {[overlaps $box $other] ? $other : [continue]}}]
+    if {![covered $box $near]} {
+      incr outside
+      puts $out "$name $box"
     }
   }
 }
