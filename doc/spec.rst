@@ -579,4 +579,6 @@ configurations compare the B1 layout with the patched RTL and with its own
 synthesis, with every register proved, and freeze A0's placement, base
 layers, M1, ports, pins and outline. ``make b1-xor`` compares the B1 GDS of
 both levels with A0's on the device layers and M1, and fails when any shape
-differs.
+differs. The sign-off command's frozen check counts each via under its bottom
+layer, so it reports B1's new V1 cuts as changes of M1; for M1 itself the XOR
+stands in, and the item stays open in the pending list.

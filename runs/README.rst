@@ -65,6 +65,9 @@ top, eco on sign-off budgets    final        +20.0           0          +6.3    
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.
+``spare_report.rst`` is the spare-cell report of both levels and both revisions, as
+``scripts/check_targets.py spare_report`` wrote it (the recipe of ``make spare-report``, run on
+the signed-off A0 databases and the B1 lane of ``b1_lane_signoff.rst``, 2026-12-26).
 ``pimc_lane_place.png`` is the sixth lane placement, ``pimc_lane_final.png``
 the routed third closure lane and ``pimc_top_final.png`` the routed, signed-off top on it
 (``top_closure4.rst``):

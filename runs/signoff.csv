@@ -12,6 +12,19 @@ pimc_lane,setup_slack_ns,0.021067
 pimc_lane,synth_cells,70549
 pimc_lane,timed_endpoints,28036
 pimc_lane,wire_length_um,308235
+pimc_lane_b1,bench_cycles_per_sample,16
+pimc_lane_b1,cell_area_um2,9695.16
+pimc_lane_b1,core_area_um2,19015.4
+pimc_lane_b1,die_area_um2,19624.1
+pimc_lane_b1,excepted_endpoints,0
+pimc_lane_b1,exceptions,2
+pimc_lane_b1,hold_slack_ns,0.008173
+pimc_lane_b1,period_ns,1.017
+pimc_lane_b1,power_mw,40.3738
+pimc_lane_b1,setup_slack_ns,0.021078
+pimc_lane_b1,synth_cells,70590
+pimc_lane_b1,timed_endpoints,28040
+pimc_lane_b1,wire_length_um,308591
 pimc_top,bench_cycles_per_sample,16
 pimc_top,cell_area_um2,2449.82
 pimc_top,core_area_um2,137604

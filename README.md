@@ -20,10 +20,10 @@ sign-off does: it had put about 250 ps of hold buffers on one RX input and
 missed setup by 146.9 ps (runs/top_closure3.rst). The project's own checks
 (flat timing across the levels, IR share, scan shift, SLVT share, channel
 width) pass on the same databases. Revision B1 is **not signed off**: its
-lane's run is open on the `frozen` check, which counts B1's new V1 cuts under
-M1 although the M1 mask is A0's (a `tool:` row in `signoff/pending`), and the
-B1 top has had no whole run (runs/b1_lane_signoff.rst). `make signoff` has not
-been run in one piece from a clean checkout.
+lane has two corner-spacing findings on changed nets, and its `frozen` checks
+are open at both levels on the command's limits (`tool:` rows in
+`signoff/pending`); see runs/b1_lane_signoff.rst. `make signoff` has not been
+run in one piece from a clean checkout.
 
 **RTL.** The RTL was frozen at commit 9847578. One change has followed since,
 at commit c2a466d: the assertions of every module wait until its reset has been
@@ -91,12 +91,16 @@ full-adder cells for speed.
   first and left 21,613 routing markers in the lane (runs/lane_closure2.rst).
   `wire_ends.py` stays in the GDS recipe for path ends that KLayout draws
   shorter than the database.
-- B1's lane stage on the signed-off lane stopped at its own router check: 7
-  end-of-line and spacing findings on changed nets, on M3 beside one rounding
-  spare, that the scratch route of the changed nets did not see. On the
-  previous lane, B1's whole sign-off run failed `frozen` on M1 (71 new V1
-  vias on spare pins; the M1 geometry is unchanged), `routing` and `drc`
-  (corner spacing on changed nets) and `rtl` (runs/b1_lane_signoff.rst).
+- B1 is not signed off (runs/b1_lane_signoff.rst). At the lane, two
+  corner-spacing findings on changed nets remain in sign-off's routing check:
+  the scratch route of the changed nets does not see the rule against held
+  wires. Keep-outs in later rounds moved the first five, but the stage's own
+  router check, called again in the same session, kept reading the first
+  round's wires, so it could not see the two new ones. `frozen` on M1 is a
+  `tool:` row: the command counts B1's 73 new V1 cuts under M1, while the M1
+  mask is A0's (layer XOR empty at both levels). At the top, the frozen check
+  refuses to compare A0's database with its unchanged copy (another `tool:`
+  row).
 - `make signoff` from a clean checkout has not been run in one piece. Its
   phases (scripts/signoff_all.sh) need about five hours or more on this
   machine.
