@@ -254,7 +254,25 @@ for {set round 1} {1} {incr round} {
     error "eco_b1_route: the spliced lane has unrouted nets"
   }
 
+  # The router's checker keeps the design that it read at its first call in a session, so a
+  # second round checked in this session would read the first round's wires (on the signed-off
+  # lane it read the same five findings in rounds 2 and 3, where sign-off's routing check then
+  # found two others). Each round's spliced lane is written and checked in a session of its own.
   set checking [clock seconds]
+  write_db $scratch/spliced_$round.odb
+  set handle [open $scratch/check_$round.tcl w]
+  puts $handle [list read_db $scratch/spliced_$round.odb]
+  puts $handle [list set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock M4-$::env(MAX_ROUTING_LAYER)]
+  set index 0
+  foreach box $regions {
+    incr index
+    file delete $scratch/check_drc_${round}_$index.rpt
+    puts $handle [list drt::check_drc -box $box -output_file $scratch/check_drc_${round}_$index.rpt]
+  }
+  close $handle
+  run $logs/eco_b1_check_$round.log openroad -threads $threads -no_init -no_splash -exit \
+    $scratch/check_$round.tcl
   set corner_places {}
   set on_changed 0
   set corners 0
@@ -266,7 +284,9 @@ for {set round 1} {1} {incr round} {
   set units [$block getDbUnitsPerMicron]
   foreach box $regions {
     incr index
-    drt::check_drc -box $box -output_file $scratch/check_drc_${round}_$index.rpt
+    if {![file exists $scratch/check_drc_${round}_$index.rpt]} {
+      error "eco_b1_route: the router check of round $round wrote no report for region $index"
+    }
     set handle [open $scratch/check_drc_${round}_$index.rpt]
     set kind ""
     set sources {}
