@@ -253,8 +253,12 @@ routing check, and two new ones stand near two of them, on other held nets.
 So the stage's check read the same five places in rounds 2 and 3 because
 ``drt::check_drc``, called again in the same session after the wires were
 spliced anew, did not read the new wires: its findings are stale after the
-first round. The fix, not made, is to run each round's check in a session of
-its own. The verdict is FAIL only on the pending row ``pimc_lane_b1:drc``,
+first round. A check of the final B1 lane in a fresh session
+(``drt::check_drc`` over the same region) reports the two findings that
+sign-off found. Commit 14bb0d0 therefore writes each round's spliced lane and
+checks it in a session of its own; the generated check, tried alone on this
+B1 lane, reports 54 and 31 findings in the two regions, the two corner
+findings among them. The stage has not been rerun with it. The verdict is FAIL only on the pending row ``pimc_lane_b1:drc``,
 since the deck's sample of 41 windows found no marker; this sample is not
 proof that the layout is clean, and the two corner findings of the routing
 check lie at places the deck's windows may not have covered. The drc row was
@@ -269,10 +273,9 @@ reads the copy.
 Open
 ----
 
-* The five corner-spacing findings on changed nets (``routing``), two of
-  them deck markers (``drc``). The scratch route does not see the rule
-  against held shapes, and keep-outs do not move the shapes. Untried: plan
-  those pins' landings away from the held corners, or route the changed nets
-  in the spliced lane itself with the router's full view, at the risk of
-  moving held wires.
+* Two corner-spacing findings on changed nets (``routing``). The scratch
+  route does not see the rule against held shapes. Keep-outs moved the first
+  five, and with each round now checked afresh (14bb0d0, not yet run) the
+  rounds may also clear the ones they bring. Untried beyond that: plan those
+  pins' landings away from the held corners.
 * ``frozen`` on M1, a ``tool:`` row; the XOR of M1 stands in.

@@ -96,7 +96,8 @@ full-adder cells for speed.
   the scratch route of the changed nets does not see the rule against held
   wires. Keep-outs in later rounds moved the first five, but the stage's own
   router check, called again in the same session, kept reading the first
-  round's wires, so it could not see the two new ones. `frozen` on M1 is a
+  round's wires, so it could not see the two new ones; each round is now
+  checked in a session of its own (not yet run). `frozen` on M1 is a
   `tool:` row: the command counts B1's 73 new V1 cuts under M1, while the M1
   mask is A0's (layer XOR empty at both levels). At the top, the frozen check
   refuses to compare A0's database with its unchanged copy (another `tool:`
