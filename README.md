@@ -127,7 +127,11 @@ by side within a phase (scripts/signoff_all.sh), and each step's log goes to
 `build/signoff_steps/`.
 
 The project's sign-off is the machine's `signoff` command; only its SIGNOFF
-PASS signs a level off. Tools needed, all as installed on the build machine:
+PASS signs a level off. Where it cannot serve the design, the item stays open
+as a `tool:` row in `signoff/pending` and the smallest own check stands in:
+for B1's `frozen` check at both levels (V1 cuts counted under M1 at the lane;
+an unchanged top database refused at the top) that is the layer XOR of
+`make b1-xor`. Tools needed, all as installed on the build machine:
 `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7 kit in `$PDK_ROOT`,
 Yosys with read_slang, SymbiYosys, OpenSTA, Verilator, Icarus Verilog, KLayout with its
 Python module (`$PYTHON_EXE`) and Python 3.11 with NumPy. `.ci/run` installs
