@@ -270,6 +270,52 @@ A0's top database as the final one, and the check stopped at once
 A0's top database beside the merged GDS, and ``signoff/pimc_top_b1.toml``
 reads the copy.
 
+B1 top
+------
+
+``make b1-top`` merged A0's signed-off top with this B1 lane, and the top's
+whole run followed (``signoff run -j 12 signoff/pimc_top_b1.toml --record``,
+from 06:51, 62 minutes)::
+
+    ERROR frozen       0 of 1 items passed, 7 s
+            error run: frozen.start is the final layout itself
+    PASS  slack        36 of 36 items passed, 90 s
+    PASS  macros       11 of 11 items passed, 207 s
+    PASS  gatesim      24 of 24 items passed, 301 s
+    PASS  rtl          6 of 6 items passed, 358 s
+    PASS  routing      6 of 6 items passed, 1191 s
+    PASS  lvs          7 of 7 items passed, 1545 s
+    PASS  drc          3 of 3 items passed, 3708 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail pimc_lane: build/signoff/pimc_lane_b1/report.json says FAIL [open: ...]
+    ERROR goals        2 of 6 items passed, 0 s
+            error cells_added: this run measured no figure cells_added; ...
+    SIGNOFF FAIL pimc_top_b1 (not signed off): 27 passed; failed: frozen, goals; open: levels; not applicable: antenna, rebuilt, faults, record
+
+The copy of A0's top database did not help: the command takes an identical
+file for the final layout itself and stops. The goals on cells added,
+removed, resized and moved read the figures of that check, so they could not
+be judged either. ``frozen`` at the top is a ``tool:`` row now, with the top's
+layer XOR (0 differ) standing in; the goals stay as written and fail with it.
+``levels`` reads the B1 lane's FAIL. Every other check passed, among them
+slack, electrical, clocks, routing, drc (285 windows), lvs, gatesim, rtl and
+equiv.
+
+Flat timing of A0's top with the B1 lane (``scripts/flat_timing.py`` with
+the B1 lane and this run's report, the recipe of ``make b1-flat-timing``)::
+
+    mode   corner  setup ps      own  hold ps      own    TNS ps
+    func   slow         4.8     20.0     27.9     29.1       0.0
+    func   fast       140.0    159.8      6.3      6.3       0.0
+    shift  slow       971.1    971.1     29.1     29.1       0.0
+    shift  fast       991.8    991.8      6.7      6.3       0.0
+    PASS flat_timing
+
+A second whole run of the B1 lane, with the stale drc row taken out, was
+started beside the top's (``--out build/signoff/pimc_lane_b1_rerun``, three
+cores) and stopped after 50 minutes, with rtl passed, to give the top's DRC
+the cores before this stop; it gave no verdict.
+
 Open
 ----
 

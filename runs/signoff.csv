@@ -39,3 +39,17 @@ pimc_top,setup_slack_ns,0.01999
 pimc_top,synth_cells,12733
 pimc_top,timed_endpoints,13172
 pimc_top,wire_length_um,235721
+pimc_top_b1,bench_cycles_per_sample,16
+pimc_top_b1,cell_area_um2,2449.82
+pimc_top_b1,core_area_um2,137604
+pimc_top_b1,die_area_um2,139617
+pimc_top_b1,excepted_endpoints,4
+pimc_top_b1,exceptions,6
+pimc_top_b1,hold_slack_ns,0.006274
+pimc_top_b1,max_delays_ns,1.017
+pimc_top_b1,period_ns,1.017
+pimc_top_b1,power_mw,187.898
+pimc_top_b1,setup_slack_ns,0.01999
+pimc_top_b1,synth_cells,12733
+pimc_top_b1,timed_endpoints,13172
+pimc_top_b1,wire_length_um,235721
