@@ -213,7 +213,7 @@ Keep-outs for the corner spacing
 --------------------------------
 
 The stage now routes in up to three rounds (``B1_ROUTE_ROUNDS``, commit
-1b14130): after each splice, every corner-spacing finding of the router's
+b68e30a): after each splice, every corner-spacing finding of the router's
 checker on a changed net becomes an obstruction in the next scratch route, on
 its layer, over the finding's box grown by 10 nm. The run
 (``make b1-lane NUM_CORES=4``, from 05:35, 40 minutes with the views)::
