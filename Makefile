@@ -310,16 +310,18 @@ flat-timing: $(FINAL_lane) $(FINAL_top)
 	  --signoff $(BUILD)/signoff/pimc_top/report.json --out $(BUILD)/flat
 
 # Sign-off of every level and both revisions from a clean checkout: both levels of A0 to GDS, the
-# whole sign-off run of each, the hand-off views and the own checks, then B1 cut from A0 with its
+# release run of each, the hand-off views and the own checks, then B1 cut from A0 with its
 # bench, XOR, sign-off runs, own checks and hand-off. Every step runs, in phases whose steps run
-# side by side (scripts/signoff_all.sh), and the last lines count them.
+# side by side (scripts/signoff_all.sh), and the last lines count them. A0 is the release, so its
+# two levels are judged with the release bars (--release: nothing may be open); the release run
+# holds every check of a whole run.
 
 .PHONY: signoff lane-signoff top-signoff
 lane-signoff: $(RESULTS_lane)/6_final.gds
-	$(SIGNOFF) signoff/pimc_lane.toml --out $(BUILD)/signoff/pimc_lane
+	$(SIGNOFF) signoff/pimc_lane.toml --release --out $(BUILD)/signoff/pimc_lane
 
 top-signoff: $(RESULTS_top)/6_final.gds
-	$(SIGNOFF) signoff/pimc_top.toml --out $(BUILD)/signoff/pimc_top
+	$(SIGNOFF) signoff/pimc_top.toml --release --out $(BUILD)/signoff/pimc_top
 
 signoff:
 	bash scripts/signoff_all.sh

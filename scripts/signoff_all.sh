@@ -7,7 +7,8 @@
 # make would build twice.
 set -u -o pipefail
 
-cores=${NUM_CORES:-14}
+# Thread counts are fixed per step, so that a rebuild repeats the recorded layouts: the lane and
+# the top's post-route stage ran on 12 threads, the top up to its detailed route on 8.
 logs=build/signoff_steps
 mkdir -p "$logs"
 rm -f "$logs"/*.log "$logs"/*.status
@@ -38,11 +39,17 @@ phase() {
   wait
 }
 
-phase "$cores lane-final lane-views" "1 b1-rtl b1-cases"
-phase "$(( cores - 5 )) top-final" "3 lane-signoff" "2 b1-lane b1-synth" "1 b1-bench b1-bench-a0 scan-lane four-state"
-phase "$(( cores - 6 )) top-signoff" "3 b1-top b1-xor b1-xor-bad b1-lane-signoff b1-top-signoff" \
-  "2 lane-handoff utilization scan-top channel-width slvt-share rails"
-phase "$(( cores - 4 )) top-handoff" "2 flat-timing ir-share" "2 b1-own b1-handoff spare-report"
+# 1. the lane, beside the RTL-only B1 steps
+phase "12 lane-final lane-views" "2 b1-rtl b1-cases b1-bench b1-bench-a0 four-state b1-synth"
+# 2. the top to its detailed route, beside the lane's release run and B1's lane with its sign-off
+phase "8 top-route" "4 lane-signoff scan-lane" "3 b1-lane b1-scan b1-lane-signoff"
+# 3. the top's post-route and final stages
+phase "12 top-final" "3 lane-handoff utilization rails"
+# 4. the top's release run beside B1's top with its layer XOR and sign-off
+phase "8 top-signoff" "7 b1-top b1-xor b1-xor-bad b1-top-signoff"
+# 5. hand-off views and the checks that read both levels' reports
+phase "4 top-handoff scan-top channel-width slvt-share" "4 flat-timing ir-share b1-flat-timing b1-four-state" \
+  "4 b1-handoff spare-report"
 
 passed=$(grep -l '^passed' "$logs"/*.status | wc -l)
 failed=$(grep -l '^FAILED' "$logs"/*.status | wc -l)
