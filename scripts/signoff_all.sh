@@ -41,10 +41,10 @@ phase() {
 
 # 1. the lane, beside the RTL-only B1 steps
 phase "12 lane-final lane-views" "2 b1-rtl b1-cases b1-bench b1-bench-a0 four-state b1-synth"
-# 2. the top to its detailed route, beside the lane's release run and B1's lane with its sign-off
-phase "8 top-route" "4 lane-signoff scan-lane" "3 b1-lane b1-scan b1-lane-signoff"
-# 3. the top's post-route and final stages
-phase "12 top-final" "3 lane-handoff utilization rails"
+# 2. the top to its detailed route, beside the lane's release run and B1's lane
+phase "8 top-route" "4 lane-signoff scan-lane" "3 b1-lane b1-scan"
+# 3. the top's post-route and final stages, beside B1's lane sign-off
+phase "12 top-final" "3 b1-lane-signoff lane-handoff utilization rails"
 # 4. the top's release run beside B1's top with its layer XOR and sign-off
 phase "8 top-signoff" "7 b1-top b1-xor b1-xor-bad b1-top-signoff"
 # 5. hand-off views and the checks that read both levels' reports
