@@ -4,8 +4,10 @@ B1 lane: sign-off run and rebuild on the third closure lane
 Two runs of the B1 lane stage (``make b1-lane``, ``flow/scripts/eco_b1_route.tcl``)
 after the trials of ``b1_trial.rst``: one on the second closure lane, which
 went on to the whole B1 sign-off run, and one on the third closure lane
-(``lane_closure3.rst``), whose stage stopped at its own router check. B1 is
-signed off at neither level.
+(``lane_closure3.rst``), whose stage stopped at its own router check, and
+the later runs on that lane: keep-out rounds, and their rebuild from an empty
+build folder in ``make signoff``, where B1's lane is open only on the
+``frozen`` check's ``tool:`` row. B1 is signed off at neither level.
 
 On the second closure lane
 --------------------------
@@ -316,12 +318,75 @@ started beside the top's (``--out build/signoff/pimc_lane_b1_rerun``, three
 cores) and stopped after 50 minutes, with rtl passed, to give the top's DRC
 the cores before this stop; it gave no verdict.
 
+Each round checked afresh, in the rebuild from an empty build folder
+--------------------------------------------------------------------
+
+The stage with each round's spliced lane checked in a session of its own
+(commit 14bb0d0) ran as step ``b1-lane`` of ``make signoff`` in a fresh clone
+at commit 07e980a with an empty build folder, on a new machine, three threads,
+on the A0 lane that the same run rebuilt (``release_1_0.rst``)::
+
+    eco_b1: scan      scan_in[1] to scan_out[1]: 1715 flops, 1715 inversions, inverting (A0 had one flop and one inversion fewer)
+    eco_b1: gates     round: 16 cells
+    eco_b1: gates     flag: 7 cells
+    eco_b1_route: round 1: router DRC over 2 regions took 57 s: 0 violations on changed nets, 5 corner-spacing findings on changed nets left to the sign-off deck, 7 findings on changed nets inside their own metal, 76 elsewhere
+    eco_b1_route: round 1: 5 corner-spacing findings on changed nets become keep-outs for the next route
+    eco_b1_route: round 2: router DRC over 2 regions took 62 s: 0 violations on changed nets, 2 corner-spacing findings on changed nets left to the sign-off deck, 7 findings on changed nets inside their own metal, 76 elsewhere
+    eco_b1_route: round 2: 2 corner-spacing findings on changed nets become keep-outs for the next route
+    eco_b1_route: round 3: router DRC over 2 regions took 75 s: 0 violations on changed nets, 0 corner-spacing findings on changed nets left to the sign-off deck, 7 findings on changed nets inside their own metal, 76 elsewhere
+    eco_b1_route: scratch sessions and checks took 711 s in 3 rounds
+    eco_b1_nets: 70218 held nets, 0 problems; 74 changed nets, 74 equal to the scratch route; special nets equal
+    b1_layers: 18 base and M1 layers held, 0 differ
+    pass  patch: worst slack 720.8 ps at u_lattice/truncate_q[0]$_SDFF_PN0_/D, none negative
+    b1_timing: spare_output_0_sdfhx1/D min slack 55.8
+    b1_timing: spare_output_0_sdfhx1/SI min slack 17.3
+
+Read afresh, round 2 finds the two places that the previous whole run had
+found (the stale reading had shown five in every round), and round 3, with
+seven keep-outs, finds none. An earlier run of the same stage on the
+previous machine, whose logs were lost with it, had read the same 5, 2 and 0.
+The B1 netlist's scan chains shift (``b1-scan``: 6,857 flops on chains, 263
+spare flops left, PASS, 318 s).
+
+The lane's whole run followed as step ``b1-lane-signoff`` (``signoff run
+-j 3 signoff/pimc_lane_b1.toml``, 1,865 s)::
+
+    OPEN  frozen       6 of 7 items passed, 206 s
+            fail layer/M1: 73 changes: b1_clip_clear (VIA12 new at 81.513 23.139), b1_clip_event (VIA12 new at 82.377 30.627), ... and 68 more [open: tool: ...]
+    PASS  rtl          7 of 7 items passed, 1041 s
+    PASS  routing      6 of 6 items passed, 1355 s
+    PASS  gatesim      24 of 24 items passed, 1652 s
+    PASS  drc          3 of 3 items passed, 1668 s
+    PASS  mutants      2 of 2 items passed, 1865 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF OPEN pimc_lane_b1 (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults
+
+The routing check passes 6 of 6: no corner-spacing finding is left, and the
+pending row ``pimc_lane_b1:routing`` is gone (commit 07e980a). The lane is
+open on ``frozen`` alone, on its ``tool:`` row; the XOR stands in for it.
+That row was tried again on the previous machine with this version of the
+command (1.6d), once with A0's final database and once with A0's final DEF
+as the start (``--only frozen``, logs lost with that machine): both gave the
+same 73 ``VIA12`` under M1, as this run does.
+
+The B1 top's frozen check
+-------------------------
+
+``signoff/pimc_top_b1.toml`` now names A0's final DEF as the frozen start
+(commit 0727eca), and the final layout is the copy of A0's database beside
+the merged GDS. A run of ``frozen`` and ``goals`` alone on the previous
+machine (``--only frozen,goals``, logs lost with that machine) passed frozen
+22 of 22 in 107 s and read the cell goals; the two ``tool:`` rows of the
+B1 top were taken out. The whole run of the B1 top in ``make signoff`` is
+in ``release_1_0.rst``.
+
 Open
 ----
 
-* Two corner-spacing findings on changed nets (``routing``). The scratch
-  route does not see the rule against held shapes. Keep-outs moved the first
-  five, and with each round now checked afresh (14bb0d0, not yet run) the
-  rounds may also clear the ones they bring. Untried beyond that: plan those
-  pins' landings away from the held corners.
-* ``frozen`` on M1, a ``tool:`` row; the XOR of M1 stands in.
+* ``frozen`` on M1 at the lane, a ``tool:`` row: the command counts B1's
+  73 new V1 cuts under M1; the XOR of M1 stands in. The design-side way to
+  meet the check as configured, spare pins landed to V1 in A0, would change
+  A0's layout and its sign-off, and is not built.
+* ``levels`` at the B1 top follows that row: the top reads its lane as not
+  signed off.
