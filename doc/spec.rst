@@ -574,7 +574,11 @@ views and GDS, with no top cell touched.
 
 B1 is checked against the patched RTL. The bench runs the patched RTL
 against the model's B1 mode (``make b1-bench``), and the clip and rounding
-cases must fail on A0's RTL (``make b1-bench-a0``). The B1 sign-off
+cases must fail on A0's RTL (``make b1-bench-a0``). ``make b1-mutants``
+rewrites each changed expression of the patch in turn (rounding left out or
+ANDed, in I and in Q; the clip event never or always set; the flag not wired
+to the status word, not cleared on read, not held between reads) and passes
+only when the bench fails on every one. The B1 sign-off
 configurations compare the B1 layout with the patched RTL and with its own
 synthesis, with every register proved, and freeze A0's placement, base
 layers, M1, ports, pins and outline. ``make b1-xor`` compares the B1 GDS of

@@ -82,6 +82,17 @@ b1-bench-a0: $(B1_BENCH)/a0/Vpimc_tb $(B1_CASES)/.generated
 	done
 	@echo "b1-bench-a0: clip and taps fail on A0 as they must"
 
+# Mutants of the changed code (eco/b1_mutants.py): each must fail a case of the bench on the
+# patched RTL. b1-mutants-bad adds one that changes nothing, and passes only if the check fails.
+.PHONY: b1-mutants b1-mutants-bad
+b1-mutants: $(B1_RTL)/.patched $(B1_CASES)/.generated
+	python3 eco/b1_mutants.py --rtl $(B1_RTL) --cases $(B1_CASES) --work $(B1_WORK)/mutants --jobs $(B1_JOBS)
+
+b1-mutants-bad: $(B1_RTL)/.patched $(B1_CASES)/.generated
+	@if python3 eco/b1_mutants.py --rtl $(B1_RTL) --cases $(B1_CASES) --work $(B1_WORK)/mutants_bad \
+	    --jobs $(B1_JOBS) --add-noop; then echo "b1-mutants-bad: the check passed with a mutant that changes nothing"; exit 1; fi
+	@echo "b1-mutants-bad: the check fails on a mutant that changes nothing, as it must"
+
 # B1 synthesis, lane, top, layer XOR and sign-off
 # The lane is cut from A0's routed database and the top keeps A0's database, so only the lane's
 # views and the merged GDS are new at the top. Each step reruns when the content of its inputs

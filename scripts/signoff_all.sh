@@ -40,7 +40,7 @@ phase() {
 }
 
 # 1. the lane, beside the RTL-only B1 steps
-phase "12 lane-final lane-views" "2 b1-rtl b1-cases b1-bench b1-bench-a0 four-state b1-synth"
+phase "12 lane-final lane-views" "2 b1-rtl b1-cases b1-bench b1-bench-a0 b1-mutants four-state b1-synth"
 # 2. the top to its detailed route, beside the lane's release run and B1's lane
 phase "8 top-route" "4 lane-signoff scan-lane" "3 b1-lane b1-scan"
 # 3. the top's post-route and final stages, beside B1's lane sign-off
