@@ -62,6 +62,8 @@ top, on signed-off lane         clock tree   -10.7           -0.019     -67.8   
 top, on signed-off lane         global rt    -159.2          -0.581     +9.7        0              82,566     ``top_closure3.rst``
 top, on signed-off lane         final        -132.9          -0.133     -0.1        0         0    82,586     ``top_closure3.rst``
 top, eco on sign-off budgets    final        +20.0           0          +6.3        0         0    82,578     ``top_closure4.rst``
+lane, make signoff from clean   final        +21.1           0          +8.2        0         0    10,113     ``release_1_0.rst``
+top, make signoff from clean    final        +20.0           0          +6.3        0         0    82,578     ``release_1_0.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.
@@ -74,7 +76,12 @@ the routed third closure lane and ``pimc_top_final.png`` the routed, signed-off 
 logic grey, flops dark, spares red, SRAMs blue, lanes teal and signal pins
 green (fill is left out).
 
-CI (``bash .ci/run`` in a fresh clone, empty build) took 2,045 s at commit
+``release_1_0.rst`` is the run of ``make signoff`` in one piece from a clean checkout (3 h 8 min,
+33 of 33 steps), with the release runs of A0 and the B1 verdicts.
+
+CI (``bash .ci/run`` in a fresh clone, empty build) took 670 s at commit 07e980a on seven cores,
+1,299 s at commit 0aa1a22 on three cores
+beside the lane's rebuild, and 2,045 s at commit
 23010da and passed 7 of 7 steps, pinned to two cores while the top routed
 (1,634 s at c326365 on three cores beside the lane's run; 1,014 s at 95d0026
 on six).

@@ -10,20 +10,26 @@ the register ring and four copies of one hardened lane, `pimc_lane`.
 
 ![The routed top level: four lanes (teal) on the north edge, the TX SRAMs (blue) in the north-west corner, the strip of the top's own logic below, spares (red) and pins (green)](runs/pimc_top_final.png)
 
-Revision A0 is **signed off at both levels**. The lane's third closure run
-(runs/lane_closure3.rst) gives **SIGNOFF PASS** for `pimc_lane`, 29 checks,
-after synthesis was set to keep every register as its own flop, which cleared
-the `rtl` check's 26 registers. The top, rebuilt on that lane's views, gives
-**SIGNOFF PASS** for `pimc_top`, 29 checks, in one whole run
-(runs/top_closure4.rst), once the post-route repair read the port budgets as
-sign-off does: it had put about 250 ps of hold buffers on one RX input and
-missed setup by 146.9 ps (runs/top_closure3.rst). The project's own checks
-(flat timing across the levels, IR share, scan shift, SLVT share, channel
-width) pass on the same databases. Revision B1 is **not signed off**: its
-lane has two corner-spacing findings on changed nets, and its `frozen` checks
-are open at both levels on the command's limits (`tool:` rows in
-`signoff/pending`); see runs/b1_lane_signoff.rst. `make signoff` has not been
-run in one piece from a clean checkout.
+Release 1.0 holds two revisions. Revision A0 is **signed off at both
+levels**, with the release bars: `make signoff`, run in one piece in a fresh
+clone with an empty build folder (commit 07e980a, on a new machine, 3 h 8 min,
+33 of 33 steps passed; runs/release_1_0.rst), gives **SIGNOFF PASS** for
+`pimc_lane` (`--release`, 29 checks) and for `pimc_top` (`--release`, 30
+checks). The rebuild repeated the recorded layouts: the lane's DEF is the same
+file as a second rebuild's of the same day, and its slack and the top's
+post-route repair read what the third lane closure run
+(runs/lane_closure3.rst) and the top's fourth closure run
+(runs/top_closure4.rst) read. The project's own checks (flat timing across
+the levels, IR share, scan shift, SLVT share, channel width, utilization,
+rails, four-state) pass on the same databases. Revision B1 is **not signed
+off**: its lane gives SIGNOFF OPEN, 29 checks passed, open only on `frozen`,
+a `tool:` row (the command counts B1's 73 new V1 cuts under M1, while the
+layer XOR of M1 and the device layers against A0 is empty at both levels),
+and its top gives SIGNOFF OPEN, 30 checks passed, open only on `levels`,
+which reads that lane's verdict (`frozen` passes 22 of 22 against A0's top,
+with 0 cells added, removed, resized or moved). With `--release`, both B1
+configurations fail on that row.
+See runs/b1_lane_signoff.rst.
 
 **RTL.** The RTL was frozen at commit 9847578. One change has followed since,
 at commit c2a466d: the assertions of every module wait until its reset has been
@@ -33,12 +39,40 @@ was the reason). The outlines are fixed in the flow settings and derived in the
 specification, section Floorplan and outlines: the lane is 165.186 x 118.800
 um, the top 747.252 x 186.840 um.
 
+## Release 1.0
+
+| revision | level | verdict | run |
+|---|---|---|---|
+| A0 | `pimc_lane` | SIGNOFF PASS with `--release`, 29 checks | `make signoff`, step `lane-signoff` |
+| A0 | `pimc_top` | SIGNOFF PASS with `--release`, 30 checks | `make signoff`, step `top-signoff` |
+| B1 | `pimc_lane` | SIGNOFF OPEN, 29 checks passed, open: `frozen`; with `--release` SIGNOFF FAIL on that check | step `b1-lane-signoff`; `--release` beside the run |
+| B1 | `pimc_top` | SIGNOFF OPEN, 30 checks passed, open: `levels`; with `--release` SIGNOFF FAIL on that check | step `b1-top-signoff`; `--release` beside the run |
+
+All from one `make signoff` at commit 07e980a (runs/release_1_0.rst).
+**A0 is signed off. B1 is not signed off.** Its open items are the two rows
+of `signoff/pending`, both `tool:` rows:
+
+- `pimc_lane_b1:frozen`: the frozen check counts each via under its bottom
+  layer, so B1's 73 new V1 cuts read as changes of M1; the M1 mask is A0's
+  (`make b1-xor`, which stands in: 19 held layers at each level, 0 differ).
+- `pimc_top_b1:levels`: follows the row above; the top reads its lane as not
+  signed off.
+
+Closed in both revisions: every other sign-off check, the own checks (flat
+timing, IR share, scan shift of every chain, four-state, SLVT share,
+utilization, channel width, rails), the B1 bench, the mutants of B1's
+changed code (9 of 9 killed, `make b1-mutants`, run after `make signoff` on
+its build folder), the layer XOR, the hand-off
+views of both levels and revisions, and the spare-cell report
+(runs/spare_report.rst).
+
 ## Targets and results
 
-Lane figures are from the whole sign-off run of the lane's third closure run
-(runs/lane_closure3.rst, databases of commit c326365). Top figures are from the
-whole sign-off run of the top of runs/top_closure4.rst (databases of commit
-69c22f1, on that lane), and the own checks from the same databases.
+Figures are from the release runs (`--release`) and own checks of one
+`make signoff` in a fresh clone at commit 07e980a (runs/release_1_0.rst).
+They equal those of the whole runs that first signed the levels off: the
+lane's third closure run (runs/lane_closure3.rst, databases of commit c326365)
+and the top of runs/top_closure4.rst (commit 69c22f1, on that lane).
 
 | target | limit | lane | top | run | state |
 |---|---|---|---|---|---|
@@ -91,20 +125,21 @@ full-adder cells for speed.
   first and left 21,613 routing markers in the lane (runs/lane_closure2.rst).
   `wire_ends.py` stays in the GDS recipe for path ends that KLayout draws
   shorter than the database.
-- B1 is not signed off (runs/b1_lane_signoff.rst). At the lane, two
-  corner-spacing findings on changed nets remain in sign-off's routing check:
-  the scratch route of the changed nets does not see the rule against held
-  wires. Keep-outs in later rounds moved the first five, but the stage's own
-  router check, called again in the same session, kept reading the first
-  round's wires, so it could not see the two new ones; each round is now
-  checked in a session of its own (not yet run). `frozen` on M1 is a
-  `tool:` row: the command counts B1's 73 new V1 cuts under M1, while the M1
-  mask is A0's (layer XOR empty at both levels). At the top, the frozen check
-  refuses to compare A0's database with its unchanged copy (another `tool:`
-  row).
-- `make signoff` from a clean checkout has not been run in one piece. Its
-  phases (scripts/signoff_all.sh) need about five hours or more on this
-  machine.
+- B1 is not signed off (runs/b1_lane_signoff.rst). The lane's `frozen`
+  check on M1 is a `tool:` row: the command counts B1's 73 new V1 cuts under
+  M1, while the M1 mask is A0's (layer XOR empty at both levels, and it fails
+  on a copy with one spare moved). The design-side way to meet the check as
+  configured, spare pins landed to V1 in A0, would change A0's layout and its
+  sign-off, and is not built. The top's `levels` follows that row. The ECO
+  route's scratch session does not see corner spacing against held wires;
+  the stage's keep-out rounds, each checked in a session of its own, clear
+  it (5, then 2, then 0 findings on changed nets), and sign-off's routing
+  and drc checks pass on the B1 lane.
+- `make signoff` in one piece took 3 h 8 min on this machine
+  (runs/release_1_0.rst). The machine that the earlier runs were made on
+  needed about twice as long per stage (the lane's detailed route 68 minutes
+  there, 31 here), so on such a machine the run may not fit in a working
+  session.
 - Both surviving mutants are proved to change no output of the lane by our
   own proofs (runs/mutant_proofs.rst), which the sign-off cannot see within
   its minute.
@@ -118,13 +153,14 @@ the lock, the design files, the bench, mutants and coverage, places the lane
 with the flow's own gates and the floorplan and scan check, and runs the early
 sign-off of both levels; the checks run beside the lane's placement and take
 about 20 minutes. `make signoff` rebuilds both levels of A0 to GDS, runs the
-whole sign-off on each, writes the hand-off views (`make handoff`: GDS, LEF,
+sign-off on each with the release bars (`--release`), writes the hand-off views (`make handoff`: GDS, LEF,
 Liberty per corner, netlist, SPEF per corner and the SDC of each mode) and runs
 the project's own checks (`make own-checks`), then cuts B1 from A0 and runs its
 bench, layer XOR, sign-off, own checks and hand-off, and writes the spare-cell
-report of both levels and both revisions. Its steps run in four phases, side
-by side within a phase (scripts/signoff_all.sh), and each step's log goes to
-`build/signoff_steps/`.
+report of both levels and both revisions. Its steps run in five phases, side
+by side within a phase, each on a fixed thread count (scripts/signoff_all.sh),
+and each step's log goes to `build/signoff_steps/`; it took 3 h 8 min on this
+machine (runs/release_1_0.rst).
 
 The project's sign-off is the machine's `signoff` command; only its SIGNOFF
 PASS signs a level off. Where it cannot serve the design, the item stays open
@@ -138,7 +174,8 @@ Python module (`$PYTHON_EXE`) and Python 3.11 with NumPy. `.ci/run` installs
 the Debian packages that are missing.
 
 B1 has targets of its own (`eco/b1.mk`): `make b1-bench` runs the bench on
-the patched RTL against the model's B1 mode, and `b1-synth`, `b1-lane`,
+the patched RTL against the model's B1 mode, `make b1-mutants` runs it on
+nine mutants of the changed code, each of which must fail a case, and `b1-synth`, `b1-lane`,
 `b1-top`, `b1-xor` and `b1-signoff` build and judge the B1 layouts from A0's;
 `b1-own` runs the scan shift, flat timing and four-state checks on B1 and
 `b1-handoff` writes its views. `formal/run_proofs.sh` runs the equivalence
