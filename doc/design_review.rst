@@ -72,8 +72,10 @@ its state is listed in ``tb/pending`` or ``signoff/pending``.
      - A0 registers the full-width correlate (update register) and the
        truncated value (truncate stage), with only wire between them, and a
        spare cluster sits near the update register.
-     - Trial B1 on the A0 database with the slack of the patched path
-       (*open*).
+     - ``b1_patch_slack`` on the routed B1 lane: worst slack +720.8 ps at
+       the truncate endpoints, none negative (``b1_lane_signoff.rst``); B1
+       lane and top sign-off slack 36 of 36 and flat timing +4.8 ps SS
+       (``release_1_0.rst``).
    * - DR-7
      - A full-scale corner sample gives ``|x p^4|`` near 22.6, and widths
        taken from a -40 dBFS run wrap.
@@ -96,13 +98,18 @@ its state is listed in ``tb/pending`` or ``signoff/pending``.
      - The output stage stays on an ungated leaf with spare flops nearby, the
        reserved status bit is driven by a tie cell in A0, and the clip
        condition is registered.
-     - Trial B1 and its equivalence with the patched RTL (*open*).
+     - The B1 flag flop on ``clknet_leaf_148`` (ungated) and in chain 1
+       (``b1_lane_signoff.rst``); sign-off ``equiv`` 6 of 6 of the B1 lane
+       against the patched RTL; ``clip`` and ``status`` on the patched RTL
+       (``make b1-bench``).
    * - DR-10
      - Spares counted on cells alone fell about 35 short of 3% once taps and
        end caps were counted.
      - minor
      - Spares are at least 3% of every placed instance but fill.
-     - Spare-cell report on every placed database (*open*).
+     - Spare-cell report of both levels and revisions (``make
+       spare-report``, ``spare_report.rst``): 3.84% of placed instances in
+       the lane, every 30 um tile holding one spare of each type.
    * - DR-11
      - The RX output margin was stated 40 ps too high for the slow corner's
        clock-to-QN.
@@ -141,4 +148,6 @@ its state is listed in ``tb/pending`` or ``signoff/pending``.
      - Port delays count from the mean clock arrival at the port registers,
        and the integration notes give that latency per corner for the RX DFE
        side.
-     - Sign-off timing with ``at_mean_arrival`` budgets; port skew (*open*).
+     - Sign-off timing of the top with ``at_mean_arrival`` budgets: slack
+       36 of 36, port register skew 19.3 ps (``top_closure4.rst``,
+       ``release_1_0.rst``); latency per corner in the integration notes.

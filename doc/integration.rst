@@ -171,8 +171,17 @@ target          builds
 ``b1-top``      the top's GDS with the B1 lane merged in
 ``b1-xor``      the XOR of each level's GDS against A0's on the device layers
                 and M1
+``b1-cuts``     the lane's V1 cuts against A0's M1, and its changes under M1
+                by net
 ``b1-signoff``  the sign-off run of the lane, then of the top
 ==============  ==============================================================
+
+The B1 lane's sign-off configuration freezes A0's placement, base layers, M1,
+ports, pins and outline against A0's routed lane. Its frozen check counts a
+via under its bottom layer, so it excepts, by name, the 45 nets whose only
+change under M1 is new VIA12 cuts, each inside A0's M1 (``make b1-cuts``,
+which also fails when M1 differs from A0's). It fails on the 28 nets where the
+ECO stage removes A0 cuts, which stay open in ``signoff/pending``.
 
 ``B1_ROUTE_SCRIPT`` names the ECO stage. Integration must take the lane's
 Liberty and GDS of one stepping together. In a trial of these targets on the

@@ -584,5 +584,13 @@ synthesis, with every register proved, and freeze A0's placement, base
 layers, M1, ports, pins and outline. ``make b1-xor`` compares the B1 GDS of
 both levels with A0's on the device layers and M1, and fails when any shape
 differs. The sign-off command's frozen check counts each via under its bottom
-layer, so it reports B1's new V1 cuts as changes of M1; for M1 itself the XOR
-stands in, and the item stays open in the pending list.
+layer, so a VIA12 that B1 adds, moves or takes away reads as a change of M1.
+``make b1-cuts`` shows that every new V1 cut lies inside A0's M1 and that M1
+equals A0's, and lists B1's changes under M1 by net. The B1 lane's frozen
+configuration excepts the 45 nets whose only change under M1 is new cuts,
+since V1 is not a frozen mask. On the other 28 changed nets the ECO stage
+reroutes pins away from A0's landings: it removes 139 of A0's VIA12 cuts and
+redraws 34 of their M1 pads as short M1 wires of the same shape. Those are
+removed shapes and new wires to the check, so they are not excepted, and the
+item stays open in the pending list. A stage that keeps A0's landings was
+tried and does not yet route (*B1 lane: the frozen check's M1 list* record).

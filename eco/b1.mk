@@ -127,7 +127,7 @@ B1_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/$(CONFIG_$(1)) WORK_HOME
 B1_STAGE = $(MAKE) -f flow/scripts/stage.mk DESIGN_CONFIG=$(ROOT)/$(CONFIG_$(1)) NUM_CORES=$(NUM_CORES) \
   WORK_HOME=$(ROOT)/$(2) "DONT_USE_CELLS=$(DONT_USE)" run
 
-.PHONY: b1-synth b1-lane b1-top b1-xor b1-xor-bad b1-signoff b1-lane-signoff b1-top-signoff
+.PHONY: b1-synth b1-lane b1-top b1-xor b1-xor-bad b1-cuts b1-cuts-bad b1-signoff b1-lane-signoff b1-top-signoff
 
 # Synthesis of the patched lane
 # The lane's config takes its sources from the lane's design file unless VERILOG_FILES is given,
@@ -235,6 +235,23 @@ b1-xor: $(B1_LANE_RESULTS)/6_final.gds $(B1_TOP_RESULTS)/6_final.gds
 
 b1-xor-bad: $(B1_LANE_RESULTS)/6_final.gds $(B1_TOP_RESULTS)/6_final.gds
 	$(call b1_xor_levels,_bad,--make-bad-input $(B1_XOR)/pimc_LEVEL_bad.gds)
+
+# V1 cuts of the lane against A0's: every new cut inside A0's M1, and M1 equal to A0's, with the
+# changes under M1 listed by net. The sign-off's frozen check excepts nets on the strength of
+# this one. b1-cuts-bad adds a cut off M1 to a copy of the B1 GDS and passes only if the check
+# fails on it.
+B1_CUTS := --a-gds $(B1_A0_LANE)/6_final.gds
+B1_CUTS_BAD := $(B1_XOR)/pimc_lane_cuts_bad.gds
+
+b1-cuts: $(B1_LANE_RESULTS)/6_final.gds
+	@mkdir -p $(B1_XOR)
+	$(PYTHON_EXE) eco/b1_cuts.py $(B1_CUTS) --b-gds $< --report $(B1_XOR)/pimc_lane_cuts.txt \
+	  --a-def $(B1_A0_LANE)/6_final.def --b-def $(B1_LANE_RESULTS)/6_final.def
+
+b1-cuts-bad: $(B1_LANE_RESULTS)/6_final.gds
+	@mkdir -p $(B1_XOR)
+	$(PYTHON_EXE) eco/b1_cuts.py $(B1_CUTS) --b-gds $< --make-bad-input $(B1_CUTS_BAD)
+	! $(PYTHON_EXE) eco/b1_cuts.py $(B1_CUTS) --b-gds $(B1_CUTS_BAD) --report $(B1_XOR)/pimc_lane_cuts_bad.txt
 
 # Sign-off of both levels, the lane first, since the top reads its report. Both run, and the
 # last line counts them.

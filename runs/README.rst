@@ -88,3 +88,7 @@ on six).
 The design, bench, mutant and coverage checks and the top's early run go one
 after another beside the lane's placement, which CI runs without timing-driven
 global placement or setup repair.
+
+``b1_frozen.rst`` reads the whole list of the B1 lane's frozen check on M1, sets the except for
+the 45 nets that only gain VIA12 cuts, and records two trials of an ECO stage that keeps A0's
+landings, neither of which routes yet.

@@ -46,7 +46,7 @@ phase "8 top-route" "4 lane-signoff scan-lane" "3 b1-lane b1-scan"
 # 3. the top's post-route and final stages, beside B1's lane sign-off
 phase "12 top-final" "3 b1-lane-signoff lane-handoff utilization rails"
 # 4. the top's release run beside B1's top with its layer XOR and sign-off
-phase "8 top-signoff" "7 b1-top b1-xor b1-xor-bad b1-top-signoff"
+phase "8 top-signoff" "7 b1-top b1-xor b1-xor-bad b1-cuts b1-cuts-bad b1-top-signoff"
 # 5. hand-off views and the checks that read both levels' reports
 phase "4 top-handoff scan-top channel-width slvt-share" "4 flat-timing ir-share b1-flat-timing b1-four-state" \
   "4 b1-handoff spare-report"

@@ -23,13 +23,15 @@ post-route repair read what the third lane closure run
 the levels, IR share, scan shift, SLVT share, channel width, utilization,
 rails, four-state) pass on the same databases. Revision B1 is **not signed
 off**: its lane gives SIGNOFF OPEN, 29 checks passed, open only on `frozen`,
-a `tool:` row (the command counts B1's 73 new V1 cuts under M1, while the
-layer XOR of M1 and the device layers against A0 is empty at both levels),
 and its top gives SIGNOFF OPEN, 30 checks passed, open only on `levels`,
 which reads that lane's verdict (`frozen` passes 22 of 22 against A0's top,
 with 0 cells added, removed, resized or moved). With `--release`, both B1
-configurations fail on that row.
-See runs/b1_lane_signoff.rst.
+configurations fail on that item. Since release 1.0 the lane's frozen check
+excepts the 45 nets that only gain VIA12 cuts inside A0's M1 (V1 is not a
+frozen mask). It still fails on 28 nets, where the ECO stage removes 139 of
+A0's VIA12 cuts and redraws 34 of their M1 pads as wires; the M1 mask itself
+is A0's (`make b1-xor`, `make b1-cuts`). That item is open on the ECO stage,
+not on the command (runs/b1_frozen.rst, runs/b1_lane_signoff.rst).
 
 **RTL.** The RTL was frozen at commit 9847578. One change has followed since,
 at commit c2a466d: the assertions of every module wait until its reset has been
@@ -49,12 +51,16 @@ um, the top 747.252 x 186.840 um.
 | B1 | `pimc_top` | SIGNOFF OPEN, 30 checks passed, open: `levels`; with `--release` SIGNOFF FAIL on that check | step `b1-top-signoff`; `--release` beside the run |
 
 All from one `make signoff` at commit 07e980a (runs/release_1_0.rst).
-**A0 is signed off. B1 is not signed off.** Its open items are the two rows
-of `signoff/pending`, both `tool:` rows:
+**A0 is signed off. B1 is not signed off.** Its open items were then the
+two rows of `signoff/pending`, both written as `tool:` rows. They stand
+rewritten since (runs/b1_frozen.rst):
 
-- `pimc_lane_b1:frozen`: the frozen check counts each via under its bottom
-  layer, so B1's 73 new V1 cuts read as changes of M1; the M1 mask is A0's
-  (`make b1-xor`, which stands in: 19 held layers at each level, 0 differ).
+- `pimc_lane_b1:frozen`: with the except of the 45 nets that only gain cuts,
+  the check fails on 28 nets where the ECO stage removes A0's VIA12 cuts and
+  redraws M1 pads as wires. A stage that keeps A0's landings was tried: kept
+  everywhere, it leaves 29 M2 violations at four spare OR4s; kept everywhere
+  but there, a keep-out round shorts on a kept clock-pin pad. Open on the
+  stage.
 - `pimc_top_b1:levels`: follows the row above; the top reads its lane as not
   signed off.
 
@@ -125,12 +131,13 @@ full-adder cells for speed.
   first and left 21,613 routing markers in the lane (runs/lane_closure2.rst).
   `wire_ends.py` stays in the GDS recipe for path ends that KLayout draws
   shorter than the database.
-- B1 is not signed off (runs/b1_lane_signoff.rst). The lane's `frozen`
-  check on M1 is a `tool:` row: the command counts B1's 73 new V1 cuts under
-  M1, while the M1 mask is A0's (layer XOR empty at both levels, and it fails
-  on a copy with one spare moved). The design-side way to meet the check as
-  configured, spare pins landed to V1 in A0, would change A0's layout and its
-  sign-off, and is not built. The top's `levels` follows that row. The ECO
+- B1 is not signed off (runs/b1_frozen.rst). The lane's `frozen` check
+  excepts the nets that only gain VIA12 cuts and fails on 28 nets where the
+  ECO stage removes A0's cuts and redraws their M1 pads, while the M1 mask is
+  A0's (layer XOR empty at both levels, `make b1-cuts` with no new cut off
+  A0's M1). A0 lands the four inputs of each spare OR4 along one M2 track,
+  which B1's rounding cannot keep once the inputs carry four nets. The top's
+  `levels` follows that row. The ECO
   route's scratch session does not see corner spacing against held wires;
   the stage's keep-out rounds, each checked in a session of its own, clear
   it (5, then 2, then 0 findings on changed nets), and sign-off's routing
@@ -164,10 +171,8 @@ machine (runs/release_1_0.rst).
 
 The project's sign-off is the machine's `signoff` command; only its SIGNOFF
 PASS signs a level off. Where it cannot serve the design, the item stays open
-as a `tool:` row in `signoff/pending` and the smallest own check stands in:
-for B1's `frozen` check at both levels (V1 cuts counted under M1 at the lane;
-an unchanged top database refused at the top) that is the layer XOR of
-`make b1-xor`. Tools needed, all as installed on the build machine:
+as a `tool:` row in `signoff/pending` and the smallest own check stands in;
+no such row is open now. Tools needed, all as installed on the build machine:
 `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7 kit in `$PDK_ROOT`,
 Yosys with read_slang, SymbiYosys, OpenSTA, Verilator, Icarus Verilog, KLayout with its
 Python module (`$PYTHON_EXE`) and Python 3.11 with NumPy. `.ci/run` installs
