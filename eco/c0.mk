@@ -1,0 +1,123 @@
+# C0 revision: lane registers without a synchronous reset, on top of B1's two changes.
+# Run as make -f eco/c0.mk TARGET from the project root.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+C0_WORK := build/c0
+C0_RTL := $(C0_WORK)/rtl
+C0_CASES := $(C0_WORK)/cases
+C0_BENCH := $(C0_WORK)/bench
+C0_PERIOD_NS := 1.017
+C0_JOBS ?= 4
+
+C0_FILES := $(wildcard rtl/c0/*.sv)
+C0_STANDIN := tb/kit_cells.sv
+C0_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+C0_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+C0_TESTS = $(shell python3 -c 'import sys; sys.path.insert(0, "tests"); import gen_cases as g; print(*g.CASES)')
+
+VERILATE = verilator --binary --timing -Wno-fatal -j $(C0_JOBS) --top-module pimc_tb -Mdir $(1) \
+  $(C0_STANDIN) $(2)/models/*.sv $(patsubst rtl/%,$(2)/%,$(C0_RTL_FILES)) $(C0_BENCH_FILES)
+
+.PHONY: c0-rtl c0-cases c0-bench c0-four-state c0-flops c0-bad c0-bench-bad c0-four-state-bad
+
+# RTL: B1's patch on a copy of rtl/, then the C0 files over it. Every file that the patch
+# changes must have a C0 copy, so that rtl/ with rtl/c0 swapped in is the same design.
+c0-rtl: $(C0_RTL)/.swapped
+
+$(C0_RTL)/.swapped: $(wildcard rtl/*.sv rtl/models/*.sv) eco/b1.patch $(C0_FILES)
+	rm -rf $(C0_RTL)
+	mkdir -p $(C0_WORK)
+	cp -r rtl $(C0_RTL)
+	rm -rf $(C0_RTL)/c0
+	patch -d $(C0_RTL) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < eco/b1.patch
+	for file in $$(sed -n 's|^+++ b/||p' eco/b1.patch); do \
+	  [[ -f rtl/c0/$$file ]] || { echo "rtl/c0/$$file is missing, B1 changes it"; exit 1; }; \
+	done
+	cp $(C0_FILES) $(C0_RTL)/
+	touch $@
+
+c0-cases: $(C0_CASES)/.generated
+
+$(C0_CASES)/.generated: tests/gen_cases.py $(wildcard model/*.py)
+	rm -rf $(C0_CASES)
+	mkdir -p $(C0_WORK)
+	python3 tests/gen_cases.py --b1 --out $(C0_CASES) | tee $(C0_WORK)/cases.log
+	touch $@
+
+$(C0_BENCH)/c0/Vpimc_tb: $(C0_RTL)/.swapped $(C0_STANDIN) $(C0_BENCH_FILES)
+	rm -rf $(@D) && mkdir -p $(C0_BENCH)
+	$(call VERILATE,$(@D),$(C0_RTL)) > $(C0_BENCH)/c0.build.log 2>&1
+
+# $(1) binary, $(2) log folder, $(3) further plusargs. Every case that the generator knows runs.
+define c0_run_cases
+	@rm -rf $(2) && mkdir -p $(2)
+	@[[ -n "$(C0_TESTS)" ]] || { echo "no case names from tests/gen_cases.py"; exit 1; }
+	@passed=0; failed=0; \
+	for name in $(C0_TESTS); do \
+	  if $(1) +test=$$name +cases=$(C0_CASES) +period_ns=$(C0_PERIOD_NS) $(3) > $(2)/$$name.log 2>&1 \
+	      && grep -q '^BENCH PASS' $(2)/$$name.log; then \
+	    passed=$$((passed + 1)); echo "$$name: BENCH PASS"; \
+	  else \
+	    failed=$$((failed + 1)); echo "$$name: BENCH FAIL ($$(grep -m1 -E 'mismatch|error' $(2)/$$name.log || true))"; \
+	  fi; \
+	done; \
+	echo "$(2): $$passed passed, $$failed failed"; \
+	echo "$$failed" > $(2)/failed
+endef
+
+# The bench as B1 runs it, then again from random flop contents instead of zeros
+C0_SEEDS ?= 1 2 3
+
+c0-bench: $(C0_BENCH)/c0/Vpimc_tb $(C0_CASES)/.generated
+	$(call c0_run_cases,$(C0_BENCH)/c0/Vpimc_tb,$(C0_BENCH)/c0.runs,)
+	@for seed in $(C0_SEEDS); do \
+	  $(MAKE) -f eco/c0.mk --no-print-directory c0-bench-seed SEED=$$seed || exit 1; \
+	done
+	@[[ $$(cat $(C0_BENCH)/c0.runs/failed) == 0 ]]
+
+.PHONY: c0-bench-seed
+c0-bench-seed:
+	$(call c0_run_cases,$(C0_BENCH)/c0/Vpimc_tb,$(C0_BENCH)/c0.seed$(SEED).runs,+verilator+rand+reset+2 +verilator+seed+$(SEED))
+	@[[ $$(cat $(C0_BENCH)/c0.seed$(SEED).runs/failed) == 0 ]]
+
+c0-four-state: $(C0_RTL)/.swapped
+	python3 scripts/four_state.py --rtl $(C0_RTL) --work $(C0_WORK)/four_state
+
+# Flops by register, A0 and C0, counted from the RTL before optimization
+c0-flops: $(C0_RTL)/.swapped
+	python3 eco/c0_flops.py --rtl rtl --work $(C0_WORK)/flops_a0 --json $(C0_WORK)/flops_a0.json > $(C0_WORK)/flops_a0.txt
+	python3 eco/c0_flops.py --rtl $(C0_RTL) --work $(C0_WORK)/flops_c0 --json $(C0_WORK)/flops_c0.json > $(C0_WORK)/flops_c0.txt
+	tail -n 1 $(C0_WORK)/flops_a0.txt $(C0_WORK)/flops_c0.txt
+
+# Bad input: the C0 RTL with the reset taken off the output stage's read pointer, a counter
+# that must keep it. Both checks must fail on it.
+C0_BAD := $(C0_WORK)/bad
+C0_BAD_EDIT := python3 -c 'import sys; p = sys.argv[1]; s = open(p).read(); \
+  old = "    if (!local_rst_n) begin\n      read_pointer <= '"'"'0;\n    end else if (y_valid) begin"; \
+  assert s.count(old) == 1, "read pointer block not found"; \
+  open(p, "w").write(s.replace(old, "    if (y_valid) begin"))'
+
+c0-bad: $(C0_BAD)/rtl/.bad
+
+$(C0_BAD)/rtl/.bad: $(C0_RTL)/.swapped
+	rm -rf $(C0_BAD)/rtl && mkdir -p $(C0_BAD)
+	cp -r $(C0_RTL) $(C0_BAD)/rtl
+	$(C0_BAD_EDIT) $(C0_BAD)/rtl/pimc_lane_out.sv
+	diff $(C0_RTL)/pimc_lane_out.sv $(C0_BAD)/rtl/pimc_lane_out.sv || true
+	touch $@
+
+$(C0_BAD)/bench/Vpimc_tb: $(C0_BAD)/rtl/.bad
+	rm -rf $(@D) && mkdir -p $(C0_BAD)
+	$(call VERILATE,$(@D),$(C0_BAD)/rtl) > $(C0_BAD)/bench.build.log 2>&1
+
+c0-bench-bad: $(C0_BAD)/bench/Vpimc_tb $(C0_CASES)/.generated
+	$(call c0_run_cases,$(C0_BAD)/bench/Vpimc_tb,$(C0_BAD)/bench.runs,)
+	@if grep -q '^BENCH PASS' $(C0_BAD)/bench.runs/reset.log; then echo "c0-bench-bad: reset passes on the bad input"; exit 1; fi
+	@echo "c0-bench-bad: the reset case fails on the bad input, as it must"
+
+c0-four-state-bad: $(C0_BAD)/rtl/.bad
+	@if python3 scripts/four_state.py --rtl $(C0_BAD)/rtl --work $(C0_BAD)/four_state; then \
+	  echo "c0-four-state-bad: the check passed on the bad input"; exit 1; fi
+	@echo "c0-four-state-bad: the check fails on the bad input, as it must"
