@@ -121,3 +121,17 @@ c0-four-state-bad: $(C0_BAD)/rtl/.bad
 	@if python3 scripts/four_state.py --rtl $(C0_BAD)/rtl --work $(C0_BAD)/four_state; then \
 	  echo "c0-four-state-bad: the check passed on the bad input"; exit 1; fi
 	@echo "c0-four-state-bad: the check fails on the bad input, as it must"
+
+# The held bench in Icarus on the netlist that the four-state check elaborates, where an
+# unknown output is a mismatch. About 40 minutes on one core for the 12 cases.
+C0_ICARUS := $(C0_WORK)/icarus_bench
+
+.PHONY: c0-bench-four-state
+c0-bench-four-state: $(C0_CASES)/.generated
+	$(MAKE) -f eco/c0.mk --no-print-directory c0-four-state
+	@mkdir -p $(C0_ICARUS)
+	printf '`timescale 1ns/1ps\n`include "%s"\n' $(abspath tb/pimc_tb.sv) > $(C0_ICARUS)/bench_top.sv
+	iverilog -g2012 -o $(C0_ICARUS)/bench.vvp -s pimc_tb $(C0_ICARUS)/bench_top.sv \
+	  $(C0_WORK)/four_state/pimc_top_elaborated.v $(C0_WORK)/four_state/kit_cells.v rtl/models/*.sv
+	$(call c0_run_cases,vvp -n $(C0_ICARUS)/bench.vvp,$(C0_ICARUS)/runs,)
+	@[[ $$(cat $(C0_ICARUS)/runs/failed) == 0 ]]
