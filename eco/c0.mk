@@ -135,3 +135,25 @@ c0-bench-four-state: $(C0_CASES)/.generated
 	  $(C0_WORK)/four_state/pimc_top_elaborated.v $(C0_WORK)/four_state/kit_cells.v rtl/models/*.sv
 	$(call c0_run_cases,vvp -n $(C0_ICARUS)/bench.vvp,$(C0_ICARUS)/runs,)
 	@[[ $$(cat $(C0_ICARUS)/runs/failed) == 0 ]]
+
+# The bench on the C0 design file's sources as listed, which the C0 flow synthesizes. Each lane
+# file must equal its copy in the patched RTL folder.
+C0_DESIGN := designs/pimc_lane_c0.json
+C0_DESIGN_LANE := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(C0_DESIGN))
+C0_DESIGN_BENCH := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(C0_DESIGN))
+
+.PHONY: c0-design-files c0-design-bench
+c0-design-files: $(C0_RTL)/.swapped
+	@for file in $(C0_DESIGN_LANE); do \
+	  cmp -s $$file $(C0_RTL)/$$(basename $$file) || { echo "$$file differs from $(C0_RTL)"; exit 1; }; \
+	done
+	@echo "c0-design-files: $(words $(C0_DESIGN_LANE)) lane files equal the patched RTL"
+
+$(C0_BENCH)/design/Vpimc_tb: $(C0_DESIGN) $(C0_STANDIN) $(C0_DESIGN_LANE) $(C0_DESIGN_BENCH)
+	rm -rf $(@D) && mkdir -p $(C0_BENCH)
+	verilator --binary --timing -Wno-fatal -j $(C0_JOBS) --top-module pimc_tb -Mdir $(@D) \
+	  $(C0_STANDIN) rtl/models/*.sv $(C0_DESIGN_LANE) $(C0_DESIGN_BENCH) > $(C0_BENCH)/design.build.log 2>&1
+
+c0-design-bench: c0-design-files $(C0_BENCH)/design/Vpimc_tb $(C0_CASES)/.generated
+	$(call c0_run_cases,$(C0_BENCH)/design/Vpimc_tb,$(C0_BENCH)/design.runs,)
+	@[[ $$(cat $(C0_BENCH)/design.runs/failed) == 0 ]]
