@@ -1,0 +1,21 @@
+# pimc_lane, revision C0
+# A0's settings, with the C0 sources, other synthesis maps and an outline sized to the smaller netlist
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+# Sources as the C0 design file lists them
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/, $(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(PROJECT_ROOT)/designs/pimc_lane_c0.json))
+
+# A0's file also reads finish.mk beside this one, which takes A0's.
+include $(PROJECT_ROOT)/flow/pimc_lane/config.mk
+
+# Synthesis
+# The kit's FAx1 and HAxp5 adders under Sklansky carry trees, and flops turned so that their
+# inverter sits on D, where ABC folds it into the logic ahead. On A0's RTL this took 17.6% of the
+# cells away at 12 ps less synthesized slack. HAxp5 is on the dont-use list but comes in through
+# the adder map, so repair cannot resize it. A turned flop holds the complement of its register.
+export ADDER_MAP_FILE = $(PLATFORM_DIR)/yoSys/cells_adders_$(PRIMARY_VT_TAG).v
+export SYNTH_OPERATIONS_ARGS = -extra-map +/choices/sklansky.v
+export DFF_MAP_FILE = $(PROJECT_ROOT)/flow/pimc_lane_c0/flop_map.v
