@@ -19,3 +19,10 @@ include $(PROJECT_ROOT)/flow/pimc_lane/config.mk
 export ADDER_MAP_FILE = $(PLATFORM_DIR)/yoSys/cells_adders_$(PRIMARY_VT_TAG).v
 export SYNTH_OPERATIONS_ARGS = -extra-map +/choices/sklansky.v
 export DFF_MAP_FILE = $(PROJECT_ROOT)/flow/pimc_lane_c0/flop_map.v
+
+# Floorplan
+# Sized as A0's, from the synthesized area at A0's growth, utilization and aspect: 7,011 um2
+# (LEF, SRAMs included) x 1.12 / 0.53 = 14,816 um2, or 381 rows by 2,668 sites. The SRAM column
+# (25.7 um high) and the pin regions still fit, so pins, grid, chains, spares and clock stay A0's.
+export CORE_WIDTH = 144.072
+export CORE_HEIGHT = 102.870
