@@ -244,9 +244,7 @@ module pimc_basis (
   // and 20:16. Each slice has its own select flops and its own copy of operand A, which keeps the
   // fanout in front of the arrays low.
   localparam int SLICES = 4;
-  localparam int SLICE_W = A_W + 7;
 
-  logic signed [SLICE_W-1:0] partial [SLICES];
   logic stage1_valid;
   logic [3:0] stage1_tag;
 
@@ -269,6 +267,12 @@ module pimc_basis (
     logic signed [A_W-1:0] operand_a;
     logic [WIDTH-1:0] operand_b;
     logic signed [WIDTH:0] operand_part;
+
+    // A partial is as wide as A times the signed operand part: 26 bits in slice 0, 25 in the
+    // others. A wider one would only copy the sign, and synthesis merges such a copy, since the
+    // partial has no reset.
+    localparam int PARTIAL_W = A_W + WIDTH + 1;
+    logic signed [PARTIAL_W-1:0] partial;
 
     assign select_a_next = issue_next ? select_a_for(slot_next) : '0;
     assign select_b_next = issue_next ? select_b_for(slot_next) : '0;
@@ -305,7 +309,7 @@ module pimc_basis (
     end
 
     always_ff @(posedge clk) begin
-      partial[slice] <= SLICE_W'(operand_a * operand_part);
+      partial <= PARTIAL_W'(operand_a * operand_part);
     end
   end
 
@@ -346,8 +350,8 @@ module pimc_basis (
   end
 
   always_ff @(posedge clk) begin
-    product <= (PRODUCT_W'(partial[3]) <<< 16) + (PRODUCT_W'(partial[2]) <<< 11) + (PRODUCT_W'(partial[1]) <<< 6)
-             + PRODUCT_W'(partial[0]);
+    product <= (PRODUCT_W'(g_slice[3].partial) <<< 16) + (PRODUCT_W'(g_slice[2].partial) <<< 11)
+             + (PRODUCT_W'(g_slice[1].partial) <<< 6) + PRODUCT_W'(g_slice[0].partial);
     term_shift <= 5'd17 - {1'b0, term_gain};
   end
 

@@ -152,6 +152,14 @@ module pimc_lane
   logic              frame_restart;
   logic [TAPS_W-1:0] tap_delay;
   logic [4:0]        floor_shift;
+  logic [4:0]        late_floor_exp;
+  logic [4:0]        floor_exp;
+  logic [27:0]       power_floor;
+
+  // The floor exponent 26 - q and Pmin = 2^(26 - q) are decoded from the late copy and loaded
+  // with the frame's, so that the lattice's power update starts from flops. Their reset values
+  // are those of q = 20.
+  assign late_floor_exp = (late_lattice_ctrl[12:8] > 5'd26) ? 5'd0 : 5'd26 - late_lattice_ctrl[12:8];
 
   pimc_clock_gate u_context_gate (
     .clk        (clk),
@@ -167,15 +175,18 @@ module pimc_lane
       nlms_ctrl <= 8'h44;
       frame_restart <= 1'b0;
       tap_delay <= '0;
+      floor_exp <= 5'd6;
+      power_floor <= 28'd1 << 6;
     end else begin
       lattice_ctrl <= late_lattice_ctrl;
       nlms_ctrl <= late_nlms_ctrl;
       frame_restart <= late_restart;
       tap_delay <= late_tap_delay;
+      floor_exp <= late_floor_exp;
+      power_floor <= 28'd1 << late_floor_exp;
     end
   end
 
-  // The lattice takes q itself and forms Pmin = 2^(26 - q).
   assign floor_shift = lattice_ctrl[12:8];
 
   // Lattice
@@ -192,7 +203,8 @@ module pimc_lane
     .u          (u),
     .mu         (lattice_ctrl[3:0]),
     .avg        (lattice_ctrl[7:4]),
-    .pmin_exp   (floor_shift),
+    .floor_exp  (floor_exp),
+    .power_floor(power_floor),
     .b_valid    (b_valid),
     .b          (b),
     .power_valid(power_valid),
@@ -303,6 +315,8 @@ module pimc_lane
         assert (b_valid == start_history[13]);
         assert (power_valid == start_history[16]);
         assert (out_valid == output_history[L_LANE-2]);
+        assert (floor_exp == ((lattice_ctrl[12:8] > 5'd26) ? 5'd0 : 5'd26 - lattice_ctrl[12:8]));
+        assert (power_floor == 28'd1 << floor_exp);
       end
     end
   end

@@ -16,7 +16,8 @@ module pimc_lattice
   input  logic [111:0] u,
   input  logic [3:0]   mu,
   input  logic [3:0]   avg,
-  input  logic [4:0]   pmin_exp,
+  input  logic [4:0]   floor_exp,
+  input  logic [27:0]  power_floor,
   output logic         b_valid,
   output logic [111:0] b,
   output logic         power_valid,
@@ -89,13 +90,6 @@ module pimc_lattice
       restart_q <= restart_now;
     end
   end
-
-  // power floor
-  logic [4:0] floor_exp;
-  logic [27:0] power_floor;
-
-  assign floor_exp = (pmin_exp > 5'd26) ? 5'd0 : 5'd26 - pmin_exp;
-  assign power_floor = 28'd1 << floor_exp;
 
   // branch registers
   // Each holds u of its branch from slot 0 and is overwritten in place by
@@ -339,7 +333,7 @@ module pimc_lattice
   logic signed [28:0] power_coarse;
   logic signed [28:0] power_step;
   logic [27:0] power_old;
-  logic signed [29:0] power_room;
+  logic signed [28:0] power_room;
 
   for (genvar j = 0; j < 4; j++) begin : g_power_stage
     assign power_step_stage[j] = slot[SQUARE_SLOT[j] + 1];
@@ -365,11 +359,12 @@ module pimc_lattice
   // here and by the rest in the second stage. The old power rides along with
   // the step, since nothing else writes it before the second stage. So does
   // Pmin - P, which lets the floor test compare the step with it alongside
-  // the add instead of after it.
+  // the add instead of after it. Pmin - P needs 29 bits. A 30th would only
+  // copy the sign, and synthesis would merge it, since it has no reset.
   always_ff @(posedge clk) begin
     power_coarse <= power_difference >>> {avg[3:2], 2'b00};
     power_old <= step_power;
-    power_room <= $signed({2'b00, power_floor}) - $signed({2'b00, step_power});
+    power_room <= $signed({1'b0, power_floor}) - $signed({1'b0, step_power});
   end
 
   // power update, second stage: add and floor
@@ -380,7 +375,7 @@ module pimc_lattice
 
   assign power_step = power_coarse >>> avg[1:0];
   assign power_sum = power_old + 28'(power_step);
-  assign power_low = 30'(power_step) < power_room;
+  assign power_low = power_step < power_room;
   assign power_next = power_low ? power_floor : power_sum;
 
   // The clear of a restart waits for slot 1 so that the previous frame's

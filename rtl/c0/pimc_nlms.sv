@@ -36,7 +36,6 @@ module pimc_nlms #(
 );
 
   localparam int ACC_W = 42;
-  localparam int SUM_W = ACC_W + 3;
   localparam int ENERGY_W = 33;
   localparam int SMALL_W = 17;
   localparam int SMALL_PRODUCT_W = 2 * SMALL_W;
@@ -253,9 +252,11 @@ module pimc_nlms #(
   // Estimate. The engine sums are added in two parts, below and above the 18 bits that y drops.
   // Only the carry out of the lower part is kept, and it joins the upper part in the y stage. A restart frame sees
   // zero weights, so its estimate is forced to zero.
+  // The upper part is as wide as the sum of M upper parts of the accumulators needs, and no
+  // wider: a bit that only copied the sign would be merged by synthesis, since it has no reset.
   localparam int LOW_W = 18;
   localparam int CARRY_W = 3;
-  localparam int HIGH_W = SUM_W - LOW_W;
+  localparam int HIGH_W = ACC_W - LOW_W + $clog2(M);
 
   logic sum_load;
   logic y_load;
@@ -383,7 +384,16 @@ module pimc_nlms #(
 
   assign floor_limit = (floor_shift_q > 5'd26) ? 5'd26 : floor_shift_q;
   assign previous_recip = restart_q ? 16'd32768 : recip;
-  assign previous_exponent = restart_q ? 6'(ENERGY_FLOOR_MSB + 26) - 6'(floor_limit) : recip_exponent;
+
+  // The exponent that R is shifted from is taken a step ahead, alongside the new one, which keeps
+  // the restart select and the floor off the shift's path. restart_q and floor_shift_q change
+  // only with frame_valid, and recip_exponent only in step 15, so the copy equals the value in
+  // the shift step.
+  always_ff @(posedge clk) begin
+    if (at_step(busy, step, EXPONENT_STEP)) begin
+      previous_exponent <= restart_q ? 6'(ENERGY_FLOOR_MSB + 26) - 6'(floor_limit) : recip_exponent;
+    end
+  end
 
   assign normalized = 16'({energy, 15'd0} >> exponent);
 
@@ -589,6 +599,9 @@ module pimc_nlms #(
       assert (!(period_setup && period_active && slot != 4'd15));
       assert (!(at_step(busy, step, EXPONENT_STEP) && energy == '0));
       assert (!(e_valid && recip_exponent < 6'd3));
+      if (at_step(busy, step, SHIFT_STEP)) begin
+        assert (previous_exponent == (restart_q ? 6'(ENERGY_FLOOR_MSB + 26) - 6'(floor_limit) : recip_exponent));
+      end
     end
   end
 
