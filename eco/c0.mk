@@ -157,3 +157,59 @@ $(C0_BENCH)/design/Vpimc_tb: $(C0_DESIGN) $(C0_STANDIN) $(C0_DESIGN_LANE) $(C0_D
 c0-design-bench: c0-design-files $(C0_BENCH)/design/Vpimc_tb $(C0_CASES)/.generated
 	$(call c0_run_cases,$(C0_BENCH)/design/Vpimc_tb,$(C0_BENCH)/design.runs,)
 	@[[ $$(cat $(C0_BENCH)/design.runs/failed) == 0 ]]
+
+# Synthesis of the C0 RTL: the lane's ORFS synthesis with its config, or with C0_SYNTH_CONFIG
+# (a config that includes the lane's and sets trial settings over it), into build/c0/synth_NAME.
+# One thread, about 9 minutes.
+FLOW_HOME ?= /opt/orfs/flow
+C0_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+C0_SYNTH_NAME ?= base
+C0_SYNTH_CONFIG ?= $(abspath flow/pimc_lane/config.mk)
+C0_SYNTH = $(C0_WORK)/synth_$(C0_SYNTH_NAME)
+C0_SYNTH_NETLIST = $(C0_SYNTH)/results/asap7/pimc_lane/base/1_2_yosys.v
+C0_LANE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pimc_lane.json"))["files"]))')
+
+.PHONY: c0-synth c0-synth-timing c0-flops-check c0-flops-check-bad
+c0-synth: $(C0_RTL)/.swapped
+	rm -rf $(C0_SYNTH)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(C0_SYNTH_CONFIG) WORK_HOME=$(abspath $(C0_SYNTH)) FLOW_VARIANT=base \
+	  NUM_CORES=1 "DONT_USE_CELLS=$(C0_DONT_USE)" synth \
+	  "VERILOG_FILES=$(patsubst rtl/%,$(abspath $(C0_RTL))/%,$(C0_LANE_FILES))" > $(C0_SYNTH).log 2>&1
+
+# Synth-only setup timing at the slow corner (ideal clock, no wires) and the cell breakdown
+C0_TIMING_TCL ?= eco/c0_sta_synth.tcl
+C0_BREAKDOWN ?= eco/c0_breakdown.py
+
+c0-synth-timing:
+	NETLIST=$(C0_SYNTH_NETLIST) REPORT=$(C0_SYNTH)/sta_synth.txt FLOW_HOME=$(FLOW_HOME) \
+	  sta -no_splash -exit $(C0_TIMING_TCL) > $(C0_SYNTH)/sta_synth.log 2>&1
+	FLOW_HOME=$(FLOW_HOME) python3 $(C0_BREAKDOWN) $(C0_SYNTH_NETLIST) --json $(C0_SYNTH)/breakdown.json \
+	  > $(C0_SYNTH)/breakdown.txt
+	head -n 3 $(C0_SYNTH)/sta_synth.txt $(C0_SYNTH)/breakdown.txt
+
+# Flop list of a C0 netlist against the RTL's. Every register bit that synthesis drops must be
+# explained in eco/c0_flops_dropped.txt, and every netlist flop must name an RTL register bit.
+C0_FLOPS_NETLIST ?= $(C0_SYNTH_NETLIST)
+
+c0-flops-check: $(C0_RTL)/.swapped
+	python3 eco/c0_flops.py --rtl $(C0_RTL) --netlist $(C0_FLOPS_NETLIST) --work $(C0_WORK)/flops_check \
+	  --list $(C0_SYNTH)/flops_check.txt
+
+# Bad input: the netlist with the flop of u_basis.g_slice[1].partial[24] taken out, as a merge would
+# leave it. The check must fail on it and name that bit.
+C0_FLOPS_BAD := $(C0_WORK)/flops_bad
+C0_FLOPS_BAD_EDIT := python3 -c 'import re, sys; lines = open(sys.argv[1]).read().split("\n"); \
+  start = [n for n, line in enumerate(lines) if re.match(r"\s+DFF\w+ \\g_slice\[1\]\.partial\[24\]\$$", line)]; \
+  assert len(start) == 1, "flop of g_slice[1].partial[24] not found"; \
+  end = next(n for n in range(start[0], len(lines)) if lines[n].strip() == ");"); \
+  open(sys.argv[2], "w").write("\n".join(lines[:start[0]] + lines[end + 1:]))'
+
+c0-flops-check-bad: $(C0_RTL)/.swapped
+	rm -rf $(C0_FLOPS_BAD) && mkdir -p $(C0_FLOPS_BAD)
+	$(C0_FLOPS_BAD_EDIT) $(C0_FLOPS_NETLIST) $(C0_FLOPS_BAD)/netlist.v
+	@if python3 eco/c0_flops.py --rtl $(C0_RTL) --netlist $(C0_FLOPS_BAD)/netlist.v --work $(C0_FLOPS_BAD)/work \
+	    > $(C0_FLOPS_BAD)/check.log 2>&1; then \
+	  cat $(C0_FLOPS_BAD)/check.log; echo "c0-flops-check-bad: the check passed on the bad input"; exit 1; fi
+	@grep -E 'unexplained|FAIL' $(C0_FLOPS_BAD)/check.log
+	@grep -q 'unexplained: u_basis.g_slice\[1\].partial\[24\]' $(C0_FLOPS_BAD)/check.log
+	@echo "c0-flops-check-bad: the check fails on the bad input and names the bit, as it must"

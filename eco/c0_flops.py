@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Flops of the lane RTL by register, with and without a synchronous reset, as Yosys infers them."""
+"""Flops of the lane RTL by register, with and without a synchronous reset, as Yosys infers them.
+
+With --netlist, the RTL's register bits are instead compared with the flops of a synthesized lane
+netlist. Every bit that the netlist lacks must match an entry of the --dropped file, and every
+netlist flop must name an RTL register bit; otherwise the check fails.
+"""
 
 import argparse
 import json
@@ -114,13 +119,245 @@ def count(module):
     return groups
 
 
+# Flop list against a netlist
+
+# The flow's reading of the RTL (ORFS synth_preamble.tcl with the lane's slang front end), then
+# the lane's canonicalization, which gives each flop the name that synthesis will give it. The
+# coarse pass that follows is synthesis's own up to the gate mapping; it shows how a dropped bit
+# goes.
+FLOW_READ = """yosys -import
+yosys read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top pimc_lane {sources}
+yosys setattr -unset init
+yosys hierarchy -top pimc_lane
+set ::env(SYNTH_KEEP_REGISTERS) 1
+source {canonicalize}
+yosys write_json {rtl_json}
+yosys synth -top pimc_lane -run :fine
+yosys write_json {coarse_json}
+"""
+
+NETLIST_FLOP = re.compile(r"\s*((?:DFF|SDF)\w*)\s+(\S+)\s*\(")
+DROPPED_KINDS = ("unused", "constant", "copy")
+
+
+def module_path(name):
+    """Instance path of a uniquified module, pimc_basis$pimc_lane.u_basis -> 'u_basis.'"""
+    name = name.lstrip("\\")
+    return name.split("$pimc_lane.", 1)[1] + "." if "$pimc_lane." in name else ""
+
+
+def bit_names(module):
+    """Every named bit of a module: {bit: [(hidden, not a register name, name), ...]}"""
+    names = defaultdict(list)
+    for name, net in module["netnames"].items():
+        offset = net.get("offset", 0)
+        width = len(net["bits"])
+        register = net.get("attributes", {}).get("register_name")
+        for index, bit in enumerate(net["bits"]):
+            label = name if width == 1 and offset == 0 else f"{name}[{index + offset}]"
+            names[bit].append((net.get("hide_name", 0), 0 if register else 1, label))
+    return names
+
+
+def flow_elaborate(sources, work):
+    os.makedirs(work, exist_ok=True)
+    stubs = os.path.join(work, "stubs.sv")
+    with open(stubs, "w") as handle:
+        handle.write(STUBS)
+    rtl_json = os.path.join(work, "rtl_registers.json")
+    coarse_json = os.path.join(work, "rtl_coarse.json")
+    script = os.path.join(work, "flow_read.tcl")
+    with open(script, "w") as handle:
+        handle.write(FLOW_READ.format(sources=" ".join([stubs] + sources), rtl_json=rtl_json,
+                                      coarse_json=coarse_json,
+                                      canonicalize=os.path.join(ROOT, "flow", "scripts", "synth_canonicalize.tcl")))
+    log = os.path.join(work, "yosys_flow_read.log")
+    result = subprocess.run(["yosys", "-q", "-l", log, "-c", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"yosys failed, see {log}\n{result.stderr[-2000:]}")
+    return json.load(open(rtl_json))["modules"], json.load(open(coarse_json))["modules"]
+
+
+def by_path(modules):
+    return {module_path(name): module for name, module in modules.items()
+            if not module.get("attributes", {}).get("blackbox")}
+
+
+def register_bits(modules):
+    """RTL flop bits: {primary name with its path: (path, every name of the bit in its module)}"""
+    registers = {}
+    for path, module in by_path(modules).items():
+        names = bit_names(module)
+        for cell in module["cells"].values():
+            if cell["type"].startswith("$") and "ff" in cell["type"]:
+                for bit in cell["connections"]["Q"]:
+                    labels = [label for _, _, label in sorted(names[bit])]
+                    registers[path + labels[0]] = (path, labels)
+    return registers
+
+
+def netlist_flops(path):
+    """Flop instances of a hierarchical netlist, by path and register bit: the name that synthesis
+    gives a flop is its register bit's, with the cell type after a $."""
+    flops = {}
+    module = ""
+    for line in open(path):
+        match = re.match(r"module\s+(\S+)", line)
+        if match:
+            module = module_path(match.group(1))
+            continue
+        match = NETLIST_FLOP.match(line)
+        if match:
+            name = re.sub(r"\$_[A-Z0-9_]+_$", "", match.group(2).lstrip("\\"))
+            flops[module + name] = match.group(1)
+    return flops
+
+
+def synthesis_view(coarse, path, labels):
+    """How the coarse pass leaves a register bit: removed, constant, merged, or a flop whose next
+    state another bit shares"""
+    module = coarse.get(path)
+    if module is None:
+        return "removed"
+    names = bit_names(module)
+    by_label = {label: bit for bit, entries in names.items() for _, _, label in entries}
+    bit = next((by_label[label] for label in labels if label in by_label), None)
+    if bit is None:
+        return "removed"
+    if isinstance(bit, str):
+        return f"constant {bit}"
+    others = sorted(label for label, other in by_label.items()
+                    if other == bit and label not in labels and not label.startswith("$"))
+    if others:
+        return f"merged with {path}{others[0]}"
+    data = {}
+    for cell in module["cells"].values():
+        if cell["type"].startswith("$") and "ff" in cell["type"]:
+            for q, d in zip(cell["connections"]["Q"], cell["connections"]["D"]):
+                data[q] = d
+    if bit not in data:
+        read = any(bit in bits for cell in module["cells"].values()
+                   for port, bits in cell["connections"].items()
+                   if cell.get("port_directions", {}).get(port, "input") == "input")
+        return "logic" if read else "unread"
+    twins = sorted(sorted(names[q])[0][2] for q, d in data.items() if q != bit and d == data[bit])
+    return f"same next state as {path}{twins[0]}" if twins else "still a flop"
+
+
+def name_pattern(register):
+    """Regex of a register name, where * stands for any text within an index and [a:b] for any index
+    from a to b"""
+    parts = []
+    for part in re.split(r"(\*|\[\d+:\d+\])", register):
+        match = re.match(r"\[(\d+):(\d+)\]$", part)
+        if part == "*":
+            parts.append("[^.]*")
+        elif match:
+            low, high = sorted(int(value) for value in match.groups())
+            parts.append(r"\[(?:" + "|".join(str(value) for value in range(low, high + 1)) + r")\]")
+        else:
+            parts.append(re.escape(part))
+    return re.compile("".join(parts) + "$")
+
+
+def read_dropped(path):
+    """Entries NAME KIND REASON. NAME ends in a bit or a bit range [high:low] unless the register
+    has one bit; before that, * stands for any text within an index and [a:b] for an index range."""
+    entries = []
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split(None, 2)
+        if len(fields) < 3 or fields[1] not in DROPPED_KINDS:
+            sys.exit(f"{path}:{number}: expected NAME KIND REASON with KIND one of {', '.join(DROPPED_KINDS)}")
+        name, kind, reason = fields
+        match = re.match(r"(.*)\[(\d+)(?::(\d+))?\]$", name)
+        if match:
+            register = match.group(1)
+            high = int(match.group(2))
+            low = int(match.group(3)) if match.group(3) is not None else high
+            bits = range(min(high, low), max(high, low) + 1)
+        else:
+            register, bits = name, None
+        pattern = name_pattern(register)
+        entries.append({"name": name, "kind": kind, "reason": reason, "pattern": pattern, "bits": bits,
+                        "matched": []})
+    return entries
+
+
+def explain(entries, bit):
+    match = re.match(r"(.*)\[(\d+)\]$", bit)
+    for entry in entries:
+        if entry["bits"] is None:
+            if entry["pattern"].match(bit):
+                return entry
+        elif match and entry["pattern"].match(match.group(1)) and int(match.group(2)) in entry["bits"]:
+            return entry
+    return None
+
+
+def compare(args):
+    rtl, coarse = flow_elaborate(lane_sources(args.rtl, args.overlay), args.work)
+    registers = register_bits(rtl)
+    coarse = by_path(coarse)
+    flops = netlist_flops(args.netlist)
+    entries = read_dropped(args.dropped)
+    owner = {path + label: name for name, (path, labels) in registers.items() for label in labels}
+
+    def kept(name):
+        path, labels = registers[name]
+        return any(path + label in flops for label in labels)
+
+    dropped = sorted(name for name in registers if not kept(name))
+    unpaired = sorted(name for name in flops if name not in owner)
+    unexplained = []
+    for name in dropped:
+        entry = explain(entries, name)
+        if entry:
+            entry["matched"].append(name)
+        else:
+            unexplained.append(name)
+
+    print(f"c0_flops: {args.netlist}")
+    print(f"c0_flops: {len(registers)} RTL register bits, {len(flops)} netlist flops, {len(dropped)} bits dropped, "
+          f"{len(unpaired)} netlist flops without an RTL register bit")
+    for entry in entries:
+        if not entry["matched"]:
+            print(f"  note: {entry['name']} matches no dropped bit")
+            continue
+        views = sorted({re.sub(r" (with|as) \S+$", "", synthesis_view(coarse, *registers[name])) for name in entry["matched"]})
+        print(f"  {len(entry['matched']):4d}  {entry['name']:34s} {entry['kind']:9s} (coarse pass: {', '.join(views)}) "
+              f"{entry['reason']}")
+    for name in unexplained:
+        print(f"  unexplained: {name} (coarse pass: {synthesis_view(coarse, *registers[name])})")
+    for name in unpaired:
+        print(f"  unpaired: netlist flop {name} ({flops[name]}) names no RTL register bit")
+    if args.list:
+        with open(args.list, "w") as handle:
+            for name in sorted(registers):
+                handle.write(f"{'kept' if kept(name) else 'dropped':8s} {name}\n")
+    if unexplained or unpaired:
+        print(f"c0_flops: FAIL, {len(unexplained)} dropped bits unexplained, {len(unpaired)} netlist flops unpaired")
+        return 1
+    print(f"c0_flops: PASS, every dropped bit explained ({len(dropped)}), every netlist flop paired")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="copy of rtl/ to read")
     parser.add_argument("--overlay", help="folder whose files replace those of the same name")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "c0", "flops"))
     parser.add_argument("--json", help="write the groups here")
+    parser.add_argument("--netlist", help="synthesized lane netlist to compare the RTL's flops with")
+    parser.add_argument("--dropped", default=os.path.join(ROOT, "eco", "c0_flops_dropped.txt"),
+                        help="register bits that synthesis may drop, with the reason")
+    parser.add_argument("--list", help="with --netlist, write every RTL register bit, kept or dropped, here")
     args = parser.parse_args()
+
+    if args.netlist:
+        return compare(args)
 
     groups = count(elaborate(lane_sources(args.rtl, args.overlay), args.work))
     reset_total = sum(value[0] for value in groups.values())
