@@ -7,7 +7,10 @@ floorplan, budgets across boundaries and corners, the clock and power plans and
 the design's own hazards. Each fault below was shown with a failing case and
 fixed in the plan or the specification. A second set of cases (DR-12 to DR-15)
 came from a later reading of the plan; nothing was run for them before they
-were entered.
+were entered. A third set (DR-16 to DR-22) came from a reading of the C0 plan
+(specification, *C0 revision*) apart from its writing, which worked the reset
+cases, the adder mapping and the outlines through it. Its cases that the plan
+survived are listed below the table.
 
 The last column names the test or run that covers the fix. Bench runs are named
 as in ``design.json`` (``+test=NAME``). A run marked *open* has not passed yet;
@@ -151,3 +154,82 @@ its state is listed in ``tb/pending`` or ``signoff/pending``.
      - Sign-off timing of the top with ``at_mean_arrival`` budgets: slack
        36 of 36, port register skew 19.3 ps (``top_closure4.rst``,
        ``release_1_0.rst``); latency per corner in the integration notes.
+   * - DR-16
+     - C0: without their reset, four register bits that only copy the bit
+       below (``u_basis`` ``partial`` of slices 1 and 2, ``u_nlms``
+       ``high_sum_i`` and ``high_sum_q``) are merged by synthesis despite
+       ``SYNTH_KEEP_REGISTERS``, the kind of merge that failed A0's RTL check
+       from random starts.
+     - serious
+     - Those registers are declared at the width their values need, and the
+       C0 netlist's flops are compared with the RTL's.
+     - ``make -f eco/c0.mk c0-flops-check``: every register bit that the C0
+       netlist drops is explained (297 of them), and the check fails on a
+       netlist with one flop taken out and on the RTL before the fix;
+       sign-off ``rtl`` and ``equiv`` on the C0 lane (*open*).
+   * - DR-17
+     - C0: the plan named a 12-cycle NLMS loop that does not exist. The update
+       of frame ``f`` lands before ``y(f + 2)`` with 3 idle cycles, and the
+       coefficient loops close in 9 to 11 cycles with a register in every
+       slot, so adder speed cannot move the schedule.
+     - minor
+     - The plan says so and names the stages at risk.
+     - Placed timing of the C0 lane at SS by endpoint group (*open*).
+   * - DR-18
+     - C0: the chosen mapping shows +40.4 ps at synthesis against A0's
+       +52.7 ps, A0 lost 31.6 ps on the way to routing, the worst paths start
+       at once-per-frame registers, and the Kogge-Stone fallback gives about
+       56,300 cells.
+     - serious
+     - The floor exponent and ``Pmin`` are registered once per frame and the
+       previous energy exponent a step earlier; the plan states the fallback.
+     - Synthesis of the C0 RTL with the chosen settings: 54,548 cells,
+       +39.0 ps at synthesis, no worst path from the once-per-frame registers
+       (``make -f eco/c0.mk c0-synth c0-synth-timing``); placement at SS of
+       that RTL (*open*; the trial before the fix placed at -14.4 ps,
+       ``c0_trial.rst``).
+   * - DR-19
+     - C0: with the flop's inverter at ``D`` a flop holds its register's
+       complement. Scan does not care, but sign-off's equivalence and RTL
+       checks pair registers and the B1 ECO scripts look for an inverter on
+       ``QN``.
+     - minor
+     - The plan names the three consumers; a later ECO reads a C0 register's
+       value on ``QN``.
+     - Sign-off ``equiv`` and ``rtl`` on the C0 lane (*open*).
+   * - DR-20
+     - C0: half of A0's placement growth is the scan swap, a per-flop cost
+       that C0 keeps, so the plan's factor of 1.12 put C0 at 54 to 55%
+       utilization; the estimate also had small arithmetic slips.
+     - minor
+     - The core is sized with a per-flop and a proportional term.
+     - Utilization of the placed C0 lane: 53.32% in the trial
+       (``c0_trial.rst``), with the outline sized from the synthesized area.
+   * - DR-21
+     - C0: in the smaller top each lane's south edge lands 0.012 um below a
+       row boundary, so the top's power stage cuts one more row under it than
+       its comment says.
+     - minor
+     - The top's height is chosen so that the lanes' foot row is 4 modulo 8.
+     - ``check_power_grid`` in the C0 top's power stage; floorplan check of
+       each lane's south edge (*open*).
+   * - DR-22
+     - C0: the specification still said that a reset returns every register,
+       and its reset rule did not cover the held taps, ``g`` and the FIFO
+       samples, which are written in an earlier period.
+     - minor
+     - The reset rule and the held-tap argument are corrected; integration
+       figures are A0's until C0's runs replace them.
+     - ``make -f eco/c0.mk c0-reset-sweep``: a reset at every slot of a frame
+       and at 1 to 77 edges after a ring write, on the C0 design from zeros
+       and five random starts, 22,730 cycles checked each, 0 mismatches;
+       ``c0-reset-sweep-bad`` fails as it must on a lane whose output
+       ``read_pointer`` has no reset.
+
+Cases of the C0 reading that the plan survived: every register group that
+loses its reset, traced from the first frame after reset; a reset at each of
+the 16 slots of a frame after 40 frames of adaptation, from zeros and from
+five random starts; resets of the ring at 1 to 77 edges after a write's end
+word; the chain polarity and the four-state check with complemented flops;
+and the outline arithmetic of the lane strip, the TX SRAM pairs and the
+channels.

@@ -32,7 +32,8 @@ Clock, reset and acceptance
 
 There is one clock, ``clk``, at 983.04 MHz (1,017 ps), 16 times the antenna
 rate of 61.44 MSPS. In scan shift it runs at 200 MHz with ``scan_en`` high.
-Every flop is a scan flop with a synchronous reset.
+Every flop is a scan flop. In A0 and B1 every flop has a synchronous reset;
+C0 takes it off the datapath registers that it lists (*C0 revision*).
 
 All inputs are sampled at rising edges of ``clk``. We number the edges and say
 that a strobe "is at edge ``t``" when the input is high at that edge. Outputs
@@ -55,7 +56,9 @@ edges after ``rst_n`` rises 1, 2, 3 and so on.
   because the reset is still passing the synchronizer.
 
 A reset returns every register, counter, flag, pointer and fill count to its
-reset value. SRAM contents are not cleared; the fill counts make sure that no
+reset value. In C0 the datapath registers listed under *C0 revision* keep
+whatever they hold through a reset; no output, flag, counter or adapted state
+depends on them before they are written again. SRAM contents are not cleared; the fill counts make sure that no
 output depends on them.
 
 Outputs are 0 whenever ``rx_out_valid`` is 0.
@@ -594,3 +597,148 @@ redraws 34 of their M1 pads as short M1 wires of the same shape. Those are
 removed shapes and new wires to the check, so they are not excepted, and the
 item stays open in the pending list. A stage that keeps A0's landings was
 tried and does not yet route (*B1 lane: the frozen check's M1 list* record).
+
+C0 revision
+-----------
+
+C0 is the next base-layer stepping, for a product that places two cancellers
+and so pays for the lane's area twice. It keeps A0's function, ports,
+``M = 3`` and 16 cycles per sample, carries B1's two changes in its RTL, and
+recovers area in two ways: datapath registers lose their synchronous reset,
+and synthesis maps adders to the kit's full-adder cells. The targets are at
+most 56,000 synthesized lane cells, at most 8,530 um2 of lane cell area as
+sign-off reports it after routing (A0: 70,549 cells, 9,695 um2) and no more
+than A0's 40.37 mW at the workload. Every other A0 target holds.
+
+Where A0's cells go
+~~~~~~~~~~~~~~~~~~~
+
+Counted on A0's synthesized lane (70,549 cells, 8,675 um2 of standard cells,
+the SRAMs apart):
+
+==============================  =======  ==========================================
+source                          cells    note
+==============================  =======  ==========================================
+flops (``DFFHQNx1``)            6,856    23% of the area; all with a reset
+reset gates                     ~5,900   an ``AND2`` or ``OA211`` per flop bit
+adders as ``MAJ`` + ``XNOR2``   ~9,700   every multiplier and accumulator
+``INV``                         6,243    3,334 of them on flop outputs
+``BUF``                         5,104    ABC's fanout buffering, reset trees first
+==============================  =======  ==========================================
+
+By unit, ``u_nlms`` has 35,148 cells (its three tap engines 27,891),
+``u_lattice`` 23,227 and ``u_basis`` 6,376. The lane's flop, ``DFFHQNx1``,
+has ``QN`` alone, so each register was mapped with an inverter behind it, and ABC, which works one module at a time, cannot
+fold the 1,639 of those that drive a module port. The largest buffer trees
+are the units' local resets: in each tap engine one inverter and 56 buffers
+drive about 470 reset gates.
+
+Registers without reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A register loses its reset where this specification shows that it is written
+since the last reset before every read that a reset valid, slot or tag lets
+through. Everything else keeps its reset: strobes, valid and tag
+pipelines, counters, pointers, fill counts, flags, the NCO phase, adapted
+state (weights, coefficients, powers, reciprocals), configuration copies, the
+SRAM controls and the lane's output registers, which the top copies on every
+edge.
+
+============================  ==========  ========  ================================================
+unit                          reset kept  removed   registers that lose it
+============================  ==========  ========  ================================================
+lane pins                     102         94        TX, RX and ring data at the pins
+``pimc_basis``                112         590       input gate, rotation and power results, terms
+``pimc_lattice``              417         1,080     branch and error registers, truncate, squarer,
+                                                    prescale, both multipliers
+``pimc_delay_line`` (x4)      248         224       write and captured samples
+``pimc_nlms``                 73          568       sums, ``y``, energy and Newton step, ``g``
+``pimc_nlms_engine`` (x3)     657         2,109     held taps, operands, products, accumulators
+``pimc_lane_out``             42          128       FIFO samples (the entry valid keeps its reset)
+``pimc_ring_node``            696         0
+total                         2,347       4,793
+============================  ==========  ========  ================================================
+
+(Flop counts from the RTL after elaboration, ``eco/c0_flops.py``; they
+include constant bits that synthesis later drops.) Three groups are written
+in an earlier period than the read. Period 0 after a reset issues no update,
+since an update needs ``e_valid`` or a pending update and a restart applies
+from frame 2 at the earliest. The first update, in period 1, reads the held
+taps of parity 0, which frame 0 loaded by step ``8 + 2b``, and ``g``, which
+the gain products wrote 6 cycles before its first use. The output FIFO's
+samples are read only where the entry's valid, which keeps its reset, is set,
+and no entry is written again within 64 cycles. The weights keep their
+reset: frame 0's estimate reads them.
+
+The held bench's reset runs (each reset alone, reset mid-traffic, an access
+in the first cycle after reset) pass unchanged on C0. Since Verilator starts
+every flop at 0, the same 12 runs also start from random flop contents, and
+the four-state check runs on the C0 RTL.
+
+Adder and flop mapping
+~~~~~~~~~~~~~~~~~~~~~~
+
+A0 mapped adders without the kit's full adders, because the stock map with
+Kogge-Stone carry trees gave slow multipliers. C0 maps them with the stock
+``FAx1``/``HAxp5`` map, keeps fast carry trees but of Sklansky form, and puts
+each flop's inverter at ``D`` rather than ``Q``, where ABC can fold it into
+the logic in front. The flop then holds the register's complement and ``QN``
+carries the register's value. Scan chains and their polarity do not change,
+but three things read a flop's state against its register: the sign-off
+equivalence and RTL checks, which pair registers, and a later metal ECO,
+whose scripts look for the value behind an inverter on ``QN``.
+
+The schedule is fixed in the RTL, one register per slot, so adder speed
+cannot move it. The lattice's coefficient loops close in 9 to 11 cycles with
+a register in every slot, and the NLMS update of frame ``f`` has 3 idle
+cycles before ``y(f + 2)`` reads it. Slower adders can only fail setup in a
+single stage. At synthesis the stages at risk are off those loops: small
+adders that feed shift counts and decoders from registers that change once
+per frame (``u_nlms`` ``power_sum`` and ``recip_shifted_q``, ``u_lattice``
+``power_coarse`` and ``power_room``). C0 registers the floor exponent and
+``Pmin`` once per frame and the previous energy exponent a step earlier, and
+the mapping is judged at placed timing at SS. If the Sklansky trees miss, the
+fallback is Kogge-Stone with the same adder cells, about 56,300 cells by the
+two measurements, just over the target.
+
+Registers whose top bits only copy the bit below (the basis partial products
+of slices 1 to 3, the NLMS high sums, the lattice's ``Pmin - P``) are
+declared at the width their values need. Without a reset, synthesis merges such bits into one flop, and the
+sign-off RTL check then finds registers that differ from random starts, the
+fault that cost A0 a lane rebuild.
+
+Estimate and outlines
+~~~~~~~~~~~~~~~~~~~~~
+
+Measured separately at synthesis, the reset change takes 4,640 cells and
+464 um2 off the lane, and the mapping 12,434 cells and 1,678 um2 (on A0's RTL,
+synthesis timing only: +40.4 ps against A0's +52.7 ps). Together we expected
+about 53,500 cells and 6,533 um2 of standard cells. The first trial of the C0
+RTL with the C0 settings gave 54,803 cells and 6,660 um2 (record *C0 lane:
+first trial to placement*), and the RTL after the review 54,548 cells,
+6,646 um2 and +39.0 ps at synthesis. Synthesis-only slack moves by tens of
+picoseconds with unrelated edits of the source text, so only placed timing
+decides.
+
+Placement adds less than A0's factor of 1.12 suggests, because half of A0's
+growth is the scan swap, a fixed 0.0729 um2 per flop (``SDFHx1`` against
+``DFFHQNx1``), and C0 keeps its flops. For ``S`` um2 of synthesized cells
+and ``F`` flops, the core at 53% utilization is
+``(S + 351 + 0.0729 F + 0.068 S) / 0.53``, with the four SRAMs at their LEF
+area of 351 um2. For ``S = 6,533`` and ``F = 6,851`` that is 14,769 um2: at
+an aspect of 1.4, about 380 rows (102.600 um) by 144 um. The four SRAMs keep
+their column against the north edge. The top's north row then holds the four
+TX SRAMs and four lanes of about 146 um with A0's channels, about 671 um in
+all. At about 4:1 the top's height is chosen so that each lane's south edge
+falls on a row whose number is 4 modulo 8, where rows meet the 0.048 um grid
+that places the lanes, which gives about 671 x 168 um (0.113 mm2, against
+A0's 0.1396 mm2).
+
+The trial sized the lane as A0 was sized, from its synthesized 7,011 um2
+(SRAMs at their LEF area) x 1.12 / 0.53: a core of 144.072 x 102.870 um
+(381 rows by 2,668 sites), in which it placed to 53.32% utilization with the
+SRAM column, pins, grid, chains and spares as in A0. The outlines are fixed
+at C0's RTL freeze, which has not happened yet: the RTL changed after the
+trial for the review's findings (DR-16, DR-18). The strip south of the lanes keeps about 60 um for the top's own
+logic, which synthesizes to 1,706 um2 of cells in A0, the TX SRAMs apart. The outlines are fixed at C0's RTL
+freeze from the trial's synthesized area, not from this estimate.

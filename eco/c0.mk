@@ -158,6 +158,36 @@ c0-design-bench: c0-design-files $(C0_BENCH)/design/Vpimc_tb $(C0_CASES)/.genera
 	$(call c0_run_cases,$(C0_BENCH)/design/Vpimc_tb,$(C0_BENCH)/design.runs,)
 	@[[ $$(cat $(C0_BENCH)/design.runs/failed) == 0 ]]
 
+# Reset sweep: a case beside the held ones, written with the generator's API, that resets at
+# every slot of a frame and with a ring word in flight. It runs on the C0 design's bench from
+# zeros and from random flop contents.
+C0_SWEEP := $(C0_WORK)/sweep
+C0_SWEEP_SEEDS ?= 1 2 3 4 5
+
+.PHONY: c0-reset-sweep
+c0-reset-sweep: $(C0_BENCH)/design/Vpimc_tb eco/c0_reset_sweep.py
+	rm -rf $(C0_SWEEP) && mkdir -p $(C0_SWEEP)
+	python3 eco/c0_reset_sweep.py $(C0_SWEEP)/cases > $(C0_SWEEP)/case.log
+	@failed=0; \
+	for seed in 0 $(C0_SWEEP_SEEDS); do \
+	  options=$$([[ $$seed == 0 ]] || echo "+verilator+rand+reset+2 +verilator+seed+$$seed"); \
+	  if $(C0_BENCH)/design/Vpimc_tb +test=reset_sweep +cases=$(C0_SWEEP)/cases +period_ns=$(C0_PERIOD_NS) \
+	      $$options > $(C0_SWEEP)/seed$$seed.log 2>&1 && grep -q '^BENCH PASS' $(C0_SWEEP)/seed$$seed.log; then \
+	    echo "reset_sweep seed $$seed: $$(grep -m1 'cycles checked' $(C0_SWEEP)/seed$$seed.log)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "reset_sweep seed $$seed: BENCH FAIL ($$(grep -m1 mismatch $(C0_SWEEP)/seed$$seed.log))"; \
+	  fi; \
+	done; \
+	[[ $$failed == 0 ]]
+
+# The sweep on the bad input's bench (the output stage's read pointer without reset) must fail.
+.PHONY: c0-reset-sweep-bad
+c0-reset-sweep-bad: $(C0_BAD)/bench/Vpimc_tb c0-reset-sweep
+	@if $(C0_BAD)/bench/Vpimc_tb +test=reset_sweep +cases=$(C0_SWEEP)/cases +period_ns=$(C0_PERIOD_NS) \
+	    > $(C0_SWEEP)/bad.log 2>&1 && grep -q '^BENCH PASS' $(C0_SWEEP)/bad.log; then \
+	  echo "c0-reset-sweep-bad: the sweep passed on the bad input"; exit 1; fi
+	@echo "c0-reset-sweep-bad: the sweep fails on the bad input, as it must ($$(grep -m1 mismatch $(C0_SWEEP)/bad.log))"
+
 # Synthesis of the C0 RTL: the lane's ORFS synthesis with its config, or with C0_SYNTH_CONFIG
 # (a config that includes the lane's and sets trial settings over it), into build/c0/synth_NAME.
 # One thread, about 9 minutes.

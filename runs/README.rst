@@ -64,6 +64,7 @@ top, on signed-off lane         final        -132.9          -0.133     -0.1    
 top, eco on sign-off budgets    final        +20.0           0          +6.3        0         0    82,578     ``top_closure4.rst``
 lane, make signoff from clean   final        +21.1           0          +8.2        0         0    10,113     ``release_1_0.rst``
 top, make signoff from clean    final        +20.0           0          +6.3        0         0    82,578     ``release_1_0.rst``
+C0 lane, first RTL              placement    -14.4           -0.039     -17.7                      7,902      ``c0_trial.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.
@@ -92,3 +93,6 @@ global placement or setup repair.
 ``b1_frozen.rst`` reads the whole list of the B1 lane's frozen check on M1, sets the except for
 the 45 nets that only gain VIA12 cuts, and records two trials of an ECO stage that keeps A0's
 landings, neither of which routes yet.
+
+``c0_trial.rst`` is the first C0 lane, synthesized with C0's settings and placed in its own
+outline.
