@@ -262,6 +262,12 @@ lane-early: $(RESULTS_lane)/$(CHECKED).odb
 top-early: $(RESULTS_top)/1_synth.v
 	$(SIGNOFF) signoff/pimc_top.toml --early $(RESULTS_top)/1_synth.v --out $(BUILD)/signoff/pimc_top.early
 
+# C0's lane: its design file and the held bench on the C0 RTL, against the model's B1 cases
+.PHONY: c0-design
+c0-design:
+	$(MAKE) -f eco/c0.mk c0-cases
+	$(SIGNOFF) signoff/pimc_lane_c0.toml --only lock,design,bench --out $(BUILD)/signoff/pimc_lane_c0.design
+
 ci:
 	bash scripts/ci.sh
 

@@ -21,6 +21,7 @@ run() {
   run top-design top-design NUM_CORES=6
   run lane-design lane-design NUM_CORES=6
   run top-early top-early NUM_CORES=6
+  run c0-design c0-design NUM_CORES=6
 } &
 design_runs=$!
 
@@ -40,7 +41,7 @@ wait
 
 passed=0
 failed=0
-for step in top-design lane-design top-early "${lane_steps[@]}"; do
+for step in top-design lane-design top-early c0-design "${lane_steps[@]}"; do
   echo "=== $step"
   [[ -f build/ci/$step.log ]] && tail -n 25 "build/ci/$step.log"
   status=$(cat "build/ci/$step.status" 2>/dev/null || echo "$step FAILED: no status")
