@@ -65,6 +65,8 @@ top, eco on sign-off budgets    final        +20.0           0          +6.3    
 lane, make signoff from clean   final        +21.1           0          +8.2        0         0    10,113     ``release_1_0.rst``
 top, make signoff from clean    final        +20.0           0          +6.3        0         0    82,578     ``release_1_0.rst``
 C0 lane, first RTL              placement    -14.4           -0.039     -17.7                      7,902      ``c0_trial.rst``
+C0 lane, RTL after review       placement    -2.1            -0.0041    -17.8                      7,877      ``c0_trial.rst``
+C0 lane, turned flops named     placement    -32.5           -0.075     -17.8                      7,891      ``c0_trial.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.

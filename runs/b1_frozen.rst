@@ -144,6 +144,16 @@ check fails on it as it must::
 
 Both are steps of ``make signoff`` from now on (phase 4).
 
+The whole run of the B1 lane with this configuration (``make
+b1-lane-signoff``, 6 threads; its last check ended at 1,713 s)::
+
+    OPEN  frozen       7 of 8 items passed, 336 s
+    PASS  rtl          7 of 7 items passed, 1494 s
+    PASS  gatesim      24 of 24 items passed, 1524 s
+    PASS  drc          3 of 3 items passed, 1559 s
+    PASS  mutants      2 of 2 items passed, 1713 s
+    SIGNOFF OPEN pimc_lane_b1 (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults
+
 Open
 ----
 

@@ -71,6 +71,48 @@ constrained, sdc), 28,016 endpoints constrained.
 
 Setup is within the 51 ps (5% of the period) that lets the full pass go on.
 
+The RTL after review
+--------------------
+
+The RTL with the review's fixes (sign copies at their widths, the floor
+exponent, ``Pmin`` and the previous energy exponent registered) was placed
+the same way in the same outline, on 8 threads in the main build folder
+(``make -f eco/c0_flow.mk c0-lane-early``)::
+
+    worst slack max -2.1
+    tns max -4.1
+    worst slack min -17.8
+    Design area 7877 um^2 53% utilization.
+    u_basis register                2      -2.1     21  u_basis/cosine_q[10]$_DFF_P_/QN -> u_basis/g_slice[1].partial[24]$_DFF_P_/D (u_basis)
+
+Before legalization the resize stage had reached +0.3 ps (from -17.5 ps, 7
+buffers). ``signoff run --early`` on it: PARTIAL, 5 of 5 passed, 28,172
+endpoints constrained. That netlist named each flop as A0's do. Sign-off's
+``rtl`` check pairs a flop with its RTL register by instance name, so a flop
+that holds its register's complement must be named apart: run on the first
+RTL's placed netlist (``--only rtl`` through a copy of the configuration that
+names ``3_place.odb``, not committed), it failed 6,350 of 6,514 registers with A0's names;
+with each turned flop named ``REGISTER$_DFF_P_.turned``
+(``flow/pimc_lane_c0/flop_map.v``) it proved all 62 outputs and 148 SRAM
+inputs and left 45 registers that differ only through the three merged sign
+copies that the review's fix removes.
+
+The RTL after review was then synthesized and placed again with the turned
+flops named apart (same outline, 8 threads). The names alone changed the
+result::
+
+    worst slack max -32.5
+    tns max -75.1
+    worst slack min -17.8
+    Design area 7891 um^2 53% utilization.
+    u_nlms register                 3     -32.5     27  u_nlms/power_q[28]$_DFFE_PP_.turned/QN -> u_nlms/power_sum[29]$_DFFE_PP_.turned/D (u_nlms)
+
+The three misses end at ``u_nlms`` ``power_sum``, the four-input 30-bit sum
+that the review also named, which the fix left as it was. That is still
+within the 51 ps that lets the full pass go on, but it shows how far one
+netlist's luck moves these paths: the same RTL placed at -2.1 ps with A0's
+flop names. The sum is the next thing to pipeline or restructure.
+
 Not run or open
 ---------------
 
