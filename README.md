@@ -72,6 +72,20 @@ its build folder), the layer XOR, the hand-off
 views of both levels and revisions, and the spare-cell report
 (runs/spare_report.rst).
 
+## Revision C0
+
+C0 is the next base-layer stepping of the lane, for a product that places two
+cancellers: A0's function and ports with B1's two changes in its RTL, fewer
+cells and less area (specification, section C0 revision; design-review rows
+DR-16 to DR-22). It has its own RTL (`rtl/c0`, the units it changes), design
+file, flow settings (`flow/pimc_lane_c0`), sign-off configuration with the
+C0 goals, and make targets (`eco/c0.mk`, `eco/c0_flow.mk`). It is **not
+built to GDS and not signed off**. The trial so far (runs/c0_trial.rst):
+54,548 to 54,867 synthesized cells against A0's 70,549 and the goal of
+56,000, and placement in a 144.072 x 102.870 um core at 53% with setup
+between -2.1 and -32.5 ps at SS. CI runs the held bench on C0's RTL
+(`make c0-design`).
+
 ## Targets and results
 
 Figures are from the release runs (`--release`) and own checks of one
