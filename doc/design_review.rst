@@ -166,7 +166,9 @@ its state is listed in ``tb/pending`` or ``signoff/pending``.
      - ``make -f eco/c0.mk c0-flops-check``: every register bit that the C0
        netlist drops is explained (297 of them), and the check fails on a
        netlist with one flop taken out and on the RTL before the fix;
-       sign-off ``rtl`` and ``equiv`` on the C0 lane (*open*).
+       sign-off ``rtl`` on the placed C0 lane passes 7 of 7, with 173 of
+       21,027 compare points on random cycles only (``c0_trial.rst``);
+       ``equiv`` and a full proof (*open*).
    * - DR-17
      - C0: the plan named a 12-cycle NLMS loop that does not exist. The update
        of frame ``f`` lands before ``y(f + 2)`` with 3 idle cycles, and the
@@ -196,7 +198,9 @@ its state is listed in ``tb/pending`` or ``signoff/pending``.
      - minor
      - The plan names the three consumers; a later ECO reads a C0 register's
        value on ``QN``.
-     - Sign-off ``equiv`` and ``rtl`` on the C0 lane (*open*).
+     - Sign-off ``rtl`` on the placed C0 lane: passes once each turned flop
+       is named ``REGISTER$_DFF_P_.turned`` (it failed 6,350 of 6,514
+       registers with A0's names, ``c0_trial.rst``); ``equiv`` (*open*).
    * - DR-20
      - C0: half of A0's placement growth is the scan swap, a per-flop cost
        that C0 keeps, so the plan's factor of 1.12 put C0 at 54 to 55%

@@ -98,8 +98,8 @@ inputs and left 45 registers that differ only through the three merged sign
 copies that the review's fix removes.
 
 The RTL after review was then synthesized and placed again with the turned
-flops named apart (same outline, 8 threads). The names alone changed the
-result::
+flops named apart (same outline, 8 threads): 54,751 cells, 6,662.7 um2 and
+6,890 flops at synthesis. The names alone changed the placed result::
 
     worst slack max -32.5
     tns max -75.1
@@ -112,6 +112,18 @@ that the review also named, which the fix left as it was. That is still
 within the 51 ps that lets the full pass go on, but it shows how far one
 netlist's luck moves these paths: the same RTL placed at -2.1 ps with A0's
 flop names. The sum is the next thing to pipeline or restructure.
+
+Sign-off's ``rtl`` check on this placed lane, through the same probe
+configuration (8 threads, 297 s)::
+
+    PASS  rtl          7 of 7 items passed, 297 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+            note: not a full proof: 173 of 21027 compare points rest on 20000 random cycles (u_lattice.u_cmul.ii_high[10], u_lattice.u_cmul.ii_high[11], u_lattice.u_cmul.ii_high[12] and 170 more)
+
+So the turned flops pair, and the merged sign copies are gone. Unlike A0's
+lane, where every register was proved, 173 compare points of C0 rest on
+random simulation alone; ``equiv`` has not been run.
 
 Not run or open
 ---------------
