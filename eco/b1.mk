@@ -253,13 +253,13 @@ b1-cuts-bad: $(B1_LANE_RESULTS)/6_final.gds
 	$(PYTHON_EXE) eco/b1_cuts.py $(B1_CUTS) --b-gds $< --make-bad-input $(B1_CUTS_BAD)
 	! $(PYTHON_EXE) eco/b1_cuts.py $(B1_CUTS) --b-gds $(B1_CUTS_BAD) --report $(B1_XOR)/pimc_lane_cuts_bad.txt
 
-# Sign-off of both levels, the lane first, since the top reads its report. Both run, and the
-# last line counts them.
+# Sign-off of both levels with the release bars, the lane first, since the top reads its report.
+# Both run, and the last line counts them.
 b1-lane-signoff: $(B1_LANE_RESULTS)/6_final.gds $(B1_SYNTH_RESULTS)/1_synth.v $(B1_CASES)/.generated
-	$(SIGNOFF) signoff/pimc_lane_b1.toml --out $(BUILD)/signoff/pimc_lane_b1
+	$(SIGNOFF) signoff/pimc_lane_b1.toml --release --out $(BUILD)/signoff/pimc_lane_b1
 
 b1-top-signoff: $(B1_TOP_RESULTS)/6_final.gds $(B1_RTL)/.patched $(B1_CASES)/.generated
-	$(SIGNOFF) signoff/pimc_top_b1.toml --out $(BUILD)/signoff/pimc_top_b1
+	$(SIGNOFF) signoff/pimc_top_b1.toml --release --out $(BUILD)/signoff/pimc_top_b1
 
 # $(1) name for the log lines, $(2) targets. Every target runs, and the last line counts them.
 define b1_steps

@@ -108,12 +108,75 @@ proc is_free {inst} {
   return 1
 }
 
-proc take_spare {type x y} {
-  global spares used
+# A0 landings of a spare's inputs
+# A0 lands the inputs of a spare on its tie net with VIA12 cuts, and B1 keeps every such cut, on
+# the net that the pin carries now, so that the V1 and M1 masks keep A0's shapes under each pin.
+# Where two inputs' cuts sit on one M2 track closer than the pad length (28 nm) plus the
+# end-to-end spacing (31 nm), their M2 pads cannot belong to different nets: A0 lands the four
+# inputs of a spare OR4 so, 54 nm apart (a route that kept those cuts left 29 M2 violations). A
+# spare whose inputs get more than one net must have its inputs' cuts at least 100 nm apart on
+# any one track.
+proc input_cuts {inst} {
+  set cuts {}
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  set walker [odb::dbWirePathItr]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} continue
+    set boxes {}
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] eq "M1"} {
+        lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    $walker begin [[$iterm getNet] getWire]
+    while {[$walker getNextPath $path]} {
+      while {[$walker getNextShape $item]} {
+        set shape [$item cget -shape]
+        if {![$shape isVia] || [$shape getTechVia] eq "NULL" || [[$shape getTechVia] getName] ne "VIA12"} continue
+        lassign [$shape getViaXY] x y
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            lappend cuts [list [[$iterm getMTerm] getName] $x $y]
+            break
+          }
+        }
+      }
+    }
+  }
+  return $cuts
+}
+
+proc cuts_apart {inst} {
+  set cuts [input_cuts $inst]
+  foreach first $cuts {
+    foreach second $cuts {
+      lassign $first pin_a xa ya
+      lassign $second pin_b xb yb
+      if {$pin_a ne $pin_b && $ya == $yb && abs($xa - $xb) < 100} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set passed {}
+proc take_spare {type x y {nets 1}} {
+  global spares used passed
   set best ""
   foreach inst $spares {
     if {[[$inst getMaster] getName] ne "${type}_ASAP7_75t_L" || [dict exists $used [$inst getName]]} continue
     if {![is_free $inst]} continue
+    if {$nets > 1 && ![cuts_apart $inst]} {
+      if {![dict exists $passed [$inst getName]]} {
+        dict set passed [$inst getName] 1
+        note "$type [$inst getName] passed over: A0 lands two of its inputs on one M2 track under 100 nm apart"
+      }
+      continue
+    }
     lassign [place_of $inst] spare_x spare_y
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
@@ -143,7 +206,8 @@ proc gate {change type inputs output {places {}}} {
     set sum_x [expr {$sum_x + [lindex $place 0]}]
     set sum_y [expr {$sum_y + [lindex $place 1]}]
   }
-  set inst [take_spare $type [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+  set nets [llength [lsort -unique [lmap {pin net} $inputs {set net}]]]
+  set inst [take_spare $type [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}] $nets]
   foreach {pin net} $inputs {
     hook $inst $pin $net
   }
@@ -170,8 +234,10 @@ if {!$edits_only} {
 
 # Truncate rounding
 # Bit 0 of each truncate register takes update[12] through its reset AND. That input moves to
-# the OR of update[12:0], built as two OR4 and two OR2 on the low bits, a NOR2-NAND2 pair that
-# joins them, and an OR2 that adds update[12] last.
+# the OR of update[12:0], built of two-input gates in four levels: six NOR2 on the pairs of
+# update[11:0], three NAND2 that give the OR of each four bits, a NOR2 on the first two of those
+# and a NOR2 on the third and update[12], and a NAND2 that joins them. No spare OR4 is used: A0
+# lands the four inputs of each along one M2 track, where four nets cannot keep A0's cuts.
 foreach part {i q} {
   set truncate [find_inst "u_lattice/truncate_${part}\\\[0\\\]\$_SDFF_PN0_"]
   set reset_and [driver_of [pin_net $truncate D]]
@@ -189,17 +255,20 @@ foreach part {i q} {
     error "the gate in front of truncate_${part}\[0\] does not read update_${part}\[12\]"
   }
   set name b1_round_$part
-  set low [gate round OR4x1 [list A [lindex $update 0] B [lindex $update 1] \
-    C [lindex $update 2] D [lindex $update 3]] ${name}_low]
-  set middle [gate round OR4x1 [list A [lindex $update 4] B [lindex $update 5] \
-    C [lindex $update 6] D [lindex $update 7]] ${name}_middle]
-  set high_0 [gate round OR2x2 [list A [lindex $update 8] B [lindex $update 9]] ${name}_high0]
-  set high_1 [gate round OR2x2 [list A [lindex $update 10] B [lindex $update 11]] ${name}_high1]
-  set none_0 [gate round NOR2x1 [list A $low B $middle] ${name}_none0]
-  set none_1 [gate round NOR2x1 [list A $high_0 B $high_1] ${name}_none1]
-  set dropped [gate round NAND2x1 [list A $none_0 B $none_1] ${name}_dropped]
-  set places [list [place_of [driver_of $dropped]] [place_of $reset_and] [place_of $reset_and]]
-  set sticky [gate round OR2x2 [list A $dropped B [lindex $update 12]] ${name}_lsb $places]
+  set pairs {}
+  for {set pair 0} {$pair < 6} {incr pair} {
+    lappend pairs [gate round NOR2x1 [list A [lindex $update [expr {2 * $pair}]] \
+      B [lindex $update [expr {2 * $pair + 1}]]] ${name}_none_pair$pair]
+  }
+  set fours {}
+  for {set four 0} {$four < 3} {incr four} {
+    lappend fours [gate round NAND2x1 [list A [lindex $pairs [expr {2 * $four}]] \
+      B [lindex $pairs [expr {2 * $four + 1}]]] ${name}_any_four$four]
+  }
+  set none_low [gate round NOR2x1 [list A [lindex $fours 0] B [lindex $fours 1]] ${name}_none_low]
+  set none_high [gate round NOR2x1 [list A [lindex $fours 2] B [lindex $update 12]] ${name}_none_high]
+  set places [list [place_of [driver_of $none_low]] [place_of $reset_and] [place_of $reset_and]]
+  set sticky [gate round NAND2x1 [list A $none_low B $none_high] ${name}_lsb $places]
   hook $reset_and $top_pin $sticky
   note "round     [$reset_and getName]/$top_pin now reads ${name}_lsb"
 }

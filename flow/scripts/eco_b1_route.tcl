@@ -99,8 +99,25 @@ foreach name $changed {
   }
 }
 close $handle
-odb::dbDatabase_destroy $base_db
 say "A0 has $landings M1 shapes on the changed nets"
+
+# A0 wire segments of the changed nets above M1, by net and layer, for the extensions of the
+# rounds below
+set a0_segments {}
+foreach name $changed {
+  set net [$base_block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  $walker begin [$net getWire]
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia] || [[$shape getTechLayer] getName] eq "M1"} continue
+      dict lappend a0_segments [list $name [[$shape getTechLayer] getName]] \
+        [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
+odb::dbDatabase_destroy $base_db
 
 # Scratch route
 # Three sessions: the held nets, global route and pin access with the landing plan, then the
@@ -119,19 +136,31 @@ run $logs/eco_b1_access.log openroad -python -threads $threads -no_init -no_spla
 # The scratch route sees no corner spacing between its wires and the held nets' special boxes:
 # on the signed-off lane it reported no violation where the spliced lane's checker then found
 # five corner-spacing findings on changed nets, and the deck two of them (M2.S.6 and M3.S.6,
-# corners 19.7 nm apart against 20). So each corner-spacing finding on a changed net becomes a
-# keep-out for the next scratch route: an obstruction on its layer over the finding's box grown
-# by 10 nm on each side, which the router keeps its spacing from. The route, splice and
-# check repeat until no such finding is left or B1_ROUTE_ROUNDS rounds have run; those left
-# after the last round go to the deck as before.
-set rounds [expr {[info exists ::env(B1_ROUTE_ROUNDS)] ? $::env(B1_ROUTE_ROUNDS) : 3}]
+# corners 19.7 nm apart against 20). With A0's landings kept it also missed end-of-line rules
+# against held wires. So each corner-spacing finding on a changed net, and each other violation
+# between a changed net and another net, becomes a keep-out for the next scratch route: an
+# obstruction on its layer over the finding's box grown by 10 nm on each side, which the router
+# keeps its spacing from. The route, splice and check repeat until no such finding is left or
+# B1_ROUTE_ROUNDS rounds have run; corner findings left after the last round go to the deck as
+# before, and any other violation on a changed net fails the stage.
+set rounds [expr {[info exists ::env(B1_ROUTE_ROUNDS)] ? $::env(B1_ROUTE_ROUNDS) : 4}]
 set growth 10
 set keepouts $scratch/keepouts.txt
 file delete $keepouts
 set ::env(B1_KEEPOUTS) $keepouts
+# A keep-out cannot serve where the changed net's corner is the M2 pad of an A0 landing, which
+# the route keeps in place: the obstruction then touches the pad. Where A0's own wiring of the
+# changed net on that layer touches the finding's box (grown by one unit), A0 ran that net's metal
+# past the corner, and those A0 segments are added back to the net after the next route instead
+# (eco_b1_scratch.tcl, A0 extensions); a finding that recurs with its extension in place becomes
+# a keep-out.
+set extensions $scratch/extensions.txt
+file delete $extensions
+set ::env(B1_EXTENSIONS) $extensions
+set extended {}
 # Router DRC of the changed nets
 # The router's checker runs over the pins of the changed nets, padded by 1 um, in the spliced
-# lane with the M1 patches in place. Overlapping regions are merged first. A violation that
+# lane. Overlapping regions are merged first. A violation that
 # names a changed net, or names none, fails the check, with two kinds set apart:
 # - corner spacing (two convex corners under 20 nm apart). The checker finds that kind between
 #   held nets in A0 itself, which passes the sign-off deck, so it is stricter there than the
@@ -274,6 +303,7 @@ for {set round 1} {1} {incr round} {
   run $logs/eco_b1_check_$round.log openroad -threads $threads -no_init -no_splash -exit \
     $scratch/check_$round.tcl
   set corner_places {}
+  set extend_places {}
   set on_changed 0
   set corners 0
   set own 0
@@ -332,9 +362,27 @@ for {set round 1} {1} {incr round} {
           }
         }
         incr on_changed [expr {$hit && !$corner && !$inside}]
+        if {$hit && !$corner && !$inside && [llength $names] > 1} {
+          lappend corner_places [list $layer {*}$place]
+        }
         incr corners [expr {$hit && $corner}]
         if {$hit && $corner} {
-          lappend corner_places [list $layer {*}$place]
+          set cover {}
+          lassign $place p0 q0 p1 q1
+          set near [list [expr {$p0 - 1}] [expr {$q0 - 1}] [expr {$p1 + 1}] [expr {$q1 + 1}]]
+          foreach name $names {
+            if {$name ni $changed || ![dict exists $a0_segments [list $name $layer]]} continue
+            set over [lmap segment [dict get $a0_segments [list $name $layer]] \
+              {expr {[overlaps $segment $near] ? $segment : [continue]}}]
+            if {[llength $over] && ![dict exists $extended [list $name $layer $place]]} {
+              set cover [list $name $over]
+            }
+          }
+          if {[llength $cover]} {
+            lappend extend_places [list [lindex $cover 0] $layer $place [lindex $cover 1]]
+          } else {
+            lappend corner_places [list $layer {*}$place]
+          }
         }
         incr own [expr {$hit && !$corner && $inside}]
         incr elsewhere [expr {!$hit}]
@@ -349,7 +397,8 @@ for {set round 1} {1} {incr round} {
     $on_changed violations on changed nets, $corners corner-spacing findings on changed nets left to\
     the sign-off deck, $own findings on changed nets inside their own metal, $elsewhere elsewhere"
 
-  if {![llength $corner_places] || $round == $rounds} {
+  set corner_places [lsort -unique $corner_places]
+  if {(![llength $corner_places] && ![llength $extend_places]) || $round == $rounds} {
     break
   }
   set handle [open $keepouts a]
@@ -358,7 +407,17 @@ for {set round 1} {1} {incr round} {
     puts $handle [list $layer [expr {$x0 - $growth}] [expr {$y0 - $growth}] [expr {$x1 + $growth}] [expr {$y1 + $growth}]]
   }
   close $handle
-  say "round $round: [llength $corner_places] corner-spacing findings on changed nets become keep-outs for the next route"
+  set handle [open $extensions a]
+  foreach extension $extend_places {
+    lassign $extension name layer place segments
+    dict set extended [list $name $layer $place] 1
+    foreach segment [lsort -unique $segments] {
+      puts $handle [list $name $layer {*}$segment]
+    }
+  }
+  close $handle
+  say "round $round: of the corner-spacing findings on changed nets, [llength $corner_places] become keep-outs\
+    and [llength $extend_places] A0 extensions for the next route"
 }
 say "scratch sessions and checks took [expr {[clock seconds] - $started}] s in $round rounds"
 file copy -force $reports/b1_changed_drc_$round.txt $reports/b1_changed_drc.txt

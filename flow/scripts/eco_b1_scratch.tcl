@@ -130,12 +130,15 @@ if {$step eq "access"} {
 
   # Landing plan
   # Every cell with a pin on a changed net gets a pin access class of its own, so that its
-  # access points can differ from those of the held cells of its kind. A pin on a changed net
-  # may land where A0 landed on that pin, at the router's own point if the VIA12 pad lies inside
-  # the pin, or on an M2 track along an 18 nm wide bar of the pin if the pad fits there. A0's
-  # landings come first, so that a rerouted pin keeps its old via. Pins of held nets keep the
-  # router's points. The access points themselves are made by eco_b1_access.py, since
-  # dbAccessPoint_create takes its class as a uint32_t, which the Tcl binding cannot pass.
+  # access points can differ from those of the held cells of its kind. A pin that A0 landed on
+  # lands there again and nowhere else, so that its VIA12 stays: the frozen check of sign-off
+  # counts a VIA12 under M1 and takes a moved or removed one for a change of M1. The edits
+  # (eco_b1.tcl) take no spare whose inputs get different nets where A0 lands two of them too
+  # close on one M2 track. A pin that A0 never landed on may land at the router's own point if
+  # the VIA12 pad lies inside the pin, or on an M2 track along an 18 nm wide bar of the pin if the
+  # pad fits there. Pins of held nets keep the router's points. The access points themselves are
+  # made by eco_b1_access.py, since dbAccessPoint_create takes its class as a uint32_t, which the
+  # Tcl binding cannot pass.
   set pad [via12_pad]
   set pad_width [expr {[lindex $pad 2] - [lindex $pad 0]}]
   set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M2]] getGridY]
@@ -181,25 +184,28 @@ if {$step eq "access"} {
           set old [dict get $landings [list $name [$mterm getName]]]
         }
         set allowed [concat $pins $old]
+        set free [expr {![llength $old]}]
         foreach box $old {
           lassign $box x0 y0 x1 y1
           lappend points [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] a0
         }
-        foreach ap [$iterm getPrefAccessPoints] {
-          lassign [$ap getPoint] x y
-          set x [expr {$left + $x}]
-          set y [expr {$bottom + $y}]
-          if {[covered [pad_at $x $y] $allowed]} {
-            lappend points [list $x $y] router
+        if {$free} {
+          foreach ap [$iterm getPrefAccessPoints] {
+            lassign [$ap getPoint] x y
+            set x [expr {$left + $x}]
+            set y [expr {$bottom + $y}]
+            if {[covered [pad_at $x $y] $allowed]} {
+              lappend points [list $x $y] router
+            }
           }
-        }
-        foreach box $pins {
-          lassign $box x0 y0 x1 y1
-          if {$x1 - $x0 != $pad_width} continue
-          set x [expr {($x0 + $x1) / 2}]
-          foreach y $tracks {
-            if {$y >= $y0 && $y <= $y1 && [covered [pad_at $x $y] $allowed]} {
-              lappend points [list $x $y] bar
+          foreach box $pins {
+            lassign $box x0 y0 x1 y1
+            if {$x1 - $x0 != $pad_width} continue
+            set x [expr {($x0 + $x1) / 2}]
+            foreach y $tracks {
+              if {$y >= $y0 && $y <= $y1 && [covered [pad_at $x $y] $allowed]} {
+                lappend points [list $x $y] bar
+              }
             }
           }
         }
@@ -321,6 +327,69 @@ close $out
 puts "eco_b1_scratch: violations: $on_changed on changed nets,\
   [expr {[llength $violations] - $on_changed}] elsewhere"
 
+# A0 extensions (eco_b1_route.tcl)
+# Where the router check of an earlier round found a corner of a changed net's new metal too
+# close to a held net's corner, and A0's own wiring of that net covered the gap, the A0 wire
+# segment that covered it is added back to the net after the route: A0 held that metal clean
+# against the held nets, which have not changed. The router check of the spliced lane judges it
+# against the other changed nets. A segment that no longer touches the net's new metal on its
+# layer is left out and counted.
+set extended 0
+set apart 0
+if {[info exists ::env(B1_EXTENSIONS)] && [file exists $::env(B1_EXTENSIONS)]} {
+  set encoder [odb::dbWireEncoder]
+  set handle [open $::env(B1_EXTENSIONS)]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if {[llength $line] != 6} {
+      error "eco_b1_scratch: extension line not read: $line"
+    }
+    lassign $line name layer_name x0 y0 x1 y1
+    if {![dict exists $changed $name]} {
+      error "eco_b1_scratch: extension on $name, which is no changed net"
+    }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL" || $layer_name eq "M1"} {
+      error "eco_b1_scratch: extension on layer $layer_name"
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    set box [list $x0 $y0 $x1 $y1]
+    set touching 0
+    if {$wire ne "NULL"} {
+      foreach other [wire_boxes $wire $layer_name] {
+        lassign $other a0 b0 a1 b1
+        if {$a0 <= $x1 && $x0 <= $a1 && $b0 <= $y1 && $y0 <= $b1 &&
+            ($a0 < $x1 && $x0 < $a1 || $b0 < $y1 && $y0 < $b1)} {
+          set touching 1
+        }
+      }
+    }
+    if {!$touching} {
+      incr apart
+      puts "eco_b1_scratch: extension of $name on $layer_name at $box does not touch its new metal, left out"
+      continue
+    }
+    set width [$layer getWidth]
+    if {$y1 - $y0 == $width && $x1 - $x0 > $width} {
+      set mid [expr {($y0 + $y1) / 2}]
+      set ends [list [expr {$x0 + $width / 2}] $mid [expr {$x1 - $width / 2}] $mid]
+    } elseif {$x1 - $x0 == $width && $y1 - $y0 > $width} {
+      set mid [expr {($x0 + $x1) / 2}]
+      set ends [list $mid [expr {$y0 + $width / 2}] $mid [expr {$y1 - $width / 2}]]
+    } else {
+      error "eco_b1_scratch: extension $box of $name is no wire of the default width on $layer_name"
+    }
+    $encoder append $wire
+    $encoder newPath $layer ROUTED
+    $encoder addPoint [lindex $ends 0] [lindex $ends 1]
+    $encoder addPoint [lindex $ends 2] [lindex $ends 3]
+    $encoder end
+    incr extended
+  }
+  close $handle
+}
+puts "eco_b1_scratch: A0 extensions: $extended added, $apart left out"
+
 # New landings
 # Every M1 shape of a changed net's new wire must lie inside its own pins and A0's landings.
 set landings [read_landings]
@@ -351,56 +420,78 @@ close $out
 puts "eco_b1_scratch: new landings: $shapes M1 shapes on changed nets, $outside outside A0's M1"
 
 # Old landings
-# An A0 landing that the new wiring does not cover stays as an M1 patch on the net its pin
-# carries now, so that M1 keeps A0's shape. It lies on that pin alone. The patch is a short M1
-# segment of the default width, whose default end extension of half the width gives exactly the
-# pad. A RECT of the wire would do for the layout, but OpenRCX's wire ordering aborts on a net
-# whose wire holds nothing else.
+# Every A0 landing keeps its VIA12 on the net that its pin carries now. A routed net lands there,
+# as the access plan offers such a pin no other point. A pin whose net has no other pin left gets
+# no wire from the router, so its A0 VIA12 goes back with an M2 pad of the layer's minimum area.
+# Any landing that the new wiring misses fails the stage.
+proc via12_points {wire} {
+  set points {}
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  set walker [odb::dbWirePathItr]
+  $walker begin $wire
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia] && [$shape getTechVia] ne "NULL" && [[$shape getTechVia] getName] eq "VIA12"} {
+        lappend points [$shape getViaXY]
+      }
+    }
+  }
+  return $points
+}
+
 set encoder [odb::dbWireEncoder]
+set via12 [[ord::get_db_tech] findVia VIA12]
 set m1 [[ord::get_db_tech] findLayer M1]
-set m1_width [$m1 getWidth]
+set m2 [[ord::get_db_tech] findLayer M2]
+set units [$block getDbUnitsPerMicron]
+set m2_width [$m2 getWidth]
+set reach [expr {int(ceil(([$m2 getArea] * $units * $units / $m2_width - $m2_width) / 2.0))}]
 set kept 0
-set patched 0
-set out [open $scratch/landings_patched.txt w]
+set restored 0
+set elsewhere 0
+set out [open $scratch/landings_old.txt w]
 foreach landing $landings {
   lassign $landing old_net kind box owner
   lassign $owner inst_name mterm_name
-  set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $mterm_name]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     set net [$block findNet $old_net]
   }
   set name [$net getName]
-  set own [m1_boxes $iterm]
-  if {[dict exists $new_m1 $name]} {
-    lappend own {*}[dict get $new_m1 $name]
+  lassign $box x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  if {[pad_at $x $y] ne $box} {
+    error "eco_b1_scratch: the A0 landing $box of $old_net is no VIA12 pad"
   }
-  if {[covered $box $own]} {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [list $x $y] in [via12_points $wire]} {
     incr kept
     continue
   }
-  lassign $box x0 y0 x1 y1
-  set half [expr {$m1_width / 2}]
-  if {$x1 - $x0 != $m1_width || $y1 - $y0 <= $m1_width} {
-    error "eco_b1_scratch: the A0 landing $box of $old_net is no M1 pad of the default width"
-  }
-  set x [expr {($x0 + $x1) / 2}]
-  set wire [$net getWire]
   if {$wire eq "NULL"} {
     $encoder begin [odb::dbWire_create $net]
-  } else {
-    $encoder append $wire
+    $encoder newPath $m2 ROUTED
+    $encoder addPoint [expr {$x - $reach}] $y
+    $encoder addPoint [expr {$x + $reach}] $y
+    $encoder newPath $m1 ROUTED
+    $encoder addPoint $x $y
+    $encoder addTechVia $via12
+    $encoder end
+    incr restored
+    puts $out "restored $name $box, A0 $kind of $old_net on $inst_name/$mterm_name"
+    continue
   }
-  $encoder newPath $m1 ROUTED
-  $encoder addPoint $x [expr {$y0 + $half}]
-  $encoder addPoint $x [expr {$y1 - $half}]
-  $encoder end
-  incr patched
-  puts $out "$name $box, A0 $kind of $old_net on $inst_name/$mterm_name"
+  incr elsewhere
+  puts $out "elsewhere $name $box, A0 $kind of $old_net on $inst_name/$mterm_name"
 }
 close $out
-puts "eco_b1_scratch: old landings: [llength $landings], $kept covered by pins and new wiring,\
-  $patched kept as M1 patches"
+puts "eco_b1_scratch: old landings: [llength $landings], $kept with their VIA12 in the new wiring,\
+  $restored restored on nets without other pins, $elsewhere landed elsewhere"
 
 write_db $scratch/routed.odb
 write_def $scratch/routed.def
@@ -410,4 +501,7 @@ if {$on_changed} {
 }
 if {$outside} {
   error "eco_b1_scratch: $outside new M1 shapes outside A0's M1, see $scratch/landings_outside.txt"
+}
+if {$elsewhere} {
+  error "eco_b1_scratch: $elsewhere A0 landings left without their VIA12, see $scratch/landings_old.txt"
 }
