@@ -198,7 +198,8 @@ def register_bits(modules):
 
 def netlist_flops(path):
     """Flop instances of a hierarchical netlist, by path and register bit: the name that synthesis
-    gives a flop is its register bit's, with the cell type after a $."""
+    gives a flop is its register bit's, with the cell type after a $ and, on a turned flop, .turned
+    after that."""
     flops = {}
     module = ""
     for line in open(path):
@@ -208,7 +209,7 @@ def netlist_flops(path):
             continue
         match = NETLIST_FLOP.match(line)
         if match:
-            name = re.sub(r"\$_[A-Z0-9_]+_$", "", match.group(2).lstrip("\\"))
+            name = re.sub(r"\$_[A-Z0-9_]+_(\.turned)?$", "", match.group(2).lstrip("\\"))
             flops[module + name] = match.group(1)
     return flops
 

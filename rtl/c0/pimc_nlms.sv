@@ -324,23 +324,26 @@ module pimc_nlms #(
     end
   end
 
-  // Energy. The powers are taken as they are with power_valid, because they come from the
-  // lattice. Their sum follows, and then M times that. power_valid falls in step 3 of the same
-  // frame, so the copy of the powers is always new when step 4 reads it.
-  logic [111:0] power_q;
+  // Energy. The four powers come straight from the lattice's power registers, and we keep them
+  // as two pair sums, taken with power_valid. Step 4 then adds two values instead of four, which
+  // a single step at SS could not hold. power_valid falls in step 3 of the same frame, so the
+  // pairs are always new when step 4 reads them. M times the sum follows in step 5.
+  logic [28:0] power_pair_low;
+  logic [28:0] power_pair_high;
   logic [29:0] power_sum;
   logic [ENERGY_W-1:0] energy;
   logic [5:0] exponent;
 
   always_ff @(posedge clk) begin
     if (power_valid) begin
-      power_q <= power;
+      power_pair_low <= 29'(power[27:0]) + 29'(power[55:28]);
+      power_pair_high <= 29'(power[83:56]) + 29'(power[111:84]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (at_step(busy, step, ENERGY_STEP)) begin
-      power_sum <= 30'(power_q[27:0]) + 30'(power_q[55:28]) + 30'(power_q[83:56]) + 30'(power_q[111:84]);
+      power_sum <= 30'(power_pair_low) + 30'(power_pair_high);
     end
   end
 
