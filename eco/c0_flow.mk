@@ -18,6 +18,13 @@ $(patsubst %,$(HASHES)/lane/%.sha,$(C0_PLACE_STAGES) $(C0_LATE_STAGES)): flow/pi
 $(patsubst %,$(HASHES)/lane/%.sha,$(C0_LATE_STAGES)): flow/pimc_lane_c0/finish.mk
 $(HASHES)/lane/1_synth.sha: flow/pimc_lane_c0/flop_map.v
 
+# C0's power stage runs its own script, which takes the M6 strap offset as a setting. This
+# recipe replaces the Makefile's, so make warns that it overrides it.
+$(RESULTS_lane)/2_2_power.odb: $(HASHES)/lane/2_2_power.sha
+	$(call STAGE,lane) SCRIPT=flow/pimc_lane_c0/power.tcl STAGE=2_2_power
+
+$(HASHES)/lane/2_2_power.sha: flow/pimc_lane_c0/power.tcl
+
 else
 
 C0_RESULTS := $(C0_BUILD)/pimc_lane/results/asap7/pimc_lane/base
@@ -34,5 +41,17 @@ c0-lane-final:
 
 c0-lane-early: c0-lane-place
 	signoff run -j $(NUM_CORES) signoff/pimc_lane_c0.toml --early $(C0_RESULTS)/3_place.odb --out build/c0/early
+
+# Cells, area and the energy sum's slack of one stage's database, on one thread. A routed stage
+# is read with its extracted wires.
+C0_STAGE ?= 3_place
+C0_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: c0-stage-report
+c0-stage-report:
+	$(MAKE) -f flow/scripts/stage.mk DESIGN_CONFIG=$(abspath $(C0_CONFIG)) NUM_CORES=1 \
+	  WORK_HOME=$(abspath $(C0_BUILD))/pimc_lane "DONT_USE_CELLS=$(C0_DONT_USE)" C0_DATABASE=$(C0_STAGE).odb \
+	  $(if $(wildcard $(C0_RESULTS)/$(C0_STAGE).spef),C0_SPEF=$(C0_STAGE).spef) \
+	  run SCRIPT=eco/c0_stage_report.tcl STAGE=c0_report_$(C0_STAGE)
 
 endif

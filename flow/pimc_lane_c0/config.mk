@@ -23,6 +23,15 @@ export DFF_MAP_FILE = $(PROJECT_ROOT)/flow/pimc_lane_c0/flop_map.v
 # Floorplan
 # Sized as A0's, from the synthesized area at A0's growth, utilization and aspect: 7,011 um2
 # (LEF, SRAMs included) x 1.12 / 0.53 = 14,816 um2, or 381 rows by 2,668 sites. The SRAM column
-# (25.7 um high) and the pin regions still fit, so pins, grid, chains, spares and clock stay A0's.
+# (25.7 um high) and the pin regions still fit, so pins, chains, spares and clock stay A0's.
 export CORE_WIDTH = 144.072
 export CORE_HEIGHT = 102.870
+
+# Power grid
+# Each SRAM takes its supply through M4 bars, which the M5 straps cross and the M6 straps feed,
+# so its drop depends on where the column stands against both strap grids. On this outline A0's
+# offsets left the top SRAM 1.22% down at sign-off. These offsets put both grids where A0's
+# stand against the column, half an M5 pitch east and 2.43 um higher on M6, which sign-off's
+# solver reads at 0.82% on the power stage, as in A0. C0 has its own power.tcl for the M6 offset.
+export STRAP_OFFSET = 1.65
+export M6_STRAP_OFFSET = 2.943
