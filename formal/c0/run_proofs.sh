@@ -1,0 +1,89 @@
+#!/usr/bin/env bash
+# C0 survivor proofs and their bad-input runs; exits non-zero on any unexpected verdict
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build="$root/build/formal/c0"
+mkdir -p "$build"
+status=0
+
+python3 "$root/formal/c0/make_mutant.py" \
+  nlms_clip_shift_reset engine_combine_branch_reset delay_issued_valid_no_reset engine_multiply_half_no_reset \
+  nlms_clip_shift_load engine_combine_branch_load delay_issued_valid_high engine_multiply_valid_no_reset || status=1
+
+# run one sby task and compare its final verdict with the expected one; a fourth argument
+# changes the time limit from an hour
+run() {
+  local file=$1 task=$2 expected=$3 limit=${4:-3600}
+  local log="$build/${file%.sby}_$task.log"
+  local start=$SECONDS
+  (cd "$root/formal/c0" && timeout "$limit" nice -n 10 sby -f --prefix "../../build/formal/c0/${file%.sby}" "$file" "$task") > "$log" 2>&1
+  local verdict
+  verdict=$(grep -o 'DONE ([A-Z]*' "$log" | tail -1 | cut -c7-)
+  verdict=${verdict:-NONE}
+  if [ "$verdict" = "$expected" ]; then
+    echo "ok    $file $task: $verdict as expected ($((SECONDS - start)) s)"
+  else
+    echo "MISS  $file $task: $verdict, expected $expected ($((SECONDS - start)) s), see $log"
+    status=1
+  fi
+}
+
+# Mutant 92, branch 1 delay line. The module alone is not equivalent; with the engines' tap
+# registers that it loads, it is, and nothing else of the delay line reaches the lane's outputs.
+run delay_issued_valid.sby module_mutant FAIL
+run delay_issued_valid.sby bad_mutant FAIL
+run delay_slice.sby slice_mutant PASS
+run delay_slice.sby bad_mutant FAIL
+
+if (cd "$root" && nice -n 10 yosys -q -l "$build/lane_cone.log" formal/c0/lane_cone.ys > /dev/null 2>&1); then
+  echo "ok    lane_cone.ys: branch 1 reaches the lane's outputs only through the tap registers"
+else
+  echo "MISS  lane_cone.ys: see $build/lane_cone.log"
+  status=1
+fi
+
+# Mutants 28 and 103, tap engines, with scan_en held low. Each engine alone is not equivalent.
+# Seen as the NLMS sees it, it is, and the NLMS reads the accumulators only when they settle.
+run engine_pair.sby combine_module FAIL
+run engine_pair.sby half_module FAIL
+run engine_observed.sby combine_observed PASS
+run engine_observed.sby combine_bad FAIL
+run engine_observed.sby half_observed PASS
+run engine_observed.sby half_bad FAIL
+run nlms_settled.sby read PASS
+run nlms_settled.sby early_read FAIL
+
+if (cd "$root" && nice -n 10 yosys -q -l "$build/nlms_cone.log" formal/c0/nlms_cone.ys > /dev/null 2>&1); then
+  echo "ok    nlms_cone.ys: the accumulators reach only carry and high_sum, which load with sum_load"
+else
+  echo "MISS  nlms_cone.ys: see $build/nlms_cone.log"
+  status=1
+fi
+
+# The same check with y_load named as the enable must fail on its last assertion, and on
+# nothing else, so a check that cannot run is a miss here too.
+sed 's/w:sum_load/w:y_load/' "$root/formal/c0/nlms_cone.ys" > "$build/nlms_cone_bad.ys"
+(cd "$root" && nice -n 10 yosys -q -l "$build/nlms_cone_bad.log" "$build/nlms_cone_bad.ys" > /dev/null 2>&1)
+if grep -q 'Assertion failed: .* @readers w:y_load' "$build/nlms_cone_bad.log"; then
+  echo "ok    nlms_cone.ys with y_load: fails as expected"
+else
+  echo "MISS  nlms_cone.ys with y_load: see $build/nlms_cone_bad.log"
+  status=1
+fi
+
+# the same engine views with scan_en free, which neither proof covers
+run engine_observed.sby combine_scan FAIL
+run engine_observed.sby half_scan FAIL
+
+# Mutant 15, period_clip_shift. The NLMS alone is not equivalent. It is when e_valid comes only
+# after a period setup, and the output stage that makes e_valid keeps to that.
+run nlms_clip_shift.sby module_mutant FAIL
+run nlms_clip_shift.sby pair_mutant PASS
+run nlms_clip_shift.sby no_assumption FAIL
+run nlms_clip_shift.sby bad_mutant FAIL
+run lane_out_period.sby rtl PASS
+run lane_out_period.sby mutant PASS
+run lane_out_period.sby reach FAIL
+
+exit $status
