@@ -75,10 +75,10 @@ its state is listed in ``tb/pending`` or ``signoff/pending``.
      - A0 registers the full-width correlate (update register) and the
        truncated value (truncate stage), with only wire between them, and a
        spare cluster sits near the update register.
-     - ``b1_patch_slack`` on the routed B1 lane: worst slack +720.8 ps at
-       the truncate endpoints, none negative (``b1_lane_signoff.rst``); B1
-       lane and top sign-off slack 36 of 36 and flat timing +4.8 ps SS
-       (``release_1_0.rst``).
+     - ``b1_patch_slack`` on the routed B1 lane: worst slack +696.5 ps at
+       the truncate endpoints with the rounding as four levels of two-input
+       gates, none negative; B1 lane and top sign-off slack 36 of 36 and
+       flat timing +5.1 ps SS (``release_1_1.rst``).
    * - DR-7
      - A full-scale corner sample gives ``|x p^4|`` near 22.6, and widths
        taken from a -40 dBFS run wrap.
@@ -103,7 +103,7 @@ its state is listed in ``tb/pending`` or ``signoff/pending``.
        condition is registered.
      - The B1 flag flop on ``clknet_leaf_148`` (ungated) and in chain 1
        (``b1_lane_signoff.rst``); sign-off ``equiv`` 6 of 6 of the B1 lane
-       against the patched RTL; ``clip`` and ``status`` on the patched RTL
+       against the patched RTL (``release_1_1.rst``); ``clip`` and ``status`` on the patched RTL
        (``make b1-bench``).
    * - DR-10
      - Spares counted on cells alone fell about 35 short of 3% once taps and

@@ -178,10 +178,10 @@ target          builds
 
 The B1 lane's sign-off configuration freezes A0's placement, base layers, M1,
 ports, pins and outline against A0's routed lane. Its frozen check counts a
-via under its bottom layer, so it excepts, by name, the 45 nets whose only
+via under its bottom layer, so it excepts, by name, the 73 nets whose only
 change under M1 is new VIA12 cuts, each inside A0's M1 (``make b1-cuts``,
-which also fails when M1 differs from A0's). It fails on the 28 nets where the
-ECO stage removes A0 cuts, which stay open in ``signoff/pending``.
+which also fails when M1 differs from A0's). The ECO stage keeps every VIA12
+of A0 on the changed nets, so no net has any other change under M1.
 
 ``B1_ROUTE_SCRIPT`` names the ECO stage. Integration must take the lane's
 Liberty and GDS of one stepping together. In a trial of these targets on the

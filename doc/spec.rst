@@ -548,9 +548,10 @@ spare sets:
 ============  =====  ===========================================================
 change        gates  logic
 ============  =====  ===========================================================
-rounding      16     per part, two ``OR4`` and two ``OR2`` over the 12 dropped
-                     bits, two ``NOR2`` and a ``NAND2`` to combine them, and an
-                     ``OR2`` with bit 12 into the LSB's ``AND2``
+rounding      24     per part, six ``NOR2`` on pairs of the 12 dropped bits,
+                     three ``NAND2`` that OR each four, a ``NOR2`` on two of
+                     those and a ``NOR2`` on the third and bit 12, and a
+                     ``NAND2`` into the LSB's ``AND2``
 clip flag     7      one ``SDFHx1``, an ``AND2`` for the event, a ``NAND2`` and
                      an ``OR2`` for the status decode, an ``AOI21`` and an
                      ``OR2`` for the next state, and an ``OR2`` for the status
@@ -588,15 +589,14 @@ layers, M1, ports, pins and outline. ``make b1-xor`` compares the B1 GDS of
 both levels with A0's on the device layers and M1, and fails when any shape
 differs. The sign-off command's frozen check counts each via under its bottom
 layer, so a VIA12 that B1 adds, moves or takes away reads as a change of M1.
-``make b1-cuts`` shows that every new V1 cut lies inside A0's M1 and that M1
-equals A0's, and lists B1's changes under M1 by net. The B1 lane's frozen
-configuration excepts the 45 nets whose only change under M1 is new cuts,
-since V1 is not a frozen mask. On the other 28 changed nets the ECO stage
-reroutes pins away from A0's landings: it removes 139 of A0's VIA12 cuts and
-redraws 34 of their M1 pads as short M1 wires of the same shape. Those are
-removed shapes and new wires to the check, so they are not excepted, and the
-item stays open in the pending list. A stage that keeps A0's landings was
-tried and does not yet route (*B1 lane: the frozen check's M1 list* record).
+The ECO stage therefore keeps every VIA12 that A0 has on a changed net: a pin
+that A0 landed on is offered that landing alone, and spares whose inputs A0
+lands too close together on one M2 track (the ``OR4`` cells among them) are
+not used for gates whose inputs differ. B1's changes under M1 are then new
+VIA12 cuts and nothing else. ``make b1-cuts`` shows that every new V1 cut lies
+inside A0's M1, that no A0 cut goes and that M1 equals A0's, and lists the
+changes by net. The B1 lane's frozen configuration excepts those nets by name,
+since V1 is not a frozen mask (*B1 lane: the frozen check's M1 list* record).
 
 C0 revision
 -----------
@@ -660,7 +660,9 @@ total                         2,347       4,793
 ============================  ==========  ========  ================================================
 
 (Flop counts from the RTL after elaboration, ``eco/c0_flops.py``; they
-include constant bits that synthesis later drops.) Three groups are written
+include constant bits that synthesis later drops. The table was counted before
+the energy sum became two pair sums, which takes 54 flops without reset out of
+``pimc_nlms``, and has not been recounted since.) Three groups are written
 in an earlier period than the read. Period 0 after a reset issues no update,
 since an update needs ``e_valid`` or a pending update and a restart applies
 from frame 2 at the earliest. The first update, in period 1, reads the held
@@ -696,8 +698,10 @@ single stage. At synthesis the stages at risk are off those loops: small
 adders that feed shift counts and decoders from registers that change once
 per frame (``u_nlms`` ``power_sum`` and ``recip_shifted_q``, ``u_lattice``
 ``power_coarse`` and ``power_room``). C0 registers the floor exponent and
-``Pmin`` once per frame and the previous energy exponent a step earlier, and
-the mapping is judged at placed timing at SS. If the Sklansky trees miss, the
+``Pmin`` once per frame and the previous energy exponent a step earlier. The
+energy sum keeps two pair sums, loaded with ``power_valid``, instead of a copy
+of the four powers, so step 4 adds two values (54 flops fewer). The mapping is
+judged at placed timing at SS. If the Sklansky trees miss, the
 fallback is Kogge-Stone with the same adder cells, about 56,300 cells by the
 two measurements, just over the target.
 

@@ -67,6 +67,12 @@ top, make signoff from clean    final        +20.0           0          +6.3    
 C0 lane, first RTL              placement    -14.4           -0.039     -17.7                      7,902      ``c0_trial.rst``
 C0 lane, RTL after review       placement    -2.1            -0.0041    -17.8                      7,877      ``c0_trial.rst``
 C0 lane, turned flops named     placement    -32.5           -0.075     -17.8                      7,891      ``c0_trial.rst``
+lane, release 1.1 from clean    final        +21.1           0          +8.2        0         0    10,113     ``release_1_1.rst``
+top, release 1.1 from clean     final        +20.0           0          +6.3        0         0    82,578     ``release_1_1.rst``
+C0 lane, energy pair sums       placement    -1.2            -0.0012    -17.7                      7,760      ``c0_lane.rst``
+C0 lane, energy pair sums       final        +39.0           0          +5.6        0         0    8,045      ``c0_lane.rst``
+C0 lane, straps moved           placement    +8.7            0          -17.8                      7,857      ``c0_lane.rst``
+C0 top, first lane views        placement    +7.8            0          -29.7                      65,174     ``c0_top_trial.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.
@@ -92,9 +98,20 @@ The design, bench, mutant and coverage checks and the top's early run go one
 after another beside the lane's placement, which CI runs without timing-driven
 global placement or setup repair.
 
-``b1_frozen.rst`` reads the whole list of the B1 lane's frozen check on M1, sets the except for
-the 45 nets that only gain VIA12 cuts, and records two trials of an ECO stage that keeps A0's
-landings, neither of which routes yet.
+``release_1_1.rst`` is the run of ``make signoff`` in one piece from a clean checkout that signs
+off both revisions at both levels with ``--release``.
+
+CI took 1,787 s at commit 2204b1f and passed 12 of 12 steps, pinned to six cores at lower
+priority beside that release run; its C0 steps timed alone (4 threads) were 3:34 for the
+mutants, 7:29 for the placement and 1:38 for the early run.
+
+``b1_frozen.rst`` reads the whole list of the B1 lane's frozen check on M1 and records the ECO
+stage that keeps every A0 landing, after which all 73 changed nets only gain VIA12 cuts and the
+except names them.
+
+``c0_lane.rst`` takes the C0 lane to its first routed layout and sign-off run, and moves its power
+straps for the static drop. ``c0_top_trial.rst`` derives the C0 top's outline and places it once.
+``c0_mutant_proofs.rst`` proves that the four surviving C0 mutants change no lane output.
 
 ``c0_trial.rst`` is the first C0 lane, synthesized with C0's settings and placed in its own
 outline.

@@ -6,8 +6,8 @@ The sign-off configuration of the B1 lane freezes A0's M1 (``[frozen]``
 every VIA12 that B1 adds, moves or takes away reads as a change of M1. Its
 ``except`` setting (``signoff help logic``, section frozen) takes the names
 that the failure prints. This record reads the failure's whole list, sets the
-except for the nets that only gain cuts, and tries an ECO stage that keeps
-A0's cuts on the others. That stage does not route yet, so B1 stays open.
+except for the nets that only gain cuts, and then changes the ECO stage so
+that it keeps every A0 cut, after which every changed net only gains cuts.
 
 The list on the stage as released in 1.0
 ----------------------------------------
@@ -154,14 +154,86 @@ b1-lane-signoff``, 6 threads; its last check ended at 1,713 s)::
     PASS  mutants      2 of 2 items passed, 1713 s
     SIGNOFF OPEN pimc_lane_b1 (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults
 
+A stage that keeps every landing
+--------------------------------
+
+Both trials pointed at two causes. At the spare ``OR4`` cells A0 lands all
+four inputs on one M2 track, 54 nm apart, and VIA12's M2 pad is 28 nm long,
+so two neighbouring pads of different nets face each other 26 nm apart
+against M2's end-to-end spacing of 31 nm. No route can keep those cuts once
+the inputs get different nets. At the flop's clock pin, the new wire ended
+next to a held net's corner where A0's wire of the same net ran on past it,
+and a keep-out over that gap touches the pad that the route must keep.
+
+We changed the stage in three places (commit 1d76d30):
+
+* The rounding OR of each part is built from two-input spares in four
+  levels: six ``NOR2`` on the pairs of ``update[11:0]``, three ``NAND2``,
+  two ``NOR2`` (the second takes bit 12) and a ``NAND2`` into the LSB's
+  gate, 12 gates a part where the released stage used 8. No ``OR4`` is
+  used. The edits also pass over any spare whose inputs will carry more
+  than one net where A0 lands two of them on one M2 track under 100 nm
+  apart: 297 spares were passed over (184 ``AOI21``, 80 ``NOR2``, 33
+  ``OR2``), and the flag's ``AOI21`` moved to ``spare_set65_7``.
+* The scratch route offers every pin that A0 landed on that landing alone;
+  a landing that the new wiring misses fails the stage.
+* A corner finding of the router check where A0's own wiring of the changed
+  net touches the finding's box gets A0's segment back after the next
+  route, in place of a keep-out. Any other violation between a changed net
+  and another net becomes a keep-out too, which the released stage did not
+  need, and the stage runs up to four rounds.
+
+The B1 lane from A0's rebuilt lane, on 8 threads in a scratch checkout of
+that commit (``make b1-lane``)::
+
+    eco_b1_scratch: 310 cells on changed nets, landing points: 476 of A0, 69 of the router inside the pin, 672 on pin bars
+    eco_b1_route: round 1: router DRC over 2 regions took 58 s: 4 violations on changed nets, 14 corner-spacing findings on changed nets left to the sign-off deck, 8 findings on changed nets inside their own metal, 76 elsewhere
+    eco_b1_route: round 1: of the corner-spacing findings on changed nets, 15 become keep-outs and 2 A0 extensions for the next route
+    eco_b1_scratch: A0 extensions: 2 added, 0 left out
+    eco_b1_scratch: old landings: 476, 475 with their VIA12 in the new wiring, 1 restored on nets without other pins, 0 landed elsewhere
+    eco_b1_route: round 2: router DRC over 2 regions took 62 s: 0 violations on changed nets, 0 corner-spacing findings on changed nets left to the sign-off deck, 8 findings on changed nets inside their own metal, 76 elsewhere
+    pass  patch: worst slack 696.5 ps at u_lattice/truncate_q[0]$_SDFF_PN0_/D, none negative
+
+The four violations of round 1 were end-of-line findings on M3 between
+``b1_round_q_any_four2`` and a held net, which the run before this one (the
+same stage with corner keep-outs only) kept through round 2; as keep-outs
+they went. The two extensions are A0's M2 and M3 segments of
+``clknet_leaf_148_clk_regs`` at the kept clock-pin pad. Setup and hold of the
+lane read 21.1 ps and 8.2 ps, as A0's.
+
+``make b1-cuts`` on that lane::
+
+    b1_cuts: by net, 73 nets: 138 new cuts, 0 removed cuts, 0 new M1 wires, 0 removed M1 wires
+    b1_cuts: 84 new V1 cuts, 0 outside A0's M1; 0 A0 cuts removed; M1 XOR 0 shapes; report build/b1/xor/pimc_lane_cuts.txt
+    PASS b1_cuts
+
+The same table, read from the frozen check's own ``start.def`` and
+``final.def``, has the same 73 nets and 138 new cuts and nothing else. The
+other 54 new DEF cuts sit on V1 shapes that the cells already hold. The
+spares' tie nets are among the 73: they are routed again to the spares that
+stay on them and gain cuts there too, each inside A0's M1 as the GDS count
+shows. We did not trace which pin each of those cuts lands on.
+
+Without an except, ``--only frozen`` fails on all 73::
+
+    FAIL  frozen       6 of 7 items passed, 176 s
+            fail layer/M1: 73 changes: b1_clip_clear (VIA12 new at 73.899 30.591), b1_clip_event (VIA12 new at 98.901 14.085), b1_clip_flag (VIA12 new at 78.381 26.343), b1_clip_next (VIA12 new at 78.867 27.963), b1_clip_status (VIA12 new at 90.234 23.175) and 68 more
+
+The configuration now excepts those 73 names, as the table lists them. With
+it, the check passes every item but the pending list, which still held the
+row for this check::
+
+    FAIL  frozen       8 of 9 items passed, 171 s
+            fail pending/*: nothing fails under the pending row pimc_lane_b1:frozen: remove the row
+            note: layer/M1: frozen.except allows 73 changes
+
+Both pending rows (``pimc_lane_b1:frozen`` and ``pimc_top_b1:levels``) are
+removed, and the B1 sign-off steps of ``make signoff`` run with
+``--release``.
+
 Open
 ----
 
-* B1 is not signed off: the frozen check fails on 28 nets, and with
-  ``--release`` on both B1 configurations. A stage that keeps A0's landings
-  also has to keep A0's M2 around them, and at the four spare OR4s no landing
-  plan keeps all four cuts. Using no more than two neighbouring inputs of an
-  OR4 for different nets would avoid the second, at the price of more spare
-  gates for the rounding; neither is built.
-* ``make signoff`` was not run with this configuration; the figures here
-  come from the runs named above in the main build folder.
+Nothing is open. ``make signoff`` runs the stage on 3 threads, and its B1
+lane's DEF is byte for byte the trial's; both B1 levels give SIGNOFF PASS with
+``--release`` there (record *Release 1.1*).

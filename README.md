@@ -10,28 +10,20 @@ the register ring and four copies of one hardened lane, `pimc_lane`.
 
 ![The routed top level: four lanes (teal) on the north edge, the TX SRAMs (blue) in the north-west corner, the strip of the top's own logic below, spares (red) and pins (green)](runs/pimc_top_final.png)
 
-Release 1.0 holds two revisions. Revision A0 is **signed off at both
-levels**, with the release bars: `make signoff`, run in one piece in a fresh
-clone with an empty build folder (commit 07e980a, on a new machine, 3 h 8 min,
-33 of 33 steps passed; runs/release_1_0.rst), gives **SIGNOFF PASS** for
-`pimc_lane` (`--release`, 29 checks) and for `pimc_top` (`--release`, 30
-checks). The rebuild repeated the recorded layouts: the lane's DEF is the same
-file as a second rebuild's of the same day, and its slack and the top's
-post-route repair read what the third lane closure run
-(runs/lane_closure3.rst) and the top's fourth closure run
-(runs/top_closure4.rst) read. The project's own checks (flat timing across
-the levels, IR share, scan shift, SLVT share, channel width, utilization,
-rails, four-state) pass on the same databases. Revision B1 is **not signed
-off**: its lane gives SIGNOFF OPEN, 29 checks passed, open only on `frozen`,
-and its top gives SIGNOFF OPEN, 30 checks passed, open only on `levels`,
-which reads that lane's verdict (`frozen` passes 22 of 22 against A0's top,
-with 0 cells added, removed, resized or moved). With `--release`, both B1
-configurations fail on that item. Since release 1.0 the lane's frozen check
-excepts the 45 nets that only gain VIA12 cuts inside A0's M1 (V1 is not a
-frozen mask). It still fails on 28 nets, where the ECO stage removes 139 of
-A0's VIA12 cuts and redraws 34 of their M1 pads as wires; the M1 mask itself
-is A0's (`make b1-xor`, `make b1-cuts`). That item is open on the ECO stage,
-not on the command (runs/b1_frozen.rst, runs/b1_lane_signoff.rst).
+Release 1.1 holds two revisions, and **both are signed off at both levels**
+with the release bars. `make signoff`, run in one piece in a fresh clone with
+an empty build folder (commit 1d76d30, 5 h 36 min on a machine shared with
+other runs, 36 of 36 steps passed; runs/release_1_1.rst), gives **SIGNOFF PASS**
+with `--release` for A0's `pimc_lane` (29 checks) and `pimc_top` (30 checks)
+and for B1's `pimc_lane` (30 checks) and `pimc_top` (31 checks). A0 is
+release 1.0's: the rebuilt lane's DEF is byte for byte the one rebuilt from
+release 1.0's files, and every sign-off figure of both A0 levels equals
+release 1.0's (runs/release_1_0.rst). B1 is a metal-only respin of A0 whose
+ECO stage keeps every VIA12 landing of A0, so that its only change under M1 is
+new VIA12 cuts, each inside A0's M1 (`make b1-cuts`: 138 new cuts on 73 nets,
+0 removed, 0 new M1 wires, M1 XOR empty). V1 is not a frozen mask, so the B1
+lane's frozen check excepts those 73 nets by name, and fails on them without
+the except (runs/b1_frozen.rst).
 
 **RTL.** The RTL was frozen at commit 9847578. One change has followed since,
 at commit c2a466d: the assertions of every module wait until its reset has been
@@ -41,36 +33,22 @@ was the reason). The outlines are fixed in the flow settings and derived in the
 specification, section Floorplan and outlines: the lane is 165.186 x 118.800
 um, the top 747.252 x 186.840 um.
 
-## Release 1.0
+## Release 1.1
 
 | revision | level | verdict | run |
 |---|---|---|---|
 | A0 | `pimc_lane` | SIGNOFF PASS with `--release`, 29 checks | `make signoff`, step `lane-signoff` |
 | A0 | `pimc_top` | SIGNOFF PASS with `--release`, 30 checks | `make signoff`, step `top-signoff` |
-| B1 | `pimc_lane` | SIGNOFF OPEN, 29 checks passed, open: `frozen`; with `--release` SIGNOFF FAIL on that check | step `b1-lane-signoff`; `--release` beside the run |
-| B1 | `pimc_top` | SIGNOFF OPEN, 30 checks passed, open: `levels`; with `--release` SIGNOFF FAIL on that check | step `b1-top-signoff`; `--release` beside the run |
+| B1 | `pimc_lane` | SIGNOFF PASS with `--release`, 30 checks | `make signoff`, step `b1-lane-signoff` |
+| B1 | `pimc_top` | SIGNOFF PASS with `--release`, 31 checks | `make signoff`, step `b1-top-signoff` |
 
-All from one `make signoff` at commit 07e980a (runs/release_1_0.rst).
-**A0 is signed off. B1 is not signed off.** Its open items were then the
-two rows of `signoff/pending`, both written as `tool:` rows. They stand
-rewritten since (runs/b1_frozen.rst):
-
-- `pimc_lane_b1:frozen`: with the except of the 45 nets that only gain cuts,
-  the check fails on 28 nets where the ECO stage removes A0's VIA12 cuts and
-  redraws M1 pads as wires. A stage that keeps A0's landings was tried: kept
-  everywhere, it leaves 29 M2 violations at four spare OR4s; kept everywhere
-  but there, a keep-out round shorts on a kept clock-pin pad. Open on the
-  stage.
-- `pimc_top_b1:levels`: follows the row above; the top reads its lane as not
-  signed off.
-
-Closed in both revisions: every other sign-off check, the own checks (flat
-timing, IR share, scan shift of every chain, four-state, SLVT share,
-utilization, channel width, rails), the B1 bench, the mutants of B1's
-changed code (9 of 9 killed, `make b1-mutants`, run after `make signoff` on
-its build folder), the layer XOR, the hand-off
-views of both levels and revisions, and the spare-cell report
-(runs/spare_report.rst).
+All from one `make signoff` at commit 1d76d30 (runs/release_1_1.rst).
+`signoff/pending` lists no open item. Closed in both revisions besides the
+sign-off: the own checks (flat timing, IR share, scan shift of every chain,
+four-state, SLVT share, utilization, channel width, rails), the B1 bench, the
+mutants of B1's changed code (`make b1-mutants`), the layer XOR and the cut
+check (`make b1-xor`, `make b1-cuts`, each also seen to fail on a bad input),
+the hand-off views of both levels and revisions, and the spare-cell report.
 
 ## Revision C0
 
@@ -78,19 +56,35 @@ C0 is the next base-layer stepping of the lane, for a product that places two
 cancellers: A0's function and ports with B1's two changes in its RTL, fewer
 cells and less area (specification, section C0 revision; design-review rows
 DR-16 to DR-22). It has its own RTL (`rtl/c0`, the units it changes), design
-file, flow settings (`flow/pimc_lane_c0`), sign-off configuration with the
-C0 goals, and make targets (`eco/c0.mk`, `eco/c0_flow.mk`). It is **not
-built to GDS and not signed off**. The trial so far (runs/c0_trial.rst):
-54,548 to 54,867 synthesized cells against A0's 70,549 and the goal of
-56,000, and placement in a 144.072 x 102.870 um core at 53% with setup
-between -2.1 and -32.5 ps at SS. CI runs the held bench on C0's RTL
-(`make c0-design`).
+files, flow settings (`flow/pimc_lane_c0`, `flow/pimc_top_c0`), sign-off
+configurations with the C0 goals, and make targets (`eco/c0.mk`,
+`eco/c0_flow.mk`, `eco/c0_top.mk`). It is **not signed off**.
+
+| figure | A0 (release) | C0 goal | C0 now | run |
+|---|---|---|---|---|
+| lane synthesized cells | 70,549 | at most 56,000 | 54,467 | first routed C0 lane, sign-off size (commit 3af63c7, runs/c0_lane.rst) |
+| lane cell area | 9,695 um2 | at most 8,530 um2 | 7,639 um2 | same run |
+| lane power at the workload | 40.37 mW | at most 40.37 mW | 35.9 mW | same run, sign-off power |
+| lane setup / hold | +21.1 / +8.2 ps | 0 | +39.0 / +5.6 ps | same run |
+| lane outline | 165.186 x 118.800 um | from C0's cells | 146.232 x 105.030 um | flow/pimc_lane_c0/config.mk |
+| top outline | 747.252 x 186.840 um | about 4:1 | 671.436 x 168.750 um | runs/c0_top_trial.rst |
+
+That first routed lane failed sign-off on `ir` (1.216% at the top SRAM,
+limit 1%) and on `record` (no row yet), with the other 27 checks passed. Its
+power grid's straps have since moved (0.82% on the power stage, by our own
+solver), and the lane rebuilt on them had not finished routing when this was
+written. The C0 top has been placed once (+7.8 ps), on the first lane's views.
+CI runs the held bench on C0's RTL (`make c0-design`), the mutants of C0's
+changed units (`signoff/pimc_lane_c0_ci.toml`; the four survivors are proved
+to change no lane output, runs/c0_mutant_proofs.rst) and places the C0 lane
+for its early sign-off run.
 
 ## Targets and results
 
-Figures are from the release runs (`--release`) and own checks of one
-`make signoff` in a fresh clone at commit 07e980a (runs/release_1_0.rst).
-They equal those of the whole runs that first signed the levels off: the
+Figures are A0's, from the release runs (`--release`) and own checks of one
+`make signoff` in a fresh clone at commit 07e980a (runs/release_1_0.rst);
+release 1.1's run at commit 1d76d30 gave the same figures
+(runs/release_1_1.rst). They equal those of the whole runs that first signed the levels off: the
 lane's third closure run (runs/lane_closure3.rst, databases of commit c326365)
 and the top of runs/top_closure4.rst (commit 69c22f1, on that lane).
 
@@ -145,25 +139,32 @@ full-adder cells for speed.
   first and left 21,613 routing markers in the lane (runs/lane_closure2.rst).
   `wire_ends.py` stays in the GDS recipe for path ends that KLayout draws
   shorter than the database.
-- B1 is not signed off (runs/b1_frozen.rst). The lane's `frozen` check
-  excepts the nets that only gain VIA12 cuts and fails on 28 nets where the
-  ECO stage removes A0's cuts and redraws their M1 pads, while the M1 mask is
-  A0's (layer XOR empty at both levels, `make b1-cuts` with no new cut off
-  A0's M1). A0 lands the four inputs of each spare OR4 along one M2 track,
-  which B1's rounding cannot keep once the inputs carry four nets. The top's
-  `levels` follows that row. The ECO
-  route's scratch session does not see corner spacing against held wires;
-  the stage's keep-out rounds, each checked in a session of its own, clear
-  it (5, then 2, then 0 findings on changed nets), and sign-off's routing
+- B1's ECO stage keeps every A0 VIA12 landing on the nets it changes, so it
+  cannot use a spare whose inputs A0 lands close together on one M2 track
+  once those inputs carry different nets; the spare OR4s are all such, and
+  297 other spares were passed over (runs/b1_frozen.rst). The rounding takes
+  12 two-input gates a part. The ECO route's scratch session does not see
+  corner spacing or end-of-line rules against held wires; the stage's rounds,
+  each checked in a session of its own, clear them (round 1: 4 violations and
+  14 corner findings on changed nets; round 2: none), and sign-off's routing
   and drc checks pass on the B1 lane.
-- `make signoff` in one piece took 3 h 8 min on this machine
-  (runs/release_1_0.rst). The machine that the earlier runs were made on
+- `make signoff` in one piece took 3 h 8 min on this machine alone
+  (runs/release_1_0.rst), and 5 h 36 min beside other runs
+  (runs/release_1_1.rst). The machine that the earlier runs were made on
   needed about twice as long per stage (the lane's detailed route 68 minutes
   there, 31 here), so on such a machine the run may not fit in a working
   session.
 - Both surviving mutants are proved to change no output of the lane by our
   own proofs (runs/mutant_proofs.rst), which the sign-off cannot see within
   its minute.
+- C0 is not signed off at either level. Its first routed lane failed sign-off
+  on static drop (1.216%) and on the missing record row; the lane on moved
+  straps and the top's tree, route and sign-off have not finished
+  (runs/c0_lane.rst, runs/c0_top_trial.rst). Two of the four surviving C0
+  mutants (28 and 103) are proved to change no output only with `scan_en`
+  held at 0 (runs/c0_mutant_proofs.rst).
+- CI's steps add up to about 21 minutes on six cores, over the 20-minute aim;
+  the whole CI was measured only beside the release run (1,787 s).
 - The reset value of `LATTICE_CTRL` (`mu` 6) does not converge on a
   multi-carrier TX. Software must program it; the model run uses 0x149C.
 
@@ -172,16 +173,21 @@ full-adder cells for speed.
 The test command is `make ci`. It runs the sign-off command on both levels for
 the lock, the design files, the bench, mutants and coverage, places the lane
 with the flow's own gates and the floorplan and scan check, and runs the early
-sign-off of both levels; the checks run beside the lane's placement and take
-about 20 minutes. `make signoff` rebuilds both levels of A0 to GDS, runs the
+sign-off of both levels. For C0 it runs the bench on C0's RTL, the mutants of
+C0's changed units, and places the C0 lane for its early sign-off run. The
+checks run beside the placements; timed alone, the steps add up to about 21
+minutes on six cores (runs/README.rst). `make signoff` rebuilds both levels of A0 to GDS, runs the
 sign-off on each with the release bars (`--release`), writes the hand-off views (`make handoff`: GDS, LEF,
 Liberty per corner, netlist, SPEF per corner and the SDC of each mode) and runs
 the project's own checks (`make own-checks`), then cuts B1 from A0 and runs its
-bench, layer XOR, sign-off, own checks and hand-off, and writes the spare-cell
-report of both levels and both revisions. Its steps run in five phases, side
+bench, mutants, layer XOR, cut check, sign-off with the release bars, own
+checks and hand-off, and writes the spare-cell report of both levels and both
+revisions. Its steps run in five phases, side
 by side within a phase, each on a fixed thread count (scripts/signoff_all.sh),
 and each step's log goes to `build/signoff_steps/`; it took 3 h 8 min on this
-machine (runs/release_1_0.rst).
+machine alone (runs/release_1_0.rst). C0 is built and judged by its own
+targets (`eco/c0.mk`, `eco/c0_flow.mk`, `eco/c0_top.mk`), not yet by `make
+signoff`.
 
 The project's sign-off is the machine's `signoff` command; only its SIGNOFF
 PASS signs a level off. Where it cannot serve the design, the item stays open
