@@ -243,9 +243,8 @@ top-check-floorplan: $(RESULTS_top)/3_place.odb
 	python3 scripts/check_floorplan.py --config $(CONFIG_top) --database $(RESULTS_top)/3_place.odb
 
 # CI subset: lock, design, bench, mutants and coverage of both levels; the lane placed without
-# setup repair, with its gates; the early sign-off run of both levels; C0's bench, the mutants of
-# its changed units and its lane placed the same way with its early run (eco/c0_ci.mk). The three
-# groups run side by side (scripts/ci.sh), and CI's global placement is not timing-driven.
+# setup repair, with its gates; the early sign-off run of both levels. The three groups run side
+# by side (scripts/ci.sh), and CI's global placement is not timing-driven.
 
 SIGNOFF := signoff run -j $(NUM_CORES)
 DESIGN_CHECKS := lock,design,bench,mutants,coverage

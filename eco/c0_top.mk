@@ -37,13 +37,86 @@ c0-top-final:
 c0-handoff:
 	$(C0_TOP) handoff
 
-# The top reads the lane's report, so the lane runs first.
+# Release runs of both levels. The top reads the lane's report, so the lane runs first.
 c0-lane-signoff:
 	$(MAKE) -f eco/c0.mk c0-cases
-	$(SIGNOFF) signoff/pimc_lane_c0.toml --out build/signoff/pimc_lane_c0
+	$(SIGNOFF) signoff/pimc_lane_c0.toml --release --out build/signoff/pimc_lane_c0
 
 c0-top-signoff:
 	$(MAKE) -f eco/c0.mk c0-cases
-	$(SIGNOFF) signoff/pimc_top_c0.toml --out build/signoff/pimc_top_c0
+	$(SIGNOFF) signoff/pimc_top_c0.toml --release --out build/signoff/pimc_top_c0
+
+# Revision C0 from an empty build folder, with A0 and B1 shown unchanged (eco/c0_signoff.sh)
+.PHONY: c0-signoff
+c0-signoff:
+	bash eco/c0_signoff.sh
+
+# Own checks on C0, for what the sign-off command does not judge: the Makefile's own checks on
+# C0's databases and reports. C0's flow settings take A0's utilization target and spare settings
+# by include, and the checks read plain settings only, so they are given A0's files for those.
+C0_LANE_RESULTS := $(C0_BUILD)/pimc_lane/results/asap7/pimc_lane/base
+C0_TOP_RESULTS := $(C0_BUILD)/pimc_top/results/asap7/pimc_top/base
+C0_FINAL := $(C0_LANE_RESULTS)/6_final.odb $(C0_TOP_RESULTS)/6_final.odb
+C0_REPORTS := build/signoff/pimc_lane_c0/report.json build/signoff/pimc_top_c0/report.json
+TARGETS := python3 scripts/check_targets.py
+C0_OWN := c0-scan-lane c0-scan-top c0-four-state c0-slvt-share c0-utilization c0-channel-width c0-rails \
+  c0-spare-report c0-ir-share c0-flat-timing
+
+.PHONY: c0-own $(C0_OWN)
+c0-own:
+	failed=0; for step in $(C0_OWN); do \
+	  $(MAKE) -f eco/c0_top.mk --no-print-directory $$step NUM_CORES=$(NUM_CORES) || { echo "c0-own: $$step FAILED"; failed=1; }; \
+	done; exit $$failed
+
+c0-scan-lane:
+	python3 scripts/scan_shift.py $(C0_LANE_RESULTS)/6_final.v pimc_lane --work build/c0/scan/pimc_lane
+
+c0-scan-top:
+	python3 scripts/scan_shift.py $(C0_TOP_RESULTS)/6_final.v pimc_top --work build/c0/scan/pimc_top
+
+c0-four-state:
+	$(MAKE) -f eco/c0.mk c0-four-state
+
+c0-slvt-share:
+	$(TARGETS) slvt_share $(addprefix --database ,$(C0_FINAL))
+
+c0-utilization:
+	$(TARGETS) utilization --database $(C0_LANE_RESULTS)/6_final.odb --config flow/pimc_lane/config.mk
+
+c0-channel-width:
+	$(TARGETS) channel_width --database $(C0_TOP_RESULTS)/6_final.odb
+
+c0-rails:
+	for database in $(C0_LANE_RESULTS)/2_2_power.odb $(C0_TOP_RESULTS)/2_2_power.odb; do \
+	  RAILS_DATABASE=$$database openroad -no_splash -exit flow/scripts/check_rails.tcl || exit 1; \
+	done
+
+c0-spare-report:
+	@mkdir -p $(C0_BUILD)/handoff
+	$(TARGETS) spare_report --database $(C0_LANE_RESULTS)/6_final.odb --config flow/pimc_lane/config.mk \
+	  --revision C0 --database $(C0_TOP_RESULTS)/6_final.odb --config flow/pimc_top/config.mk --revision C0 \
+	  --report $(C0_BUILD)/handoff/spare_report.rst
+
+c0-ir-share:
+	$(TARGETS) ir_share $(addprefix --report ,$(C0_REPORTS))
+
+# A0 and B1 unchanged since release 1.1: the files that their builds and sign-off runs read,
+# against the manifest that eco/c0_unchanged.py wrote from release 1.1's commit. The bad input is
+# a copy of those files with one line added to the lane's RTL.
+C0_MANIFEST := runs/release_1_1_inputs.sha256
+.PHONY: c0-unchanged c0-unchanged-bad
+c0-unchanged:
+	python3 eco/c0_unchanged.py check --manifest $(C0_MANIFEST)
+
+c0-unchanged-bad:
+	rm -rf build/c0/unchanged_bad && mkdir -p build/c0/unchanged_bad
+	tar -c --exclude=./build --exclude=./.git . | tar -x -C build/c0/unchanged_bad
+	echo "// bad input of c0-unchanged" >> build/c0/unchanged_bad/rtl/pimc_lane.sv
+	python3 eco/c0_unchanged.py check --manifest $(C0_MANIFEST) --root build/c0/unchanged_bad; [ $$? -eq 1 ]
+	@echo "c0-unchanged-bad: the check failed on the changed copy, as it must"
+
+c0-flat-timing:
+	python3 scripts/flat_timing.py --top $(C0_TOP_RESULTS) --lane $(C0_LANE_RESULTS) \
+	  --signoff build/signoff/pimc_top_c0/report.json --out build/c0/flat --jobs $(NUM_CORES)
 
 endif

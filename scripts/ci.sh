@@ -1,5 +1,9 @@
 #!/usr/bin/env bash
 # CI steps in three groups side by side; every step runs, and the last lines count them.
+# A0: lock, design, bench, mutants and coverage of both levels; the lane placed without setup
+# repair, with its gates; the early sign-off run of both levels. C0: its bench, the mutants of its
+# changed units and its lane placed the same way with its early run (eco/c0_ci.mk). CI's global
+# placement is not timing-driven.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci

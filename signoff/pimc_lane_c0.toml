@@ -49,3 +49,7 @@ max = 8530
 [[goal]]
 figure = "power_mw"
 max = 40.37
+
+[[goal]]
+figure = "die_area_um2"             # C0 outline fixed at C0's RTL freeze: 146.232 x 105.030 um die
+max = 15359

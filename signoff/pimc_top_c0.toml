@@ -31,6 +31,11 @@ gds = "build/c0/flow/pimc_lane/results/asap7/pimc_lane/base/6_final.gds"
 lib = { slow = "build/c0/flow/views/pimc_lane_slow.lib", typical = "build/c0/flow/views/pimc_lane_typical.lib", fast = "build/c0/flow/views/pimc_lane_fast.lib" }
 report = "build/signoff/pimc_lane_c0/report.json"
 
+# C0 outline fixed at C0's RTL freeze: 671.436 x 168.750 um die, lanes along the north edge
+[[goal]]
+figure = "die_area_um2"
+max = 113305
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
