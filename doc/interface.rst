@@ -124,16 +124,16 @@ Tap registers with ``m >= M`` read 0 and ignore writes.
 Status words
 ~~~~~~~~~~~~
 
-====  ===========================  ====================================
-bit   lane status                  top status
-====  ===========================  ====================================
-0     power floor                  RX strobe dropped or lost
-1     coefficient saturated        TX strobe dropped
-2     weight saturated             re-acquisition
-3     output clipped (B1; 0 in A0) bad packet
-4     0                            request dropped
-5     0                            0
-====  ===========================  ====================================
+====  ============================  ====================================
+bit   lane status                   top status
+====  ============================  ====================================
+0     power floor                   RX strobe dropped or lost
+1     coefficient saturated         TX strobe dropped
+2     weight saturated              re-acquisition
+3     output clipped (B1; 0 in A0)  bad packet
+4     0                             request dropped
+5     0                             0
+====  ============================  ====================================
 
 Flags are sticky and are cleared by the status read that reports them.
 

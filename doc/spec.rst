@@ -150,14 +150,14 @@ and ``theta_{f+1} = (theta_f + NCO_STEP) mod 2^16``. With ``k = theta_f >> 8``,
 the quarter-wave table is ``Q[j] = floor(32767 sin(2 pi j / 256) + 0.5)`` for
 ``j = 0..64``, and with quadrant ``h = k >> 6`` and ``j = k mod 64``:
 
-====  ===========  ===========
-h     sin          cos
-====  ===========  ===========
-0     ``Q[j]``     ``Q[64-j]``
-1     ``Q[64-j]``  ``-Q[j]``
-2     ``-Q[j]``    ``-Q[64-j]``
-3     ``-Q[64-j]`` ``Q[j]``
-====  ===========  ===========
+====  ============  ============
+h     sin           cos
+====  ============  ============
+0     ``Q[j]``      ``Q[64-j]``
+1     ``Q[64-j]``   ``-Q[j]``
+2     ``-Q[j]``     ``-Q[64-j]``
+3     ``-Q[64-j]``  ``Q[j]``
+====  ============  ============
 
 Rotation, at full width (18-bit result)::
 
@@ -644,25 +644,28 @@ state (weights, coefficients, powers, reciprocals), configuration copies, the
 SRAM controls and the lane's output registers, which the top copies on every
 edge.
 
-============================  ==========  ========  ================================================
-unit                          reset kept  removed   registers that lose it
-============================  ==========  ========  ================================================
-lane pins                     102         94        TX, RX and ring data at the pins
-``pimc_basis``                112         590       input gate, rotation and power results, terms
-``pimc_lattice``              417         1,080     branch and error registers, truncate, squarer,
-                                                    prescale, both multipliers
-``pimc_delay_line`` (x4)      248         224       write and captured samples
-``pimc_nlms``                 73          568       sums, ``y``, energy and Newton step, ``g``
-``pimc_nlms_engine`` (x3)     657         2,109     held taps, operands, products, accumulators
-``pimc_lane_out``             42          128       FIFO samples (the entry valid keeps its reset)
-``pimc_ring_node``            696         0
-total                         2,347       4,793
-============================  ==========  ========  ================================================
+==================================  =================  =================  ==========================================================================
+unit                                A0: with reset /   C0: with reset /   registers that lose their reset in C0
+                                    without            without
+==================================  =================  =================  ==========================================================================
+lane pins (``*_q``, ring, output)   159 / 1            65 / 95            TX, RX and ring data at the pins
+lane control and configuration      339 / 0            372 / 0            none; C0 adds the once-per-frame values
+``pimc_basis``                      702 / 1            112 / 588          input gate, rotation and power results, terms
+``pimc_lattice``                    1,271 / 3          303 / 968          branch and error registers, truncate, squarer, prescale, both multipliers
+``pimc_delay_line`` (x4)            584 / 5            248 / 341          write and captured samples, SRAM write data
+``pimc_nlms``                       556 / 1            72 / 434           sums, pair sums, ``y``, energy and Newton step, ``g``
+``pimc_nlms_engine`` (x3)           2,814 / 3          657 / 2,160        held taps, operands, products, accumulators
+``pimc_lane_out``                   174 / 1            10 / 165           FIFO samples (the entry valid keeps its reset)
+``pimc_ring_node``                  540 / 1            541 / 1
+total                               7,139 / 16         2,380 / 4,752
+==================================  =================  =================  ==========================================================================
 
-(Flop counts from the RTL after elaboration, ``eco/c0_flops.py``; they
-include constant bits that synthesis later drops. The table was counted before
-the energy sum became two pair sums, which takes 54 flops without reset out of
-``pimc_nlms``, and has not been recounted since.) Three groups are written
+(Flop bits from the RTL after elaboration, counted by ``make -f eco/c0.mk
+c0-flops`` on the frozen RTL, grouped by the instance that holds them; the
+flops "without reset" of A0 are the local reset synchronizers. The counts
+include constant bits that synthesis later drops. An earlier version of this
+table, counted before the energy sum became two pair sums and grouped
+otherwise, gave 2,347 and 4,793.) Three groups are written
 in an earlier period than the read. Period 0 after a reset issues no update,
 since an update needs ``e_valid`` or a pending update and a restart applies
 from frame 2 at the earliest. The first update, in period 1, reads the held

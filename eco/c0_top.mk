@@ -59,7 +59,8 @@ C0_TOP_RESULTS := $(C0_BUILD)/pimc_top/results/asap7/pimc_top/base
 C0_FINAL := $(C0_LANE_RESULTS)/6_final.odb $(C0_TOP_RESULTS)/6_final.odb
 C0_REPORTS := build/signoff/pimc_lane_c0/report.json build/signoff/pimc_top_c0/report.json
 TARGETS := python3 scripts/check_targets.py
-C0_OWN := c0-scan-lane c0-scan-top c0-four-state c0-slvt-share c0-utilization c0-channel-width c0-rails \
+C0_OWN := c0-scan-lane c0-scan-top c0-four-state c0-slvt-share c0-utilization c0-utilization-placed \
+  c0-channel-width c0-rails \
   c0-spare-report c0-ir-share c0-flat-timing
 
 .PHONY: c0-own $(C0_OWN)
@@ -80,8 +81,13 @@ c0-four-state:
 c0-slvt-share:
 	$(TARGETS) slvt_share $(addprefix --database ,$(C0_FINAL))
 
+# Utilization twice: on the final database, as A0's own check judges it, and after placement with
+# scan and spares, where the plan measures the figure.
 c0-utilization:
 	$(TARGETS) utilization --database $(C0_LANE_RESULTS)/6_final.odb --config flow/pimc_lane/config.mk
+
+c0-utilization-placed:
+	$(TARGETS) utilization --database $(C0_LANE_RESULTS)/3_place.odb --config flow/pimc_lane/config.mk
 
 c0-channel-width:
 	$(TARGETS) channel_width --database $(C0_TOP_RESULTS)/6_final.odb

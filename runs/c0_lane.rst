@@ -212,8 +212,10 @@ VSS.
 Third layout run
 ----------------
 
-``nice -n 5 make -f eco/c0_flow.mk c0-lane-final NUM_CORES=6`` was still
-running when this record was written (log ``build/c0/logs/lane_final_3.log``).
+``nice make -f eco/c0_flow.mk c0-lane-final`` ran on ``NUM_CORES=6`` up to
+detailed routing. The work session ended after the route was written, and
+the same command on ``NUM_CORES=10`` resumed at the post-route stage, since
+the stage hashes of everything before it had not changed.
 Synthesis repeated its netlist (54,471 cells), and the lane placed in the
 trial's outline on the moved grid::
 
@@ -227,19 +229,109 @@ and 66 pin and ring-input registers and one scan input (worst -6.4 ps at
 ``tx_frame_q[1]``). The energy sum keeps its margin: +301.9 ps from the
 powers to the pairs and +396.9 ps from the pairs to the sum. Placed, the lane
 has 56,108 logic cells and 7,450.7 um2 of cell area, at 53.01% utilization.
-The tree stage added 1,256 hold buffers (1,050 in the first run) and 81
-repair buffers, and ended at +4.1 ps setup, +9.8 ps hold and 8,140 um2 (55%).
+
+==================  ============  ============  ==============  =================
+stage               setup (ps)    hold (ps)     buffers added   area, utilization
+==================  ============  ============  ==============  =================
+placement           +8.7          -17.8                         7,857 um2, 53%
+clock tree          +4.1          +9.8          1,256 hold      8,140 um2, 55%
+global route        +2.9          +9.8          82, 75 hold     8,154 um2, 55%
+detailed route      0 violations                                (99.5 min)
+post-route stage    +39.6         +3.8          none            8,154 um2, 55%
+==================  ============  ============  ==============  =================
+
+The post-route stage read the extracted wires and found nothing to repair::
+
+    eco_repair: before: setup 39.6 ps, hold 3.8 ps, 0 slew and 0 capacitance violators
+    eco_repair: nothing to repair
+
+Sign-off of the third lane
+--------------------------
+
+``nice signoff run -j 6 signoff/pimc_lane_c0.toml --record --out
+build/signoff/pimc_lane_c0`` gave **SIGNOFF PASS pimc_lane_c0: 28 passed**;
+not applicable: frozen, antenna, rebuilt, levels, faults and record (the run
+wrote its 13 figures to ``runs/signoff.csv``). The run had the
+``die_area_um2`` goal of 15,359 um2, and ``goals`` passed 6 of 6. The ``ir``
+fix held: 0.817% on VDD and on VSS (5.72 mV at the top SRAM), as the power
+stage estimate said, against 1.216% on the first lane.
+
+==========================  ==========================  ==========================
+figure                      third lane, sign-off        A0 signed off
+==========================  ==========================  ==========================
+setup slack, SS             +39.6 ps                    +21.1 ps
+hold slack, FF              +3.8 ps                     +8.2 ps
+port-register skew, SS      19.6 ps (limit 50.9)        13.4 ps
+clock slew, TT              32.3 ps                     42.4 ps
+synthesized cells           54,467 (goal 56,000)        70,549
+cell area                   7,747.8 um2 (goal 8,530)    9,695 um2
+die area                    15,359 um2                  19,625 um2
+power at the workload, TT   35.68 mW (goal 40.37)       40.37 mW
+static drop                 0.817%                      0.817%
+gate-level runs             24 of 24                    24 of 24
+mutants                     2 of 2 items                2 of 2 items
+==========================  ==========================  ==========================
+
+The worst hold path at FF runs from an NLMS engine's ``a_middle`` register to
+another engine's held tap (+3.8 ps), inside the lane. The ``rtl`` check again
+rests 176 of 20,865 compare points on 20,000 random cycles, and the mutant
+survivors are 92 and 103, both proved to change no lane output (record *C0
+mutant survivors*).
+
+Area by unit, frozen RTL
+------------------------
+
+Standard cells of the synthesized lane, SRAMs apart (``python3
+eco/c0_breakdown.py`` on this run's ``1_synth.v``; sign-off's ``size`` gives
+the same 54,467 cells). A0's figures are those of its signed-off lane, as in
+the record *C0 lane: first trial to placement*:
+
+==================  ========  =========  ========  =========  ===========
+unit                A0 cells  A0 um2     C0 cells  C0 um2     area saved
+==================  ========  =========  ========  =========  ===========
+``u_nlms``          35,148    4,313.7    25,892    3,162.8    26.7%
+``u_lattice``       23,227    2,775.5    18,157    2,073.6    25.3%
+``u_basis``         6,376     806.2      5,364     674.4      16.3%
+``u_ring_node``     2,035     269.9      1,800     259.3      3.9%
+``u_delay_line``    1,853     259.2      1,719     246.2      5.0%
+``u_lane_out``      1,295     162.9      1,017     131.8      19.1%
+top level           615       87.6       518       88.3       -0.8%
+total               70,549    8,674.8    54,467    6,636.4    23.5%
+==================  ========  =========  ========  =========  ===========
+
+(C0's top level counts the NLMS context gate's 3 cells, which the tool lists
+as a unit of its own.) By type, the flops are 6,836 ``DFFHQNx1`` (1,993.4 um2,
+30.0%), the adders 3,596 ``FAx1`` and 3,637 ``HAxp5`` (1,211.2 um2), and
+``BUFx2`` is down to 2,425 cells. After placement, the tree and routing the
+cell area that sign-off reports is 7,747.8 um2, against A0's 9,695 um2
+(20.1% less).
+
+Own checks on the third lane
+----------------------------
+
+=================================  ==========================================================
+command (make -f eco/c0_top.mk)    result
+=================================  ==========================================================
+``c0-scan-lane``                   PASS: 6,836 flops on 4 chains, 199 unused spare flops off
+                                   them, 3,518 shift cycles at 5 ns in Icarus, 0 problems
+``c0-four-state``                  PASS: 0 assertion failures
+``c0-utilization-placed``          PASS: 53.01% after placement with scan and spares
+``c0-utilization``                 FAIL: 55.02% on the final database, over the flow's
+                                   tolerance of 53 +/- 2
+=================================  ==========================================================
+
+The plan measures utilization after placement with scan and spares, and
+there C0 is at 53.01%. A0's own check judges the final database, where A0 is
+at 53.18%. C0's tree and hold buffers take its cell area from 7,451 to
+7,748 um2, which puts the final lane 0.02 points over the flow's tolerance.
+The final figure stays a listed miss in ``signoff/pending``. The outline was
+not enlarged, because that would change the outline fixed at C0's RTL freeze
+and both levels' layouts for a figure the plan does not measure there.
 
 Not run or open
 ---------------
 
-* The third run's routing and final stage had not finished when
-  this record was written, so the moved grid has no routed figures and no
-  sign-off verdict yet. The ``ir`` fix is an estimate on the power stage.
-* ``record`` fails until a run with ``--record`` writes the row for
-  ``pimc_lane_c0`` into ``runs/signoff.csv``.
-* The moved straps change the lane's M6 supply pins and the place of the
-  ``clk`` pin (71.72 um, 1.34 um east of the first run's), which the C0 top
-  reads from the lane's views.
-* The top with C0 lanes, and the project's own checks on a C0 lane, were not
-  run here.
+* The final utilization, 55.02%, is over the flow's tolerance (above).
+* The lane's hold margin at FF is +3.8 ps. Flat timing across the levels
+  reads hold inside a lane with the top's clock, and it had not been run on
+  C0 when this section was written.

@@ -17,18 +17,18 @@ Synthesis
 Standard cells, SRAMs apart (``eco/c0_breakdown.py`` on ``1_2_yosys.v``;
 sign-off's ``size`` agrees: ``synth_cells`` 54,803, 6,851 registers):
 
-==================  =======  =========  =======  =========
-unit                A0 cells A0 um2     C0 cells C0 um2
-==================  =======  =========  =======  =========
-``u_nlms``          35,148   4,313.7    26,235   3,190.8
-``u_lattice``       23,227   2,775.5    18,337   2,089.8
-``u_basis``         6,376    806.2      5,248    665.4
-``u_ring_node``     2,035    269.9      1,829    261.6
-``u_delay_line``    1,853    259.2      1,724    246.7
-``u_lane_out``      1,295    162.9      1,008    132.4
-top level           615      87.6       422      73.3
-total               70,549   8,674.8    54,803   6,660.0
-==================  =======  =========  =======  =========
+==================  ========  =========  ========  =========
+unit                A0 cells  A0 um2     C0 cells  C0 um2
+==================  ========  =========  ========  =========
+``u_nlms``          35,148    4,313.7    26,235    3,190.8
+``u_lattice``       23,227    2,775.5    18,337    2,089.8
+``u_basis``         6,376     806.2      5,248     665.4
+``u_ring_node``     2,035     269.9      1,829     261.6
+``u_delay_line``    1,853     259.2      1,724     246.7
+``u_lane_out``      1,295     162.9      1,008     132.4
+top level           615       87.6       422       73.3
+total               70,549    8,674.8    54,803    6,660.0
+==================  ========  =========  ========  =========
 
 By type, the adders went from 3,433 ``MAJx2`` and 6,285 ``XNOR2x2`` to 3,621
 ``FAx1``, 3,639 ``HAxp5`` and 1,826 ``XNOR2x2``; ``AND2`` fell from 5,910 to

@@ -63,15 +63,15 @@ setup, hold, slew or capacitance miss. It found none::
 The flow
 --------
 
-==============  ==========  ==========  ==========  ========  ============
-stage           closure     closure     this run    this run  this run
-                setup (ps)  hold (ps)   setup (ps)  hold (ps) area (um2)
-==============  ==========  ==========  ==========  ========  ============
-placement       -0.3        -13.6       -3.5        -14.1     9,819
-clock tree      +5.2        +9.7        +4.7        +10.0     10,064
-global route    +5.1        +10.0       +3.9        +10.0     10,073
-final           +20.1       +5.2        +29.0       +7.6      10,073
-==============  ==========  ==========  ==========  ========  ============
+==============  ==========  ==========  ==========  =========  ============
+stage           closure     closure     this run    this run   this run
+                setup (ps)  hold (ps)   setup (ps)  hold (ps)  area (um2)
+==============  ==========  ==========  ==========  =========  ============
+placement       -0.3        -13.6       -3.5        -14.1      9,819
+clock tree      +5.2        +9.7        +4.7        +10.0      10,064
+global route    +5.1        +10.0       +3.9        +10.0      10,073
+final           +20.1       +5.2        +29.0       +7.6       10,073
+==============  ==========  ==========  ==========  =========  ============
 
 Final figures are the flow's, with both corners in one session; the closure
 column's final figures are its sign-off's. Global routing added 50 hold

@@ -61,15 +61,15 @@ experiment's netlist::
 The flow
 --------
 
-==============  ==========  ==========  ==========  ========  ============
-stage           second      second      this run    this run  this run
-                setup (ps)  hold (ps)   setup (ps)  hold (ps) area (um2)
-==============  ==========  ==========  ==========  ========  ============
-placement       -3.5        -14.1       -10.3       -13.7     9,844
-clock tree      +4.7        +10.0       +5.0        +10.0     10,101
-global route    +3.9        +10.0       +4.2        +10.0     10,113
-final           +29.0       +7.6        +21.1       +8.2      10,113
-==============  ==========  ==========  ==========  ========  ============
+==============  ==========  ==========  ==========  =========  ============
+stage           second      second      this run    this run   this run
+                setup (ps)  hold (ps)   setup (ps)  hold (ps)  area (um2)
+==============  ==========  ==========  ==========  =========  ============
+placement       -3.5        -14.1       -10.3       -13.7      9,844
+clock tree      +4.7        +10.0       +5.0        +10.0      10,101
+global route    +3.9        +10.0       +4.2        +10.0      10,113
+final           +29.0       +7.6        +21.1       +8.2       10,113
+==============  ==========  ==========  ==========  =========  ============
 
 Figures are the flow's, with both corners in one session (the second closure
 run's final figures are its sign-off's). The scan chains hold 4 x 1,714

@@ -28,18 +28,18 @@ lane level.
 Passing runs
 ------------
 
-==========  =====  =====  ========  ===============  ===========
-level       chain  flops  polarity  inverters        shift
-==========  =====  =====  ========  ===============  ===========
-pimc_lane   0      1712   true      0                as expected
-pimc_lane   1      1712   true      0                as expected
-pimc_lane   2      1712   true      0                as expected
-pimc_lane   3      1712   true      0                as expected
-pimc_top    16     731    inverting  0                as expected
-pimc_top    17     732    true      0                as expected
-pimc_top    18     731    inverting  0                as expected
-pimc_top    19     731    inverting  0                as expected
-==========  =====  =====  ========  ===============  ===========
+==========  =====  =====  =========  ===============  ===========
+level       chain  flops  polarity   inverters        shift
+==========  =====  =====  =========  ===============  ===========
+pimc_lane   0      1712   true       0                as expected
+pimc_lane   1      1712   true       0                as expected
+pimc_lane   2      1712   true       0                as expected
+pimc_lane   3      1712   true       0                as expected
+pimc_top    16     731    inverting   0                as expected
+pimc_top    17     732    true       0                as expected
+pimc_top    18     731    inverting   0                as expected
+pimc_top    19     731    inverting   0                as expected
+==========  =====  =====  =========  ===============  ===========
 
 Every ``SDFHx1`` stage inverts (it has only ``QN``), so a chain with an odd
 number of flops delivers its data inverted. The top's chain 17 starts with the

@@ -101,21 +101,21 @@ electrical failed on the pending rows ``pimc_top:slack`` and
 remove the row``). The top's five pending rows (slack, electrical, routing,
 drc, goals) were taken out and the run started again.
 
-====================  ======================  ======================
-figure                previous top            this top
-====================  ======================  ======================
-setup, SS             -146.9 ps (1 endpoint)  +20.0 ps
-setup, TT / FF        -11.3 / +65.7 ps        +112.2 / +159.8 ps
-hold, FF / SS          +5.1 / +28.8 ps         +6.3 / +29.1 ps
-worst slew, SS        250.1 ps (scan_out[3])  249.1 ps (scan_out[3])
-routing markers       16,194                  0
-DRC                   not run                 0 (drc 3 of 3)
-IR drop, top          1.545%                  1.545%
-port-register skew    19.1 ps                 19.3 ps
-clock latency SS/TT/FF 478 / 364 / 297 ps     478 / 364 / 298 ps
-clock slew            not read                29.5 ps
-power, TT             187.88 mW               187.87 mW
-====================  ======================  ======================
+======================  ======================  ======================
+figure                  previous top            this top
+======================  ======================  ======================
+setup, SS               -146.9 ps (1 endpoint)  +20.0 ps
+setup, TT / FF          -11.3 / +65.7 ps        +112.2 / +159.8 ps
+hold, FF / SS            +5.1 / +28.8 ps         +6.3 / +29.1 ps
+worst slew, SS          250.1 ps (scan_out[3])  249.1 ps (scan_out[3])
+routing markers         16,194                  0
+DRC                     not run                 0 (drc 3 of 3)
+IR drop, top            1.545%                  1.545%
+port-register skew      19.1 ps                 19.3 ps
+clock latency SS/TT/FF   478 / 364 / 297 ps     478 / 364 / 298 ps
+clock slew              not read                29.5 ps
+power, TT               187.88 mW               187.87 mW
+======================  ======================  ======================
 
 The worst setup path at SS is now ``u_rx_io/frame_pipe[4][5]`` to the TX
 SRAM ``u_tx_align/g_memory[2].u_sram`` (+20.0 ps); the worst hold path at FF

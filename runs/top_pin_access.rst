@@ -18,21 +18,21 @@ We ran ``pin_access`` alone on the top's placed database, changing one thing
 at a time in the lane master's ``clk`` shape or in the lanes' placement. Each
 run takes about two minutes.
 
-============================================  ==================
-change                                        pin access
-============================================  ==================
-none                                          DRT-0073
-lanes on a 0.432 um grid (M5 tracks)          DRT-0073
-clock tree built without the wide-spacing NDR DRT-0073
-all lanes moved by +0.432 or -0.432 um        DRT-0073
-pin 0.048 x 0.084 at the middle               DRT-0073
-pin 0.024 x 0.4 at the middle                 DRT-0073
-pin 0.024 x 0.084 at the middle               DRT-0073
-pin 0.024 x 0.084 at x = 81.600               passes
-pin 0.048 x 0.4 at x = 81.588                 DRT-0073
-pin 0.024 x 0.4 at x = 81.600                 passes
-pin 0.024 x 0.084 at x = 79.824               passes
-============================================  ==================
+=============================================  ==================
+change                                         pin access
+=============================================  ==================
+none                                           DRT-0073
+lanes on a 0.432 um grid (M5 tracks)           DRT-0073
+clock tree built without the wide-spacing NDR  DRT-0073
+all lanes moved by +0.432 or -0.432 um         DRT-0073
+pin 0.048 x 0.084 at the middle                DRT-0073
+pin 0.024 x 0.4 at the middle                  DRT-0073
+pin 0.024 x 0.084 at the middle                DRT-0073
+pin 0.024 x 0.084 at x = 81.600                passes
+pin 0.048 x 0.4 at x = 81.588                  DRT-0073
+pin 0.024 x 0.4 at x = 81.600                  passes
+pin 0.024 x 0.084 at x = 79.824                passes
+=============================================  ==================
 
 Both the width and the place matter. A plain 0.024 um pin passes away from the
 middle, and no pin passes right at the middle, which lies under one of the
