@@ -188,3 +188,42 @@ Liberty and GDS of one stepping together. In a trial of these targets on the
 first-pass databases, the B1 lane's LEF equalled A0's, while its Liberty
 differed slightly in its arcs and in the clock pin's load (7.711 and 7.698 fF
 at the slow corner).
+
+C0 revision
+-----------
+
+C0 is a base-layer stepping of both levels, built by its own targets into
+``build/c0``. Its function, ports, registers and packets are those of B1 (the
+rounding into the kept LSB and the sticky clip flag cleared on read), so the
+interface description and the register map above hold unchanged.
+
+==========================  ==================================  ==================================
+figure                      A0 and B1                           C0
+==========================  ==================================  ==================================
+lane die                    165.186 x 118.800 um                146.232 x 105.030 um
+top die                     747.252 x 186.840 um                671.436 x 168.750 um
+lanes in the top, x         54.432, 229.824, 405.216, 580.608   54.864, 211.248, 367.632, 524.016
+lanes in the top, y         66.960 to 185.760 um                62.640 to 167.670 um
+channels between lanes      10.206 um                           10.152 um
+TX SRAM row to ``u_lane0``  11.272 um                           11.704 um
+==========================  ==================================  ==================================
+
+(Lane origins and channels from ``scripts/check_targets.py channel_width`` on
+each top's final database: A0's of release 1.1, C0's of the record *C0 top:
+first full pass*.)
+
+The lane keeps A0's pin sides and layers: ``tx_*``, ``rx_*``, ``out_*``,
+``scan_*``, ``clk`` and ``rst_n`` on M5 along the south edge, ``ring_in_*`` on
+M4 at the west edge and ``ring_out_*`` on M4 at the east edge, with the
+supplies as M6 pins. The south pins keep A0's order and spacing and sit about
+8.7 um further west, with the lane (``clk`` at x = 71.712 um against A0's
+81.168 um); the ring pins keep A0's heights (19.056 to 25.008 um). The top's
+ports are A0's.
+
+``make -f eco/c0_top.mk c0-handoff`` writes C0's hand-off views as ``make
+handoff`` does for A0 (GDS, LEF, Liberty per corner, netlist, SPEF per corner
+and the SDC of each mode), into ``build/c0/flow/handoff``.
+``make -f eco/c0_top.mk c0-signoff`` rebuilds C0 from an empty build folder,
+runs the release runs of both levels, the hand-off and the own checks, and
+compares the files that A0's and B1's builds read with release 1.1.
+

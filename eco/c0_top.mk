@@ -16,6 +16,13 @@ C0_TOP_LATE := 4_cts 5_1_grt 5_2_route 5_3_eco 6_final
 $(patsubst %,$(HASHES)/top/%.sha,1_synth $(C0_TOP_STAGES) $(C0_TOP_LATE)): flow/pimc_top/config.mk
 $(patsubst %,$(HASHES)/top/%.sha,$(C0_TOP_LATE)): flow/pimc_top_c0/finish.mk
 
+# C0's post-route stage runs its own script, which sets the setup repair's margin and then runs
+# A0's stage. This recipe replaces the Makefile's, so make warns that it overrides it.
+$(RESULTS_top)/5_3_eco.odb: $(HASHES)/top/5_3_eco.sha
+	$(call STAGE,top) SCRIPT=flow/pimc_top_c0/eco_repair.tcl STAGE=5_3_eco
+
+$(HASHES)/top/5_3_eco.sha: flow/pimc_top_c0/eco_repair.tcl
+
 else
 
 SIGNOFF := signoff run -j $(NUM_CORES)
@@ -105,6 +112,12 @@ c0-spare-report:
 
 c0-ir-share:
 	$(TARGETS) ir_share $(addprefix --report ,$(C0_REPORTS))
+
+# The flop check and its bad input on the flow's synthesized lane
+.PHONY: c0-flops-check c0-flops-check-bad
+c0-flops-check c0-flops-check-bad:
+	mkdir -p build/c0/synth_flow
+	$(MAKE) -f eco/c0.mk $@ C0_SYNTH_NAME=flow C0_FLOPS_NETLIST=$(C0_LANE_RESULTS)/1_synth.v
 
 # A0 and B1 unchanged since release 1.1: the files that their builds and sign-off runs read,
 # against the manifest that eco/c0_unchanged.py wrote from release 1.1's commit. The bad input is

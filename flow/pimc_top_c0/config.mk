@@ -17,3 +17,12 @@ include $(PROJECT_ROOT)/flow/pimc_top/config.mk
 # of 4 modulo 8. The power grid trims the halo by half a row on that assumption.
 export DIE_WIDTH = 671.436
 export DIE_HEIGHT = 168.750
+
+# Channels between lanes
+# The spare lattice covers every 30 um tile of rows, anchored at the core origin. With A0's
+# LANE_CHANNEL of 10 (10.152 um on this outline) the channel between u_lane1 and u_lane2 crossed
+# the tile boundary at 360 um with 1.44 um of free rows (beyond the 2.16 um halos) in tile 11,
+# too narrow for a spare set, so four tiles held no spare flop (spare_report). A setting of 9
+# gives channels of 9.288 um, each of whose 4.97 um of free rows lies inside one tile, and leaves
+# 14.296 um between the TX SRAM row and u_lane0.
+export LANE_CHANNEL = 9
