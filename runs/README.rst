@@ -73,6 +73,14 @@ C0 lane, energy pair sums       placement    -1.2            -0.0012    -17.7   
 C0 lane, energy pair sums       final        +39.0           0          +5.6        0         0    8,045      ``c0_lane.rst``
 C0 lane, straps moved           placement    +8.7            0          -17.8                      7,857      ``c0_lane.rst``
 C0 top, first lane views        placement    +7.8            0          -29.7                      65,174     ``c0_top_trial.rst``
+C0 lane, straps moved           clock tree   +4.1            0          +9.8                       8,140      ``c0_lane.rst``
+C0 lane, straps moved           global rt    +2.9            0          +9.8        0              8,154      ``c0_lane.rst``
+C0 lane, straps moved           final        +39.6           0          +3.8        0         0    8,154      ``c0_lane.rst``
+C0 top, signed-off lane         placement    +42.9           0          -30.1                      65,172     ``c0_top.rst``
+C0 top, signed-off lane         clock tree   -2.8            -0.0028    +5.9                       65,417     ``c0_top.rst``
+C0 top, signed-off lane         global rt    +6.1            0          +8.2        0              65,438     ``c0_top.rst``
+C0 top, signed-off lane         final        -4.9                       +5.1        0         0               ``c0_top.rst``
+C0 top, 15 ps setup margin      final        +2.1            0          +5.0        0         0               ``c0_top.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.
@@ -109,8 +117,10 @@ mutants, 7:29 for the placement and 1:38 for the early run.
 stage that keeps every A0 landing, after which all 73 changed nets only gain VIA12 cuts and the
 except names them.
 
-``c0_lane.rst`` takes the C0 lane to its first routed layout and sign-off run, and moves its power
-straps for the static drop. ``c0_top_trial.rst`` derives the C0 top's outline and places it once.
+``c0_lane.rst`` takes the C0 lane to its first routed layout and sign-off run, moves its power
+straps for the static drop, and signs the lane off on them (SIGNOFF PASS, recorded).
+``c0_top.rst`` takes the C0 top to GDS on that lane: the setup misses at its RX inputs, the
+post-route margin, the spare tiles of its channels and flat timing. ``c0_top_trial.rst`` derives the C0 top's outline and places it once.
 ``c0_mutant_proofs.rst`` proves that the four surviving C0 mutants change no lane output.
 
 ``c0_trial.rst`` is the first C0 lane, synthesized with C0's settings and placed in its own

@@ -76,3 +76,87 @@ Attempts
    up, 105 to another Vt), without new buffers.
 
 The second attempt is the one in the flow.
+
+Second pass: the post-route stage with the margin
+-------------------------------------------------
+
+``nice make -f eco/c0_top.mk c0-top-final NUM_CORES=10`` reran the
+post-route stage alone (its script had changed) from the same routed
+database::
+
+    eco_repair: before: setup -11.5 ps, hold -3.6 ps, 0 slew and 0 capacitance violators
+    c0_eco: setup repair with a margin of 15 ps
+    eco_repair: 433 nets touched
+    eco_repair: after: setup 2.1 ps, hold 5.0 ps, 0 slew and 0 capacitance violators
+
+Its detailed route (31 minutes on 10 threads) again held 3 rect-only
+violations on ``clknet_clktrunk_registers001`` until its last iteration, which
+cleared them. The route took 13 ps of the repair's 15: the worst path is again
+an RX input, ``rx_in_data[86]`` at +3.1 ps in the final stage's report.
+
+``nice signoff run -j 10 signoff/pimc_top_c0.toml --record --out
+build/signoff/pimc_top_c0`` on this layout gave **SIGNOFF PASS pimc_top_c0:
+29 passed** (not applicable: frozen, antenna, rebuilt, faults and record,
+whose 14 figures it wrote). Its figures: setup +2.045 ps at SS, hold
++5.009 ps, 169.02 mW at TT, 13,172 endpoints timed, the ``die_area_um2``
+goal of 113,305 um2 met. ``levels`` read the C0 lane's sign-off report, and
+``ir`` gave 1.607% on VDD and 1.604% on VSS (limit 2%).
+
+``make -f eco/c0_top.mk c0-ir-share`` passed: 2.424% on VDD and 2.421% on
+VSS over both levels (at most 3%). ``make -f eco/c0_top.mk c0-flat-timing``
+failed::
+
+    mode   corner  setup ps      own  hold ps      own    TNS ps
+    func   slow       -17.0      2.0     16.4     21.3    -190.1
+    func   fast       123.1    141.7      3.7      5.0       0.0
+    shift  slow       954.9    954.9     29.3     21.3       0.0
+    shift  fast       984.3    984.3      3.7      5.0       0.0
+    flat_timing: func slow: setup slack -17.0 ps
+    FAIL flat_timing
+
+The failing paths are the RX inputs again (``rx_in_data[86]`` -17.0 ps,
+``[76]`` -10.3 ps, ``[52]`` -9.5 ps), 19 ps worse flat than in the top's own
+run; on A0's top the same reading was 15 ps worse (+4.9 against +20.0 ps).
+Hold flat is +3.7 ps at FF, inside a lane, where the lane alone has +3.8 ps.
+
+Own checks on this layout: ``c0-scan-top`` PASS (1,564 shift cycles at 5 ns,
+0 problems), ``c0-channel-width`` PASS (10.152 um, 11.704 um from the TX SRAM
+row to ``u_lane0``, reported), ``c0-slvt-share`` PASS (top 207 of 16,949
+cells, 1.22%; lane as in its record), ``c0-rails`` PASS, and
+``c0-spare-report`` **FAIL**:
+
+    fail  pimc_top C0: tile 11,2 (43 um2 of rows) lacks AND2x2 AOI21x1 BUFx2 INVx1 NAND2x1 NOR2x1 OAI21x1 OR2x2 OR4x1 SDFHx1 XOR2x1
+
+Spare tiles
+-----------
+
+The placement stage had said so (``spares: tile 11,2 has no room for a
+set``, and the same for 11,3 to 11,5). Tiles are 30 um from the core origin,
+and the channel between ``u_lane1`` and ``u_lane2`` (core x 356.4 to 366.6 um)
+crossed the boundary at 360 um. Beyond the lanes' 2.16 um halos that left
+1.44 um of free rows in tile 11, where the spare placer's narrowest set
+(1.8 um) does not fit, while the check counts 43 um2 of rows there, over its
+10 um2 exemption. A0's channels happened to fall inside tiles.
+
+The channels follow ``LANE_CHANNEL`` from ``u_lane3``, which is flush with the
+east core edge. For each setting we computed the free strip of each channel
+per tile. A trial with 10.2 (channels of 10.584 um) placed a set in tile 11,
+but the set's second column, which holds the flop, fell into tile 12, and the
+check failed tile 11 for the flop. With 9 the channels are 9.288 um and each
+channel's 4.97 um of free rows lies inside one tile (6, 12 and 17); the TX
+SRAM row is then 14.296 um from ``u_lane0``. The floorplan, power, scan,
+global placement and spare stages of that setting, run in a scratch folder,
+put 106 sets (1,166 spares, 5.63%) and the check passed every one of its 65
+tiles (``ungated leaf`` cannot be judged before the tree).
+
+Third pass
+----------
+
+Both misses of the second pass call for the top's settings, not the lane's:
+``LANE_CHANNEL`` 9 for the spare tiles (above), and the post-route setup
+repair aimed at +40 ps instead of +15 (the route's loss of 13 ps, the flat
+reading's 19 ps, and 8 ps besides). A probe of that repair on the second
+pass's routed database (``repair_timing -setup -setup_margin 40`` with the
+stage's budgets) reached +40.0 ps by resizing 1,813 cells (933 up, 880 to
+SLVT), with no new buffers; the top had 207 SLVT cells of 16,949 before.
+

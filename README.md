@@ -57,27 +57,44 @@ cancellers: A0's function and ports with B1's two changes in its RTL, fewer
 cells and less area (specification, section C0 revision; design-review rows
 DR-16 to DR-22). It has its own RTL (`rtl/c0`, the units it changes), design
 files, flow settings (`flow/pimc_lane_c0`, `flow/pimc_top_c0`), sign-off
-configurations with the C0 goals, and make targets (`eco/c0.mk`,
-`eco/c0_flow.mk`, `eco/c0_top.mk`). It is **not signed off**.
+configurations with the C0 goals and outlines, and make targets (`eco/c0.mk`,
+`eco/c0_flow.mk`, `eco/c0_top.mk`). The RTL is frozen at commit a944e1b, with
+the outlines as `die_area_um2` goals. **The C0 lane is signed off
+(SIGNOFF PASS); the C0 top is not released**: a layout of it gave SIGNOFF
+PASS, but two own checks failed on it, and the top that fixes them is
+recorded in runs/c0_top.rst. There is no release 2.0 yet.
 
-| figure | A0 (release) | C0 goal | C0 now | run |
+| figure | A0 (release) | C0 goal | C0 | run |
 |---|---|---|---|---|
-| lane synthesized cells | 70,549 | at most 56,000 | 54,467 | first routed C0 lane, sign-off size (commit 3af63c7, runs/c0_lane.rst) |
-| lane cell area | 9,695 um2 | at most 8,530 um2 | 7,639 um2 | same run |
-| lane power at the workload | 40.37 mW | at most 40.37 mW | 35.9 mW | same run, sign-off power |
-| lane setup / hold | +21.1 / +8.2 ps | 0 | +39.0 / +5.6 ps | same run |
-| lane outline | 165.186 x 118.800 um | from C0's cells | 146.232 x 105.030 um | flow/pimc_lane_c0/config.mk |
-| top outline | 747.252 x 186.840 um | about 4:1 | 671.436 x 168.750 um | runs/c0_top_trial.rst |
+| lane synthesized cells | 70,549 | at most 56,000 | 54,467 | C0 lane sign-off, `size` (runs/c0_lane.rst, third run) |
+| lane cell area | 9,695 um2 | at most 8,530 um2 | 7,747.8 um2 | same run |
+| lane power at the workload | 40.37 mW | at most 40.37 mW | 35.68 mW | same run, sign-off `power` |
+| lane setup / hold | +21.1 / +8.2 ps | 0 | +39.6 / +3.8 ps | same run |
+| lane static drop | 0.817% | 1% | 0.817% | same run |
+| lane outline | 165.186 x 118.800 um | from C0's cells | 146.232 x 105.030 um (15,359 um2) | `die_area_um2` goal, same run |
+| lane utilization | 53.18% final | 53% | 53.01% placed, 55.02% final | `c0-utilization-placed`, `c0-utilization` (listed miss) |
+| top outline | 747.252 x 186.840 um | about 4:1 | 671.436 x 168.750 um (113,305 um2) | `die_area_um2` goal, runs/c0_top.rst |
+| top setup / hold | +20.0 / +6.3 ps | 0 | +2.0 / +5.0 ps | C0 top sign-off, second pass (runs/c0_top.rst) |
+| top power | 187.87 mW | | 169.02 mW | same run |
+| flat timing across the levels | +4.9 ps setup | 0 | -17.0 ps setup (RX inputs), +3.7 ps hold | `make -f eco/c0_top.mk c0-flat-timing` on that pass (fails) |
 
-That first routed lane failed sign-off on `ir` (1.216% at the top SRAM,
-limit 1%) and on `record` (no row yet), with the other 27 checks passed. Its
-power grid's straps have since moved (0.82% on the power stage, by our own
-solver), and the lane rebuilt on them had not finished routing when this was
-written. The C0 top has been placed once (+7.8 ps), on the first lane's views.
-CI runs the held bench on C0's RTL (`make c0-design`), the mutants of C0's
-changed units (`signoff/pimc_lane_c0_ci.toml`; the four survivors are proved
-to change no lane output, runs/c0_mutant_proofs.rst) and places the C0 lane
-for its early sign-off run.
+The lane figures come from `signoff run --record` on the lane routed at commit
+4786e9b's settings, with the frozen RTL; its own checks (scan shift of all four
+chains, four-state, rails, placed utilization) pass. The top's second pass
+passed every sign-off check (29), `c0-scan-top`, `c0-channel-width`,
+`c0-slvt-share`, `c0-rails` and `c0-ir-share` (2.424% over both levels), but
+failed `c0-spare-report` (four 30 um tiles in one channel without a spare set)
+and `c0-flat-timing` (-17.0 ps on the RX inputs). The fixes are in the C0
+top's settings: channels of 9.288 um between the lanes, and a post-route
+setup repair aimed at +40 ps (runs/c0_top.rst). CI runs the held bench on C0's
+RTL (`make c0-design`), the mutants of C0's changed units
+(`signoff/pimc_lane_c0_ci.toml`; the four survivors are proved to change no
+lane output, runs/c0_mutant_proofs.rst) and places the C0 lane for its early
+sign-off run. `make -f eco/c0_top.mk c0-signoff` is the release run of C0:
+it rebuilds C0 from an empty build folder, runs both levels' release runs,
+the hand-off and the own checks, and shows A0 and B1 unchanged since release
+1.1 (`c0-unchanged`: 162 files hashed as commit 1d76d30 holds them; it fails
+on a copy with one changed line).
 
 ## Targets and results
 
@@ -157,14 +174,25 @@ full-adder cells for speed.
 - Both surviving mutants are proved to change no output of the lane by our
   own proofs (runs/mutant_proofs.rst), which the sign-off cannot see within
   its minute.
-- C0 is not signed off at either level. Its first routed lane failed sign-off
-  on static drop (1.216%) and on the missing record row; the lane on moved
-  straps and the top's tree, route and sign-off have not finished
-  (runs/c0_lane.rst, runs/c0_top_trial.rst). Two of the four surviving C0
-  mutants (28 and 103) are proved to change no output only with `scan_en`
-  held at 0 (runs/c0_mutant_proofs.rst).
-- CI's steps add up to about 21 minutes on six cores, over the 20-minute aim;
-  the whole CI was measured only beside the release run (1,787 s).
+- C0's top is not released. Its second pass met sign-off with thin margins
+  (setup +2.0 ps, hold +5.0 ps) but failed two own checks: spare tiles in the
+  channel between `u_lane1` and `u_lane2`, and flat timing on the RX inputs
+  (-17.0 ps). The tree stage's hold repair put up to seven hold buffers on
+  each RX input (+85 ps of hold left at FF); taking them off in the
+  post-route stage was tried and failed on the router (runs/c0_top.rst), so
+  the stage sizes the path up instead. The C0 lane's hold margin is +3.8 ps
+  at FF (A0: +8.2 ps), and its final utilization 55.02% is 0.02 points over
+  the flow's tolerance that A0's own check applies to the final database
+  (listed in `signoff/pending`; 53.01% after placement, where the plan
+  measures it). Two of the four surviving C0 mutants (28 and 103) are proved
+  to change no output only with `scan_en` held at 0
+  (runs/c0_mutant_proofs.rst). The held bench starts each run from one state;
+  what stands in for C0's registers without reset is listed in
+  `signoff/pending`.
+- `eco/c0_signoff.sh` repeats the phase helper of `scripts/signoff_all.sh`,
+  which stays byte for byte release 1.1's so that `c0-unchanged` holds.
+- CI's last run at commit e0eb111 took 997 s; its steps timed alone add up to
+  about 21 minutes on six cores, just over the 20-minute aim.
 - The reset value of `LATTICE_CTRL` (`mu` 6) does not converge on a
   multi-carrier TX. Software must program it; the model run uses 0x149C.
 
@@ -186,8 +214,11 @@ revisions. Its steps run in five phases, side
 by side within a phase, each on a fixed thread count (scripts/signoff_all.sh),
 and each step's log goes to `build/signoff_steps/`; it took 3 h 8 min on this
 machine alone (runs/release_1_0.rst). C0 is built and judged by its own
-targets (`eco/c0.mk`, `eco/c0_flow.mk`, `eco/c0_top.mk`), not yet by `make
-signoff`.
+targets (`eco/c0.mk`, `eco/c0_flow.mk`, `eco/c0_top.mk`), not by `make
+signoff`: `make -f eco/c0_top.mk c0-signoff` rebuilds C0 from an empty build
+folder, runs the release runs of both C0 levels, its hand-off (`c0-handoff`)
+and own checks (`c0-own`), and compares A0's and B1's inputs with release 1.1
+(eco/c0_signoff.sh, logs in `build/c0/signoff_steps/`).
 
 The project's sign-off is the machine's `signoff` command; only its SIGNOFF
 PASS signs a level off. Where it cannot serve the design, the item stays open
