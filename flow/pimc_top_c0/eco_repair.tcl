@@ -7,25 +7,43 @@
 # repaired their setup to +0.4 ps on the wires it had, and after its detailed route they missed by
 # up to 4.9 ps at SS (sign-off: -5.1 ps, 7 endpoints). With the repair aimed at +15 ps, the
 # route then took 13 ps of it (sign-off +2.0 ps), and flat timing across the levels read those
-# inputs 19 ps worse than the top's own run (-17.0 ps; A0's top: 15 ps worse). So the setup
-# repair here aims at +40 ps: the route's loss, the flat reading's and 8 ps besides. It sizes up
-# the path's cells and swaps their Vt.
+# inputs 19 ps worse than the top's own run (-17.0 ps; A0's top: 15 ps worse). A later layout
+# met +9.1 ps after routing and so was not repaired at all; flat timing read it at +2.4 ps. So
+# here the stage repairs whenever setup is under +40 ps (the route's loss, the flat reading's
+# and 8 ps besides), and its setup repair aims at +40 ps. It sizes up the path's cells and swaps
+# their Vt.
 #
 # Taking the surplus hold buffers off was tried first and is not used: removed inside the stage's
 # incremental global route, the router stopped on the changed nets (GRT-0703, no segment at the
 # pin), and a full global route ahead of it dropped the extracted parasitics, after which the
 # repair saw -1064 ps and took 4,107 buffers off (that run was stopped).
+#
+# A0's script is read as text, its three setup bounds are replaced, and the result is run. Each
+# replaced line must stand exactly once, so a change to A0's script stops this stage instead of
+# running it unchanged.
 
 set ::c0_setup_margin 40
 
-rename ::repair_timing ::c0_stock_repair_timing
-proc ::repair_timing {args} {
-  set at [lsearch -exact $args -setup_margin]
-  if {"-setup" in $args && $at >= 0} {
-    lset args [expr {$at + 1}] $::c0_setup_margin
-    puts "c0_eco: setup repair with a margin of $::c0_setup_margin ps"
+set path $::env(PROJECT_ROOT)/flow/scripts/eco_repair.tcl
+set handle [open $path]
+set text [read $handle]
+close $handle
+foreach {old new} {
+  {if {$setup >= 0 && $hold >= 0 && $electrical == 0}}
+  {if {$setup >= $::c0_setup_margin && $hold >= 0 && $electrical == 0}}
+  {if {$setup < 0}}
+  {if {$setup < $::c0_setup_margin}}
+  {repair_timing -setup -setup_margin 0 }
+  {repair_timing -setup -setup_margin $::c0_setup_margin }
+} {
+  set count 0
+  for {set at [string first $old $text]} {$at >= 0} {set at [string first $old $text [expr {$at + 1}]]} {
+    incr count
   }
-  uplevel 1 [list ::c0_stock_repair_timing {*}$args]
+  if {$count != 1} {
+    error "c0_eco: '$old' stands $count times in $path, not once"
+  }
+  set text [string map [list $old $new] $text]
 }
-
-source $::env(PROJECT_ROOT)/flow/scripts/eco_repair.tcl
+puts "c0_eco: A0's post-route stage, repairing setup under $::c0_setup_margin ps and aiming at it"
+uplevel #0 $text
