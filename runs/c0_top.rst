@@ -160,3 +160,69 @@ pass's routed database (``repair_timing -setup -setup_margin 40`` with the
 stage's budgets) reached +40.0 ps by resizing 1,813 cells (933 up, 880 to
 SLVT), with no new buffers; the top had 207 SLVT cells of 16,949 before.
 
+The third pass ran in a second checkout at commit a636376 with that repair
+script (the state of commit bb191e2), on a copy of the signed-off lane's
+build folder, as ``nice make -f eco/c0_top.mk c0-lane-views c0-top-final
+NUM_CORES=8``. The checkout's newer file dates made make write the lane's GDS
+and views again from the same database; the lane's release run was repeated
+there (``make -f eco/c0_top.mk c0-lane-signoff``: SIGNOFF PASS pimc_lane_c0,
+29 passed, ``record`` within 2% of the committed row).
+
+==================  ============  ============  ===============================  =================
+stage               setup (ps)    hold (ps)     buffers added                    area, utilization
+==================  ============  ============  ===============================  =================
+placement           +6.2          -40.5         1,166 spares (5.63%)             65,172 um2, 58%
+clock tree          +8.1          +5.5          2,142 hold                       65,432 um2, 59%
+global route        -25.4         +10.0         50, 105 hold                     65,451 um2, 59%
+detailed route      0 violations                                                 (41 min, 8 threads)
+post-route stage    +9.1          +5.1          none: nothing to repair
+==================  ============  ============  ===============================  =================
+
+Global routing's misses are the ``u_rx_io/announce`` to ``u_cfg/release_count``
+paths (TNS -38.7 ps), which A0's top also showed and routing met. The spare
+lattice found room in every tile. Since the route met setup at +9.1 ps, A0's
+post-route stage copied it, and the 40 ps aim never applied. Flat timing
+across the levels (``scripts/flat_timing.py`` without the top's report)::
+
+    mode   corner  setup ps      own  hold ps      own    TNS ps
+    func   slow         2.4        -     16.4        -       0.0
+    func   fast       149.4        -      3.8        -       0.0
+    shift  slow       971.4        -     28.1        -       0.0
+    shift  fast       992.0        -      5.1        -       0.0
+    PASS flat_timing
+
+That passes, by 2.4 ps: the flat reading is 6.7 ps under the top's own here,
+against 19 ps on the second pass. So the post-route stage of C0 now repairs
+whenever setup is under +40 ps, not only when it misses (commit 096c125). Its
+script reads A0's stage as text and replaces the three setup bounds, each of
+which must stand exactly once; on a copy of A0's stage with one bound
+changed it stopped with ``c0_eco: 'if {$setup < 0}' stands 0 times``.
+
+Own checks on the third pass (``make -f eco/c0_top.mk`` in that checkout):
+``c0-scan-top`` PASS (2,925 flops on the top's chains, 106 unused spare flops
+off them, 1,564 shift cycles, 0 problems), ``c0-channel-width`` PASS (9.288
+um; 14.296 um from the TX SRAM row to ``u_lane0``, reported),
+``c0-slvt-share`` PASS (lane 342 of 58,558 cells, 0.58%; top 66 of 17,080,
+0.39%), ``c0-rails`` PASS, ``c0-spare-report`` PASS (65 tiles, 40 spare
+flops within 10 um of an ungated leaf). ``c0-handoff`` wrote both levels'
+views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, and a
+MANIFEST) into ``build/c0/flow/handoff``.
+
+``nice signoff run -j 10 signoff/pimc_top_c0.toml --record --out
+build/signoff/pimc_top_c0`` in that checkout gave **SIGNOFF PASS
+pimc_top_c0: 29 passed** (not applicable: frozen, antenna, rebuilt, faults
+and record, whose 14 figures it wrote; they replace the second pass's rows in
+``runs/signoff.csv``): setup +7.944 ps at SS, hold +5.114 ps, 169.07 mW at
+TT, cell area 2,415.2 um2 outside the lanes. ``c0-ir-share`` PASS (top 1.600%
+on VDD and 1.556% on VSS; 2.417% and 2.373% over both levels) and
+``c0-flat-timing`` PASS with the top's own figures beside the flat ones::
+
+    mode   corner  setup ps      own  hold ps      own    TNS ps
+    func   slow         2.4      7.9     16.4     28.1       0.0
+    func   fast       149.4    157.7      3.8      5.1       0.0
+    shift  slow       971.4    971.4     28.1     28.1       0.0
+    shift  fast       992.0    992.0      5.1      5.1       0.0
+    PASS flat_timing
+
+The layout picture ``runs/pimc_top_c0_final.png`` is this pass's.
+

@@ -59,10 +59,10 @@ DR-16 to DR-22). It has its own RTL (`rtl/c0`, the units it changes), design
 files, flow settings (`flow/pimc_lane_c0`, `flow/pimc_top_c0`), sign-off
 configurations with the C0 goals and outlines, and make targets (`eco/c0.mk`,
 `eco/c0_flow.mk`, `eco/c0_top.mk`). The RTL is frozen at commit a944e1b, with
-the outlines as `die_area_um2` goals. **The C0 lane is signed off
-(SIGNOFF PASS); the C0 top is not released**: a layout of it gave SIGNOFF
-PASS, but two own checks failed on it, and the top that fixes them is
-recorded in runs/c0_top.rst. There is no release 2.0 yet.
+the outlines as `die_area_um2` goals. **Both C0 levels have given SIGNOFF
+PASS on layouts built this way, but C0 is not released**: there is no release
+2.0 run yet, and the top's settings changed after its signed-off passes
+(records runs/c0_lane.rst and runs/c0_top.rst).
 
 | figure | A0 (release) | C0 goal | C0 | run |
 |---|---|---|---|---|
@@ -74,27 +74,35 @@ recorded in runs/c0_top.rst. There is no release 2.0 yet.
 | lane outline | 165.186 x 118.800 um | from C0's cells | 146.232 x 105.030 um (15,359 um2) | `die_area_um2` goal, same run |
 | lane utilization | 53.18% final | 53% | 53.01% placed, 55.02% final | `c0-utilization-placed`, `c0-utilization` (listed miss) |
 | top outline | 747.252 x 186.840 um | about 4:1 | 671.436 x 168.750 um (113,305 um2) | `die_area_um2` goal, runs/c0_top.rst |
-| top setup / hold | +20.0 / +6.3 ps | 0 | +2.0 / +5.0 ps | C0 top sign-off, second pass (runs/c0_top.rst) |
-| top power | 187.87 mW | | 169.02 mW | same run |
-| flat timing across the levels | +4.9 ps setup | 0 | -17.0 ps setup (RX inputs), +3.7 ps hold | `make -f eco/c0_top.mk c0-flat-timing` on that pass (fails) |
+| top setup / hold | +20.0 / +6.3 ps | 0 | +7.9 / +5.1 ps | C0 top sign-off, third pass (runs/c0_top.rst) |
+| top power | 187.87 mW | | 169.07 mW | same run |
+| flat timing across the levels | +4.9 ps setup, +6.3 ps hold | 0 | +2.4 ps setup, +3.8 ps hold | flat timing of the third pass |
+| lane channels | 10.206 um | at most 12 um | 9.288 um | `c0-channel-width`, third pass |
 
-The lane figures come from `signoff run --record` on the lane routed at commit
-4786e9b's settings, with the frozen RTL; its own checks (scan shift of all four
-chains, four-state, rails, placed utilization) pass. The top's second pass
-passed every sign-off check (29), `c0-scan-top`, `c0-channel-width`,
-`c0-slvt-share`, `c0-rails` and `c0-ir-share` (2.424% over both levels), but
-failed `c0-spare-report` (four 30 um tiles in one channel without a spare set)
-and `c0-flat-timing` (-17.0 ps on the RX inputs). The fixes are in the C0
-top's settings: channels of 9.288 um between the lanes, and a post-route
-setup repair aimed at +40 ps (runs/c0_top.rst). CI runs the held bench on C0's
-RTL (`make c0-design`), the mutants of C0's changed units
-(`signoff/pimc_lane_c0_ci.toml`; the four survivors are proved to change no
-lane output, runs/c0_mutant_proofs.rst) and places the C0 lane for its early
-sign-off run. `make -f eco/c0_top.mk c0-signoff` is the release run of C0:
-it rebuilds C0 from an empty build folder, runs both levels' release runs,
-the hand-off and the own checks, and shows A0 and B1 unchanged since release
-1.1 (`c0-unchanged`: 162 files hashed as commit 1d76d30 holds them; it fails
-on a copy with one changed line).
+The lane figures come from `signoff run --record` on the lane routed with the
+settings of commit 4786e9b and the frozen RTL; its own checks (scan shift of
+all four chains, four-state, rails, placed utilization) pass. The top went
+through three passes on that lane. The second gave SIGNOFF PASS (29 checks,
+setup +2.0 ps) but failed two own checks: four 30 um tiles in one channel
+without a spare set, and flat timing on the RX inputs (-17.0 ps). The third,
+with channels of 9.288 um and the post-route repair's margin, gave SIGNOFF
+PASS pimc_top_c0 (29 checks, recorded in `runs/signoff.csv`) and
+passes every own check run on it: scan shift, channel width, SLVT share
+(0.39% top, 0.58% lane), rails, the spare report (65 tiles), flat timing
+(+2.4 ps setup) and IR share (2.417% over both levels). Its route met +9.1 ps, so the repair did not run; the
+post-route stage now repairs whenever setup is under +40 ps, and a fourth
+pass with that rule was still routing at this writing. The hand-off views of
+both levels (`make -f eco/c0_top.mk c0-handoff`) were written from the third
+pass.
+
+CI runs the held bench on C0's RTL (`make c0-design`), the mutants of C0's
+changed units (`signoff/pimc_lane_c0_ci.toml`; the four survivors are proved
+to change no lane output, runs/c0_mutant_proofs.rst) and places the C0 lane
+for its early sign-off run. `make -f eco/c0_top.mk c0-signoff` is the release
+run of C0: it rebuilds C0 from an empty build folder, runs both levels'
+release runs, the hand-off and the own checks, and shows A0 and B1 unchanged
+since release 1.1 (`c0-unchanged`: 162 files hashed as commit 1d76d30 holds
+them; it fails on a copy with one changed line).
 
 ## Targets and results
 
@@ -174,25 +182,26 @@ full-adder cells for speed.
 - Both surviving mutants are proved to change no output of the lane by our
   own proofs (runs/mutant_proofs.rst), which the sign-off cannot see within
   its minute.
-- C0's top is not released. Its second pass met sign-off with thin margins
-  (setup +2.0 ps, hold +5.0 ps) but failed two own checks: spare tiles in the
-  channel between `u_lane1` and `u_lane2`, and flat timing on the RX inputs
-  (-17.0 ps). The tree stage's hold repair put up to seven hold buffers on
-  each RX input (+85 ps of hold left at FF); taking them off in the
-  post-route stage was tried and failed on the router (runs/c0_top.rst), so
-  the stage sizes the path up instead. The C0 lane's hold margin is +3.8 ps
-  at FF (A0: +8.2 ps), and its final utilization 55.02% is 0.02 points over
-  the flow's tolerance that A0's own check applies to the final database
-  (listed in `signoff/pending`; 53.01% after placement, where the plan
-  measures it). Two of the four surviving C0 mutants (28 and 103) are proved
-  to change no output only with `scan_en` held at 0
-  (runs/c0_mutant_proofs.rst). The held bench starts each run from one state;
-  what stands in for C0's registers without reset is listed in
-  `signoff/pending`.
+- C0 is not released: its release run (`c0-signoff`) has not been made, and
+  the top's post-route rule changed after its last signed-off pass. The
+  top's margins are thin: flat setup +2.4 ps on the RX inputs, flat hold
+  +3.8 ps inside a lane. The tree stage's hold repair puts up to seven hold
+  buffers on each RX input (+85 ps of hold left at FF); taking them off in
+  the post-route stage failed on the router (runs/c0_top.rst), so the stage
+  sizes the path up instead. The C0 lane's hold margin is +3.8 ps at FF (A0:
+  +8.2 ps), and its final utilization 55.02% is 0.02 points over the flow's
+  tolerance that A0's own check applies to the final database (listed in
+  `signoff/pending`; 53.01% after placement, where the plan measures it). Two
+  of the four surviving C0 mutants (28 and 103) are proved to change no
+  output only with `scan_en` held at 0 (runs/c0_mutant_proofs.rst). The held
+  bench starts each run from one state; what stands in for C0's registers
+  without reset is listed in `signoff/pending`.
 - `eco/c0_signoff.sh` repeats the phase helper of `scripts/signoff_all.sh`,
   which stays byte for byte release 1.1's so that `c0-unchanged` holds.
-- CI's last run at commit e0eb111 took 997 s; its steps timed alone add up to
-  about 21 minutes on six cores, just over the 20-minute aim.
+- CI took 20 min 4 s at commit a636376 from a clean clone, pinned to six
+  cores beside two layout runs (997 s in CI's own run at e0eb111); its steps
+  timed alone add up to about 21 minutes on six cores, just over the 20-minute
+  aim.
 - The reset value of `LATTICE_CTRL` (`mu` 6) does not converge on a
   multi-carrier TX. Software must program it; the model run uses 0x149C.
 
