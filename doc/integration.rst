@@ -202,15 +202,27 @@ figure                      A0 and B1                           C0
 ==========================  ==================================  ==================================
 lane die                    165.186 x 118.800 um                146.232 x 105.030 um
 top die                     747.252 x 186.840 um                671.436 x 168.750 um
-lanes in the top, x         54.432, 229.824, 405.216, 580.608   54.864, 211.248, 367.632, 524.016
+lanes in the top, x         54.432, 229.824, 405.216, 580.608   57.456, 212.976, 368.496, 524.016
 lanes in the top, y         66.960 to 185.760 um                62.640 to 167.670 um
-channels between lanes      10.206 um                           10.152 um
-TX SRAM row to ``u_lane0``  11.272 um                           11.704 um
+channels between lanes      10.206 um                           9.288 um
+TX SRAM row to ``u_lane0``  11.272 um                           14.296 um
 ==========================  ==================================  ==================================
 
 (Lane origins and channels from ``scripts/check_targets.py channel_width`` on
-each top's final database: A0's of release 1.1, C0's of the record *C0 top:
-first full pass*.)
+each top's final database: A0's of release 1.1, C0's of the third pass in
+the record *C0 top: first full pass, setup at the RX inputs, and sign-off*.)
+
+The insertion delay from ``clk`` to the mean of the port registers, from
+the sign-off runs of the signed-off C0 lane and of the C0 top's third pass
+(``clocks``, ``port_skew`` items):
+
+======  ============  ===========
+corner  lane latency  top latency
+======  ============  ===========
+SS      255 ps        442 ps
+TT      188 ps        336 ps
+FF      149 ps        274 ps
+======  ============  ===========
 
 The lane keeps A0's pin sides and layers: ``tx_*``, ``rx_*``, ``out_*``,
 ``scan_*``, ``clk`` and ``rst_n`` on M5 along the south edge, ``ring_in_*`` on

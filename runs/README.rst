@@ -81,6 +81,10 @@ C0 top, signed-off lane         clock tree   -2.8            -0.0028    +5.9    
 C0 top, signed-off lane         global rt    +6.1            0          +8.2        0              65,438     ``c0_top.rst``
 C0 top, signed-off lane         final        -4.9                       +5.1        0         0               ``c0_top.rst``
 C0 top, 15 ps setup margin      final        +2.1            0          +5.0        0         0               ``c0_top.rst``
+C0 top, channels 9.288 um       placement    +6.2            0          -40.5                      65,172     ``c0_top.rst``
+C0 top, channels 9.288 um       clock tree   +8.1            0          +5.5                       65,432     ``c0_top.rst``
+C0 top, channels 9.288 um       global rt    -25.4           -0.0387    +10.0       0              65,451     ``c0_top.rst``
+C0 top, channels 9.288 um       final        +9.1            0          +5.1        0         0               ``c0_top.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.
