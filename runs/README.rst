@@ -85,6 +85,7 @@ C0 top, channels 9.288 um       placement    +6.2            0          -40.5   
 C0 top, channels 9.288 um       clock tree   +8.1            0          +5.5                       65,432     ``c0_top.rst``
 C0 top, channels 9.288 um       global rt    -25.4           -0.0387    +10.0       0              65,451     ``c0_top.rst``
 C0 top, channels 9.288 um       final        +9.1            0          +5.1        0         0               ``c0_top.rst``
+C0 top, repair under 40 ps      final        +31.7           0          +4.6        0         0               ``c0_top.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.

@@ -226,3 +226,41 @@ on VDD and 1.556% on VSS; 2.417% and 2.373% over both levels) and
 
 The layout picture ``runs/pimc_top_c0_final.png`` is this pass's.
 
+Fourth pass
+-----------
+
+The fourth pass ran in a third checkout at commit 096c125 on a copy of the
+third pass's build folder, with every file's date renewed so that make
+reran only what the changed post-route script feeds (the post-route and
+final stages), as ``nice make -f eco/c0_top.mk c0-top-final NUM_CORES=6``::
+
+    c0_eco: A0's post-route stage, repairing setup under 40 ps and aiming at it
+    eco_repair: before: setup 9.1 ps, hold 5.1 ps, 0 slew and 0 capacitance violators
+    eco_repair: 403 nets touched
+    eco_repair: after: setup 31.7 ps, hold 4.6 ps, 0 slew and 0 capacitance violators
+
+The repair resized 366 cells (266 up, 100 to another Vt) to +40.0 ps, and the
+detailed route (0 violations; the same 3 rect-only markers on
+``clknet_clktrunk_registers001`` until its last iterations) left +31.7 ps.
+Flat timing across the levels::
+
+    mode   corner  setup ps      own  hold ps      own    TNS ps
+    func   slow        24.7        -     16.4        -       0.0
+    func   fast       158.4        -      3.8        -       0.0
+    shift  slow       971.4        -     28.0        -       0.0
+    shift  fast       992.0        -      4.6        -       0.0
+    PASS flat_timing
+
+A sign-off run without ``drc`` (``--only`` every other check but goals and
+record, out of time for the top's ``drc`` in this session) gave SIGNOFF
+PARTIAL, 27 passed, none failed: setup +30.5 ps at SS (``rx_in_data[125]``),
+hold +4.6 ps at FF, ``ir`` 1.600%, ``levels`` 1 of 1, 169.07 mW, gate-level
+runs 24 of 24, mutants 2 of 2. ``c0-scan-top``, ``c0-channel-width``,
+``c0-slvt-share`` (1.17% of the top's cells) and ``c0-spare-report`` pass.
+A run ``--only slack,size --record`` renewed the top's slack rows in
+``runs/signoff.csv`` (setup 0.030473 ns, hold 0.004619 ns); the other rows are
+the third pass's, within 2% of this one (cell area 2,425.4 against
+2,415.2 um2, power 169.07 mW in both). The fourth pass is the layout that the
+committed settings build; its whole sign-off run with ``drc`` has not been
+made.
+

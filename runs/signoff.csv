@@ -72,11 +72,11 @@ pimc_top_c0,core_area_um2,111495
 pimc_top_c0,die_area_um2,113305
 pimc_top_c0,excepted_endpoints,4
 pimc_top_c0,exceptions,6
-pimc_top_c0,hold_slack_ns,0.005114
+pimc_top_c0,hold_slack_ns,0.004619
 pimc_top_c0,max_delays_ns,1.017
 pimc_top_c0,period_ns,1.017
 pimc_top_c0,power_mw,169.066
-pimc_top_c0,setup_slack_ns,0.007944
+pimc_top_c0,setup_slack_ns,0.030473
 pimc_top_c0,synth_cells,12733
 pimc_top_c0,timed_endpoints,13172
 pimc_top_c0,wire_length_um,216760

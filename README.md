@@ -74,9 +74,9 @@ PASS on layouts built this way, but C0 is not released**: there is no release
 | lane outline | 165.186 x 118.800 um | from C0's cells | 146.232 x 105.030 um (15,359 um2) | `die_area_um2` goal, same run |
 | lane utilization | 53.18% final | 53% | 53.01% placed, 55.02% final | `c0-utilization-placed`, `c0-utilization` (listed miss) |
 | top outline | 747.252 x 186.840 um | about 4:1 | 671.436 x 168.750 um (113,305 um2) | `die_area_um2` goal, runs/c0_top.rst |
-| top setup / hold | +20.0 / +6.3 ps | 0 | +7.9 / +5.1 ps | C0 top sign-off, third pass (runs/c0_top.rst) |
+| top setup / hold | +20.0 / +6.3 ps | 0 | +7.9 / +5.1 ps (third pass); +30.5 / +4.6 ps (fourth, without `drc`) | C0 top sign-off (runs/c0_top.rst) |
 | top power | 187.87 mW | | 169.07 mW | same run |
-| flat timing across the levels | +4.9 ps setup, +6.3 ps hold | 0 | +2.4 ps setup, +3.8 ps hold | flat timing of the third pass |
+| flat timing across the levels | +4.9 ps setup, +6.3 ps hold | 0 | +2.4 / +3.8 ps (third pass); +24.7 / +3.8 ps (fourth) | `scripts/flat_timing.py` on each pass |
 | lane channels | 10.206 um | at most 12 um | 9.288 um | `c0-channel-width`, third pass |
 
 The lane figures come from `signoff run --record` on the lane routed with the
@@ -90,8 +90,11 @@ PASS pimc_top_c0 (29 checks, recorded in `runs/signoff.csv`) and
 passes every own check run on it: scan shift, channel width, SLVT share
 (0.39% top, 0.58% lane), rails, the spare report (65 tiles), flat timing
 (+2.4 ps setup) and IR share (2.417% over both levels). Its route met +9.1 ps, so the repair did not run; the
-post-route stage now repairs whenever setup is under +40 ps, and a fourth
-pass with that rule was still routing at this writing. The hand-off views of
+post-route stage now repairs whenever setup is under +40 ps. The fourth pass,
+which the committed settings build, reached +31.7 ps after routing; its
+sign-off run without `drc` passed all 27 checks it ran (setup +30.5 ps, hold
++4.6 ps), and flat timing gave +24.7 ps. Its whole run with `drc` is left
+for the release run. The hand-off views of
 both levels (`make -f eco/c0_top.mk c0-handoff`) were written from the third
 pass.
 
@@ -184,18 +187,19 @@ full-adder cells for speed.
   its minute.
 - C0 is not released: its release run (`c0-signoff`) has not been made, and
   the top's post-route rule changed after its last signed-off pass. The
-  top's margins are thin: flat setup +2.4 ps on the RX inputs, flat hold
-  +3.8 ps inside a lane. The tree stage's hold repair puts up to seven hold
-  buffers on each RX input (+85 ps of hold left at FF); taking them off in
-  the post-route stage failed on the router (runs/c0_top.rst), so the stage
-  sizes the path up instead. The C0 lane's hold margin is +3.8 ps at FF (A0:
-  +8.2 ps), and its final utilization 55.02% is 0.02 points over the flow's
-  tolerance that A0's own check applies to the final database (listed in
-  `signoff/pending`; 53.01% after placement, where the plan measures it). Two
-  of the four surviving C0 mutants (28 and 103) are proved to change no
-  output only with `scan_en` held at 0 (runs/c0_mutant_proofs.rst). The held
-  bench starts each run from one state; what stands in for C0's registers
-  without reset is listed in `signoff/pending`.
+  top's hold margins are thin: +4.6 ps at the top and +3.8 ps flat inside a
+  lane; the fourth pass's setup is +30.5 ps (+24.7 ps flat). The tree
+  stage's hold repair puts up to seven hold buffers on each RX input (+85 ps
+  of hold left at FF); taking them off in the post-route stage failed on the
+  router (runs/c0_top.rst), so the stage sizes the path up instead. The C0
+  lane's hold margin is +3.8 ps at FF (A0: +8.2 ps), and its final
+  utilization 55.02% is 0.02 points over the flow's tolerance that A0's own
+  check applies to the final database (listed in `signoff/pending`; 53.01%
+  after placement, where the plan measures it). Two of the four surviving C0
+  mutants (28 and 103) are proved to change no output only with `scan_en`
+  held at 0 (runs/c0_mutant_proofs.rst). The held bench starts each run from
+  one state; what stands in for C0's registers without reset is listed in
+  `signoff/pending`.
 - `eco/c0_signoff.sh` repeats the phase helper of `scripts/signoff_all.sh`,
   which stays byte for byte release 1.1's so that `c0-unchanged` holds.
 - CI took 20 min 4 s at commit a636376 from a clean clone, pinned to six
