@@ -209,19 +209,20 @@ TX SRAM row to ``u_lane0``  11.272 um                           14.296 um
 ==========================  ==================================  ==================================
 
 (Lane origins and channels from ``scripts/check_targets.py channel_width`` on
-each top's final database: A0's of release 1.1, C0's of the third pass in
-the record *C0 top: first full pass, setup at the RX inputs, and sign-off*.)
+each top's final database: A0's of release 1.1, C0's of release 2.0. The
+C0 top's floorplan is that of its third and fourth passes in the record *C0
+top: first full pass, setup at the RX inputs, and sign-off*.)
 
 The insertion delay from ``clk`` to the mean of the port registers, from
-the sign-off runs of the signed-off C0 lane and of the C0 top's third pass
-(``clocks``, ``port_skew`` items):
+the release 2.0 sign-off runs of the C0 lane and top (``clocks``,
+``port_skew`` items; the C0 top's third pass read within 1 ps of these):
 
 ======  ============  ===========
 corner  lane latency  top latency
 ======  ============  ===========
 SS      255 ps        442 ps
 TT      188 ps        336 ps
-FF      149 ps        274 ps
+FF      149 ps        275 ps
 ======  ============  ===========
 
 The lane keeps A0's pin sides and layers: ``tx_*``, ``rx_*``, ``out_*``,

@@ -86,6 +86,8 @@ C0 top, channels 9.288 um       clock tree   +8.1            0          +5.5    
 C0 top, channels 9.288 um       global rt    -25.4           -0.0387    +10.0       0              65,451     ``c0_top.rst``
 C0 top, channels 9.288 um       final        +9.1            0          +5.1        0         0               ``c0_top.rst``
 C0 top, repair under 40 ps      final        +31.7           0          +4.6        0         0               ``c0_top.rst``
+C0 lane, release 2.0            final        +39.6           0          +3.8        0         0    8,154      ``release_2_0.rst``
+C0 top, release 2.0             final        +31.7           0          +4.6        0         0               ``release_2_0.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.
@@ -127,6 +129,11 @@ straps for the static drop, and signs the lane off on them (SIGNOFF PASS, record
 ``c0_top.rst`` takes the C0 top to GDS on that lane: the setup misses at its RX inputs, the
 post-route margin, the spare tiles of its channels and flat timing. ``c0_top_trial.rst`` derives the C0 top's outline and places it once.
 ``c0_mutant_proofs.rst`` proves that the four surviving C0 mutants change no lane output.
+
+``release_2_0.rst`` is the run of ``make -f eco/c0_top.mk c0-signoff`` in one piece from a clean
+checkout (2 h 42 min, 26 of 27 steps; the failed one is the listed final utilization) that
+rebuilds C0 and signs off both C0 levels with ``--release``. ``pimc_lane_c0_final.png`` and
+``pimc_top_c0_final.png`` are drawn from its databases by ``flow/scripts/picture.py``.
 
 ``c0_trial.rst`` is the first C0 lane, synthesized with C0's settings and placed in its own
 outline.

@@ -224,7 +224,7 @@ on VDD and 1.556% on VSS; 2.417% and 2.373% over both levels) and
     shift  fast       992.0    992.0      5.1      5.1       0.0
     PASS flat_timing
 
-The layout picture ``runs/pimc_top_c0_final.png`` is this pass's.
+The layout picture ``runs/pimc_top_c0_final.png`` was this pass's until the release 2.0 run.
 
 Fourth pass
 -----------
@@ -261,6 +261,13 @@ A run ``--only slack,size --record`` renewed the top's slack rows in
 ``runs/signoff.csv`` (setup 0.030473 ns, hold 0.004619 ns); the other rows are
 the third pass's, within 2% of this one (cell area 2,425.4 against
 2,415.2 um2, power 169.07 mW in both). The fourth pass is the layout that the
-committed settings build; its whole sign-off run with ``drc`` has not been
-made.
+committed settings build.
+
+The release 2.0 run (``release_2_0.rst``) rebuilt this top from an empty
+build folder, byte for byte the same DEF, and its whole sign-off run with
+``--release``, ``drc`` included, gave SIGNOFF PASS pimc_top_c0, 30 passed,
+with the figures above; its ``--record`` of area, wire length and power then
+renewed the remaining rows. The layout picture
+``runs/pimc_top_c0_final.png`` is now drawn from that run's top, and so
+this pass's.
 

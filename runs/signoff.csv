@@ -67,7 +67,7 @@ pimc_top_b1,synth_cells,12733
 pimc_top_b1,timed_endpoints,13172
 pimc_top_b1,wire_length_um,235721
 pimc_top_c0,bench_cycles_per_sample,16
-pimc_top_c0,cell_area_um2,2415.19
+pimc_top_c0,cell_area_um2,2425.41
 pimc_top_c0,core_area_um2,111495
 pimc_top_c0,die_area_um2,113305
 pimc_top_c0,excepted_endpoints,4
@@ -75,8 +75,8 @@ pimc_top_c0,exceptions,6
 pimc_top_c0,hold_slack_ns,0.004619
 pimc_top_c0,max_delays_ns,1.017
 pimc_top_c0,period_ns,1.017
-pimc_top_c0,power_mw,169.066
+pimc_top_c0,power_mw,169.073
 pimc_top_c0,setup_slack_ns,0.030473
 pimc_top_c0,synth_cells,12733
 pimc_top_c0,timed_endpoints,13172
-pimc_top_c0,wire_length_um,216760
+pimc_top_c0,wire_length_um,216988

@@ -10,6 +10,17 @@ the register ring and four copies of one hardened lane, `pimc_lane`.
 
 ![The routed top level: four lanes (teal) on the north edge, the TX SRAMs (blue) in the north-west corner, the strip of the top's own logic below, spares (red) and pins (green)](runs/pimc_top_final.png)
 
+Release 2.0 adds revision C0, **signed off at both levels with the release
+bars** by `make -f eco/c0_top.mk c0-signoff`, run in one piece in a fresh
+clone with an empty build folder (commit 9f63808, 2 h 42 min on this machine
+alone; runs/release_2_0.rst): SIGNOFF PASS with `--release` for
+`pimc_lane_c0` (29 checks) and `pimc_top_c0` (30 checks). One own check of
+C0 fails and is listed in `signoff/pending`: the final lane's utilization,
+55.02% against the flow's 53 +/- 2 (53.01% after placement, where the plan
+measures it). In the same run, the 162 files that A0's and B1's builds and
+sign-off runs read were equal to release 1.1's, so A0 and B1 stand as
+released there.
+
 Release 1.1 holds two revisions, and **both are signed off at both levels**
 with the release bars. `make signoff`, run in one piece in a fresh clone with
 an empty build folder (commit 1d76d30, 5 h 36 min on a machine shared with
@@ -33,17 +44,22 @@ was the reason). The outlines are fixed in the flow settings and derived in the
 specification, section Floorplan and outlines: the lane is 165.186 x 118.800
 um, the top 747.252 x 186.840 um.
 
-## Release 1.1
+## Releases 2.0 and 1.1
 
 | revision | level | verdict | run |
 |---|---|---|---|
+| C0 | `pimc_lane_c0` | SIGNOFF PASS with `--release`, 29 checks | `make -f eco/c0_top.mk c0-signoff`, step `c0-lane-signoff` (release 2.0) |
+| C0 | `pimc_top_c0` | SIGNOFF PASS with `--release`, 30 checks | `make -f eco/c0_top.mk c0-signoff`, step `c0-top-signoff` (release 2.0) |
 | A0 | `pimc_lane` | SIGNOFF PASS with `--release`, 29 checks | `make signoff`, step `lane-signoff` |
 | A0 | `pimc_top` | SIGNOFF PASS with `--release`, 30 checks | `make signoff`, step `top-signoff` |
 | B1 | `pimc_lane` | SIGNOFF PASS with `--release`, 30 checks | `make signoff`, step `b1-lane-signoff` |
 | B1 | `pimc_top` | SIGNOFF PASS with `--release`, 31 checks | `make signoff`, step `b1-top-signoff` |
 
-All from one `make signoff` at commit 1d76d30 (runs/release_1_1.rst).
-`signoff/pending` lists no open item. Closed in both revisions besides the
+C0's rows come from one `c0-signoff` at commit 9f63808
+(runs/release_2_0.rst); the A0 and B1 rows from one `make signoff` at commit
+1d76d30 (runs/release_1_1.rst), whose inputs `c0-unchanged` found unchanged
+in the release 2.0 run. `signoff/pending` lists no open item of A0 or B1, and
+two of C0's own (below). Closed in both revisions besides the
 sign-off: the own checks (flat timing, IR share, scan shift of every chain,
 four-state, SLVT share, utilization, channel width, rails), the B1 bench, the
 mutants of B1's changed code (`make b1-mutants`), the layer XOR and the cut
@@ -59,44 +75,43 @@ DR-16 to DR-22). It has its own RTL (`rtl/c0`, the units it changes), design
 files, flow settings (`flow/pimc_lane_c0`, `flow/pimc_top_c0`), sign-off
 configurations with the C0 goals and outlines, and make targets (`eco/c0.mk`,
 `eco/c0_flow.mk`, `eco/c0_top.mk`). The RTL is frozen at commit a944e1b, with
-the outlines as `die_area_um2` goals. **Both C0 levels have given SIGNOFF
-PASS on layouts built this way, but C0 is not released**: there is no release
-2.0 run yet, and the top's settings changed after its signed-off passes
-(records runs/c0_lane.rst and runs/c0_top.rst).
+the outlines as `die_area_um2` goals. **C0 is released in release 2.0**:
+both levels give SIGNOFF PASS with `--release` on layouts rebuilt from an
+empty build folder (runs/release_2_0.rst). The rebuilt lane's DEF is byte
+for byte that of the lane in runs/c0_lane.rst (third run), and the rebuilt
+top's that of the fourth pass in runs/c0_top.rst.
 
-| figure | A0 (release) | C0 goal | C0 | run |
+| figure | A0 (release) | C0 goal | C0 (release 2.0) | run |
 |---|---|---|---|---|
-| lane synthesized cells | 70,549 | at most 56,000 | 54,467 | C0 lane sign-off, `size` (runs/c0_lane.rst, third run) |
-| lane cell area | 9,695 um2 | at most 8,530 um2 | 7,747.8 um2 | same run |
-| lane power at the workload | 40.37 mW | at most 40.37 mW | 35.68 mW | same run, sign-off `power` |
-| lane setup / hold | +21.1 / +8.2 ps | 0 | +39.6 / +3.8 ps | same run |
-| lane static drop | 0.817% | 1% | 0.817% | same run |
-| lane outline | 165.186 x 118.800 um | from C0's cells | 146.232 x 105.030 um (15,359 um2) | `die_area_um2` goal, same run |
-| lane utilization | 53.18% final | 53% | 53.01% placed, 55.02% final | `c0-utilization-placed`, `c0-utilization` (listed miss) |
-| top outline | 747.252 x 186.840 um | about 4:1 | 671.436 x 168.750 um (113,305 um2) | `die_area_um2` goal, runs/c0_top.rst |
-| top setup / hold | +20.0 / +6.3 ps | 0 | +7.9 / +5.1 ps (third pass); +30.5 / +4.6 ps (fourth, without `drc`) | C0 top sign-off (runs/c0_top.rst) |
-| top power | 187.87 mW | | 169.07 mW | same run |
-| flat timing across the levels | +4.9 ps setup, +6.3 ps hold | 0 | +2.4 / +3.8 ps (third pass); +24.7 / +3.8 ps (fourth) | `scripts/flat_timing.py` on each pass |
-| lane channels | 10.206 um | at most 12 um | 9.288 um | `c0-channel-width`, third pass |
+| lane synthesized cells | 70,549 | at most 56,000 | 54,467 | `c0-signoff` at 9f63808, step `c0-lane-signoff`, check `size` |
+| lane cell area | 9,695 um2 | at most 8,530 um2 | 7,747.8 um2 | same step |
+| lane power at the workload | 40.37 mW | at most 40.37 mW | 35.68 mW | same step, check `power` |
+| lane setup / hold | +21.1 / +8.2 ps | 0 | +39.6 / +3.8 ps | same step |
+| lane static drop | 0.817% | 1% | 0.817% | same step |
+| lane outline | 165.186 x 118.800 um | from C0's cells | 146.232 x 105.030 um (15,359 um2) | `die_area_um2` goal, same step |
+| lane utilization | 53.18% final | 53% | 53.01% placed, 55.02% final | steps `c0-utilization-placed`, `c0-utilization` (listed miss) |
+| top outline | 747.252 x 186.840 um | about 4:1 | 671.436 x 168.750 um (113,305 um2) | `die_area_um2` goal, step `c0-top-signoff` |
+| top setup / hold | +20.0 / +6.3 ps | 0 | +30.5 / +4.6 ps | step `c0-top-signoff` |
+| top power | 187.87 mW | | 169.07 mW | same step |
+| top static drop, both levels | 1.545% top, 2.362% both | 2% top, 3% both | 1.600% top, 2.417% both | same step; step `c0-ir-share` |
+| flat timing across the levels | +4.9 ps setup, +6.3 ps hold | 0 | +24.7 / +3.8 ps | step `c0-flat-timing` |
+| lane channels | 10.206 um | at most 12 um | 9.288 um | step `c0-channel-width` |
+| SLVT share | 0.33% lane, 1.41% top | at most 25% | 0.58% lane, 1.17% top | step `c0-slvt-share` |
 
-The lane figures come from `signoff run --record` on the lane routed with the
-settings of commit 4786e9b and the frozen RTL; its own checks (scan shift of
-all four chains, four-state, rails, placed utilization) pass. The top went
-through three passes on that lane. The second gave SIGNOFF PASS (29 checks,
-setup +2.0 ps) but failed two own checks: four 30 um tiles in one channel
-without a spare set, and flat timing on the RX inputs (-17.0 ps). The third,
-with channels of 9.288 um and the post-route repair's margin, gave SIGNOFF
-PASS pimc_top_c0 (29 checks, recorded in `runs/signoff.csv`) and
-passes every own check run on it: scan shift, channel width, SLVT share
-(0.39% top, 0.58% lane), rails, the spare report (65 tiles), flat timing
-(+2.4 ps setup) and IR share (2.417% over both levels). Its route met +9.1 ps, so the repair did not run; the
-post-route stage now repairs whenever setup is under +40 ps. The fourth pass,
-which the committed settings build, reached +31.7 ps after routing; its
-sign-off run without `drc` passed all 27 checks it ran (setup +30.5 ps, hold
-+4.6 ps), and flat timing gave +24.7 ps. Its whole run with `drc` is left
-for the release run. The hand-off views of
-both levels (`make -f eco/c0_top.mk c0-handoff`) were written from the third
-pass.
+Every figure of this table is from the release 2.0 run
+(runs/release_2_0.rst), which rebuilt both levels from an empty build folder;
+the lane's figures equal those of its recorded sign-off run
+(runs/c0_lane.rst, third run), since the rebuilt lane's DEF is that run's.
+The top went through four passes on that lane (runs/c0_top.rst). The second
+gave SIGNOFF PASS (29 checks, setup +2.0 ps) but failed two own checks: four
+30 um tiles in one channel without a spare set, and flat timing on the RX
+inputs (-17.0 ps). The third, with channels of 9.288 um, gave SIGNOFF PASS
+with every own check passing, at +7.9 ps setup and +2.4 ps flat; its route
+met +9.1 ps, so the post-route repair did not run. The post-route stage now
+repairs whenever setup is under +40 ps, and the fourth pass, which the
+committed settings build and the release run rebuilt byte for byte, reached
++31.7 ps after routing. The hand-off views of both levels
+(`make -f eco/c0_top.mk c0-handoff`) were written in the release run.
 
 CI runs the held bench on C0's RTL (`make c0-design`), the mutants of C0's
 changed units (`signoff/pimc_lane_c0_ci.toml`; the four survivors are proved
@@ -185,21 +200,22 @@ full-adder cells for speed.
 - Both surviving mutants are proved to change no output of the lane by our
   own proofs (runs/mutant_proofs.rst), which the sign-off cannot see within
   its minute.
-- C0 is not released: its release run (`c0-signoff`) has not been made, and
-  the top's post-route rule changed after its last signed-off pass. The
-  top's hold margins are thin: +4.6 ps at the top and +3.8 ps flat inside a
-  lane; the fourth pass's setup is +30.5 ps (+24.7 ps flat). The tree
-  stage's hold repair puts up to seven hold buffers on each RX input (+85 ps
-  of hold left at FF); taking them off in the post-route stage failed on the
-  router (runs/c0_top.rst), so the stage sizes the path up instead. The C0
-  lane's hold margin is +3.8 ps at FF (A0: +8.2 ps), and its final
-  utilization 55.02% is 0.02 points over the flow's tolerance that A0's own
-  check applies to the final database (listed in `signoff/pending`; 53.01%
-  after placement, where the plan measures it). Two of the four surviving C0
-  mutants (28 and 103) are proved to change no output only with `scan_en`
-  held at 0 (runs/c0_mutant_proofs.rst). The held bench starts each run from
-  one state; what stands in for C0's registers without reset is listed in
+- C0's hold margins are thin: +4.6 ps at the top and +3.8 ps flat inside a
+  lane (release 2.0 run). The tree stage's hold repair puts up to seven hold
+  buffers on each RX input of the top (+85 ps of hold left at FF); taking
+  them off in the post-route stage failed on the router (runs/c0_top.rst),
+  so the stage sizes the path up instead. The C0 lane's hold margin is
+  +3.8 ps at FF (A0: +8.2 ps), and its final utilization 55.02% is 0.02
+  points over the flow's tolerance that A0's own check applies to the final
+  database (listed in `signoff/pending`; 53.01% after placement, where the
+  plan measures it). Two of the four surviving C0 mutants (28 and 103) are
+  proved to change no output only with `scan_en` held at 0
+  (runs/c0_mutant_proofs.rst). The held bench starts each run from one
+  state; what stands in for C0's registers without reset is listed in
   `signoff/pending`.
+- The release 2.0 run did not rebuild A0 and B1; it showed their inputs
+  equal to release 1.1's by hash (`c0-unchanged`). `c0-signoff` exits with
+  an error while `c0-utilization` is a listed miss.
 - `eco/c0_signoff.sh` repeats the phase helper of `scripts/signoff_all.sh`,
   which stays byte for byte release 1.1's so that `c0-unchanged` holds.
 - CI took 20 min 4 s at commit a636376 from a clean clone, pinned to six
@@ -231,7 +247,8 @@ targets (`eco/c0.mk`, `eco/c0_flow.mk`, `eco/c0_top.mk`), not by `make
 signoff`: `make -f eco/c0_top.mk c0-signoff` rebuilds C0 from an empty build
 folder, runs the release runs of both C0 levels, its hand-off (`c0-handoff`)
 and own checks (`c0-own`), and compares A0's and B1's inputs with release 1.1
-(eco/c0_signoff.sh, logs in `build/c0/signoff_steps/`).
+(eco/c0_signoff.sh, logs in `build/c0/signoff_steps/`); it took 2 h 42 min on
+this machine alone (runs/release_2_0.rst).
 
 The project's sign-off is the machine's `signoff` command; only its SIGNOFF
 PASS signs a level off. Where it cannot serve the design, the item stays open
