@@ -4,7 +4,8 @@ Integration notes
 ``pimc_top`` is a hard block of 747.252 x 186.840 um for the front-end ASIC.
 It holds four copies of the hardened lane ``pimc_lane`` (165.186 x 118.800 um)
 in a row along its north edge and the four TX alignment SRAMs in its
-north-west corner. This page lists
+north-west corner. Both outlines are fixed in the flow settings and derived
+in the specification, section *Floorplan and outlines*. This page lists
 what chip integration must provide and what it can rely on. The port list,
 packets and registers are in the Eigg-PIMC interface description.
 
@@ -162,7 +163,7 @@ around the B1 lane, whose outline and pins are those of A0.
 The B1 views are built from A0's routed databases into ``build/b1``:
 
 ==============  ==============================================================
-target          builds
+target          builds or runs
 ==============  ==============================================================
 ``b1-rtl``      the patched RTL
 ``b1-cases``    the model's cases in its B1 mode (``b1-bench`` runs them)
@@ -174,7 +175,15 @@ target          builds
 ``b1-cuts``     the lane's V1 cuts against A0's M1, and its changes under M1
                 by net
 ``b1-signoff``  the sign-off run of the lane, then of the top
+``b1-bench``    the bench on the patched RTL against the model's B1 mode
+``b1-mutants``  the bench on nine mutants of the changed code, each of which
+                must fail a case
+``b1-own``      the scan shift, flat timing and four-state checks on B1
+``b1-handoff``  B1's hand-off views
 ==============  ==============================================================
+
+``formal/run_proofs.sh`` runs the SymbiYosys proofs that the two mutants
+which survived the lane's sign-off mutation check change no lane output.
 
 The B1 lane's sign-off configuration freezes A0's placement, base layers, M1,
 ports, pins and outline against A0's routed lane. Its frozen check counts a
@@ -240,3 +249,130 @@ and the SDC of each mode), into ``build/c0/flow/handoff``.
 runs the release runs of both levels, the hand-off and the own checks, and
 compares the files that A0's and B1's builds read with release 1.1.
 
+Known limitations
+-----------------
+
+The releases are signed off, but they leave the weaknesses below. Where a
+run record shows one, the record is named.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+A0's top has thin margins. Setup is +20.0 ps at SS on its own views and
++4.9 ps flat across the levels, hold is +6.3 ps at FF, and ``scan_out[3]``
+meets its 250 ps slew limit by 0.9 ps on a 110 um port net (record *Top on
+the signed-off lane, post-route stage on sign-off's budgets*). Global routing
+misses setup on the ``u_rx_io/announce`` to ``u_cfg/release_count`` paths
+(-159.2 ps), which routing then meets. The flow logs count the hold buffers
+below.
+
+=====  ==================================  ==================================
+level  at the tree or global route         later
+=====  ==================================  ==================================
+lane   786 at the tree                     43 at global route
+top    302 at global route                 125 after routing
+=====  ==================================  ==================================
+
+The leaf trees under the top's taps differ in depth, so the RX port registers
+are not clocked at the register from which the port budgets count
+(``u_rx_io/port_valid`` is 58 ps early at SS). The post-route repair now reads
+the budgets on extracted wires with sign-off's minimum input delay of 0. With
+the flow's 30 ps input margin it had bought that register's hold with
+146.9 ps of setup (records *Top on the signed-off lane* and *Top on the
+signed-off lane, post-route stage on sign-off's budgets*).
+
+C0's hold margins are thin too. The release 2.0 run gives +4.6 ps at the top
+and +3.8 ps flat inside a lane, and the C0 lane alone has +3.8 ps at FF
+against A0's +8.2 ps. The tree stage's hold repair puts up to seven hold
+buffers on each RX input of the C0 top, which leaves +85 ps of hold at FF.
+Taking them off in the post-route stage failed on the router (record *C0 top:
+first full pass, setup at the RX inputs, and sign-off*), so the stage sizes
+the path up instead.
+
+Flow and tools
+~~~~~~~~~~~~~~
+
+* The lane's ``rtl`` check passes only when synthesis keeps every register
+  as its own flop (``SYNTH_KEEP_REGISTERS``). With the stock merge of equal
+  flops it failed on slice 0 of the basis multiplier alone, although slices
+  1 to 3 lose the same copy. Why only slice 0 fails was not found (record
+  *Lane third closure run: registers kept apart*).
+* A repair after routing re-routes the whole level, because the router of
+  this OpenROAD does not route the changed nets alone. That takes about
+  80 minutes at the top.
+* OpenRCX rewrites every wire of the database it extracts, so no stage may
+  write a database after extracting it. The post-route repair stage did so at
+  first and left 21,613 routing markers in the lane (record *Lane second
+  closure run*). ``wire_ends.py`` stays in the GDS recipe for path ends that
+  KLayout draws shorter than the database.
+* No SDC limits the slew on clock paths, so the project has no clock-slew
+  script of its own. The sign-off command's clock-pin slew limit applies.
+* ``eco/c0_signoff.sh`` repeats the phase function of
+  ``scripts/signoff_all.sh``, because that script must stay byte for byte
+  release 1.1's for ``c0-unchanged`` to hold.
+* ``make -f eco/c0_top.mk c0-signoff`` exits with an error for as long as
+  ``c0-utilization`` is a listed miss.
+
+B1's ECO stage
+~~~~~~~~~~~~~~
+
+The stage keeps every VIA12 landing of A0 on the nets it changes, so B1's
+only change under M1 is new VIA12 cuts, each inside A0's M1 (``make
+b1-cuts`` counts 138 new cuts on 73 nets, 0 removed, 0 new M1 wires and an
+empty M1 XOR). V1 is not a frozen mask, but the frozen check counts a via
+under its bottom layer. The B1 lane's frozen check therefore excepts those 73
+nets by name, and without the except it fails on them (record *B1 lane: the
+frozen check's M1 list*).
+
+Keeping every landing has a cost. The stage cannot use a spare whose inputs
+A0 lands close together on one M2 track once those inputs carry different
+nets. The spare OR4s are all such, and 297 other spares were passed over. The
+rounding takes 12 two-input gates a part. The ECO route's scratch session
+does not see corner-spacing or end-of-line rules against held wires. The
+stage's rounds, each checked in a session of its own, clear them (round 1
+left 4 violations and 14 corner findings on changed nets, round 2 none), and
+sign-off's ``routing`` and ``drc`` checks pass on the B1 lane.
+
+C0
+~~
+
+* The final C0 lane's utilization is 55.02%, 0.02 points over the flow's
+  tolerance (53 +/- 2) that A0's own check applies to the final database.
+  It is listed in ``signoff/pending``. After placement, where the plan
+  measures it, C0 is at 53.01%.
+* CI runs the mutants of C0's changed units
+  (``signoff/pimc_lane_c0_ci.toml``). The four survivors are proved to change
+  no lane output, but two of them (28 and 103) only with ``scan_en`` held at
+  0 (record *C0 mutant proofs*).
+* The held bench starts each run from one state. What stands in for C0's
+  registers without reset is listed in ``signoff/pending``.
+* The release 2.0 run did not rebuild A0 and B1. It showed their inputs equal
+  to release 1.1's by hash (``c0-unchanged``).
+
+Verification, size and run time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The two mutants that survived the A0 lane's sign-off mutation check are
+  proved to change no lane output by our own proofs (record *Mutant
+  proofs*). The sign-off cannot see
+  that within its minute.
+* The lane has 2.6 times the planned cell count (70,549 synthesized against
+  about 27,000), and the specification gives the count per unit (section
+  *Floorplan and outlines*). Most of it is the NLMS, with three tap engines
+  of two tap sets, four complex 24-bit weights and two 24 x 14 multipliers
+  each. Synthesis maps adders without the kit's full-adder cells, for speed.
+* ``make signoff`` took 3 h 8 min in one piece with the machine to itself
+  (record *Release 1.0: make signoff in one piece from a clean checkout*) and
+  5 h 36 min beside other runs (record *Release 1.1: both revisions signed off
+  at both levels*). The machine of the earlier records needed about twice as
+  long per stage, so on such a machine the run may not fit in a working
+  session.
+* CI's steps, timed alone, add up to about 21 minutes on six cores, just over
+  the 20-minute aim. The CI runs are listed in the run table.
+
+Software
+~~~~~~~~
+
+The reset value of ``LATTICE_CTRL`` (``mu`` 6) does not converge on a
+multi-carrier TX, so software must program it. The model run uses 0x149C
+(record *Model cancellation run*).

@@ -120,6 +120,10 @@ CI took 1,787 s at commit 2204b1f and passed 12 of 12 steps, pinned to six cores
 priority beside that release run; its C0 steps timed alone (4 threads) were 3:34 for the
 mutants, 7:29 for the placement and 1:38 for the early run.
 
+CI took 20 min 4 s at commit a636376 from a clean clone, pinned to six cores beside two layout
+runs, and 997 s in CI's own run at e0eb111. Its steps timed alone add up to about 21 minutes on
+six cores, just over the 20-minute aim.
+
 ``b1_frozen.rst`` reads the whole list of the B1 lane's frozen check on M1 and records the ECO
 stage that keeps every A0 landing, after which all 73 changed nets only gain VIA12 cuts and the
 except names them.

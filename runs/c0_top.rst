@@ -271,3 +271,29 @@ renewed the remaining rows. The layout picture
 ``runs/pimc_top_c0_final.png`` is now drawn from that run's top, and so
 this pass's.
 
+The passes in brief
+-------------------
+
+The top went through four passes on the signed-off lane. The second gave
+SIGNOFF PASS (29 checks) but failed two own checks, and the third passed
+every own check. Its route met +9.1 ps, so the post-route repair did not run
+there. The stage now repairs whenever setup is under +40 ps, and the fourth
+pass is the layout that the committed settings build and that the release
+2.0 run rebuilt byte for byte.
+
+======  ==================  ==========  ==========  =================================
+pass    post-route aim      setup       flat setup  own checks
+======  ==================  ==========  ==========  =================================
+first   0                   -4.9 ps                 none recorded (``slack`` failed)
+second  +15 ps              +2.0 ps     -17.0 ps    two fail: four 30 um tiles of one
+                                                    channel without a spare set, flat
+                                                    timing on the RX inputs
+third   +40 ps on a miss    +7.9 ps     +2.4 ps     all pass
+fourth  +40 ps always       +31.7 ps    +24.7 ps    the top's all pass
+======  ==================  ==========  ==========  =================================
+
+Setup is the top's final-stage reading, except for the second and third
+passes, whose figures are their sign-off runs' (+2.045 and +7.944 ps). The
+fourth pass reached +31.7 ps after routing, and its sign-off runs read
++30.5 ps. ``make -f eco/c0_top.mk c0-handoff`` wrote the hand-off views of
+both levels in the release 2.0 run.

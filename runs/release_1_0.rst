@@ -63,7 +63,14 @@ post-route and final stages (26 minutes on 12); in phase 4, B1's top, its
 layer XOR and its sign-off on 7 threads (61 minutes) outlasted the top's
 release run (41 minutes on 8). On the machine of the earlier records the
 same stages took about twice as long (the lane's detailed route 68 minutes
-there, 31 here).
+there, 31 here), so on such a machine ``make signoff`` may not fit in a
+working session.
+
+The RTL of this release was frozen at commit 9847578. One change has followed
+since, at commit c2a466d. The assertions of every module wait until its reset
+has been held four cycles, because gate-level simulation from random starts
+stopped at them before the lanes' registered reset had acted, and that failed
+a sign-off check.
 
 The rebuild repeats the recorded layouts
 ----------------------------------------
