@@ -23,6 +23,13 @@ $(RESULTS_top)/5_3_eco.odb: $(HASHES)/top/5_3_eco.sha
 
 $(HASHES)/top/5_3_eco.sha: flow/pimc_top_c0/eco_repair.tcl
 
+# The top's tree stage, then its TX SRAM gates as at the lane
+$(RESULTS_top)/4_cts.odb: $(HASHES)/top/4_cts.sha
+	$(call STAGE,top) SCRIPT=$(CTS_SCRIPT_top) STAGE=4_cts
+	$(call STAGE,top) SCRIPT=flow/pimc_lane_c0/sram_gates.tcl STAGE=4_cts_sram_gates
+
+$(HASHES)/top/4_cts.sha: flow/pimc_lane_c0/sram_gates.tcl
+
 else
 
 SIGNOFF := signoff run -j $(NUM_CORES)
@@ -118,6 +125,17 @@ c0-ir-share:
 c0-flops-check c0-flops-check-bad:
 	mkdir -p build/c0/synth_flow
 	$(MAKE) -f eco/c0.mk $@ C0_SYNTH_NAME=flow C0_FLOPS_NETLIST=$(C0_LANE_RESULTS)/1_synth.v
+
+# Power by group, unit and clock gate, regrouped from the sign-off runs' own power outputs
+.PHONY: c0-power
+c0-power:
+	@mkdir -p $(C0_BUILD)/handoff
+	python3 eco/c0_power.py --signoff build/signoff/pimc_lane_c0 --netlist $(C0_LANE_RESULTS)/6_final.v \
+	  --adder fakeram7_64x28=1.2 > $(C0_BUILD)/handoff/power_lane.txt
+	python3 eco/c0_power.py --signoff build/signoff/pimc_top_c0 --netlist $(C0_TOP_RESULTS)/6_final.v \
+	  --adder fakeram7_256x32=2.0 --adder pimc_lane=build/signoff/pimc_lane_c0/report.json \
+	  > $(C0_BUILD)/handoff/power_top.txt
+	head -n 11 $(C0_BUILD)/handoff/power_lane.txt $(C0_BUILD)/handoff/power_top.txt
 
 # A0 and B1 unchanged since release 1.1: the files that their builds and sign-off runs read,
 # against the manifest that eco/c0_unchanged.py wrote from release 1.1's commit. The bad input is
