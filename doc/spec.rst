@@ -749,3 +749,149 @@ at C0's RTL freeze, which has not happened yet: the RTL changed after the
 trial for the review's findings (DR-16, DR-18). The strip south of the lanes keeps about 60 um for the top's own
 logic, which synthesizes to 1,706 um2 of cells in A0, the TX SRAMs apart. The outlines are fixed at C0's RTL
 freeze from the trial's synthesized area, not from this estimate.
+
+C0 power recovery
+~~~~~~~~~~~~~~~~~
+
+C0 is also the base of the 8T8R product, which places two cancellers, so its
+power counts twice there. Release 2.0 gives 35.68 mW for the lane and
+169.07 mW for the top at the held workload. The aim is a quarter less at both
+levels (26.8 and 126.8 mW) with the function, ports, outlines, throughput and
+every other C0 target unchanged, and lane power outside the SRAM macros at
+least 10% below release 2.0's.
+
+The breakdown of the release 2.0 databases (record *C0 power breakdown*)
+shows where it goes. In the lane the SRAM group is 15.92 mW: the four
+macros' own 11.12 mW and the fixed 1.2 mW per macro that the sign-off adds.
+The kit's abstract SRAM model charges 1.345 pJ on each clock edge whatever
+``ce_in`` is, about 2.64 mW per macro at 983.04 MHz, although a delay line
+accesses its SRAM only 1 + M = 4 times in a frame. The rest, 19.76 mW, is the
+clock network (4.37 mW), registers (7.66 mW) and logic (7.74 mW).
+``pimc_lattice`` is the largest unit without a clock gate. Most of its
+registers load in one to six slots of the frame but are clocked in all 16.
+At the top the four TX SRAMs take 11.12 mW on the same model plus the fixed
+2.0 mW each, and the four lanes count with their own sign-off power.
+
+Gated clocks
+^^^^^^^^^^^^
+
+Every gate is the kit's latch-based ``ICGx1``, so a gate's output makes no
+edge in a cycle whose enable is low.
+
+==========================  ========================================  =====================================  ===========================
+register or macro           gate                                      enable                                 open per frame
+==========================  ========================================  =====================================  ===========================
+delay-line SRAM (x4)        ``u_sram/u_gate``                         ``ram_enable``, the macro's ``ce``     4 cycles (1 write, M reads)
+TX SRAM (x4, top)           ``u_sram/u_gate``                         ``memory_ce``                          1 write and each lane read
+delay-line read sample      ``u_read_gate``                           ``access_valid``                       M cycles
+lattice ``k`` (x6)          ``g_coef[c].u_gate``                      accumulate slot, ``restart_q``         1 cycle
+lattice ``P`` (x4)          ``g_power[j].u_gate``                     power write slot, ``restart_q``        1 cycle
+lattice ``R`` (x3)          ``g_recip[j].u_gate``                     align, Newton result, ``restart_now``  2 cycles
+lattice branches (x4)       ``g_branch[j].u_gate``                    slot 0, the branch's error write       1 to 4 cycles
+lattice prescales (x4)      ``g_prescale[k].u_i_gate``, ``u_q_gate``  prescale result slots                  1 or 2 cycles
+error source                ``u_source_gate``                         slot before each error                 6 cycles
+truncate and old ``k``      ``u_truncate_gate``                       slot before each accumulate            6 cycles
+last error                  ``u_last_error_gate``                     ``prepare`` or an error write          7 cycles
+squares                     ``u_square_gate``                         each square slot                       4 cycles
+power step stage            ``u_power_step_gate``                     slot after each square                 4 cycles
+last power                  ``u_last_power_gate``                     each power write                       4 cycles
+``R`` scaled                ``u_scale_gate``                          slot before each align                 3 cycles
+``R`` for Newton            ``u_newton_recip_gate``                   slot before each Newton result         3 cycles
+Newton ``t``                ``u_newton_t_gate``                       first Newton results                   2 cycles
+NLMS sums, ``y``            ``u_sum_load_gate``, ``u_y_gate``         ``sum_load``, ``y_load``               1 cycle each
+NLMS pair sums              ``u_pair_gate``                           ``power_valid``                        1 cycle
+NLMS energy to ``R`` start  ``u_energy_gate``                         steps 4 to 8                           5 cycles
+NLMS ``e`` and gain shift   ``u_error_gate``                          ``e_valid``                            1 cycle
+ring node registers         ``u_word_gate``                           a ring word or ``frame_valid``         1 cycle and each word
+output FIFO entry (x4)      ``g_entry[i].u_gate``                     ``frame_valid`` at that entry          1 cycle in 4 frames
+==========================  ========================================  =====================================  ===========================
+
+A gated register now loads whenever its gate opens, so the enables are
+exactly the conditions under which the RTL wrote it before, and a register
+with a reset or restart value takes that value in the cycles where the gate
+opens for it. The lattice's operand registers (``rm_a``, ``rm_b``), its
+prescale shift and the multipliers' pipelines stay on the free clock,
+because they load in 10 or more slots, or are too small to pay for a gate.
+So do the lane's pin registers (``*_q``, ``out_data``, ``ring_out_data``),
+to keep the skew between port registers small, and the NLMS engines'
+operand, product and sum stages, whose gates are open in 15 or 16 cycles
+of the frame already. The rest of the NLMS engines, the basis and the
+delay lines' frame registers were gated in A0.
+
+The SRAM gate sits in C0's own copy of each SRAM wrapper. It opens exactly
+when ``ce`` is high, and the macro then sees the same rising edge with
+``ce_in`` high as before. With ``ce_in`` low the macro holds its output, which
+a stopped clock gives too, so the function does not change.
+
+Scan, reset and timing
+^^^^^^^^^^^^^^^^^^^^^^
+
+Every register gate takes ``scan_en`` on its test enable, so in shift every
+flop is clocked on every edge and the chains are unchanged. The SRAM gates'
+test enable is tied low. The macros are on no chain, and in shift a macro is
+clocked only when the scan flop that drives its ``ce`` holds a one, which
+nothing observes.
+
+Register gates open while their local reset is asserted (``pimc_clock_gate``
+ORs the inverted reset into the enable), so the coefficients, powers and
+reciprocals see the reset edge like every other flop. Registers without a
+reset load whatever their data input holds in those cycles, which is allowed
+because they are written again before any read that a valid lets through. The
+SRAM gates have no reset term. The macros hold no reset state, and their
+enable registers reset to 0.
+
+The coefficient loop keeps its schedule. Each coefficient gate opens in the
+coefficient's accumulate slot, and the coefficient is written at the same edge
+as before, so the loops still close in 9 to 11 cycles, inside the 12 that the
+frame allows before the next read.
+
+A gate's enable must settle before the gate's clock edge, which comes earlier
+than its registers' by the gate and the tree beneath it. The lattice enables
+are one OR of flops of the slot shift register, of ``restart_q`` or of
+``prepare``, a few tens of picoseconds at SS against a period of 1,017 ps. The
+SRAM gates are clocked from the SRAM's own buffer, tapped two buffer stages
+above its writers' leaf, so they are clocked 60 to 100 ps ahead of the
+registers that drive ``ce``. In the lane ``ce`` comes straight from the
+``ram_enable`` register, at the top through a short decode of the frame bus.
+The ``signoff`` timing check times each gate's enable as a clock-gating check
+at SS and FF.
+
+Layout
+^^^^^^
+
+The tree stage builds a subtree under each register gate, and the placer puts
+each gate among its registers. The SRAM gates need more care. A0's tree stage
+takes every SRAM clock pin off the tree and hangs it on a buffer at the macro,
+fed two stages above the writers' leaf, so that the macro captures its
+inputs about 30 ps before the writers' next launch and the macro's 50 ps hold
+time costs few hold buffers. In C0 that pin sits behind its gate, which the
+tree builder sees without sinks. A step after the tree stage
+(``flow/pimc_lane_c0/sram_gates.tcl``, at both levels) puts the gate's clock
+pin on the SRAM's buffer and the macro's pin on the gate's output, and places
+the gate beside the buffer at the macro's clock pin. The gate adds its delay
+to the macro's clock, and hold repair makes up what that takes from the
+macro's inputs.
+
+Expected saving
+^^^^^^^^^^^^^^^
+
+Estimated from the breakdown, with the SRAM figures resting on the abstract
+model and so marked as estimates. A register's saving is its own power and
+its share of the clock network (1.48 and 0.64 uW a flop in the lattice) times
+the share of cycles in which its new gate is shut:
+
+===========================  =========  ==========================================================
+change                       lane (mW)  basis
+===========================  =========  ==========================================================
+delay-line SRAM gates        -7.9       4 x 2.64 mW x 12/16, estimate (abstract SRAM model)
+lattice gates                -1.3       978 of 1,489 flops (3.15 mW with their clock), 3.5 of 16 open
+ring node gate               -0.6       336 of 341 ungated flops (0.65 mW), 1 of 16 open
+NLMS gates                   -0.4       about 250 of 590 ungated flops (1.22 mW), 1 to 5 of 16 open
+output FIFO, read sample     -0.4       128 and 112 flops, 1 of 64 and 3 of 16 open
+new gates                    +0.15      about 45 gates and the roots of their subtrees
+===========================  =========  ==========================================================
+
+That gives about 25.3 mW for the lane, 17.3 mW of it outside the SRAMs
+(-12%). The top would be four such lanes, the TX SRAMs with their gates
+(-9.3 mW, estimate), their fixed 8 mW and the top's own 7.2 mW, about
+118 mW.
