@@ -9,8 +9,10 @@ fixed in the plan or the specification. A second set of cases (DR-12 to DR-15)
 came from a later reading of the plan; nothing was run for them before they
 were entered. A third set (DR-16 to DR-22) came from a reading of the C0 plan
 (specification, *C0 revision*) apart from its writing, which worked the reset
-cases, the adder mapping and the outlines through it. Its cases that the plan
-survived are listed below the table.
+cases, the adder mapping and the outlines through it. A fourth (DR-23 to
+DR-27) came from a reading of the C0 power plan (specification, *C0 power
+recovery*) together with the requirements. The cases that the plans survived
+are listed below the table.
 
 The last column names the test or run that covers the fix. Bench runs are named
 as in ``design.json`` (``+test=NAME``). A run marked *open* has not passed yet;
@@ -229,6 +231,64 @@ its state is listed in ``tb/pending`` or ``signoff/pending``.
        and five random starts, 22,730 cycles checked each, 0 mismatches;
        ``c0-reset-sweep-bad`` fails as it must on a lane whose output
        ``read_pointer`` has no reset.
+   * - DR-23
+     - C0 power: the plan's first saving table (SRAM gates, lattice, read
+       sample, tree) left the lane at 17.96 mW outside the SRAMs, against
+       the 17.78 mW that a 10% cut allows, and its text gave 18.9 mW. The new
+       gates' own clock power was not counted.
+     - major
+     - The NLMS registers outside the engines, the ring node's registers and
+       the output FIFO's samples get gates too, and the table counts the new
+       gates (17.3 mW expected).
+     - Sign-off ``power`` of the C0 lane at release 2.1; own check
+       ``c0-power-outside``, which fails above 17.78 mW outside the SRAM
+       macros.
+   * - DR-24
+     - C0 power: a gate shared by registers that load in different slots
+       overwrites a value still needed. Worked on Newton ``t``, whose gate
+       opens for both first Newton results.
+     - none
+     - No fault in the RTL: ``newton_t`` is one register, loaded in both
+       slots in release 2.0 too, and ``rm_b`` takes ``t0`` from it in slot 10,
+       before ``t1`` lands. The plan's rule is restated: a register keeps its
+       own load condition under its gate, which is dropped only where the
+       gate's enable is exactly that condition.
+     - Held bench, 12 runs from zeros and from random starts of seeds 1 to 3,
+       whose basis orders give the four branch powers different magnitudes.
+   * - DR-25
+     - C0 power: a gate enable stuck at 1 loads a register in slots where
+       nothing reads it, or clocks an idle SRAM, so such mutants survive the
+       bench.
+     - minor
+     - None in the design. A survivor of sign-off's mutant check gets an
+       equivalence proof of its own (``formal/c0``) or stays listed.
+     - Sign-off ``mutants`` in CI and at release; mutant 93 of CI's draw
+       (``y_load`` as the condition of ``y`` under ``u_y_gate``) by
+       ``formal/c0/nlms_y.sby``.
+   * - DR-26
+     - C0 power: the gate adds its delay to the SRAM clock, which costs hold
+       at the macro's 50 ps hold time on 144 lane and 168 top pins. The first
+       trial measured the wrapper's ``ICGx1`` at 67.3 ps at FF into the macro
+       pin, the macro then captured after its writers and hold repair added
+       1,012 buffers.
+     - major
+     - ``sram_gates.tcl`` puts each SRAM gate in the place of the SRAM's own
+       buffer, sizes it to ``ICGx4`` and runs hold repair after the move.
+     - Hold at the SRAM pins and the hold-buffer count of the C0 lane's tree
+       stage (record *C0 power recovery*); sign-off ``slack`` at release 2.1.
+   * - DR-27
+     - C0 power: the first plan gave no enable for gates on the ring node,
+       the output FIFO or the NLMS, so a ring word in the same cycle as a
+       frame strobe could not be worked through it.
+     - minor
+     - The gates are in the plan's table. The ring node's gate opens on
+       ``word_valid`` or ``frame_valid`` and every register under it keeps
+       its own condition; each FIFO entry's gate opens on ``frame_valid`` at
+       that entry only.
+     - Held ``config``, ``phase`` and ``registers`` runs (writes whose end
+       word falls in slots 0, 8 and 15) and the reset sweep with ring words
+       in flight. No case aims a word at the lane's ring node in the exact
+       cycle of its frame strobe.
 
 Cases of the C0 reading that the plan survived: every register group that
 loses its reset, traced from the first frame after reset; a reset at each of
@@ -237,3 +297,14 @@ five random starts; resets of the ring at 1 to 77 edges after a write's end
 word; the chain polarity and the four-state check with complemented flops;
 and the outline arithmetic of the lane strip, the TX SRAM pairs and the
 channels.
+
+Cases of the C0 power reading that the plan survived: the lane and top totals
+(25.95 and 120.9 mW by the first table); every lattice gate's enable against
+the slot tables, with branches opened 1 to 4 times, six errors, six truncates,
+four squares and each reciprocal twice; the coefficient loops of 9 to 11
+cycles, unchanged; the last writes before a re-acquisition halt and a restart
+after it; the reset through the gates' latches and the 6-cycle minimum; scan
+shift with every register gate on ``scan_en`` and the SRAM gates' test enable
+tied low; enable setup at SS and hold at the SRAM gates; equivalence across
+the post-tree step, which only rewires clock nets; and the port registers,
+none of which is gated.
