@@ -806,17 +806,22 @@ ring node registers         ``u_word_gate``                           a ring wor
 output FIFO entry (x4)      ``g_entry[i].u_gate``                     ``frame_valid`` at that entry          1 cycle in 4 frames
 ==========================  ========================================  =====================================  ===========================
 
-A gated register now loads whenever its gate opens, so the enables are
-exactly the conditions under which the RTL wrote it before, and a register
-with a reset or restart value takes that value in the cycles where the gate
-opens for it. The lattice's operand registers (``rm_a``, ``rm_b``), its
-prescale shift and the multipliers' pipelines stay on the free clock,
-because they load in 10 or more slots, or are too small to pay for a gate.
-So do the lane's pin registers (``*_q``, ``out_data``, ``ring_out_data``),
-to keep the skew between port registers small, and the NLMS engines'
-operand, product and sum stages, whose gates are open in 15 or 16 cycles
-of the frame already. The rest of the NLMS engines, the basis and the
-delay lines' frame registers were gated in A0.
+A register under a gate keeps its own load condition. The condition is
+dropped only where the gate's enable is exactly that condition (the lattice's
+coefficients, powers, branches, prescales and stage registers), and a register
+with a reset or restart value then takes it in the cycles where its gate opens
+for the reset or restart. Shared gates (the ring node, the NLMS energy steps)
+open for the union of their registers' conditions, and each register still
+loads only on its own.
+
+The lattice's operand registers (``rm_a``, ``rm_b``), its prescale shift
+and the multipliers' pipelines stay on the free clock, because they load in
+10 or more slots, or are too small to pay for a gate. So do the lane's pin
+registers (``*_q``, ``out_data``, ``ring_out_data``), to keep the skew
+between port registers small, and the NLMS engines' operand, product and sum
+stages, whose gates are open in 15 or 16 cycles of the frame already. The
+rest of the NLMS engines, the basis and the delay lines' frame registers
+were gated in A0.
 
 The SRAM gate sits in C0's own copy of each SRAM wrapper. It opens exactly
 when ``ce`` is high, and the macro then sees the same rising edge with
@@ -866,11 +871,14 @@ fed two stages above the writers' leaf, so that the macro captures its
 inputs about 30 ps before the writers' next launch and the macro's 50 ps hold
 time costs few hold buffers. In C0 that pin sits behind its gate, which the
 tree builder sees without sinks. A step after the tree stage
-(``flow/pimc_lane_c0/sram_gates.tcl``, at both levels) puts the gate's clock
-pin on the SRAM's buffer and the macro's pin on the gate's output, and places
-the gate beside the buffer at the macro's clock pin. The gate adds its delay
-to the macro's clock, and hold repair makes up what that takes from the
-macro's inputs.
+(``flow/pimc_lane_c0/sram_gates.tcl``, at both levels) puts the gate in the
+place of the SRAM's buffer: the gate's clock pin goes on the buffer's feed,
+the macro's pin on the gate's output, and the buffer goes. The gate is sized
+up to ``ICGx4`` as it moves, because the wrapper's ``ICGx1`` takes 67 ps at FF
+to drive the macro's 25 fF clock pin against the lane buffer's 34 ps. The
+first trials hung the gate behind the buffer instead, which put each macro
+about 40 ps later against its writers and cost 1,012 hold buffers in the lane
+and 965 at the top (DR-26). Hold repair runs after the move.
 
 Expected saving
 ^^^^^^^^^^^^^^^
