@@ -3,7 +3,7 @@
   "files": [
     "rtl/pimc_pkg.sv",
     "rtl/pimc_clock_gate.sv",
-    "rtl/pimc_sram_64x28.sv",
+    "rtl/c0/pimc_sram_64x28.sv",
     "rtl/pimc_sine_table.sv",
     "rtl/c0/pimc_basis.sv",
     "rtl/c0/pimc_lattice_product.sv",
@@ -34,7 +34,7 @@
     "top": "pimc_tb",
     "files": [
       "rtl/pimc_sync.sv",
-      "rtl/pimc_sram_256x32.sv",
+      "rtl/c0/pimc_sram_256x32.sv",
       "rtl/pimc_reset.sv",
       "rtl/pimc_tx_align.sv",
       "rtl/pimc_cfg.sv",

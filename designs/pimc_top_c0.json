@@ -4,8 +4,8 @@
     "rtl/pimc_pkg.sv",
     "rtl/pimc_sync.sv",
     "rtl/pimc_clock_gate.sv",
-    "rtl/pimc_sram_64x28.sv",
-    "rtl/pimc_sram_256x32.sv",
+    "rtl/c0/pimc_sram_64x28.sv",
+    "rtl/c0/pimc_sram_256x32.sv",
     "rtl/pimc_sine_table.sv",
     "rtl/c0/pimc_basis.sv",
     "rtl/c0/pimc_lattice_product.sv",

@@ -6,9 +6,5 @@ module = "pimc_clock_gate"
 reason = "A0's file, unchanged in C0; A0's lane-design run draws from it"
 
 [[mutants.keep]]
-module = "pimc_sram_64x28"
-reason = "A0's file, unchanged in C0; A0's lane-design run draws from it"
-
-[[mutants.keep]]
 module = "pimc_sine_table"
 reason = "A0's file, unchanged in C0; A0's lane-design run draws from it"

@@ -186,7 +186,19 @@ module pimc_delay_line #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The sample is loaded only in the cycle after a read, which is the cycle its tag reaches
+  // tap_valid.
+  logic read_clk;
+
+  pimc_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (access_valid),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     captured_sample <= ram_read_data;
   end
 

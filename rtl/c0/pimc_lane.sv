@@ -198,6 +198,7 @@ module pimc_lane
   pimc_lattice u_lattice (
     .clk        (clk),
     .rst_n      (pin_rst_n),
+    .scan_en    (scan_en),
     .prepare    (context_load),
     .restart    (late_restart),
     .u          (u),
@@ -271,6 +272,7 @@ module pimc_lane
   pimc_lane_out u_lane_out (
     .clk        (clk),
     .rst_n      (pin_rst_n),
+    .scan_en    (scan_en),
     .frame_valid(tx_valid_q),
     .rx_valid   (rx_valid_q),
     .rx_sample  (rx_data_q),

@@ -1,9 +1,10 @@
 // The output stage subtracts the estimate from the RX sample of its frame and saturates.
 // The RX sample waits in a four-entry FIFO, because y is ready 62 cycles after the frame starts
-// and four frames are in flight by then. Every register here is on the ungated clock.
+// and four frames are in flight by then. Each FIFO entry has a clock gate of its own.
 module pimc_lane_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        frame_valid,
   input  logic        rx_valid,
   input  logic [31:0] rx_sample,
@@ -41,10 +42,23 @@ module pimc_lane_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_valid) begin
-      entry_sample[write_pointer] <= rx_sample;
+  for (genvar index = 0; index < 4; index++) begin : g_entry
+    logic        entry_clk;
+    logic [31:0] sample;
+
+    pimc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (frame_valid && write_pointer == 2'(index)),
+      .test_enable(scan_en),
+      .reset_n    (local_rst_n),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      sample <= rx_sample;
     end
+
+    assign entry_sample[index] = sample;
   end
 
   always_ff @(posedge clk) begin
@@ -75,7 +89,8 @@ module pimc_lane_out (
   assign e_q = (d_q[18:15] == 4'b0000 || d_q[18:15] == 4'b1111) ? d_q[15:0] : {d_q[18], {15{~d_q[18]}}};
   assign clipped = (19'(e_i) != d_i) || (19'(e_q) != d_q);
 
-  // Output registers, which also serve as the lane's output pin registers
+  // Output registers, which also serve as the lane's output pin registers. Like every pin
+  // register they stay on the free clock, to keep the port skew small.
   (* keep *) logic clip_q;
 
   always_ff @(posedge clk) begin

@@ -5,12 +5,14 @@
 // multiplier, one real multiplier and one squarer are issued from a fixed
 // 16-slot schedule, and every piece of state sits in flops. The lane raises
 // prepare in the cycle before slot 0, so that the slot decode and the first
-// operands of a frame come straight from flops.
+// operands of a frame come straight from flops. Registers that load in
+// a few slots of the frame sit behind clock gates opened by those slots.
 module pimc_lattice
   import pimc_pkg::*;
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         prepare,
   input  logic         restart,
   input  logic [111:0] u,
@@ -98,14 +100,24 @@ module pimc_lattice
   logic [CW-1:0] error_value;
   logic [3:0] error_write;
 
-  always_ff @(posedge clk) begin
-    if (slot[0]) begin
-      for (int j = 0; j < 4; j++) branch[j] <= u[CW*j +: CW];
-    end else begin
-      for (int j = 1; j < 4; j++) begin
-        if (error_write[j]) branch[j] <= error_value;
-      end
+  logic [3:0] branch_clk;
+
+  for (genvar j = 0; j < 4; j++) begin : g_branch
+    pimc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (slot[0] | error_write[j]),
+      .test_enable(scan_en),
+      .reset_n    (local_rst_n),
+      .gated_clk  (branch_clk[j])
+    );
+
+    logic [CW-1:0] value;
+
+    always_ff @(posedge branch_clk[j]) begin
+      value <= slot[0] ? u[CW*j +: CW] : error_value;
     end
+
+    assign branch[j] = value;
   end
 
   // coefficient and prescale registers
@@ -202,7 +214,17 @@ module pimc_lattice
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic source_clk;
+
+  pimc_clock_gate u_source_gate (
+    .clk        (clk),
+    .enable     (|source_stage),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (source_clk)
+  );
+
+  always_ff @(posedge source_clk) begin
     error_source <= source_next;
   end
 
@@ -216,10 +238,6 @@ module pimc_lattice
   (* keep *) logic signed [22:0] truncate_i;
   (* keep *) logic signed [22:0] truncate_q;
 
-  always_ff @(posedge clk) begin
-    truncate_i <= {update_i[34:13], update_i[12] | (|update_i[11:0])};
-    truncate_q <= {update_q[34:13], update_q[12] | (|update_q[11:0])};
-  end
 
   // accumulate
   // The old coefficient is read alongside the truncate stage. Nothing but
@@ -252,7 +270,20 @@ module pimc_lattice
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Both load in the slot before an accumulate.
+  logic truncate_clk;
+
+  pimc_clock_gate u_truncate_gate (
+    .clk        (clk),
+    .enable     (|truncate_stage),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (truncate_clk)
+  );
+
+  always_ff @(posedge truncate_clk) begin
+    truncate_i <= {update_i[34:13], update_i[12] | (|update_i[11:0])};
+    truncate_q <= {update_q[34:13], update_q[12] | (|update_q[11:0])};
     old_i <= old_next_i;
     old_q <= old_next_q;
   end
@@ -275,20 +306,32 @@ module pimc_lattice
   // The clear of a restart lands at the end of slot 1, after the last
   // accumulate of the previous frame, whose saturation still counts for that
   // frame but whose write is dropped.
-  always_ff @(posedge clk) begin
-    if (!local_rst_n || restart_q) begin
-      for (int c = 0; c < NCOEF; c++) begin
-        coef_i[c] <= '0;
-        coef_q[c] <= '0;
-      end
-    end else begin
-      for (int c = 0; c < NCOEF; c++) begin
-        if (accumulate_stage[c]) begin
-          coef_i[c] <= new_i;
-          coef_q[c] <= new_q;
-        end
+  logic [NCOEF-1:0] coef_clk;
+
+  for (genvar c = 0; c < NCOEF; c++) begin : g_coef
+    pimc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (accumulate_stage[c] | restart_q),
+      .test_enable(scan_en),
+      .reset_n    (local_rst_n),
+      .gated_clk  (coef_clk[c])
+    );
+
+    logic signed [17:0] value_i;
+    logic signed [17:0] value_q;
+
+    always_ff @(posedge coef_clk[c]) begin
+      if (!local_rst_n || restart_q) begin
+        value_i <= '0;
+        value_q <= '0;
+      end else begin
+        value_i <= new_i;
+        value_q <= new_q;
       end
     end
+
+    assign coef_i[c] = value_i;
+    assign coef_q[c] = value_q;
   end
 
   // squarer
@@ -309,12 +352,30 @@ module pimc_lattice
     assign square_issue[j] = slot[SQUARE_SLOT[j]];
   end
 
-  always_ff @(posedge clk) begin
-    if (prepare) last_error <= u[CW-1:0];
-    else if (|error_write) last_error <= error_value;
+  logic last_error_clk;
+  logic square_clk;
+
+  pimc_clock_gate u_last_error_gate (
+    .clk        (clk),
+    .enable     (prepare | (|error_write)),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (last_error_clk)
+  );
+
+  always_ff @(posedge last_error_clk) begin
+    last_error <= prepare ? u[CW-1:0] : error_value;
   end
 
-  always_ff @(posedge clk) begin
+  pimc_clock_gate u_square_gate (
+    .clk        (clk),
+    .enable     (|square_issue),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
     square_high_i <= square_high(last_error[27:21]);
     square_high_q <= square_high(last_error[13:7]);
     square_mixed <= 15'(square_mixed_part(last_error[27:21], last_error[20:14]))
@@ -361,7 +422,17 @@ module pimc_lattice
   // Pmin - P, which lets the floor test compare the step with it alongside
   // the add instead of after it. Pmin - P needs 29 bits. A 30th would only
   // copy the sign, and synthesis would merge it, since it has no reset.
-  always_ff @(posedge clk) begin
+  logic power_step_clk;
+
+  pimc_clock_gate u_power_step_gate (
+    .clk        (clk),
+    .enable     (|power_step_stage),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (power_step_clk)
+  );
+
+  always_ff @(posedge power_step_clk) begin
     power_coarse <= power_difference >>> {avg[3:2], 2'b00};
     power_old <= step_power;
     power_room <= $signed({1'b0, power_floor}) - $signed({1'b0, step_power});
@@ -380,16 +451,26 @@ module pimc_lattice
 
   // The clear of a restart waits for slot 1 so that the previous frame's
   // powers are still on the port in its slot 17.
-  always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
-      for (int j = 0; j < 4; j++) power_reg[j] <= 28'd1 << 6;
-    end else if (restart_q) begin
-      for (int j = 0; j < 4; j++) power_reg[j] <= power_floor;
-    end else begin
-      for (int j = 0; j < 4; j++) begin
-        if (power_write_stage[j]) power_reg[j] <= power_next;
-      end
+  logic [3:0] power_clk;
+
+  for (genvar j = 0; j < 4; j++) begin : g_power
+    pimc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (power_write_stage[j] | restart_q),
+      .test_enable(scan_en),
+      .reset_n    (local_rst_n),
+      .gated_clk  (power_clk[j])
+    );
+
+    logic [27:0] value;
+
+    always_ff @(posedge power_clk[j]) begin
+      if (!local_rst_n) value <= 28'd1 << 6;
+      else if (restart_q) value <= power_floor;
+      else value <= power_next;
     end
+
+    assign power_reg[j] = value;
   end
 
   // Copy of the power written last. Each reciprocal is aligned before the
@@ -398,8 +479,18 @@ module pimc_lattice
   // no reset value of its own.
   logic [27:0] last_power;
 
-  always_ff @(posedge clk) begin
-    if (|power_write_stage) last_power <= power_next;
+  logic last_power_clk;
+
+  pimc_clock_gate u_last_power_gate (
+    .clk        (clk),
+    .enable     (|power_write_stage),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (last_power_clk)
+  );
+
+  always_ff @(posedge last_power_clk) begin
+    last_power <= power_next;
   end
 
   // reciprocal registers
@@ -436,7 +527,17 @@ module pimc_lattice
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic scale_clk;
+
+  pimc_clock_gate u_scale_gate (
+    .clk        (clk),
+    .enable     (|scale_stage),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
     recip_scaled <= scaled_next;
   end
 
@@ -613,7 +714,17 @@ module pimc_lattice
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic newton_recip_clk;
+
+  pimc_clock_gate u_newton_recip_gate (
+    .clk        (clk),
+    .enable     (|recip_stage),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (newton_recip_clk)
+  );
+
+  always_ff @(posedge newton_recip_clk) begin
     newton_recip <= recip_next;
   end
 
@@ -621,36 +732,89 @@ module pimc_lattice
   assign newton_difference = {newton_recip, 15'd0} - rm_product;
   assign newton_value = clamp_recip(43'(newton_difference >> 14));
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 3; j++) begin
-      if (prescale_i_done[j]) prescale_i[j % 2] <= prescale_value;
-      if (prescale_q_done[j]) prescale_q[j % 2] <= prescale_value;
+  // c0 and c2 share the registers of index 0.
+  logic [1:0] prescale_i_clk;
+  logic [1:0] prescale_q_clk;
+  logic newton_t_clk;
+
+  for (genvar k = 0; k < 2; k++) begin : g_prescale
+    pimc_clock_gate u_i_gate (
+      .clk        (clk),
+      .enable     (k == 0 ? prescale_i_done[0] | prescale_i_done[2] : prescale_i_done[1]),
+      .test_enable(scan_en),
+      .reset_n    (local_rst_n),
+      .gated_clk  (prescale_i_clk[k])
+    );
+
+    pimc_clock_gate u_q_gate (
+      .clk        (clk),
+      .enable     (k == 0 ? prescale_q_done[0] | prescale_q_done[2] : prescale_q_done[1]),
+      .test_enable(scan_en),
+      .reset_n    (local_rst_n),
+      .gated_clk  (prescale_q_clk[k])
+    );
+
+    logic signed [19:0] value_i;
+    logic signed [19:0] value_q;
+
+    always_ff @(posedge prescale_i_clk[k]) begin
+      value_i <= prescale_value;
     end
-    if (|newton_t_done) newton_t <= rm_product[30:16];
+
+    always_ff @(posedge prescale_q_clk[k]) begin
+      value_q <= prescale_value;
+    end
+
+    assign prescale_i[k] = value_i;
+    assign prescale_q[k] = value_q;
+  end
+
+  pimc_clock_gate u_newton_t_gate (
+    .clk        (clk),
+    .enable     (|newton_t_done),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (newton_t_clk)
+  );
+
+  always_ff @(posedge newton_t_clk) begin
+    newton_t <= rm_product[30:16];
   end
 
   // The restart clear lands at the end of slot 0, so the Newton result of R2
   // that the previous frame writes in its slot 17 is dropped.
-  always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
-      for (int j = 0; j < 3; j++) begin
-        recip[j] <= 16'h8000;
-        recip_exp[j] <= 5'd6;
-      end
-    end else if (restart_now) begin
-      for (int j = 0; j < 3; j++) begin
-        recip[j] <= 16'h8000;
-        recip_exp[j] <= floor_exp;
-      end
-    end else begin
-      for (int j = 0; j < 3; j++) begin
+  logic [2:0] recip_clk;
+
+  for (genvar j = 0; j < 3; j++) begin : g_recip
+    pimc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (align_stage[j] | newton_done[j] | restart_now),
+      .test_enable(scan_en),
+      .reset_n    (local_rst_n),
+      .gated_clk  (recip_clk[j])
+    );
+
+    logic [15:0] value;
+    logic [4:0] value_exp;
+
+    always_ff @(posedge recip_clk[j]) begin
+      if (!local_rst_n) begin
+        value <= 16'h8000;
+        value_exp <= 5'd6;
+      end else if (restart_now) begin
+        value <= 16'h8000;
+        value_exp <= floor_exp;
+      end else begin
         if (align_stage[j]) begin
-          recip[j] <= recip_aligned;
-          recip_exp[j] <= exponent;
+          value <= recip_aligned;
+          value_exp <= exponent;
         end
-        if (newton_done[j] && !(j == 2 && restart_q)) recip[j] <= newton_value;
+        if (newton_done[j] && !(j == 2 && restart_q)) value <= newton_value;
       end
     end
+
+    assign recip[j] = value;
+    assign recip_exp[j] = value_exp;
   end
 
   // flags

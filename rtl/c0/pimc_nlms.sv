@@ -292,7 +292,17 @@ module pimc_nlms #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic sum_load_clk;
+
+  pimc_clock_gate u_sum_load_gate (
+    .clk        (clk),
+    .enable     (sum_load),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (sum_load_clk)
+  );
+
+  always_ff @(posedge sum_load_clk) begin
     if (sum_load) begin
       carry_i <= period_restart ? '0 : low_next_i[LOW_W +: CARRY_W];
       carry_q <= period_restart ? '0 : low_next_q[LOW_W +: CARRY_W];
@@ -318,7 +328,17 @@ module pimc_nlms #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic y_clk;
+
+  pimc_clock_gate u_y_gate (
+    .clk        (clk),
+    .enable     (y_load),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (y_clk)
+  );
+
+  always_ff @(posedge y_clk) begin
     if (y_load) begin
       y <= {estimate_sample(high_sum_i, carry_i), estimate_sample(high_sum_q, carry_q)};
     end
@@ -334,20 +354,41 @@ module pimc_nlms #(
   logic [ENERGY_W-1:0] energy;
   logic [5:0] exponent;
 
-  always_ff @(posedge clk) begin
+  logic pair_clk;
+
+  pimc_clock_gate u_pair_gate (
+    .clk        (clk),
+    .enable     (power_valid),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     if (power_valid) begin
       power_pair_low <= 29'(power[27:0]) + 29'(power[55:28]);
       power_pair_high <= 29'(power[83:56]) + 29'(power[111:84]);
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The energy and Newton start registers load in steps 4 to 8 and share one gate.
+  logic energy_clk;
+
+  pimc_clock_gate u_energy_gate (
+    .clk        (clk),
+    .enable     (busy && step >= ENERGY_STEP && step <= CLAMP_STEP),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (energy_clk)
+  );
+
+  always_ff @(posedge energy_clk) begin
     if (at_step(busy, step, ENERGY_STEP)) begin
       power_sum <= 30'(power_pair_low) + 30'(power_pair_high);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_clk) begin
     if (at_step(busy, step, SCALE_STEP)) begin
       energy <= ENERGY_W'(power_sum) * ENERGY_W'(M);
     end
@@ -364,7 +405,7 @@ module pimc_nlms #(
     return position;
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_clk) begin
     if (at_step(busy, step, EXPONENT_STEP)) begin
       exponent <= leading_one(energy);
     end
@@ -392,7 +433,7 @@ module pimc_nlms #(
   // the restart select and the floor off the shift's path. restart_q and floor_shift_q change
   // only with frame_valid, and recip_exponent only in step 15, so the copy equals the value in
   // the shift step.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_clk) begin
     if (at_step(busy, step, EXPONENT_STEP)) begin
       previous_exponent <= restart_q ? 6'(ENERGY_FLOOR_MSB + 26) - 6'(floor_limit) : recip_exponent;
     end
@@ -410,14 +451,14 @@ module pimc_nlms #(
   assign recip_followed = (recip_shifted_q > 32'd32768) ? 16'd32768 : (recip_shifted_q == 32'd0) ? 16'd1 : recip_shifted_q[15:0];
 
   // Shift in step 6 and clamp in step 7
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_clk) begin
     if (at_step(busy, step, SHIFT_STEP)) begin
       mantissa <= normalized;
       recip_shifted_q <= recip_shifted;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_clk) begin
     if (at_step(busy, step, CLAMP_STEP)) begin
       recip_start <= recip_followed;
     end
@@ -439,7 +480,17 @@ module pimc_nlms #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic error_clk;
+
+  pimc_clock_gate u_error_gate (
+    .clk        (clk),
+    .enable     (e_valid),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     if (e_valid) begin
       e_q <= e_sample[15:0];
       gain_shift <= 7'(recip_exponent) + 7'(period_step_shift) + (clip ? 7'(period_clip_shift) : 7'd0) - 7'd3;

@@ -119,6 +119,18 @@ module pimc_ring_node
 
   assign write_word = addressed && command == CMD_WRITE && register_hit;
 
+  // Register writes, applies and restarts load only with a ring word or a frame strobe, so they
+  // share one gate.
+  logic word_clk;
+
+  pimc_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (word_valid | frame_valid),
+    .test_enable(scan_en),
+    .reset_n    (local_rst_n),
+    .gated_clk  (word_clk)
+  );
+
   // A word that arrives in the same cycle as a frame waits for the next frame with its tag.
   for (genvar index = 0; index < REGISTERS; index++) begin : g_register
     logic write_here;
@@ -127,7 +139,7 @@ module pimc_ring_node
     assign write_here = write_word && register_index == 5'(index);
     assign apply_here = frame_valid && pending[index] && pending_frame[index] == frame_number;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge word_clk) begin
       if (!local_rst_n) begin
         written[index] <= register_reset(index);
         pending[index] <= 1'b0;
@@ -141,7 +153,7 @@ module pimc_ring_node
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge word_clk) begin
       if (!local_rst_n) begin
         applied[index] <= register_reset(index);
       end else if (apply_here) begin
@@ -158,7 +170,7 @@ module pimc_ring_node
 
   assign restart_here = frame_valid && restart_pending && restart_frame == frame_number;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (!local_rst_n) begin
       restart_pending <= 1'b0;
       restart_frame <= '0;
@@ -170,7 +182,7 @@ module pimc_ring_node
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (!local_rst_n) begin
       frame_restart <= 1'b0;
     end else if (frame_valid) begin
@@ -269,6 +281,7 @@ module pimc_ring_node
     end
   end
 
+  // These are the lane's ring pin registers, which stay on the free clock.
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       ring_out_valid <= 1'b0;
