@@ -25,6 +25,14 @@ $(RESULTS_lane)/2_2_power.odb: $(HASHES)/lane/2_2_power.sha
 
 $(HASHES)/lane/2_2_power.sha: flow/pimc_lane_c0/power.tcl
 
+# C0's tree stage runs A0's, then puts each SRAM's clock gate between the SRAM's own buffer and
+# its clock pin (sram_gates.tcl). This recipe replaces the Makefile's.
+$(RESULTS_lane)/4_cts.odb: $(HASHES)/lane/4_cts.sha
+	$(call STAGE,lane) SCRIPT=flow/scripts/cts.tcl STAGE=4_cts
+	$(call STAGE,lane) SCRIPT=flow/pimc_lane_c0/sram_gates.tcl STAGE=4_cts_sram_gates
+
+$(HASHES)/lane/4_cts.sha: flow/pimc_lane_c0/sram_gates.tcl
+
 else
 
 C0_RESULTS := $(C0_BUILD)/pimc_lane/results/asap7/pimc_lane/base

@@ -303,6 +303,8 @@ def main():
     parser.add_argument('--adder', action='append', default=[], metavar='CELL=MW',
                         help='fixed power per instance of CELL, in mW or as the power_mw of a report.json')
     parser.add_argument('--report-json', action='store_true', help='print the tables as JSON')
+    parser.add_argument('--outside-max', type=float, metavar='MW',
+                        help='fail when the power outside the macros and their adders is above MW')
     args = parser.parse_args()
 
     report_path = os.path.join(args.signoff, 'report.json')
@@ -552,6 +554,13 @@ def main():
         print()
     else:
         render(tables)
+
+    if args.outside_max is not None:
+        outside = total - macro_mw
+        verdict = 'within' if outside <= args.outside_max else 'above'
+        print(f'power outside the macros: {outside:.3f} mW, {verdict} {args.outside_max:.3f} mW')
+        if outside > args.outside_max:
+            sys.exit(1)
 
 
 if __name__ == '__main__':

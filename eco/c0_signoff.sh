@@ -59,7 +59,7 @@ phase "8 c0_top:c0-top-signoff" \
   "6 c0_top:c0-handoff c0_top:c0-scan-top c0_top:c0-channel-width c0_top:c0-slvt-share c0_top:c0-rails \
      c0_top:c0-spare-report"
 # 4. the checks that read both levels' sign-off reports
-phase "6 c0_top:c0-flat-timing c0_top:c0-ir-share"
+phase "6 c0_top:c0-flat-timing c0_top:c0-ir-share c0_top:c0-power c0_top:c0-power-outside"
 
 passed=$(grep -l '^passed' "$logs"/*.status | wc -l)
 failed=$(grep -l '^FAILED' "$logs"/*.status | wc -l)

@@ -23,12 +23,12 @@ $(RESULTS_top)/5_3_eco.odb: $(HASHES)/top/5_3_eco.sha
 
 $(HASHES)/top/5_3_eco.sha: flow/pimc_top_c0/eco_repair.tcl
 
-# The top's tree stage, then its TX SRAM gates as at the lane
+# The top's tree stage through clock.tcl, then its TX SRAM gates as at the lane
 $(RESULTS_top)/4_cts.odb: $(HASHES)/top/4_cts.sha
-	$(call STAGE,top) SCRIPT=$(CTS_SCRIPT_top) STAGE=4_cts
+	$(call STAGE,top) SCRIPT=flow/pimc_top_c0/clock.tcl STAGE=4_cts
 	$(call STAGE,top) SCRIPT=flow/pimc_lane_c0/sram_gates.tcl STAGE=4_cts_sram_gates
 
-$(HASHES)/top/4_cts.sha: flow/pimc_lane_c0/sram_gates.tcl
+$(HASHES)/top/4_cts.sha: flow/pimc_top_c0/clock.tcl flow/pimc_lane_c0/sram_gates.tcl
 
 else
 
@@ -75,7 +75,7 @@ C0_REPORTS := build/signoff/pimc_lane_c0/report.json build/signoff/pimc_top_c0/r
 TARGETS := python3 scripts/check_targets.py
 C0_OWN := c0-scan-lane c0-scan-top c0-four-state c0-slvt-share c0-utilization c0-utilization-placed \
   c0-channel-width c0-rails \
-  c0-spare-report c0-ir-share c0-flat-timing
+  c0-spare-report c0-ir-share c0-flat-timing c0-power-outside
 
 .PHONY: c0-own $(C0_OWN)
 c0-own:
@@ -136,6 +136,14 @@ c0-power:
 	  --adder fakeram7_256x32=2.0 --adder pimc_lane=build/signoff/pimc_lane_c0/report.json \
 	  > $(C0_BUILD)/handoff/power_top.txt
 	head -n 11 $(C0_BUILD)/handoff/power_lane.txt $(C0_BUILD)/handoff/power_top.txt
+
+# Lane power outside the SRAM macros at least 10% below release 2.0's 19.765 mW (record C0 power
+# breakdown). On release 2.0's own lane the check fails, as it must.
+C0_OUTSIDE_MAX := 17.788
+.PHONY: c0-power-outside
+c0-power-outside:
+	python3 eco/c0_power.py --signoff build/signoff/pimc_lane_c0 --netlist $(C0_LANE_RESULTS)/6_final.v \
+	  --adder fakeram7_64x28=1.2 --outside-max $(C0_OUTSIDE_MAX) | tail -n 1
 
 # A0 and B1 unchanged since release 1.1: the files that their builds and sign-off runs read,
 # against the manifest that eco/c0_unchanged.py wrote from release 1.1's commit. The bad input is

@@ -46,9 +46,10 @@ max = 56000
 figure = "cell_area_um2"
 max = 8530
 
+# Power recovery: a quarter off release 2.0's 35.68 mW at the held workload
 [[goal]]
 figure = "power_mw"
-max = 40.37
+max = 26.8
 
 [[goal]]
 figure = "die_area_um2"             # C0 outline fixed at C0's RTL freeze: 146.232 x 105.030 um die

@@ -36,6 +36,11 @@ report = "build/signoff/pimc_lane_c0/report.json"
 figure = "die_area_um2"
 max = 113305
 
+# Power recovery: a quarter off release 2.0's 169.07 mW at the held workload
+[[goal]]
+figure = "power_mw"
+max = 126.8
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
