@@ -34,6 +34,13 @@ MUTANTS = {
         "      multiply_half <= (TAP == 0) ? issue_half : 1'b0;\n",
         "g_engine[0] multiply_half without reset (mutant 103)",
     ),
+    # survivor of the power recovery's mutant draw
+    "nlms_y_load_stuck": (
+        "rtl/c0/pimc_nlms.sv",
+        "  always_ff @(posedge y_clk) begin\n    if (y_load) begin\n",
+        "  always_ff @(posedge y_clk) begin\n    if (1'b1) begin\n",
+        "y_load stuck at 1 as the condition of u_nlms.y under its gate (mutant 93)",
+    ),
     # mutants that do change an output, for the bad-input runs
     "nlms_clip_shift_load": (
         "rtl/c0/pimc_nlms.sv",
@@ -58,6 +65,12 @@ MUTANTS = {
         "      multiply_valid <= 1'b0;\n",
         "      multiply_valid <= (TAP == 0) ? issue_valid : 1'b0;\n",
         "g_engine[0] multiply_valid without reset",
+    ),
+    "nlms_y_load_inverted": (
+        "rtl/c0/pimc_nlms.sv",
+        "  always_ff @(posedge y_clk) begin\n    if (y_load) begin\n",
+        "  always_ff @(posedge y_clk) begin\n    if (!y_load) begin\n",
+        "y_load inverted as the condition of u_nlms.y",
     ),
 }
 

@@ -9,7 +9,8 @@ status=0
 
 python3 "$root/formal/c0/make_mutant.py" \
   nlms_clip_shift_reset engine_combine_branch_reset delay_issued_valid_no_reset engine_multiply_half_no_reset \
-  nlms_clip_shift_load engine_combine_branch_load delay_issued_valid_high engine_multiply_valid_no_reset || status=1
+  nlms_clip_shift_load engine_combine_branch_load delay_issued_valid_high engine_multiply_valid_no_reset \
+  nlms_y_load_stuck nlms_y_load_inverted || status=1
 
 # run one sby task and compare its final verdict with the expected one; a fourth argument
 # changes the time limit from an hour
@@ -85,5 +86,10 @@ run nlms_clip_shift.sby bad_mutant FAIL
 run lane_out_period.sby rtl PASS
 run lane_out_period.sby mutant PASS
 run lane_out_period.sby reach FAIL
+
+# Mutant 93 of the power recovery's draw, y_load as the condition of y under its own gate. The
+# mutant's y differs only where nothing reads it.
+run nlms_y.sby pair_mutant PASS 1800
+run nlms_y.sby bad_mutant FAIL 1800
 
 exit $status

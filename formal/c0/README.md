@@ -1,7 +1,7 @@
 # Formal, revision C0
 
-Equivalence proofs for the four survivors of C0's CI mutation run, against the RTL in
-`rtl/c0/`. Run everything from the repository root with
+Equivalence proofs for the four survivors of C0's CI mutation run and for the survivor that the
+power recovery's gates added (mutant 93), against the RTL in `rtl/c0/`. Run everything from the repository root with
 
     formal/c0/run_proofs.sh
 
@@ -15,7 +15,7 @@ tool error counts as a miss. A single task can be rerun from `formal/c0/` as, fo
 | --- | --- | --- | --- |
 | 92 | `delay_issued_valid.sby` module_mutant | the delay line alone is not equivalent | FAIL |
 | 92 | `delay_issued_valid.sby` bad_mutant | `issued_valid` stuck at 1 is caught | FAIL |
-| 92 | `delay_slice.sby` slice_mutant | delay line plus the tap registers it loads are equivalent | PASS |
+| 92 | `delay_slice.sby` slice_mutant | delay line plus the tap registers it loads are equivalent (the read sample, behind its gate in the power recovery, is compared through them) | PASS |
 | 92 | `delay_slice.sby` bad_mutant | `issued_valid` stuck at 1 is caught there too | FAIL |
 | 92 | `lane_cone.ys` | branch 1 reaches the lane's outputs only through those tap registers | yosys exit 0 |
 | 28, 103 | `engine_pair.sby` combine_module, half_module | each engine alone is not equivalent | FAIL |
@@ -30,6 +30,8 @@ tool error counts as a miss. A single task can be rerun from `formal/c0/` as, fo
 | 15 | `nlms_clip_shift.sby` no_assumption, bad_mutant | without that, or with a bad load, it is not | FAIL |
 | 15 | `lane_out_period.sby` rtl, mutant | the output stage's e_valid always follows a period setup | PASS |
 | 15 | `lane_out_period.sby` reach | out_valid is reachable in that slice | FAIL |
+| 93 | `nlms_y.sby` pair_mutant | `y` under its gate with the condition stuck at 1 is equivalent where `y_valid` shows it | PASS |
+| 93 | `nlms_y.sby` bad_mutant | the condition inverted is caught | FAIL |
 
 The pairs are built as in `formal/`: both designs start from zeros, the kit clock gate is its
 latch model, SymbiYosys runs with `multiclock on` (two solver steps a cycle), and the SRAM
