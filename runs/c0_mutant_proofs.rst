@@ -169,3 +169,32 @@ Not checked
   out, so neither the real ICG cell nor the macro's read timing is covered.
 - The sign-off's CSV still lists the four as survivors. These proofs do not change its draw or
   its verdicts.
+
+After the power recovery
+------------------------
+
+The power recovery put ``captured_sample`` of each delay line behind a gate that
+``access_valid`` opens, and ``y`` of the NLMS behind a gate that ``y_load`` opens, with
+``y_load`` still the condition inside. ``make -f eco/c0_ci.mk c0-ci-mutants`` at commit
+be2ba0e (131 s, six threads) passes its bars with five survivors: the four above, renumbered 16,
+28, 92 and 103, and a new one::
+
+    note: survivor 93 (control): rtl/c0/pimc_nlms.sv:343: u_nlms.y_load stuck at 1 as the
+    condition of 'y <= {estimate_sample(high_sum_i, carry_i), ...}', in the logic of u_nlms.y
+
+Under its gate, the condition matters only while the gate is open for the local reset or for
+``scan_en``. The mutant then loads ``y`` where the RTL holds it, and nothing reads ``y`` there:
+``y_valid`` follows ``y_load`` by one edge, and at every ``y_load`` edge both load the same
+value. ``nlms_y.sby`` shows it on the NLMS with the engines cut out, every flop shared by both
+copies but ``y``, ``y_load``, ``y_valid`` and the latch of ``y``'s gate, ``y`` compared only
+where ``y_valid`` shows it, and ``scan_en`` free. ``abc pdr`` proves the pair in 50 s, and the
+condition inverted fails under ``abc bmc3`` within 200 steps. A first pair that shared the
+gate's latch too did not fail on the inverted condition within 40 steps, so its pass was not
+taken as a proof. A pair with nothing shared ran 20 minutes under ``abc pdr`` without a verdict
+and was stopped.
+
+The release 2.1 run's proofs step failed on ``delay_slice.sby slice_mutant``: the read sample's
+gate latch was among the shared flops, and its enable differs between the copies for a cycle
+after a reset, which ``abc pdr`` reported as a difference. The latch and ``captured_sample`` now
+stay in both copies like ``issued_valid``, and the pair uses C0's SRAM wrapper with its gate.
+It then passes in 37 s, and its bad mutant fails as before.
