@@ -34,6 +34,13 @@ MUTANTS = {
         "      multiply_half <= (TAP == 0) ? issue_half : 1'b0;\n",
         "g_engine[0] multiply_half without reset (mutant 103)",
     ),
+    # survivor of release 2.1's draw, as in A0 (formal/nlms_small_valid.sby)
+    "nlms_small_valid_high": (
+        "rtl/c0/pimc_nlms.sv",
+        "  assign small_valid = newton_select || gain_select;\n",
+        "  assign small_valid = 1'b1;\n",
+        "u_nlms.small_valid stuck at 1 (mutant 112)",
+    ),
     # survivor of the power recovery's mutant draw
     "nlms_y_load_stuck": (
         "rtl/c0/pimc_nlms.sv",
@@ -65,6 +72,12 @@ MUTANTS = {
         "      multiply_valid <= 1'b0;\n",
         "      multiply_valid <= (TAP == 0) ? issue_valid : 1'b0;\n",
         "g_engine[0] multiply_valid without reset",
+    ),
+    "nlms_small_valid_low": (
+        "rtl/c0/pimc_nlms.sv",
+        "  assign small_valid = newton_select || gain_select;\n",
+        "  assign small_valid = 1'b0;\n",
+        "u_nlms.small_valid stuck at 0",
     ),
     "nlms_y_load_inverted": (
         "rtl/c0/pimc_nlms.sv",

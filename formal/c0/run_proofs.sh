@@ -10,7 +10,7 @@ status=0
 python3 "$root/formal/c0/make_mutant.py" \
   nlms_clip_shift_reset engine_combine_branch_reset delay_issued_valid_no_reset engine_multiply_half_no_reset \
   nlms_clip_shift_load engine_combine_branch_load delay_issued_valid_high engine_multiply_valid_no_reset \
-  nlms_y_load_stuck nlms_y_load_inverted || status=1
+  nlms_y_load_stuck nlms_y_load_inverted nlms_small_valid_high nlms_small_valid_low || status=1
 
 # run one sby task and compare its final verdict with the expected one; a fourth argument
 # changes the time limit from an hour
@@ -91,5 +91,11 @@ run lane_out_period.sby reach FAIL
 # mutant's y differs only where nothing reads it.
 run nlms_y.sby pair_mutant PASS 1800
 run nlms_y.sby bad_mutant FAIL 1800
+
+# Mutant 112 of release 2.1's draw, small_valid stuck at 1, as A0's mutant 113. A0's pair took
+# 57 minutes under abc pdr, so this one gets three hours.
+run nlms_small_valid.sby mutant PASS 10800
+run nlms_small_valid.sby no_assumption FAIL
+run nlms_small_valid.sby bad_mutant FAIL
 
 exit $status

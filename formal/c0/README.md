@@ -1,7 +1,8 @@
 # Formal, revision C0
 
-Equivalence proofs for the four survivors of C0's CI mutation run and for the survivor that the
-power recovery's gates added (mutant 93), against the RTL in `rtl/c0/`. Run everything from the repository root with
+Equivalence proofs for the four survivors of C0's CI mutation run, for the survivor that the
+power recovery's gates added (mutant 93) and for release 2.1's draw (mutant 112), against the
+RTL in `rtl/c0/`. Run everything from the repository root with
 
     formal/c0/run_proofs.sh
 
@@ -32,6 +33,8 @@ tool error counts as a miss. A single task can be rerun from `formal/c0/` as, fo
 | 15 | `lane_out_period.sby` reach | out_valid is reachable in that slice | FAIL |
 | 93 | `nlms_y.sby` pair_mutant | `y` under its gate with the condition stuck at 1 is equivalent where `y_valid` shows it | PASS |
 | 93 | `nlms_y.sby` bad_mutant | the condition inverted is caught | FAIL |
+| 112 | `nlms_small_valid.sby` mutant | `small_valid` stuck at 1 is equivalent when the schedule holds, as A0's mutant 113 | PASS |
+| 112 | `nlms_small_valid.sby` no_assumption, bad_mutant | without the schedule, or stuck at 0, it is not | FAIL |
 
 The pairs are built as in `formal/`: both designs start from zeros, the kit clock gate is its
 latch model, SymbiYosys runs with `multiclock on` (two solver steps a cycle), and the SRAM
