@@ -26,18 +26,18 @@ pimc_lane_b1,synth_cells,70590
 pimc_lane_b1,timed_endpoints,28040
 pimc_lane_b1,wire_length_um,308591
 pimc_lane_c0,bench_cycles_per_sample,16
-pimc_lane_c0,cell_area_um2,7747.8
+pimc_lane_c0,cell_area_um2,7556.13
 pimc_lane_c0,core_area_um2,14820.7
 pimc_lane_c0,die_area_um2,15358.7
 pimc_lane_c0,excepted_endpoints,0
 pimc_lane_c0,exceptions,2
 pimc_lane_c0,hold_slack_ns,0.003754
 pimc_lane_c0,period_ns,1.017
-pimc_lane_c0,power_mw,35.6845
+pimc_lane_c0,power_mw,25.3511
 pimc_lane_c0,setup_slack_ns,0.039588
-pimc_lane_c0,synth_cells,54467
+pimc_lane_c0,synth_cells,53059
 pimc_lane_c0,timed_endpoints,27956
-pimc_lane_c0,wire_length_um,240077
+pimc_lane_c0,wire_length_um,234806
 pimc_top,bench_cycles_per_sample,16
 pimc_top,cell_area_um2,2449.82
 pimc_top,core_area_um2,137604
