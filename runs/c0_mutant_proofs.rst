@@ -198,3 +198,23 @@ gate latch was among the shared flops, and its enable differs between the copies
 after a reset, which ``abc pdr`` reported as a difference. The latch and ``captured_sample`` now
 stay in both copies like ``issued_valid``, and the pair uses C0's SRAM wrapper with its gate.
 It then passes in 37 s, and its bad mutant fails as before.
+
+Release 2.1's draw
+------------------
+
+The lane's release run in release 2.1 draws over all modules and passes its bars with two
+survivors, 92 (above) and 112, ``u_nlms.small_valid`` stuck at 1, which is A0's mutant 113
+on C0's NLMS. The sign-off set 103 aside by its own rule. ``formal/c0/nlms_small_valid.sby``
+is A0's pair (record *Mutant proofs*) on C0's RTL, with the same assumption on the schedule:
+
+======================================  ========  ========  ======================================
+task                                    verdict   time      what it shows
+======================================  ========  ========  ======================================
+``nlms_small_valid.sby mutant``         PASS      1,726 s   equal when the schedule holds
+``nlms_small_valid.sby no_assumption``  FAIL      --        without the assumption
+``nlms_small_valid.sby bad_mutant``     FAIL      --        ``small_valid`` stuck at 0
+======================================  ========  ========  ======================================
+
+A first run of the pair under a 20-minute limit gave no verdict. The runner gives it three
+hours, as A0's pair took 57 minutes.
+
