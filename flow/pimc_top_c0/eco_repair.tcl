@@ -18,7 +18,14 @@
 # pin), and a full global route ahead of it dropped the extracted parasitics, after which the
 # repair saw -1064 ps and took 4,107 buffers off (that run was stopped).
 #
-# A0's script is read as text, its three setup bounds are replaced, and the result is run. Each
+# In release 2.1 the routed top came to the stage at -11.4 ps, the repair touched 1,051 nets,
+# and the incremental global route then stopped on GRT-0232 (congestion too high), although
+# the full global route of the stage before uses 5.3% of the tracks with no overflow. The
+# incremental route now leaves any local overflow to the detailed route, which must then
+# route the top without a marker, and writes where it was.
+#
+# A0's script is read as text, its three setup bounds and its incremental route end are
+# replaced, and the result is run. Each
 # replaced line must stand exactly once, so a change to A0's script stops this stage instead of
 # running it unchanged.
 
@@ -35,6 +42,8 @@ foreach {old new} {
   {if {$setup < $::c0_setup_margin}}
   {repair_timing -setup -setup_margin 0 }
   {repair_timing -setup -setup_margin $::c0_setup_margin }
+  {global_route -end_incremental}
+  {global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_eco_congestion.rpt}
 } {
   set count 0
   for {set at [string first $old $text]} {$at >= 0} {set at [string first $old $text [expr {$at + 1}]]} {
