@@ -223,16 +223,17 @@ C0 top's floorplan is that of its third and fourth passes in the record *C0
 top: first full pass, setup at the RX inputs, and sign-off*.)
 
 The insertion delay from ``clk`` to the mean of the port registers, from
-the release 2.0 sign-off runs of the C0 lane and top (``clocks``,
-``port_skew`` items; the C0 top's third pass read within 1 ps of these):
+the sign-off runs of the C0 lane and top (``clocks``, ``port_skew`` items).
+The lane's is given before and after the power recovery. Its top is not
+signed off yet, so the top's figure is release 2.0's:
 
-======  ============  ===========
-corner  lane latency  top latency
-======  ============  ===========
-SS      255 ps        442 ps
-TT      188 ps        336 ps
-FF      149 ps        275 ps
-======  ============  ===========
+======  ====================  ===========
+corner  lane, 2.0 and 2.1     top, 2.0
+======  ====================  ===========
+SS      255 and 276 ps        442 ps
+TT      188 and 203 ps        336 ps
+FF      149 and 161 ps        275 ps
+======  ====================  ===========
 
 The lane keeps A0's pin sides and layers: ``tx_*``, ``rx_*``, ``out_*``,
 ``scan_*``, ``clk`` and ``rst_n`` on M5 along the south edge, ``ring_in_*`` on
@@ -336,14 +337,31 @@ sign-off's ``routing`` and ``drc`` checks pass on the B1 lane.
 C0
 ~~
 
-* The final C0 lane's utilization is 55.02%, 0.02 points over the flow's
-  tolerance (53 +/- 2) that A0's own check applies to the final database.
-  It is listed in ``signoff/pending``. After placement, where the plan
-  measures it, C0 is at 53.01%.
+* Release 2.0's final C0 lane was at 55.02% utilization, 0.02 points over
+  the flow's tolerance (53 +/- 2). The power recovery's lane is at 53.72%,
+  because its gates took the enable multiplexers off 978 lattice flops and
+  its tree needs fewer hold buffers, so the row has left ``signoff/pending``.
+* C0's power figures rest on the kit's abstract SRAM model, which charges
+  1.345 pJ on every clock edge of a macro, and on the fixed 1.2 mW (lane) and
+  2.0 mW (top) per macro that the sign-off limits add. The SRAM part of the
+  saving is an estimate on that model.
 * CI runs the mutants of C0's changed units
-  (``signoff/pimc_lane_c0_ci.toml``). The four survivors are proved to change
-  no lane output, but two of them (28 and 103) only with ``scan_en`` held at
-  0 (record *C0 mutant proofs*).
+  (``signoff/pimc_lane_c0_ci.toml``). The four survivors of release 2.0 are
+  proved to change no lane output, but two of them (28 and 103) only with
+  ``scan_en`` held at 0. The power recovery added mutant 93 (``y_load`` under
+  ``y``'s own gate), also proved, and release 2.1's draw mutant 112
+  (``small_valid`` stuck at 1), proved as A0's mutant 113 under the same
+  assumption on the schedule (record *C0 mutant proofs*).
+* The SRAM gates take the place of A0's SRAM clock buffers. At the top the
+  ``ICGx4`` is still slower than the ``BUFx12`` that it replaces, and hold
+  repair puts 111 buffers on the TX SRAMs' data pins in release 2.1 (record
+  *C0 power recovery*).
+* Beyond the gates, the clock tree's own power was not tuned: buffer sizes,
+  clustering and levels are A0's.
+* The power recovery's top is not signed off. Its post-route stage first
+  stopped on GRT-0232, and then left -29.2 ps of setup and 60 slew
+  violators on one net of ``u_rx_io`` (record *Release 2.1*). Until it is,
+  the signed-off C0 top is release 2.0's, around release 2.0's lanes.
 * The held bench starts each run from one state. What stands in for C0's
   registers without reset is listed in ``signoff/pending``.
 * The release 2.0 run did not rebuild A0 and B1. It showed their inputs equal

@@ -88,6 +88,12 @@ C0 top, channels 9.288 um       final        +9.1            0          +5.1    
 C0 top, repair under 40 ps      final        +31.7           0          +4.6        0         0               ``c0_top.rst``
 C0 lane, release 2.0            final        +39.6           0          +3.8        0         0    8,154      ``release_2_0.rst``
 C0 top, release 2.0             final        +31.7           0          +4.6        0         0               ``release_2_0.rst``
+C0 lane, gate behind SRAM buf   clock tree                              -36.1                                 ``c0_power.rst``
+C0 lane, power recovery         clock tree   +2.7            0          +10.0                      7,952      ``c0_power.rst``
+C0 lane, power recovery         global rt    +2.8            0          +10.0       0              --         ``c0_power.rst``
+C0 lane, release 2.1            final        +31.8           0          +6.2        0         0    7,962      ``release_2_1.rst``
+C0 top, release 2.1             post-route   -11.4                      -5.6                                  ``release_2_1.rst``
+C0 top, release 2.1, overflow   final        -29.2                      +5.4        0         0               ``release_2_1.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.
@@ -132,7 +138,15 @@ except names them.
 straps for the static drop, and signs the lane off on them (SIGNOFF PASS, recorded).
 ``c0_top.rst`` takes the C0 top to GDS on that lane: the setup misses at its RX inputs, the
 post-route margin, the spare tiles of its channels and flat timing. ``c0_top_trial.rst`` derives the C0 top's outline and places it once.
-``c0_mutant_proofs.rst`` proves that the four surviving C0 mutants change no lane output.
+``c0_mutant_proofs.rst`` proves that the four surviving C0 mutants change no lane output, and
+later the two that the power recovery's draws added.
+
+``c0_power_breakdown.rst`` regroups release 2.0's sign-off power by group, unit and clock gate
+and estimates each lever. ``c0_power.rst`` records the power recovery: the SRAM gates in the
+layout (three trials on the tree stage) and the lane's power before and after.
+``release_2_1.rst`` is the release run after it, whose lane is signed off at 25.35 mW and
+whose top is not yet. CI took 1,005 s at commit c1515d9 and passed 12 of 12 steps, pinned to
+six cores beside a detailed route of eight threads.
 
 ``release_2_0.rst`` is the run of ``make -f eco/c0_top.mk c0-signoff`` in one piece from a clean
 checkout (2 h 42 min, 26 of 27 steps; the failed one is the listed final utilization) that
