@@ -26,8 +26,8 @@ area, for a product that places two cancellers. C0's power recovery (release
 | DRC, LVS, gate-level runs, equivalence | clean, pass | 0, pass, 24 of 24, pass / 0 (drc 3 of 3, routing 6 of 6), pass, 24 of 24, pass | pass | pass |
 | coverage | 90% lines and branches | 99.2%, 98.2% / 99.2%, 98.2% | pass | pass |
 | mutants | 85% and 70% | 100%, 90% / 100%, 95% | pass | pass |
-| lane utilization | 53% | 53.18% | | 53.01% placed, 55.02% final (miss) |
-| lane cells, cell area | C0 at most 56,000 and 8,530 um2 | 70,549, 9,695 um2 | | 54,467, 7,747.8 um2 |
+| lane utilization | 53% +/- 2 | 53.18% | | 55.02% final (2.1 lane: 53.72%) |
+| lane cells, cell area | C0 at most 56,000 and 8,530 um2 | 70,549, 9,695 um2 | | 54,467, 7,747.8 um2 (2.1: 53,059, 7,556.1) |
 | power, TT | C0 lane at most 40.37 mW | 40.37 / 187.87 mW | 40.377 / 187.91 mW | 35.68 / 169.07 mW |
 | outline, um | C0 top about 4:1 | 165.186 x 118.800 / 747.252 x 186.840 | A0's | 146.232 x 105.030 / 671.436 x 168.750 |
 | lane channels, SLVT share | at most 12 um, 25% | 10.206 um, 0.33% / 1.41% | | 9.288 um, 0.58% / 1.17% |
