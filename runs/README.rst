@@ -146,7 +146,8 @@ and estimates each lever. ``c0_power.rst`` records the power recovery: the SRAM 
 layout (three trials on the tree stage) and the lane's power before and after.
 ``release_2_1.rst`` is the release run after it, whose lane is signed off at 25.35 mW and
 whose top is not yet. CI took 1,005 s at commit c1515d9 and passed 12 of 12 steps, pinned to
-six cores beside a detailed route of eight threads.
+six cores beside a detailed route of eight threads, and 1,006 s at 8063efa with nothing
+else running.
 
 ``release_2_0.rst`` is the run of ``make -f eco/c0_top.mk c0-signoff`` in one piece from a clean
 checkout (2 h 42 min, 26 of 27 steps; the failed one is the listed final utilization) that

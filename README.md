@@ -82,11 +82,11 @@ Other weaknesses: integration notes, section *Known limitations*.
 
 | command | what it runs | run time |
 |---|---|---|
-| `make ci` | lock, design, bench, mutants and coverage of both levels, the placed lanes, early sign-off runs | 1,005 s on six cores at c1515d9 |
+| `make ci` | lock, design, bench, mutants and coverage of both levels, the placed lanes, early sign-off runs | 1,006 s on six cores at 8063efa |
 | `make signoff` | A0 and B1 to GDS, release runs, own checks, hand-off | 3 h 8 min (release 1.0) |
 | `make -f eco/c0_top.mk c0-signoff` | C0 from an empty build folder, release runs, own checks, hand-off | 2 h 42 min (release 2.0) |
 
-The release runs ran alone; the CI run had a layout run beside it. Step logs
+Each time was taken with nothing else running, CI pinned to six cores. Step logs
 go to `build/signoff_steps/` and `build/c0/signoff_steps/`. B1's targets
 are in `eco/b1.mk`, C0's in `eco/c0.mk`, `eco/c0_flow.mk` and
 `eco/c0_top.mk`. Make `build/` a link to a folder outside the checkout before a long run.
