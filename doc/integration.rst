@@ -39,15 +39,16 @@ FF      162 ps        298 ps
 ======  ============  ===========
 
 ``rst_n`` is asynchronous. It must stay low for at least 6 cycles of ``clk``.
-The block accepts strobes from the sixth rising edge after ``rst_n`` rises.
+The block accepts strobes from the seventh rising edge after ``rst_n`` rises.
 
 Data interfaces
 ---------------
 
 TX strobes must be at least 16 cycles apart. RX strobes must fall on the
 frame's slot 0, which the first RX strobe after reset sets; a change of phase
-at the RX DFE is followed by a re-acquisition that loses at least eight
-frames. Cleaned samples leave 96 cycles after their RX strobe.
+at the RX DFE is followed, once two strobes of the new phase arrive 16 cycles
+apart, by a re-acquisition that loses at least eight frames. Cleaned samples
+leave 96 cycles after their RX strobe.
 
 Latency inside the top
 ----------------------

@@ -34,7 +34,8 @@ Configuration packets
 
 Each accepted TX strobe carries one 8-bit word on ``tx_in_side``: a tag in bits
 7:6 and a payload in bits 5:0. Replies use the same format on ``rx_out_side``,
-one word per output strobe.
+one word per output strobe. An output strobe that carries no reply word has 0
+on ``rx_out_side``.
 
 ===  =====  ================================
 tag  name   payload
@@ -56,6 +57,9 @@ command  name          data words   fields
 2        status read   0
 3        lane restart  1            bits 1:0 name the lane, bits 5:2 zero
 =======  ============  ===========  =============================================
+
+Bits that a request must send as zero (start word bits 3:0, the end word's
+payload, the four bits after a read address, restart bits 5:2) are ignored.
 
 Every request gets a reply that starts with a start word carrying its command
 and ends with an end word.
@@ -106,6 +110,9 @@ address  name                    acc  reset     fields
 0x93     ``RESIDUAL_POWER3``     RO   0
 =======  ======================  ===  ========  =============================================
 
+A read does not clear a counter. A saturated counter stays at 0xFFFF until a
+reset.
+
 Lane registers (unit ``i``, address ``32 i + r``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -140,23 +147,30 @@ Flags are sticky and are cleared by the status read that reports them.
 Where requests meet
 -------------------
 
-==========================================================  ===============================================
+==========================================================  ==============================================================
 case                                                        outcome
-==========================================================  ===============================================
+==========================================================  ==============================================================
 register write in the middle of a frame                     takes effect from frame ``N + 2``, as a whole
 read after a write to the same register                     returns the written value, even before it takes effect
 status read while a reply is pending                        dropped and counted; the flags stay set
 two status reads back to back                               the second is dropped and counted
 status read while RX strobes pause                          the reply waits for strobes; the captured flags are held
+request before the first output strobe after reset          the first is taken and its reply waits for traffic; later ones
+                                                            are dropped and counted
+bad packet whose end word falls while a reply is pending    counted in ``BAD_PACKET_COUNT`` only, not in
+                                                            ``REQUEST_DROP_COUNT``
 two lanes select one TX SRAM                                both read it, each in its own slot, and see the same ``w``
 tap delay 0                                                 reads the branch sample written in the same frame
 tap delay 63                                                reads the oldest entry; the update uses the held copy
 TX strobe whose write would fall in slots 1 to 8            written in slot 9; seen from the next frame
-flag set and status capture in one cycle                    the flag is captured and stays set for the next read
+flag set and status capture in one cycle                    a lane flag is captured and stays set for the next read; a
+                                                            top flag set at edge ``t_end + 4`` or earlier is reported by
+                                                            this read, and a later one by the next
 flag event between capture and reply                        stays set for the next read
 RX strobe and re-acquisition trigger                        see the specification, *Re-acquisition*
-lane restart while traffic runs                             from frame ``N + 2``; configuration and frame kept
-==========================================================  ===============================================
+lane restart while traffic runs                             from frame ``N + 2``; configuration, frame and the lane's
+                                                            status flags kept
+==========================================================  ==============================================================
 
 Partition pins (``pimc_lane``)
 ------------------------------

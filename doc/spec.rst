@@ -48,11 +48,12 @@ edges after ``rst_n`` rises 1, 2, 3 and so on.
   synchronizer stages, the registered lane copies and one edge on every
   synchronously reset flop. Clock gates open while their local reset is
   asserted, so gated registers see that edge too.
-* Strobes at edges 1 to 5 are ignored and not counted. From edge 6 on, the
-  ports take transfers as described below.
+* Strobes at edges 1 to 5 are ignored and not counted. A strobe at edge 6
+  may be taken or ignored, because the synchronizer can take the rise one
+  edge late. From edge 7 on, the ports take transfers as described below.
 * ``rx_out_valid``, ``rx_out_data`` and ``rx_out_side`` are 0 from the
-  fifth edge after ``rst_n`` falls until the first output strobe after the
-  reset. In the four edges after ``rst_n`` falls they are not specified,
+  sixth edge after ``rst_n`` falls until the first output strobe after the
+  reset. In the five edges after ``rst_n`` falls they are not specified,
   because the reset is still passing the synchronizer.
 
 A reset returns every register, counter, flag, pointer and fill count to its
@@ -60,6 +61,9 @@ reset value. In C0 the datapath registers listed under *C0 revision* keep
 whatever they hold through a reset; no output, flag, counter or adapted state
 depends on them before they are written again. SRAM contents are not cleared; the fill counts make sure that no
 output depends on them.
+
+After scan shift, a reset must precede functional use. Nothing is specified
+from the rise of ``scan_en`` until that reset ends.
 
 Outputs are 0 whenever ``rx_out_valid`` is 0.
 
@@ -95,6 +99,9 @@ The halt from ``t + 48`` lets every frame in flight leave the lanes, because
 the lane schedule is conflict-free only for frames exactly 16 cycles apart.
 Adapted state is kept. The lanes do not advance in the halt, so the NCO and
 delay lines miss those frames and the weights adapt again.
+
+Strobes of a new phase that arrive less often than every 16 cycles are
+dropped until two arrive 16 cycles apart.
 
 TX ingress and alignment
 ------------------------
@@ -146,9 +153,10 @@ Basis generator (``pimc_basis``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 NCO. The phase ``theta`` is 16 bits, reset 0. Frame ``f`` uses ``theta_f``,
-and ``theta_{f+1} = (theta_f + NCO_STEP) mod 2^16``. With ``k = theta_f >> 8``,
-the quarter-wave table is ``Q[j] = floor(32767 sin(2 pi j / 256) + 0.5)`` for
-``j = 0..64``, and with quadrant ``h = k >> 6`` and ``j = k mod 64``:
+and ``theta_{f+1} = (theta_f + NCO_STEP) mod 2^16`` with the ``NCO_STEP`` in
+effect for frame ``f``. With ``k = theta_f >> 8``, the quarter-wave table is
+``Q[j] = floor(32767 sin(2 pi j / 256) + 0.5)`` for ``j = 0..64``, and with
+quadrant ``h = k >> 6`` and ``j = k mod 64``:
 
 ====  ============  ============
 h     sin           cos
@@ -285,11 +293,13 @@ Update. Only a frame with an RX sample updates the weights. With the output
     g    = sat(asr(RE * e, sh), 24)                 per part; LSB 2^-24
     w[b][m] = sat(w[b][m] + asr(g * conj(x_bm), 17), 24)
 
-The update uses the ``RE`` of frame ``f`` and exactly the taps ``x_bm`` that
-formed ``y(f)``, held in flops since their read, because a re-read after the
-next write would see an overwritten entry at delay 63. The update from frame
-``f`` is applied after ``y(f + 1)`` is formed and before ``y(f + 2)``. A weight
-that saturates sets the weight-saturated flag.
+The update from frame ``f`` uses the ``RE`` and ``ERE`` that frame ``f``'s
+own energy step produced, and the ``mu_w`` and ``clip_sh`` in effect for
+frame ``f``, although it is applied in frame ``f + 1``, after ``y(f + 1)`` is
+formed and before ``y(f + 2)``. It uses exactly the taps ``x_bm`` that formed
+``y(f)``, held in flops since their read, because a re-read after the next
+write would see an overwritten entry at delay 63. A weight that saturates
+sets the weight-saturated flag.
 
 A clipped residual still updates, from the saturated ``e`` and with a step
 ``2^clip_sh`` times smaller. Skipping such updates could freeze the canceller
@@ -422,18 +432,20 @@ to ``t_end + 4``.
   rule for events as the counters. A lane flag set by frame ``N - 6`` or earlier
   is reported by this read; one set by frame ``N + 2`` or later is not. A flag
   set by a frame in between is reported by this read or by the next one; which
-  one is free.
+  one is free. A weight that saturates in the update from frame ``f`` sets the
+  flag as frame ``f + 1``, in which the update is applied.
 * The reply's first word leaves on the first output strobe at edge ``t_end +
-  64`` or later, and each further word on the following strobes. A reply
-  waits while RX strobes are missing.
+  64`` or later, and each further word on the following strobes.
 * A reply is pending from ``t_end`` to the edge of its last word, both
   included. A request whose end word falls in that interval is dropped and
-  counted in ``REQUEST_DROP_COUNT``.
+  counted in ``REQUEST_DROP_COUNT``. A reply needs output strobes. Before the
+  first output strobe after reset, and while RX strobes pause, one request is
+  taken and later ones are dropped and counted until its reply has left.
 
 A lane restart returns one lane's coefficients, powers, reciprocals and weights
 to their reset values from frame ``N + 2``. Updates that frames before it would
 write later are discarded. Configuration, NCO phase, delay lines and the frame
-are untouched.
+are untouched, and the lane's status flags are kept.
 
 A write whose request ends before the first RX strobe after reset follows the
 same rule. ``N`` is 0, or 1 if frame 0 starts by edge ``t_end + 4``, so the
@@ -444,12 +456,12 @@ values. For ``LATTICE_CTRL`` this means that the reset state (``P_j = Pmin``,
 floor lets the powers fall to the signal through the average, and a higher one
 raises every power below it in that frame and sets the power-floor flag. The
 reciprocals follow through their Newton steps. Software that wants the lattice
-to start from the new ``Pmin`` issues a lane restart after the write.
+to start from the new ``Pmin`` issues a lane restart once the write's reply
+has left.
 
-We keep the one rule because software then sees the same timing for every
-field, whether it programs a lane before traffic or in mid-traffic. If ``q``
-formed the reset state again, it would be the only field whose effect depends
-on whether frames have started.
+We keep the one rule because a write then has the same timing for every
+field, whether or not frames have started. If ``q`` formed the reset state
+again, it would be the only field whose effect depends on that.
 
 Residual-power meter
 --------------------
