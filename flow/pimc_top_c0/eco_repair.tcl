@@ -24,8 +24,22 @@
 # incremental route now leaves any local overflow to the detailed route, which must then
 # route the top without a marker, and writes where it was.
 #
-# A0's script is read as text, its three setup bounds and its incremental route end are
-# replaced, and the result is run. Each
+# The release 2.1 layout also showed why the route lost 69 ps of the +40 ps: a net whose pins
+# the repair changes loses its extracted parasitics, and with no estimate in their place the
+# repair timed it with pin loads alone. Its rebuffering left a BUFx5 driving 91 pins that met the
+# slew limit without wires and broke it by 23 ps once routed. So changed nets are now estimated
+# from their placement, slew is repaired again after the setup and hold repairs, and the
+# estimate is printed before the route.
+#
+# What the detailed route still takes is won back without routing again: after the stage's
+# own extracted reading, paths under +5 ps get faster Vt flavours only, which keep every pin
+# shape. The swaps are judged on a new extraction and kept only if setup gains, hold gets no
+# worse below 0 and no electrical limit breaks. They are made on a fresh copy of the written
+# database, because the extraction reorders wires and a database written after it breaks
+# sign-off's routing check.
+#
+# A0's script is read as text, its three setup bounds, its incremental route start and end and
+# its hold repair are extended, and the result is run. Each
 # replaced line must stand exactly once, so a change to A0's script stops this stage instead of
 # running it unchanged.
 
@@ -42,6 +56,13 @@ foreach {old new} {
   {if {$setup < $::c0_setup_margin}}
   {repair_timing -setup -setup_margin 0 }
   {repair_timing -setup -setup_margin $::c0_setup_margin }
+  {global_route -start_incremental}
+  {global_route -start_incremental
+est::set_parasitics_src placement}
+  {# A resized cell may have grown into its neighbour, so it may move as well.}
+  {repair_design -slew_margin $margin -cap_margin $margin
+standing "repaired (changed nets estimated):"
+# A resized cell may have grown into its neighbour, so it may move as well.}
   {global_route -end_incremental}
   {global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_eco_congestion.rpt}
 } {
@@ -56,3 +77,46 @@ foreach {old new} {
 }
 puts "c0_eco: A0's post-route stage, repairing setup under $::c0_setup_margin ps and aiming at it"
 uplevel #0 $text
+
+# Vt swaps after the route
+set target 5
+lassign [standing "routed:"] setup hold electrical
+if {$setup >= $target} {
+  exit
+}
+set flavour {}
+foreach inst [$block getInsts] {
+  dict set flavour [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin $target -sequence "vt_swap" -skip_pin_swap
+set swaps {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $flavour $name]} {
+    error "c0_eco: the Vt repair added $name"
+  }
+  if {[dict get $flavour $name] ne $master} {
+    dict set swaps $name $master
+  }
+}
+extract 5_3_eco_vt
+lassign [standing "Vt swapped, extracted again:"] swapped_setup swapped_hold swapped_electrical
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/5_3_eco_vt.rpt
+if {($swapped_hold < 0 && $swapped_hold < $hold) || $swapped_electrical > $electrical || $swapped_setup <= $setup} {
+  puts "c0_eco: [dict size $swaps] Vt swaps not kept"
+  exit
+}
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $results/5_3_eco.odb
+set fresh_block [[$fresh getChip] getBlock]
+dict for {name master} $swaps {
+  set inst [$fresh_block findInst $name]
+  set cell [$fresh findMaster $master]
+  if {$inst eq "NULL" || $cell eq "NULL"} {
+    error "c0_eco: $name or $master is missing from the written database"
+  }
+  $inst swapMaster $cell
+}
+odb::write_db $fresh $results/5_3_eco.odb
+puts "c0_eco: [dict size $swaps] Vt swaps written to 5_3_eco"
