@@ -41,6 +41,19 @@ MUTANTS = {
         "  assign small_valid = 1'b1;\n",
         "u_nlms.small_valid stuck at 1 (mutant 112)",
     ),
+    # survivors of release 2.1's top draw
+    "nlms_stage1_valid_reset_high": (
+        "rtl/c0/pimc_nlms.sv",
+        "      small_stage1_valid <= 1'b0;\n",
+        "      small_stage1_valid <= 1'b1;\n",
+        "reset value of u_nlms.small_stage1_valid stuck at 1 (top mutant 94 of release 2.1's draw)",
+    ),
+    "ring_pending_reset_high": (
+        "rtl/c0/pimc_ring_node.sv",
+        "        pending[index] <= 1'b0;\n        pending_frame[index] <= '0;\n",
+        "        pending[index] <= 1'b1;\n        pending_frame[index] <= '0;\n",
+        "reset value of u_ring_node.pending inverted (top mutant 97 of release 2.1's draw)",
+    ),
     # survivor of the power recovery's mutant draw
     "nlms_y_load_stuck": (
         "rtl/c0/pimc_nlms.sv",
@@ -78,6 +91,18 @@ MUTANTS = {
         "  assign small_valid = newton_select || gain_select;\n",
         "  assign small_valid = 1'b0;\n",
         "u_nlms.small_valid stuck at 0",
+    ),
+    "nlms_stage1_valid_low": (
+        "rtl/c0/pimc_nlms.sv",
+        "      small_stage1_valid <= small_valid;\n",
+        "      small_stage1_valid <= 1'b0;\n",
+        "u_nlms.small_stage1_valid stuck at 0 out of reset",
+    ),
+    "ring_pending_write_low": (
+        "rtl/c0/pimc_ring_node.sv",
+        "        pending[index] <= 1'b1;\n",
+        "        pending[index] <= 1'b0;\n",
+        "u_ring_node.pending left clear by a write, so no write takes effect",
     ),
     "nlms_y_load_inverted": (
         "rtl/c0/pimc_nlms.sv",

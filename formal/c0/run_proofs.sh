@@ -10,7 +10,8 @@ status=0
 python3 "$root/formal/c0/make_mutant.py" \
   nlms_clip_shift_reset engine_combine_branch_reset delay_issued_valid_no_reset engine_multiply_half_no_reset \
   nlms_clip_shift_load engine_combine_branch_load delay_issued_valid_high engine_multiply_valid_no_reset \
-  nlms_y_load_stuck nlms_y_load_inverted nlms_small_valid_high nlms_small_valid_low || status=1
+  nlms_y_load_stuck nlms_y_load_inverted nlms_small_valid_high nlms_small_valid_low \
+  nlms_stage1_valid_reset_high nlms_stage1_valid_low ring_pending_reset_high ring_pending_write_low || status=1
 
 # run one sby task and compare its final verdict with the expected one; a fourth argument
 # changes the time limit from an hour
@@ -97,5 +98,17 @@ run nlms_y.sby bad_mutant FAIL 1800
 run nlms_small_valid.sby mutant PASS 10800
 run nlms_small_valid.sby no_assumption FAIL
 run nlms_small_valid.sby bad_mutant FAIL
+
+# Mutant 94 of release 2.1's top draw, small_stage1_valid reset to 1, in the same pair. Its one
+# Newton 1 product after reset writes only newton_factor, which the schedule has rewritten before
+# Newton 2 reads it. It took 37 minutes under abc pdr, so it gets the three hours of mutant 112.
+run nlms_stage1_valid.sby mutant PASS 10800
+run nlms_stage1_valid.sby no_assumption FAIL
+run nlms_stage1_valid.sby bad_mutant FAIL
+
+# Mutant 97 of release 2.1's top draw, pending reset to 1 in the ring node. An apply with nothing
+# pending copies written onto an equal applied.
+run ring_pending.sby mutant PASS
+run ring_pending.sby bad_mutant FAIL
 
 exit $status

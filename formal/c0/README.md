@@ -1,8 +1,9 @@
 # Formal, revision C0
 
 Equivalence proofs for the four survivors of C0's CI mutation run, for the survivor that the
-power recovery's gates added (mutant 93) and for release 2.1's draw (mutant 112), against the
-RTL in `rtl/c0/`. Run everything from the repository root with
+power recovery's gates added (mutant 93), for release 2.1's draw (mutant 112) and for the two
+control survivors of release 2.1's top draw (mutants 94 and 97), against the RTL in `rtl/c0/`.
+Run everything from the repository root with
 
     formal/c0/run_proofs.sh
 
@@ -35,6 +36,10 @@ tool error counts as a miss. A single task can be rerun from `formal/c0/` as, fo
 | 93 | `nlms_y.sby` bad_mutant | the condition inverted is caught | FAIL |
 | 112 | `nlms_small_valid.sby` mutant | `small_valid` stuck at 1 is equivalent when the schedule holds, as A0's mutant 113 | PASS |
 | 112 | `nlms_small_valid.sby` no_assumption, bad_mutant | without the schedule, or stuck at 0, it is not | FAIL |
+| 94 | `nlms_stage1_valid.sby` mutant | `small_stage1_valid` reset to 1 is equivalent when the schedule holds | PASS |
+| 94 | `nlms_stage1_valid.sby` no_assumption, bad_mutant | without the schedule, or stuck at 0, it is not | FAIL |
+| 97 | `ring_pending.sby` mutant | the ring node with `pending` reset to 1 is equivalent at its outputs and every other flop | PASS |
+| 97 | `ring_pending.sby` bad_mutant | `pending` left clear by a write is caught | FAIL |
 
 The pairs are built as in `formal/`: both designs start from zeros, the kit clock gate is its
 latch model, SymbiYosys runs with `multiclock on` (two solver steps a cycle), and the SRAM
