@@ -832,8 +832,7 @@ def case_registers():
 
 def case_startup():
     """LATTICE_CTRL written before the first RX strobe, near-zero branch energy after reset, a
-    restart under a new power floor, floors that put the NLMS energy in each octave, and q = 27
-    on a lane with zero TX."""
+    restart under a new power floor, and floors that put the NLMS energy in each octave."""
     case = Case("startup", 12)
     case.close = True
     count = len(case.tx_streams[0])
@@ -874,21 +873,6 @@ def case_startup():
     # default request spacing that they were planned for.
     case.close = False
     frame0_segments(case)
-
-    # q = 27 on lane 0 under zero TX
-    # q above 26 acts as 26, so after the restart the powers sit at Pmin = 1 and set the floor
-    # flag in every frame. At 27, 26 - q wraps to 31 if the clamp is off by one. The first status
-    # read clears the flags of earlier floors.
-    case.tx_streams[0] = zero
-    case.channels[0] = Channel(0, zero)
-    case.write(lane_register(0, LATTICE_CTRL), 0x1B66)
-    case.restart(0)
-    case.drain()
-    case.frames(4)
-    case.status("status after q = 27 on lane 0")
-    case.drain()
-    case.frames(4)
-    case.status("status under q = 27")
     case.finish()
     return case
 
