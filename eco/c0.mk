@@ -20,7 +20,8 @@ C0_TESTS = $(shell python3 -c 'import sys; sys.path.insert(0, "tests"); import g
 VERILATE = verilator --binary --timing -Wno-fatal -j $(C0_JOBS) --top-module pimc_tb -Mdir $(1) \
   $(C0_STANDIN) $(2)/models/*.sv $(patsubst rtl/%,$(2)/%,$(C0_RTL_FILES)) $(C0_BENCH_FILES)
 
-.PHONY: c0-rtl c0-cases c0-bench c0-four-state c0-flops c0-bad c0-bench-bad c0-four-state-bad
+.PHONY: c0-rtl c0-cases c0-bench c0-four-state c0-flops c0-bad c0-bench-bad c0-four-state-bad \
+  c0-floor-case c0-floor-case-bad
 
 # RTL: B1's patch on a copy of rtl/, then the C0 files over it. Every file that the patch
 # changes must have a C0 copy, so that rtl/ with rtl/c0 swapped in is the same design.
@@ -187,6 +188,51 @@ c0-reset-sweep-bad: $(C0_BAD)/bench/Vpimc_tb c0-reset-sweep
 	    > $(C0_SWEEP)/bad.log 2>&1 && grep -q '^BENCH PASS' $(C0_SWEEP)/bad.log; then \
 	  echo "c0-reset-sweep-bad: the sweep passed on the bad input"; exit 1; fi
 	@echo "c0-reset-sweep-bad: the sweep fails on the bad input, as it must ($$(grep -m1 mismatch $(C0_SWEEP)/bad.log))"
+
+# Power floor case: LATTICE_CTRL q above 26 acts as 26, written with the generator's API beside
+# the held cases. It runs on the C0 bench, and must fail on a copy of the C0 RTL whose floor decode
+# takes q = 27 as 27, which gives Pmin = 0 and no floor flag.
+C0_FLOOR := $(C0_WORK)/floor_case
+C0_FLOOR_RUN = timeout 120 $(1) +test=floor_clamp +cases=$(C0_FLOOR)/cases +period_ns=$(C0_PERIOD_NS)
+C0_FLOOR_EDIT := python3 -c 'import sys; p = sys.argv[1]; s = open(p).read(); \
+  old = "assign late_floor_exp = (late_lattice_ctrl[12:8] > 5'"'"'d26)"; \
+  assert s.count(old) == 1, "floor decode not found once"; \
+  open(p, "w").write(s.replace(old, old.replace("d26", "d27")))'
+
+$(C0_FLOOR)/cases/.generated: eco/c0_floor_case.py tests/gen_cases.py $(wildcard model/*.py)
+	rm -rf $(C0_FLOOR)/cases && mkdir -p $(C0_FLOOR)
+	python3 eco/c0_floor_case.py $(C0_FLOOR)/cases | tee $(C0_FLOOR)/case.log
+	touch $@
+
+c0-floor-case: $(C0_BENCH)/c0/Vpimc_tb $(C0_FLOOR)/cases/.generated
+	@if $(call C0_FLOOR_RUN,$(C0_BENCH)/c0/Vpimc_tb) > $(C0_FLOOR)/c0.log 2>&1 \
+	    && grep -q '^BENCH PASS' $(C0_FLOOR)/c0.log; then \
+	  grep -m1 'cycles checked' $(C0_FLOOR)/c0.log; echo "floor_clamp: BENCH PASS"; \
+	else \
+	  echo "floor_clamp: BENCH FAIL ($$(grep -m1 -iE 'mismatch|error' $(C0_FLOOR)/c0.log || true))"; exit 1; \
+	fi
+
+$(C0_FLOOR)/bad/rtl/.bad: $(C0_RTL)/.swapped
+	rm -rf $(C0_FLOOR)/bad/rtl && mkdir -p $(C0_FLOOR)/bad
+	cp -r $(C0_RTL) $(C0_FLOOR)/bad/rtl
+	$(C0_FLOOR_EDIT) $(C0_FLOOR)/bad/rtl/pimc_lane.sv
+	diff $(C0_RTL)/pimc_lane.sv $(C0_FLOOR)/bad/rtl/pimc_lane.sv || true
+	touch $@
+
+$(C0_FLOOR)/bad/bench/Vpimc_tb: $(C0_FLOOR)/bad/rtl/.bad
+	rm -rf $(@D) && mkdir -p $(C0_FLOOR)/bad
+	$(call VERILATE,$(@D),$(C0_FLOOR)/bad/rtl) > $(C0_FLOOR)/bad/bench.build.log 2>&1
+
+# The run must load the case and then stop on the design: an output mismatch or the lane's own
+# floor assertion. Anything else, such as a missing file or a time-out, fails the target.
+c0-floor-case-bad: $(C0_FLOOR)/bad/bench/Vpimc_tb $(C0_FLOOR)/cases/.generated
+	@if $(call C0_FLOOR_RUN,$(C0_FLOOR)/bad/bench/Vpimc_tb) > $(C0_FLOOR)/bad.log 2>&1 \
+	    && grep -q '^BENCH PASS' $(C0_FLOOR)/bad.log; then \
+	  echo "c0-floor-case-bad: floor_clamp passed on the bad input"; exit 1; fi
+	@grep -q '^test floor_clamp: .* cycles at' $(C0_FLOOR)/bad.log || { echo "c0-floor-case-bad: the case did not load"; exit 1; }
+	@grep -qE '^mismatch at cycle|pimc_lane\.sv:[0-9]+: Assertion failed' $(C0_FLOOR)/bad.log \
+	  || { echo "c0-floor-case-bad: the run stopped for another reason"; tail -n 5 $(C0_FLOOR)/bad.log; exit 1; }
+	@echo "c0-floor-case-bad: floor_clamp fails on the bad input, as it must ($$(grep -m1 -E '^mismatch|Assertion' $(C0_FLOOR)/bad.log))"
 
 # Synthesis of the C0 RTL: the lane's ORFS synthesis with its config, or with C0_SYNTH_CONFIG
 # (a config that includes the lane's and sets trial settings over it), into build/c0/synth_NAME.

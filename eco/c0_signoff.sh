@@ -49,7 +49,8 @@ phase() {
 # 1. the lane to GDS and its views, beside the RTL-level checks of C0 and the A0/B1 comparison
 phase "10 c0_flow:c0-lane-final c0_top:c0-lane-views" \
   "2 c0_top:c0-unchanged c0_top:c0-unchanged-bad c0:c0-bench c0:c0-reset-sweep \
-     c0:c0-reset-sweep-bad c0:c0-bench-bad c0_top:c0-four-state c0:c0-four-state-bad" \
+     c0:c0-reset-sweep-bad c0:c0-bench-bad c0:c0-floor-case c0:c0-floor-case-bad c0_top:c0-four-state \
+     c0:c0-four-state-bad" \
   "1 proofs"
 # 2. the top to GDS, beside the lane's release run and the lane's own checks
 phase "8 c0_top:c0-top-final" "6 c0_top:c0-lane-signoff c0_top:c0-scan-lane c0_top:c0-utilization c0_top:c0-utilization-placed \
