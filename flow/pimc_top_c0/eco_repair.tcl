@@ -20,16 +20,21 @@
 #
 # In release 2.1 the routed top came to the stage at -11.4 ps, the repair touched 1,051 nets,
 # and the incremental global route then stopped on GRT-0232 (congestion too high), although
-# the full global route of the stage before uses 5.3% of the tracks with no overflow. The
-# incremental route now leaves any local overflow to the detailed route, which must then
-# route the top without a marker, and writes where it was.
+# the full global route of the stage before uses 5.3% of the tracks with no overflow.
 #
 # The release 2.1 layout also showed why the route lost 69 ps of the +40 ps: a net whose pins
 # the repair changes loses its extracted parasitics, and with no estimate in their place the
 # repair timed it with pin loads alone. Its rebuffering left a BUFx5 driving 91 pins that met the
 # slew limit without wires and broke it by 23 ps once routed. So changed nets are now estimated
-# from their placement, slew is repaired again after the setup and hold repairs, and the
-# estimate is printed before the route.
+# from their placement, rebuffering is left out of the setup repair, and the estimate is
+# printed before the route. A second slew repair after the setup and hold repairs was tried on
+# the C0 lane and is not used: with the incremental global route open, it builds buffer trees
+# from the routes of the resized cells' nets, which that route has marked dirty, and it stopped
+# there (RSZ-0074, found route to 1 pins, expected 2). Rebuffering in the setup repair stopped
+# the same way.
+#
+# The incremental route leaves any local overflow to the detailed route, which must then route
+# without a marker, and writes where it was.
 #
 # What the detailed route still takes is won back without routing again: after the stage's
 # own extracted reading, paths under +5 ps get faster Vt flavours only, which keep every pin
@@ -38,8 +43,8 @@
 # database, because the extraction reorders wires and a database written after it breaks
 # sign-off's routing check.
 #
-# A0's script is read as text, its three setup bounds, its incremental route start and end and
-# its hold repair are extended, and the result is run. Each
+# A0's script is read as text, its three setup bounds, its move list and its incremental route
+# are replaced or extended, and the result is run. Each
 # replaced line must stand exactly once, so a change to A0's script stops this stage instead of
 # running it unchanged.
 
@@ -54,14 +59,13 @@ foreach {old new} {
   {if {$setup >= $::c0_setup_margin && $hold >= 0 && $electrical == 0}}
   {if {$setup < 0}}
   {if {$setup < $::c0_setup_margin}}
-  {repair_timing -setup -setup_margin 0 }
-  {repair_timing -setup -setup_margin $::c0_setup_margin }
+  {repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer,vt_swap"}
+  {repair_timing -setup -setup_margin $::c0_setup_margin -sequence "sizeup,swap,vt_swap"}
   {global_route -start_incremental}
   {global_route -start_incremental
 est::set_parasitics_src placement}
   {# A resized cell may have grown into its neighbour, so it may move as well.}
-  {repair_design -slew_margin $margin -cap_margin $margin
-standing "repaired (changed nets estimated):"
+  {standing "repaired (changed nets estimated):"
 # A resized cell may have grown into its neighbour, so it may move as well.}
   {global_route -end_incremental}
   {global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_eco_congestion.rpt}
@@ -88,7 +92,10 @@ set flavour {}
 foreach inst [$block getInsts] {
   dict set flavour [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -setup -setup_margin $target -sequence "vt_swap" -skip_pin_swap
+if {[catch {repair_timing -setup -setup_margin $target -sequence "vt_swap" -skip_pin_swap} message]} {
+  puts "c0_eco: the Vt repair stopped, and its swaps are not kept: $message"
+  exit
+}
 set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
