@@ -21,7 +21,7 @@ $(patsubst %,$(HASHES)/top/%.sha,$(C0_TOP_LATE)): flow/pimc_top_c0/finish.mk
 $(RESULTS_top)/5_3_eco.odb: $(HASHES)/top/5_3_eco.sha
 	$(call STAGE,top) SCRIPT=flow/pimc_top_c0/eco_repair.tcl STAGE=5_3_eco
 
-$(HASHES)/top/5_3_eco.sha: flow/pimc_top_c0/eco_repair.tcl
+$(HASHES)/top/5_3_eco.sha: flow/pimc_top_c0/eco_repair.tcl flow/pimc_top_c0/vt_swap.tcl
 
 # The top's tree stage through clock.tcl, then its TX SRAM gates as at the lane
 $(RESULTS_top)/4_cts.odb: $(HASHES)/top/4_cts.sha

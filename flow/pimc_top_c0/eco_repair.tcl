@@ -36,12 +36,13 @@
 # The incremental route leaves any local overflow to the detailed route, which must then route
 # without a marker, and writes where it was.
 #
-# What the detailed route still takes is won back without routing again: after the stage's
-# own extracted reading, paths under +5 ps get faster Vt flavours only, which keep every pin
-# shape. The swaps are judged on a new extraction and kept only if setup gains, hold gets no
-# worse below 0 and no electrical limit breaks. They are made on a fresh copy of the written
-# database, because the extraction reorders wires and a database written after it breaks
-# sign-off's routing check.
+# What the detailed route still takes is won back without routing again (vt_swap.tcl): after
+# the stage's own extracted reading, cells of paths under +5 ps get faster Vt flavours, which
+# keep every pin shape. The swaps are judged on a new extraction and kept only if setup gains,
+# hold gets no worse below 0 and no electrical limit breaks. They are made on a fresh copy of
+# the written database, because the extraction reorders wires and a database written after it
+# breaks sign-off's routing check. The first such run on the C0 top also kept the repair's
+# size changes, whose wider cells overlapped their neighbours in the final stage (DPL-0033).
 #
 # A0's script is read as text, its three setup bounds, its move list and its incremental route
 # are replaced or extended, and the result is run. Each
@@ -82,48 +83,4 @@ est::set_parasitics_src placement}
 puts "c0_eco: A0's post-route stage, repairing setup under $::c0_setup_margin ps and aiming at it"
 uplevel #0 $text
 
-# Vt swaps after the route
-set target 5
-lassign [standing "routed:"] setup hold electrical
-if {$setup >= $target} {
-  exit
-}
-set flavour {}
-foreach inst [$block getInsts] {
-  dict set flavour [$inst getName] [[$inst getMaster] getName]
-}
-if {[catch {repair_timing -setup -setup_margin $target -sequence "vt_swap" -skip_pin_swap} message]} {
-  puts "c0_eco: the Vt repair stopped, and its swaps are not kept: $message"
-  exit
-}
-set swaps {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $flavour $name]} {
-    error "c0_eco: the Vt repair added $name"
-  }
-  if {[dict get $flavour $name] ne $master} {
-    dict set swaps $name $master
-  }
-}
-extract 5_3_eco_vt
-lassign [standing "Vt swapped, extracted again:"] swapped_setup swapped_hold swapped_electrical
-report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/5_3_eco_vt.rpt
-if {($swapped_hold < 0 && $swapped_hold < $hold) || $swapped_electrical > $electrical || $swapped_setup <= $setup} {
-  puts "c0_eco: [dict size $swaps] Vt swaps not kept"
-  exit
-}
-set fresh [odb::dbDatabase_create]
-odb::read_db $fresh $results/5_3_eco.odb
-set fresh_block [[$fresh getChip] getBlock]
-dict for {name master} $swaps {
-  set inst [$fresh_block findInst $name]
-  set cell [$fresh findMaster $master]
-  if {$inst eq "NULL" || $cell eq "NULL"} {
-    error "c0_eco: $name or $master is missing from the written database"
-  }
-  $inst swapMaster $cell
-}
-odb::write_db $fresh $results/5_3_eco.odb
-puts "c0_eco: [dict size $swaps] Vt swaps written to 5_3_eco"
+source $::env(PROJECT_ROOT)/flow/pimc_top_c0/vt_swap.tcl
