@@ -218,3 +218,51 @@ task                                    verdict   time      what it shows
 A first run of the pair under a 20-minute limit gave no verdict. The runner gives it three
 hours, as A0's pair took 57 minutes.
 
+
+The top's draw
+--------------
+
+The top's mutation check (``signoff run -j 3 signoff/pimc_top_c0.toml --only mutants``, 514 s,
+on 2026-12-28) passes its bars at 96.7% and 90% with three survivors::
+
+    survivor 29 (all): rtl/c0/pimc_lane.sv:162: bit 0 of a constant inverted in
+      'late_lattice_ctrl[12:8] > 5'd26', in the logic of u_lane3.late_floor_exp
+    survivor 94 (control): rtl/c0/pimc_nlms.sv:563: the value after 'if (!local_rst_n) begin'
+      stuck at 1, in the logic of u_lane0.u_nlms.small_stage1_valid
+    survivor 97 (control): rtl/c0/pimc_ring_node.sv:145: 'pending[index] <= 1'b0' inverted,
+      in the logic of u_lane2.u_ring_node.pending
+
+Mutant 29 is a real fault: ``q = 27`` then decodes to a floor exponent of 31 where it must act
+as 26, so Pmin is 0 and a power that falls to the floor no longer sets the power-floor flag. No
+held case writes ``q = 27``, and the held cases are locked, so the case that shows it stands
+beside them: ``eco/c0_floor_case.py`` writes ``floor_clamp`` with the generator's API (q = 27
+on lane 0 under zero TX, q = 31 and 26 on lanes 1 and 2, each lane restarted, two status
+reads). ``make -f eco/c0.mk c0-floor-case`` runs it on the C0 bench and passes, and
+``c0-floor-case-bad`` builds the bench on the mutant and passes only if the run fails: it stops
+on the lane's floor assertion, and with assertions compiled out the status replies read 0x80
+where 0x81 is expected (cycles 1757 and 2045). The case is not in the sign-off's bench, so its
+CSV still lists 29 as a survivor.
+
+Mutants 94 and 97 are equivalent, and the proofs are in ``formal/c0``:
+
+==========================================  ========  ========  ==================================
+task                                        verdict   time      what it shows
+==========================================  ========  ========  ==================================
+``nlms_stage1_valid.sby mutant``            PASS      2,210 s   94 equal when the schedule holds
+``nlms_stage1_valid.sby no_assumption``     FAIL      15 s      without the assumption
+``nlms_stage1_valid.sby bad_mutant``        FAIL      3 s       ``small_stage1_valid`` stuck at 0
+``ring_pending.sby mutant``                 PASS      61 s      97 equal at outputs and flops
+``ring_pending.sby bad_mutant``             FAIL      3 s       a write that leaves pending clear
+==========================================  ========  ========  ==================================
+
+For 94, ``small_stage1_op`` resets to the first Newton step, so the mutant makes one extra
+Newton 1 product after reset. It writes only ``newton_factor``, which Newton 2 reads at step 12,
+and under the schedule the frame's own Newton 1 product rewrites it first. Without the
+assumption a gain issue at step 9 can meet the Newton 1 select, and the stale value is read. For
+97, ``written`` equals ``applied`` whenever nothing is pending, so an apply with a stray pending
+bit copies an equal value, and a write sets pending in any case. The ring node's register
+arrays are read as memories and mapped to flops (``memory``), each array one word, and only the
+``pending`` word is left out of the comparison; with it compared the pair fails at step 1. The
+mutant edits the source line, so it changes every register and every lane, which covers the
+sign-off's single instance in lane 2. These runs were made under ``nice -n 10`` beside layout
+runs, at most two solvers at a time.
