@@ -94,6 +94,7 @@ C0 lane, power recovery         global rt    +2.8            0          +10.0   
 C0 lane, release 2.1            final        +31.8           0          +6.2        0         0    7,962      ``release_2_1.rst``
 C0 top, release 2.1             post-route   -11.4                      -5.6                                  ``release_2_1.rst``
 C0 top, release 2.1, overflow   final        -29.2                      +5.4        0         0               ``release_2_1.rst``
+C0 top, release 2.1, Vt swaps    final        -20.3                      +1.4        0         0               ``release_2_1.rst``
 ==============================  ===========  ==============  =========  ==========  ========  ===  =========  ================================
 
 ``check_floorplan.rst`` shows the floorplan check failing on a wrong setting.

@@ -127,6 +127,68 @@ fails at -52.4 ps setup. The misses stand in ``signoff/pending``, and ``runs/sig
 keeps release 2.0's top. The top's mutation check passes its bars with survivors 29, 94 and
 97, which were not yet answered with proofs or tests.
 
+The top's post-route stage, second build
+----------------------------------------
+
+On 2026-12-28 the build folder was gone and the C0 lane and top were rebuilt from committed
+files at commits 85fb0e7 to 760570e, with the thread counts of ``c0-signoff`` (10 for the lane, 8
+for the top). The lane came out as before (setup +31.8 ps and hold +6.2 ps at its post-route
+stage), and so did the top up to its post-route stage (setup -11.4 ps, hold -5.6 ps).
+
+Two causes of release 2.1's loss in the stage were found by probes on the C0 lane:
+
+* After ``read_spef``, a net whose pins the resizer changes keeps no wire capacitance unless a
+  parasitics source is set. A probe buffer's new net read 0.000 fF of wire; with
+  ``est::set_parasitics_src placement`` it read 0.130 fF, while untouched nets kept the SPEF.
+  So release 2.1's repair timed rebuffered nets with pin loads alone, and one of them (91 pins
+  on a ``BUFx5``) broke the slew limit once routed.
+* With the incremental global route open, rebuffering and any later slew repair build their
+  trees from that route, which holds no route for the resized cells' nets: both stopped on
+  RSZ-0074 on the lane. A full global route in place of the incremental one crashed in the
+  first Vt swap (a GRT callback without routes).
+
+The stage now estimates changed nets from placement, leaves rebuffering out of its setup
+repair, and then, after the detailed route, swaps Vt flavours on paths under +5 ps
+(``flow/pimc_top_c0/vt_swap.tcl``), without routing again. The top's stage then read::
+
+    eco_repair: before: setup -11.4 ps, hold -5.6 ps, 0 slew and 0 capacitance violators
+    eco_repair: repaired (changed nets estimated): setup 34.9 ps, hold 5.0 ps, 0 slew and 0 capacitance violators
+    eco_repair: 977 nets touched
+    eco_repair: after: setup -33.3 ps, hold 1.4 ps, 0 slew and 0 capacitance violators
+    eco_repair: Vt repair, extracted again: setup 21.9 ps, hold 1.4 ps, 0 slew and 0 capacitance violators
+
+So the detailed route still took 68 ps from the estimate, as in release 2.1; the slew misses
+are gone, and the Vt swaps won the setup back. Where the route loses that much was not traced.
+The first such run kept the resizer's size changes as well, whose wider cells overlapped their
+neighbours in the final stage (DPL-0033); the stage now undoes them and checks every swap's
+width. Its second run had its database deleted by make after ``eco_repair.tcl`` was edited
+while the stage ran (openroad reads its script as it goes and ran the shifted text again), so
+the stage was run a third time on unchanged files.
+
+The lane's release run on this build (``make -f eco/c0_top.mk c0-lane-signoff NUM_CORES=5`` at
+commit 9914078) gives the figures of the first build and::
+
+    SIGNOFF PASS pimc_lane_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run on the new layout (``make -f eco/c0_top.mk c0-top-signoff NUM_CORES=8``,
+at commit 760570e) no longer misses slew, but still misses setup on the RX inputs::
+
+    FAIL  slack        35 of 36 items passed, 59 s
+            fail setup/func/SS: -0.02033 ns (at least 0), rx_in_data[35] to u_rx_io/port_data[35]$_SDFF_PN0_/D; 11 of 6433 endpoints miss
+    figures: synth_cells=12741 cell_area_um2=2470.2 wire_length_um=2.2307e+05 power_mw=118.67
+
+Sign-off reads these paths 42 ps worse than the stage's own extracted reading of the same
+database (+21.9 ps). The stage re-reads the
+flow SDC with its port budgets, and sign-off times the ports with its own budgets, driver and
+load (``[[timing.port]]``); which of these makes the gap was not traced, so the next step is to
+time the stage's reading with sign-off's SDC and port settings and repair to that. Electrical passes, and its row left ``signoff/pending``; ``record`` fails as before, since
+``runs/signoff.csv`` keeps release 2.0's top (the run's last line: ``SIGNOFF FAIL pimc_top_c0
+(not signed off): 27 passed; failed: slack, electrical, record``, where electrical failed only
+on its pending row). The own checks on this top pass: ``c0-scan-top`` (1,564
+shift cycles), ``c0-channel-width``, ``c0-slvt-share`` (3.68%), ``c0-rails``,
+``c0-spare-report`` and ``c0-handoff``. ``c0-flat-timing``, ``c0-ir-share`` and the power
+breakdown were not run on this layout. Release 2.1 is still not cut.
+
 Not run or not done
 -------------------
 

@@ -73,7 +73,7 @@ The SRAM rows rest on the kit's abstract SRAM model and are estimates.
 
 The rows of `signoff/pending`, all C0's:
 
-- `pimc_top_c0:slack`, `:electrical`, `:record`, `c0-flat-timing`: the power recovery's top misses setup by 23.0 ps (52.4 ps flat) and slew on 60 pins of one net; the signed-off C0 top is release 2.0's.
+- `pimc_top_c0:slack`, `:record`, `c0-flat-timing`: the power recovery's top misses setup on RX inputs by 20.3 ps in sign-off (+21.9 ps in its own post-route reading; 52.4 ps flat on the first layout); the signed-off C0 top is release 2.0's.
 - `c0-bench-start-state`: a held bench run starts from one state, so it cannot show that C0's outputs ignore the power-up contents of registers without reset; random starts, the four-state check, the reset sweep and gate-level runs stand in.
 
 Other weaknesses: integration notes, section *Known limitations*.
